@@ -1,0 +1,435 @@
+Canary-LPD interface
+====================
+
+This note gives what is seen at the ports and registers of ``lpd_top``, and at the ports of the hardened
+partition ``lpd_partition``. It is written so that the block can be verified from it. Behaviour inside the
+block is given in the plan (section Function) only where it shows at a port. Wherever two requests can meet
+on one address or resource, the outcome is given, or the order is stated to be free.
+
+All times are in cycles of ``clk`` (7.142 ns) unless they say ``axi_aclk``. An edge is a rising edge.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge of die
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - north
+     - core clock, 140 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - core reset, active low
+   * - ``photon_valid``
+     - in
+     - 4
+     - ``clk``
+     - south
+     - one bit a lane
+   * - ``photon_data``
+     - in
+     - 96
+     - ``clk``
+     - south
+     - lane i in bits 24i+23 to 24i
+   * - ``photon_ready``
+     - out
+     - 4
+     - ``clk``
+     - south
+     - one bit a lane, registered
+   * - ``event_valid``
+     - out
+     - 2
+     - ``clk``
+     - north
+     - bit 0 for ``event_data[63:0]``, bit 1 for ``event_data[127:64]``
+   * - ``event_data``
+     - out
+     - 128
+     - ``clk``
+     - north
+     - two event words
+   * - ``event_ready``
+     - in
+     - 1
+     - ``clk``
+     - north
+     - takes every valid event word at the edge
+   * - ``laser_shot``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - high for one cycle a shot
+   * - ``laser_index``
+     - out
+     - 3
+     - ``clk``
+     - east
+     - spacing index of the shot
+   * - ``laser_spacing``
+     - out
+     - 15
+     - ``clk``
+     - east
+     - spacing of the shot in time bins
+   * - ``axi_aclk``
+     - in
+     - 1
+     -
+     - west
+     - register clock, 70 MHz, edge-aligned with ``clk``
+   * - ``axi_aresetn``
+     - in
+     - 1
+     - async
+     - west
+     - register file reset, active low
+   * - ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[15:0]``, ``axi_awprot[2:0]``
+     - in, out, in, in
+     -
+     - ``axi_aclk``
+     - west
+     - write address channel
+   * - ``axi_wvalid``, ``axi_wready``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``
+     - in, out, in, in
+     -
+     - ``axi_aclk``
+     - west
+     - write data channel
+   * - ``axi_bvalid``, ``axi_bready``, ``axi_bresp[1:0]``
+     - out, in, out
+     -
+     - ``axi_aclk``
+     - west
+     - write response channel
+   * - ``axi_arvalid``, ``axi_arready``, ``axi_araddr[15:0]``, ``axi_arprot[2:0]``
+     - in, out, in, in
+     -
+     - ``axi_aclk``
+     - west
+     - read address channel
+   * - ``axi_rvalid``, ``axi_rready``, ``axi_rdata[31:0]``, ``axi_rresp[1:0]``
+     - out, in, out, out
+     -
+     - ``axi_aclk``
+     - west
+     - read data channel
+   * - ``scan_enable``
+     - in
+     - 1
+     -
+     - west
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - west
+     - opens every clock gate and bypasses the reset synchronizers
+   * - ``scan_in``
+     - in
+     - 11
+     - both
+     - west
+     - one bit a chain
+   * - ``scan_out``
+     - out
+     - 11
+     - both
+     - west
+     - one bit a chain
+
+Scan chains by bit of ``scan_in`` and ``scan_out``:
+
+=====  =========================  ============
+bits   chain                      clock
+=====  =========================  ============
+0, 1   partition 0, chains 0, 1   ``clk``
+2, 3   partition 1, chains 0, 1   ``clk``
+4, 5   partition 2, chains 0, 1   ``clk``
+6, 7   partition 3, chains 0, 1   ``clk``
+8, 9   top, chains 0, 1           ``clk``
+10     top register file          ``axi_aclk``
+=====  =========================  ============
+
+``axi_awprot``, ``axi_arprot`` and ``axi_wstrb`` are not used. Every write is a full-word write.
+
+Photon lanes
+------------
+
+Lane i feeds partition i. A word moves at an edge where ``photon_valid[i]`` and ``photon_ready[i]`` are
+both high. ``photon_ready[i]`` is low while the core or partition i is in reset, and low again whenever
+the lane's two-entry skid is full.
+
+===========  ======  ==================================================
+bits         field   meaning
+===========  ======  ==================================================
+23           marker  1 for a shot-start token, 0 for a photon
+22 to 15     pixel   macro-pixel of the lane's partition, 0 to 255
+14 to 0      time    time bin, counted from the start of the shot
+===========  ======  ==================================================
+
+A token carries no photon and its other bits are ignored. The TDC sends one token on every lane for every
+shot, before that shot's photons and no earlier than the cycle after ``laser_shot`` is seen high. Within a
+lane and a pixel, photons of one shot arrive in order of time bin. A photon whose time bin is lower than a
+stored time stamp of its pixel makes no pair with that time stamp.
+
+Event output
+------------
+
+Up to two event words leave each cycle. ``event_valid[1]`` is high only while ``event_valid[0]`` is high.
+When ``event_ready`` is high at an edge, every valid word is taken. When it is low, the words and their
+valid bits hold. Events of one partition leave in the order of the photons that made them. The order
+between partitions is free, and a word of one partition may go in either half.
+
+===========  =========  =============================================================
+bits         field      meaning
+===========  =========  =============================================================
+14 to 0      time       time bin of the photon that closed the pair
+29 to 15     first      time bin of the matching candidate (the earlier photon)
+37 to 30     pixel      macro-pixel
+40 to 38     index      spacing index of the shot (the own spacing)
+48 to 41     shot       shot number, modulo 256
+50 to 49     partition  partition, equal to the photon lane
+63 to 51     zero
+===========  =========  =============================================================
+
+Laser port
+----------
+
+``laser_shot`` is high for the one cycle in which a shot is fired. ``laser_index`` and ``laser_spacing``
+change only in that cycle and hold until the next shot. ``laser_spacing`` is the core-domain copy of the
+spacing of ``laser_index``. All three are low or zero after a core reset.
+
+Register file
+-------------
+
+The register file is an AXI4-Lite slave in the ``axi_aclk`` domain with a 16-bit byte address and 32-bit
+data. Address bits 1 and 0 are ignored. It holds one write and one read at a time. A write is taken when
+``axi_awvalid`` and ``axi_wvalid`` are both high, on one edge for both channels. When a read and a write
+are both waiting, the write is taken first, and the read is taken on a later edge and sees the written
+value. ``axi_bvalid`` and ``axi_rvalid`` hold until their ready is high, and a ready held high takes exactly
+one beat. No channel accepts a transfer while ``axi_aresetn`` is in effect.
+
+A register access answers one ``axi_aclk`` cycle after it is taken. A window access goes to the core
+domain and answers within 40 ``axi_aclk`` cycles.
+
+Responses are ``OKAY`` (0) or ``SLVERR`` (2). A read with ``SLVERR`` returns zero data. SLVERR is returned
+for:
+
+- an address that no register or window maps;
+- a write to a read-only register or to the collision log;
+- a write to ``TOLERANCE`` or ``SPACING0`` to ``SPACING7`` while ``CONTROL.enable`` is 1, which leaves the
+  register unchanged;
+- a write of 0 or of more than 256 to ``SCHEDULE_LENGTH``, which leaves it unchanged;
+- a window access while the core is in reset, or one that a core reset cuts off.
+
+Registers
+~~~~~~~~~
+
+=======  ================  ======  ===========  =================================================
+address  name              access  reset        fields
+=======  ================  ======  ===========  =================================================
+0x0000   ``ID``            RO      0x4C50_4401  block identifier and version
+0x0004   ``CONTROL``       RW      0            bit 0 ``enable``
+0x0008   ``STATUS``        RO      see below    bit 0 ``running``, bit 1 ``drained``,
+                                                bit 2 ``core_reset``, bits 15 to 8 ``next_shot``
+0x000C   ``FLAGS``         W1C     0            sticky error flags, see below
+0x0010   ``HELD_SHOTS``    RW      0            bits 15 to 0, shots held back, saturating
+0x0014   ``SHOT_PERIOD``   RW      256          bits 15 to 0, core cycles from shot to shot
+0x0018   ``SCHEDULE_LENGTH`` RW    1            bits 8 to 0, entries in use, 1 to 256
+0x001C   ``THRESHOLD``     RW      255          bits 7 to 0
+0x0020   ``TOLERANCE``     RW      0            bits 14 to 0, in time bins
+0x0040   ``SPACING0``      RW      0            bits 14 to 0, in time bins; ``SPACINGk`` at 0x0040 + 4k
+=======  ================  ======  ===========  =================================================
+
+Unused bits read as zero and are ignored on write.
+
+``STATUS.running`` is 1 while the hop sequencer fires shots. ``STATUS.drained`` is 1 while the block is
+stopped and drained, which is when the core-domain copy follows the registers (plan, section Core-domain
+copy). ``STATUS.core_reset`` is 1 while the core is in reset. ``next_shot`` is the number of the next shot
+to fire. All STATUS fields are read through a timed path from the core domain and are at most two
+``axi_aclk`` cycles old. STATUS reads 0x4 while the core is in reset.
+
+``HELD_SHOTS`` counts shots that came due while the sequencer held them (plan, section Hop sequencer). A
+write sets it to the written value.
+
+``FLAGS``, each bit sticky until written with 1:
+
+=========  ===================  ==========================================================
+bits       name                 set when
+=========  ===================  ==========================================================
+0          ``no_slot``          no slot of a schedule entry qualified, so slot 0 was taken
+7 to 4     ``token_dropped``    partition p (bit 4+p) dropped a token on an empty spacing queue
+11 to 8    ``push_full``        partition p (bit 8+p) lost a spacing push on a full queue
+15 to 12   ``queue_flushed``    partition p (bit 12+p) closed queued shots that had no token
+=========  ===================  ==========================================================
+
+The register file and the core-domain copy hold exactly what was written. The copy is taken whole, so a
+read of a register can differ from the copy in use until the next load.
+
+Windows
+~~~~~~~
+
+===================  ==========================  ======  ==========================================
+address              window                      access  word
+===================  ==========================  ======  ==========================================
+0x1000 + 4e          schedule entry e, 0 to 255  RW      slot j in bits 4j+3 to 4j: bit 3 enable,
+                                                         bits 2 to 0 spacing index
+0x2000 + 8n          collision log entry n, low  RO      sums of spacings 0 to 3, 8 bits each
+0x2004 + 8n          collision log entry n, high RO      sums of spacings 4 to 7
+0x4000 + 0x400p      pair counts, partition p,   RW      count of spacing k in bits 4k+3 to 4k
++ 4x                 pixel x
+===================  ==========================  ======  ==========================================
+
+The SRAMs behind the windows are not cleared by any reset and hold unknown values after power-up.
+Software writes the schedule entries in use, and clears the counts it will read, before it enables the
+block.
+
+A read of a low log word returns bits 31 to 0 of the entry and captures bits 63 to 32 in a holding
+register. A read of any high log word returns the holding register, that is the high half of the entry
+most recently read through a low word. The two halves of one entry are therefore always of one write.
+The holding register is zero after a register-file reset.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - AXI write and read of one register waiting in the same cycle
+     - the write is taken first and the read returns the written value
+   * - schedule write and the sequencer's read of the same entry
+     - in the same core cycle the write goes first. The sequencer reads the entry of shot n in the cycle
+       after shot n-1 fires, so a write answered before shot n-1 fires is seen by shot n, and one answered
+       later is seen by shot n or by the next use of the entry (order free)
+   * - count access and a photon update of the same pixel
+     - the access is carried out at the count stage, in order with the partition's photon words. Each
+       photon word is counted wholly before or wholly after it, and none is lost. Which words of those in
+       flight come before is free
+   * - collision log write and an AXI read of the same entry
+     - in the same core cycle the write goes first. A read returns the entry before or after a write that
+       falls inside the access (order free), never a mixture
+   * - 64-bit log entry read in two halves
+     - the low read captures the high half, so both halves come from one write
+   * - events of different partitions
+     - order free, each partition in its own order
+   * - spacing or tolerance write while ``CONTROL.enable`` is 1
+     - SLVERR, no change
+   * - window access while the core is in reset
+     - SLVERR, nothing carried out
+   * - window access cut off by a core reset
+     - SLVERR. A write may or may not have been carried out before the reset. Nothing is carried out after
+       the reset
+   * - any access cut off by a register-file reset
+     - no response (the master is reset with the slave). Nothing is carried out after the reset
+   * - AXI access in the first cycle after a reset ends
+     - served normally, once its channel shows ready
+   * - photon offered in the first cycle after a reset ends
+     - taken once ``photon_ready`` is high, and processed normally
+
+Resets
+------
+
+Each reset is asserted low at its port at any time. It takes effect in the top's logic at the third edge
+of its domain's clock after the port falls, and is released at the third edge after the port rises. The
+partitions follow the top's core reset two ``clk`` edges later. Each reset must be held low for at least
+4 ``axi_aclk`` cycles (57.2 ns), so that both domains and every toggle pair see it.
+
+``rst_n`` alone clears the core domain and both partitions' logic, including the core-domain copy, the
+shot number, the held totals, the spacing queues and every queue. The register file keeps its contents. The
+copy is loaded again from the register file at the first core cycle after the release. No shot fires until
+every photon lane has been idle for ``SHOT_PERIOD`` cycles (plan, section Core-domain copy).
+
+``axi_aresetn`` alone clears the register file to its reset values, which disables the block. Shots already
+fired complete against the copy in use, and their events, counts and log entries are written as usual.
+
+Either reset clears both ends of the toggle pairs between the domains. A window access cut off by either
+reset is never carried out after the reset, and a reply whose request was cleared is dropped.
+
+Partition ports
+---------------
+
+The partition has its photon pins on its south edge and all others on its north edge. Every input is
+registered inside the partition and every output comes from a register, so each net between the levels
+runs flop to flop in one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - core clock, and the top's synchronized core reset
+   * - ``scan_enable``, ``test_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 2, 2
+     - scan
+   * - ``photon_valid``, ``photon_data``, ``photon_ready``
+     - in, in, out
+     - 1, 24, 1
+     - photon words from the top's skid (south edge); ``photon_ready`` is registered
+   * - ``window_spacing``, ``window_tolerance``
+     - in
+     - 120, 15
+     - the core-domain copy's spacings (spacing k in bits 15k+14 to 15k) and tolerance
+   * - ``push_valid``, ``push_index``, ``push_shot``
+     - in
+     - 1, 3, 8
+     - a fired shot's spacing index and number, into the spacing queue
+   * - ``close_valid``
+     - in
+     - 1
+     - closes every open shot (plan, section Shot closing)
+   * - ``event_valid``, ``event_data``
+     - out
+     - 1, 49
+     - an event word, bits 48 to 0 as at the top (the top adds the partition)
+   * - ``event_credit``
+     - in
+     - 1
+     - the top freed one entry of this partition's merge queue (4 entries)
+   * - ``summary_valid``, ``summary_totals``, ``summary_shot``
+     - out
+     - 1, 64, 8
+     - the per-shot totals of a closed shot, 8 bits a spacing as in the log
+   * - ``summary_credit``
+     - in
+     - 1
+     - the top freed one entry of this partition's summary queue (4 entries)
+   * - ``access_valid``, ``access_write``, ``access_pixel``, ``access_data``
+     - in
+     - 1, 1, 8, 32
+     - an access slot to the pair counts
+   * - ``access_reply_valid``, ``access_reply_data``
+     - out
+     - 1, 32
+     - the slot's reply, with the counts read (zero for a write)
+   * - ``idle``
+     - out
+     - 1
+     - no word in the port register, input queue or stages 3 to 8
+   * - ``token_dropped``, ``push_full``, ``queue_flushed``
+     - out
+     - 1, 1, 1
+     - one-cycle pulses that set the top's sticky flags

@@ -1,0 +1,43 @@
+// Single-port 256x64 SRAM with the read data registered at the pins.
+module lpd_sram_1p_256x64 (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [7:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data      // registered, one edge after the macro
+);
+
+  logic        read;
+  logic        store;
+  logic [63:0] macro_data;
+
+  assign read = enable & ~write;
+  assign store = enable & write;
+
+  RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (enable),
+    .A_WEN       (store),
+    .A_REN       (read),
+    .A_ADDR      (address),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_data),
+    .A_BM        ({64{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (8'd0),
+    .A_BIST_DIN  (64'd0),
+    .A_BIST_BM   (64'd0)
+  );
+
+  // The macro output settles late in the cycle, so this register takes it with no logic in between.
+  always_ff @(posedge clk) begin
+    read_data <= macro_data;
+  end
+
+endmodule
