@@ -241,21 +241,64 @@ for:
 Registers
 ~~~~~~~~~
 
-=======  ================  ======  ===========  =================================================
-address  name              access  reset        fields
-=======  ================  ======  ===========  =================================================
-0x0000   ``ID``            RO      0x4C50_4401  block identifier and version
-0x0004   ``CONTROL``       RW      0            bit 0 ``enable``
-0x0008   ``STATUS``        RO      see below    bit 0 ``running``, bit 1 ``drained``,
-                                                bit 2 ``core_reset``, bits 15 to 8 ``next_shot``
-0x000C   ``FLAGS``         W1C     0            sticky error flags, see below
-0x0010   ``HELD_SHOTS``    RW      0            bits 15 to 0, shots held back, saturating
-0x0014   ``SHOT_PERIOD``   RW      256          bits 15 to 0, core cycles from shot to shot
-0x0018   ``SCHEDULE_LENGTH`` RW    1            bits 8 to 0, entries in use, 1 to 256
-0x001C   ``THRESHOLD``     RW      255          bits 7 to 0
-0x0020   ``TOLERANCE``     RW      0            bits 14 to 0, in time bins
-0x0040   ``SPACING0``      RW      0            bits 14 to 0, in time bins; ``SPACINGk`` at 0x0040 + 4k
-=======  ================  ======  ===========  =================================================
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x4C50_4401
+     - block identifier and version
+   * - 0x0004
+     - ``CONTROL``
+     - RW
+     - 0
+     - bit 0 ``enable``
+   * - 0x0008
+     - ``STATUS``
+     - RO
+     - see below
+     - bit 0 ``running``, bit 1 ``drained``, bit 2 ``core_reset``, bits 15 to 8 ``next_shot``
+   * - 0x000C
+     - ``FLAGS``
+     - W1C
+     - 0
+     - sticky error flags, see below
+   * - 0x0010
+     - ``HELD_SHOTS``
+     - RW
+     - 0
+     - bits 15 to 0, shots held back, saturating
+   * - 0x0014
+     - ``SHOT_PERIOD``
+     - RW
+     - 256
+     - bits 15 to 0, core cycles from shot to shot
+   * - 0x0018
+     - ``SCHEDULE_LENGTH``
+     - RW
+     - 1
+     - bits 8 to 0, entries in use, 1 to 256
+   * - 0x001C
+     - ``THRESHOLD``
+     - RW
+     - 255
+     - bits 7 to 0
+   * - 0x0020
+     - ``TOLERANCE``
+     - RW
+     - 0
+     - bits 14 to 0, in time bins
+   * - 0x0040 + 4k
+     - ``SPACINGk``
+     - RW
+     - 0
+     - bits 14 to 0, spacing k in time bins, k = 0 to 7
 
 Unused bits read as zero and are ignored on write.
 
@@ -266,7 +309,8 @@ to fire. All STATUS fields are read through a timed path from the core domain an
 ``axi_aclk`` cycles old. STATUS reads 0x4 while the core is in reset.
 
 ``HELD_SHOTS`` counts shots that came due while the sequencer held them (plan, section Hop sequencer). A
-write sets it to the written value.
+write sets it to the written value, and wins over an increment in the same cycle. A ``FLAGS`` bit that is
+set in the cycle of a write that clears it stays set.
 
 ``FLAGS``, each bit sticky until written with 1:
 
@@ -285,16 +329,29 @@ read of a register can differ from the copy in use until the next load.
 Windows
 ~~~~~~~
 
-===================  ==========================  ======  ==========================================
-address              window                      access  word
-===================  ==========================  ======  ==========================================
-0x1000 + 4e          schedule entry e, 0 to 255  RW      slot j in bits 4j+3 to 4j: bit 3 enable,
-                                                         bits 2 to 0 spacing index
-0x2000 + 8n          collision log entry n, low  RO      sums of spacings 0 to 3, 8 bits each
-0x2004 + 8n          collision log entry n, high RO      sums of spacings 4 to 7
-0x4000 + 0x400p      pair counts, partition p,   RW      count of spacing k in bits 4k+3 to 4k
-+ 4x                 pixel x
-===================  ==========================  ======  ==========================================
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - window
+     - access
+     - word
+   * - 0x1000 + 4e
+     - schedule entry e, 0 to 255
+     - RW
+     - slot j in bits 4j+3 to 4j, with bit 3 of the slot the enable and bits 2 to 0 the spacing index
+   * - 0x2000 + 8n
+     - collision log entry n, low word
+     - RO
+     - sums of spacings 0 to 3, 8 bits each, spacing k in bits 8k+7 to 8k
+   * - 0x2004 + 8n
+     - collision log entry n, high word
+     - RO
+     - sums of spacings 4 to 7
+   * - 0x4000 + 0x400p + 4x
+     - pair counts of partition p, pixel x
+     - RW
+     - count of spacing k in bits 4k+3 to 4k
 
 The SRAMs behind the windows are not cleared by any reset and hold unknown values after power-up.
 Software writes the schedule entries in use, and clears the counts it will read, before it enables the
@@ -303,7 +360,8 @@ block.
 A read of a low log word returns bits 31 to 0 of the entry and captures bits 63 to 32 in a holding
 register. A read of any high log word returns the holding register, that is the high half of the entry
 most recently read through a low word. The two halves of one entry are therefore always of one write.
-The holding register is zero after a register-file reset.
+The holding register is zero after a register-file reset. A high-word read is answered from the holding
+register, with OKAY, even while the core is in reset.
 
 Where requests meet
 -------------------
@@ -349,7 +407,7 @@ Resets
 
 Each reset is asserted low at its port at any time. It takes effect in the top's logic at the third edge
 of its domain's clock after the port falls, and is released at the third edge after the port rises. The
-partitions follow the top's core reset two ``clk`` edges later. Each reset must be held low for at least
+partitions follow the top's core reset three ``clk`` edges later. Each reset must be held low for at least
 4 ``axi_aclk`` cycles (57.2 ns), so that both domains and every toggle pair see it.
 
 ``rst_n`` alone clears the core domain and both partitions' logic, including the core-domain copy, the

@@ -87,7 +87,9 @@ Shot n is fired only once shot n-2 has been closed by every partition and applie
 every partition has at most two open shots. Shot n-1 cannot be closed before shot n fires, because its
 closing token comes after shot n. The choice for shot n therefore depends only on shots 0 to n-2, whatever
 the timing of the lanes. A shot that comes due while it is held is fired as soon as it is allowed, and
-counts once in ``HELD_SHOTS``. The next shot comes due ``SHOT_PERIOD`` cycles after a shot fires.
+counts once in ``HELD_SHOTS``. The next shot comes due ``SHOT_PERIOD`` cycles after a shot fires. A
+``SHOT_PERIOD`` below 8 acts as 8, here and in the idle wait, because the schedule entry of the next shot
+is read in the cycle after a shot fires and is ready three cycles later.
 
 Core-domain copy
 ~~~~~~~~~~~~~~~~
@@ -103,9 +105,9 @@ The block is in one of three states:
 - Stopping. No shot is fired. The top waits until every photon lane has been idle (``photon_valid`` low)
   for ``SHOT_PERIOD`` consecutive cycles with every partition idle, then sends the close command and waits
   until every open shot is closed and applied.
-- Drained. The copy is loaded from the register file in every cycle. When ``CONTROL.enable`` is 1, the
-  copy is loaded once more and the block starts running: the entry pointer and held totals are cleared and
-  the first shot fires in the next cycle.
+- Drained. When ``CONTROL.enable`` is 1, the copy is loaded from the register file and the block starts
+  running. The entry pointer and held totals are cleared, schedule entry 0 is read, and the first shot
+  fires at the fourth edge after the start.
 
 A core reset starts in Stopping, with the copy loaded from the register file in the first cycle after the
 release. The idle wait therefore uses the programmed ``SHOT_PERIOD``, and a block that is enabled resumes
@@ -166,12 +168,12 @@ no throughput.
 Clocks, resets and modes
 ------------------------
 
-==========  ===========  ==========  ========  ==============================
-clock       port         ``func``    ``shift``  domain
-==========  ===========  ==========  ========  ==============================
-``clk``     ``clk``      7.142 ns    40 ns     everything but the register file
-``axi_aclk``  ``axi_aclk``  14.284 ns   40 ns     register file
-==========  ===========  ==========  ========  ==============================
+============  ============  ==========  ==========  =================================
+clock         port          ``func``    ``shift``   domain
+============  ============  ==========  ==========  =================================
+``clk``       ``clk``       7.142 ns    40 ns       everything but the register file
+``axi_aclk``  ``axi_aclk``  14.284 ns   40 ns       register file
+============  ============  ==========  ==========  =================================
 
 The two clocks come from one source and are edge-aligned at the block's pins. They are timed together with
 no synchronizer between them. Every other ``clk`` edge is an ``axi_aclk`` edge. A request from the register
@@ -186,8 +188,9 @@ Each reset is asserted and released in step with the clock of the domain it clea
 synchronizer samples the port, and its output, registered, drives the domain's reset. Assertion is
 synchronized as well as release, so that every signal seen by the other domain changes on a timed edge.
 The partition synchronizes the top's core reset again in the same way. The toggle pairs are cleared by a
-reset that combines both: ``rst_n`` and ``axi_aresetn`` are each synchronized into a domain, combined, and
-registered. In ``test_mode`` each synchronizer is bypassed by its port, so that scan shift cannot reset
+reset that combines both. Each domain registers the AND of the two synchronized resets, reading the other
+domain's over the timed path between the related clocks, so that no second synchronizer is needed and
+both ends of a pair enter and leave reset within one ``axi_aclk`` cycle of each other. In ``test_mode`` each synchronizer is bypassed by its port, so that scan shift cannot reset
 the logic.
 
 The minimum reset length is 4 ``axi_aclk`` cycles. A 2-stage synchronizer needs the port low across at
