@@ -467,14 +467,15 @@ runs flop to flop in one cycle.
      - in
      - 1
      - the top freed one entry of this partition's merge queue (4 entries)
-   * - ``summary_valid``, ``summary_totals``, ``summary_shot``
+   * - ``summary_valid``, ``summary_totals``
      - out
-     - 1, 64, 8
-     - the per-shot totals of a closed shot, 8 bits a spacing as in the log
+     - 1, 64
+     - the per-shot totals of a closed shot, 8 bits a spacing as in the log. Shots close in order, so
+       the top numbers them itself
    * - ``summary_credit``
      - in
      - 1
-     - the top freed one entry of this partition's summary queue (4 entries)
+     - the top freed one entry of this partition's summary queue (2 entries)
    * - ``access_valid``, ``access_write``, ``access_pixel``, ``access_data``
      - in
      - 1, 1, 8, 32

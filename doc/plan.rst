@@ -107,7 +107,7 @@ The block is in one of three states:
   until every open shot is closed and applied.
 - Drained. When ``CONTROL.enable`` is 1, the copy is loaded from the register file and the block starts
   running. The entry pointer and held totals are cleared, schedule entry 0 is read, and the first shot
-  fires at the fourth edge after the start.
+  fires at most 10 core cycles after the edge at which the enable write is taken.
 
 A core reset starts in Stopping, with the copy loaded from the register file in the first cycle after the
 release. The idle wait therefore uses the programmed ``SHOT_PERIOD``, and a block that is enabled resumes

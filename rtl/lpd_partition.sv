@@ -28,7 +28,6 @@ module lpd_partition #(
 
   output logic         summary_valid,
   output logic [63:0]  summary_totals,
-  output logic [7:0]   summary_shot,
   input  logic         summary_credit,
 
   input  logic         access_valid,
@@ -299,7 +298,6 @@ module lpd_partition #(
     .hit_difference   (hit_difference),
     .close_current    (close_current),
     .close_queued     (close_queued),
-    .close_shot       (spacing_shot),
     .count_read       (count_read),
     .count_address    (count_address),
     .class_valid      (class_valid),
@@ -311,7 +309,6 @@ module lpd_partition #(
     .class_foreign    (class_foreign),
     .summary_valid    (summary_valid),
     .summary_totals   (summary_totals),
-    .summary_shot     (summary_shot),
     .active           (classify_active)
   );
 

@@ -16,7 +16,6 @@ module lpd_partition_classify #(
 
   input  logic                   close_current,
   input  logic                   close_queued,
-  input  logic [7:0]             close_shot,
 
   output logic                   count_read,
   output logic [7:0]             count_address,
@@ -31,7 +30,6 @@ module lpd_partition_classify #(
 
   output logic                   summary_valid,
   output logic [63:0]            summary_totals,
-  output logic [7:0]             summary_shot,
 
   output logic                   active
 );
@@ -131,10 +129,8 @@ module lpd_partition_classify #(
   always_ff @(posedge clk) begin
     if (token_close | close_current) begin
       summary_totals <= totals;
-      summary_shot <= token_close ? class_event_data[48:41] : own_shot;
     end else if (close_queued) begin
       summary_totals <= 64'd0;
-      summary_shot <= close_shot;
     end
   end
 

@@ -132,7 +132,7 @@ module lpd_partition_issue (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       event_room <= 5'd16;
-      summary_room <= 3'd4;
+      summary_room <= 3'd2;
     end else begin
       event_room <= event_room - {4'd0, photon_issue} + {4'd0, release_free} + {4'd0, release_sent};
       summary_room <= summary_room - {2'd0, summary_take} + {2'd0, summary_credit};

@@ -71,7 +71,6 @@ module lpd_top (
   logic [3:0]        event_credit;
   logic [3:0]        summary_valid;
   logic [3:0][63:0]  summary_totals;
-  logic [3:0][7:0]   summary_shot;
   logic [3:0]        summary_credit;
   logic [3:0]        access_valid;
   logic              access_write;
@@ -129,7 +128,7 @@ module lpd_top (
 
   // Byte address bits, protection, strobes and the top's own scan inputs have no function in the RTL.
   logic unused;
-  assign unused = ^{axi_awaddr[1:0], axi_araddr[1:0], axi_awprot, axi_arprot, axi_wstrb, scan_in[10:8], summary_shot};
+  assign unused = ^{axi_awaddr[1:0], axi_araddr[1:0], axi_awprot, axi_arprot, axi_wstrb, scan_in[10:8]};
 
   // RESETS
   lpd_top_reset u_reset (
@@ -201,7 +200,6 @@ module lpd_top (
     .event_credit       (event_credit[0]),
     .summary_valid      (summary_valid[0]),
     .summary_totals     (summary_totals[0]),
-    .summary_shot       (summary_shot[0]),
     .summary_credit     (summary_credit[0]),
     .access_valid       (access_valid[0]),
     .access_write       (access_write),
@@ -236,7 +234,6 @@ module lpd_top (
     .event_credit       (event_credit[1]),
     .summary_valid      (summary_valid[1]),
     .summary_totals     (summary_totals[1]),
-    .summary_shot       (summary_shot[1]),
     .summary_credit     (summary_credit[1]),
     .access_valid       (access_valid[1]),
     .access_write       (access_write),
@@ -271,7 +268,6 @@ module lpd_top (
     .event_credit       (event_credit[2]),
     .summary_valid      (summary_valid[2]),
     .summary_totals     (summary_totals[2]),
-    .summary_shot       (summary_shot[2]),
     .summary_credit     (summary_credit[2]),
     .access_valid       (access_valid[2]),
     .access_write       (access_write),
@@ -306,7 +302,6 @@ module lpd_top (
     .event_credit       (event_credit[3]),
     .summary_valid      (summary_valid[3]),
     .summary_totals     (summary_totals[3]),
-    .summary_shot       (summary_shot[3]),
     .summary_credit     (summary_credit[3]),
     .access_valid       (access_valid[3]),
     .access_write       (access_write),

@@ -1,6 +1,7 @@
-// Four-entry queue whose head is always entry 0, so an empty queue loads its head directly.
+// Queue whose head is always entry 0, so an empty queue loads its head directly.
 module lpd_top_queue #(
-  parameter int WIDTH = 64
+  parameter int WIDTH = 64,
+  parameter int DEPTH = 4
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -11,16 +12,16 @@ module lpd_top_queue #(
   output logic [WIDTH-1:0] head_data
 );
 
-  logic [3:0]             valid;
-  logic [3:0][WIDTH-1:0]  entry;
-  logic [3:0]             kept_valid;
-  logic [3:0][WIDTH-1:0]  kept_data;
-  logic [3:0]             load;
+  logic [DEPTH-1:0]             valid;
+  logic [DEPTH-1:0][WIDTH-1:0]  entry;
+  logic [DEPTH-1:0]             kept_valid;
+  logic [DEPTH-1:0][WIDTH-1:0]  kept_data;
+  logic [DEPTH-1:0]             load;
 
   // SHIFT ON POP, PUSH INTO FIRST FREE ENTRY
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      if (i == 3) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (i == DEPTH - 1) begin
         kept_valid[i] = valid[i] & ~pop;
         kept_data[i] = entry[i];
       end else begin
@@ -28,7 +29,7 @@ module lpd_top_queue #(
         kept_data[i] = pop ? entry[i+1] : entry[i];
       end
     end
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < DEPTH; i++) begin
       if (i == 0) begin
         load[i] = push & ~kept_valid[i];
       end else begin
@@ -39,14 +40,14 @@ module lpd_top_queue #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid <= 4'b0000;
+      valid <= '0;
     end else begin
       valid <= kept_valid | load;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < DEPTH; i++) begin
       if (load[i]) begin
         entry[i] <= push_data;
       end else if (pop) begin

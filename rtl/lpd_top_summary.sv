@@ -44,9 +44,12 @@ module lpd_top_summary (
   );
 
   // SUMMARY QUEUES
+  // Two entries suffice: a partition hands in shot m only after shot m+1 fires, which needs shot m-1
+  // applied, so at most one summary of a partition waits here while the others catch up.
   for (genvar p = 0; p < 4; p++) begin : g_queue
     lpd_top_queue #(
-      .WIDTH (64)
+      .WIDTH (64),
+      .DEPTH (2)
     ) u_queue (
       .clk        (unit_clk),
       .rst_n      (rst_n),
