@@ -64,7 +64,8 @@ First round
        spacing
      - serious
      - the sequencer holds a shot while any partition has two open shots (four in the first plan, see
-       the second round, case 1), with sticky flags on push-full and pop-empty
+       the second round, case 1), so a push never meets a full queue. A token on an empty queue sets a
+       sticky flag
      - ``backpressure``: ``event_ready`` low for over four shot periods, ``HELD_SHOTS`` and every event's
        spacing checked
    * - 8

@@ -319,7 +319,7 @@ bits       name                 set when
 =========  ===================  ==========================================================
 0          ``no_slot``          no slot of a schedule entry qualified, so slot 0 was taken
 7 to 4     ``token_dropped``    partition p (bit 4+p) dropped a token on an empty spacing queue
-11 to 8    ``push_full``        partition p (bit 8+p) lost a spacing push on a full queue
+11 to 8    reserved             read zero
 15 to 12   ``queue_flushed``    partition p (bit 12+p) closed queued shots that had no token
 =========  ===================  ==========================================================
 
@@ -488,7 +488,7 @@ runs flop to flop in one cycle.
      - out
      - 1
      - no word in the port register, input queue or stages 3 to 8
-   * - ``token_dropped``, ``push_full``, ``queue_flushed``
+   * - ``token_dropped``, ``queue_flushed``
      - out
-     - 1, 1, 1
+     - 1, 1
      - one-cycle pulses that set the top's sticky flags

@@ -20,7 +20,7 @@ Shots and spacings
 Each shot is a pulse pair at one of eight spacings, hopped per shot so that other lidars do not alias. The
 hop sequencer fires a shot every ``SHOT_PERIOD`` core cycles while the block runs. For each shot it drives
 ``laser_shot``, the spacing index and the spacing in time bins, and pushes the index and the shot number
-into every partition's four-entry spacing queue. Shot numbers count from 0 after a core reset, go on
+into every partition's two-entry spacing queue. Shot numbers count from 0 after a core reset, go on
 across disable and enable, and wrap at 256.
 
 The TDC sends a shot-start token on every lane at the start of every shot. A partition pops its spacing
@@ -54,7 +54,8 @@ pixel's stored time stamps and clears its totals.
 - A token that meets an empty spacing queue is dropped and sets the partition's ``token_dropped`` flag.
   The photons behind it are dropped up to the next accepted token. The current shot stays open.
 - A photon that arrives while the partition has no current shot is dropped.
-- A push that meets a full spacing queue is lost and sets ``push_full``.
+- A push never meets a full queue. Shot n fires only after every partition has accepted the token of
+  shot n-1 (section Hop sequencer), so the queue holds at most the one shot just pushed.
 
 Shot closing
 ~~~~~~~~~~~~
