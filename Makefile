@@ -1,0 +1,172 @@
+NUM_CORES ?= 4
+CANDIDATE_DEPTH ?= 4
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+export PYTHON_EXE ?= python3
+export LPD_ROOT := $(CURDIR)
+export CANDIDATE_DEPTH
+
+include flow/kit.mk
+
+OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
+STAGE = $(PYTHON_EXE) flow/scripts/stage.py
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) FLOW_VARIANT=base
+
+# The default depth builds in build/lpd_partition, any other in a folder of its own.
+ifeq ($(CANDIDATE_DEPTH),4)
+PARTITION_DIR = build/lpd_partition
+else
+PARTITION_DIR = build/lpd_partition_depth$(CANDIDATE_DEPTH)
+endif
+TOP_DIR = build/lpd_top
+TECH_DIR = build/tech
+
+TECH_FILES = $(TECH_DIR)/dont_use.txt $(TECH_DIR)/clock_cells.txt $(TECH_DIR)/layer_rc.tcl $(TECH_DIR)/margins.tcl
+COMMON_TCL = flow/scripts/open.tcl $(TECH_FILES)
+
+PARTITION_SDC = flow/sdc/lpd_partition.func.sdc
+TOP_SDC = flow/sdc/lpd_top.func.sdc
+ABSTRACT_DIR = $(PARTITION_DIR)/abstract
+ABSTRACT_FILES = $(ABSTRACT_DIR)/lpd_partition.lef $(ABSTRACT_DIR)/lpd_partition_slow.lib $(ABSTRACT_DIR)/lpd_partition_fast.lib
+
+# Stage settings for openroad, read by flow/scripts/open.tcl
+PARTITION_ENV = DESIGN=lpd_partition BUILD=$(PARTITION_DIR) SDC=$(PARTITION_SDC) TECH=$(TECH_DIR) MACROS="$(PARTITION_MACROS)" \
+	SLOW_LIBS="$(STDCELL_SLOW_LIB) $(call sram_slow_lib,$(PARTITION_MACROS))" \
+	FAST_LIBS="$(STDCELL_FAST_LIB) $(call sram_fast_lib,$(PARTITION_MACROS))"
+TOP_ENV = DESIGN=lpd_top BUILD=$(TOP_DIR) SDC=$(TOP_SDC) TECH=$(TECH_DIR) MACROS="$(TOP_MACROS)" \
+	SLOW_LIBS="$(STDCELL_SLOW_LIB) $(call sram_slow_lib,$(TOP_MACROS)) $(ABSTRACT_DIR)/lpd_partition_slow.lib" \
+	FAST_LIBS="$(STDCELL_FAST_LIB) $(call sram_fast_lib,$(TOP_MACROS)) $(ABSTRACT_DIR)/lpd_partition_fast.lib"
+
+.PHONY: all tech synth-partition floorplan-partition scan-partition pdn-partition place-partition abstract-partition \
+	synth-top floorplan-top scan-top pdn-top place-top ci-place ci-place-selftest check-place-top clean-partition clean-top
+
+all: place-top
+
+# TECHNOLOGY
+tech:
+	@$(STAGE) --name tech --stamp $(TECH_DIR)/stamps/tech --log $(TECH_DIR)/generate.log \
+	  --input flow/tech/generate.py --input flow/tech/margins.tsv \
+	  --input $(KIT_DIR)/lef/sg13g2_tech.lef --input $(KIT_DIR)/lef/sg13g2_stdcell.lef \
+	  --input $(STDCELL_SLOW_LIB) --input $(KIT_DIR)/setRC.tcl --input $(KIT_DIR)/config.mk \
+	  $(addprefix --output ,$(TECH_FILES)) \
+	  -- $(PYTHON_EXE) flow/tech/generate.py $(TECH_DIR)
+
+# PARTITION
+PARTITION_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/lpd_partition/config.mk WORK_HOME=$(CURDIR)/$(PARTITION_DIR)/orfs
+
+synth-partition: tech
+	@$(STAGE) --name synth-partition --stamp $(PARTITION_DIR)/stamps/synth --log $(PARTITION_DIR)/logs/1_synth.log \
+	  $(addprefix --input ,$(shell $(PYTHON_EXE) flow/scripts/design_files.py designs/lpd_partition.json)) \
+	  --input designs/lpd_partition.json --input flow/lpd_partition/config.mk --input flow/kit.mk \
+	  --input $(PARTITION_SDC) --input flow/scripts/synth.sh --input flow/scripts/synth_cells.py $(addprefix --input ,$(TECH_FILES)) \
+	  --env CANDIDATE_DEPTH --output $(PARTITION_DIR)/1_synth.odb \
+	  -- sh flow/scripts/synth.sh "$(PARTITION_ORFS)" lpd_partition $(PARTITION_DIR)
+
+floorplan-partition: synth-partition
+	@$(STAGE) --name floorplan-partition --stamp $(PARTITION_DIR)/stamps/floorplan --log $(PARTITION_DIR)/logs/2_floorplan.log \
+	  --input $(PARTITION_DIR)/1_synth.odb --input $(PARTITION_SDC) --input flow/scripts/floorplan_partition.tcl \
+	  $(addprefix --input ,$(COMMON_TCL)) --output $(PARTITION_DIR)/2_floorplan.odb \
+	  -- env $(PARTITION_ENV) $(OPENROAD) flow/scripts/floorplan_partition.tcl
+
+scan-partition: floorplan-partition
+	@$(STAGE) --name scan-partition --stamp $(PARTITION_DIR)/stamps/scan --log $(PARTITION_DIR)/logs/2_scan.log \
+	  --input $(PARTITION_DIR)/2_floorplan.odb --input $(PARTITION_SDC) --input flow/scripts/scan.tcl \
+	  $(addprefix --input ,$(COMMON_TCL)) --output $(PARTITION_DIR)/2_scan.odb \
+	  -- env $(PARTITION_ENV) $(OPENROAD) flow/scripts/scan.tcl
+
+pdn-partition: scan-partition
+	@$(STAGE) --name pdn-partition --stamp $(PARTITION_DIR)/stamps/pdn --log $(PARTITION_DIR)/logs/2_pdn.log \
+	  --input $(PARTITION_DIR)/2_scan.odb --input $(PARTITION_SDC) --input flow/scripts/pdn_partition.tcl \
+	  $(addprefix --input ,$(COMMON_TCL)) --output $(PARTITION_DIR)/2_pdn.odb \
+	  -- env $(PARTITION_ENV) $(OPENROAD) flow/scripts/pdn_partition.tcl
+
+place-partition: pdn-partition
+	@$(STAGE) --name place-partition --stamp $(PARTITION_DIR)/stamps/place --log $(PARTITION_DIR)/logs/3_place.log \
+	  --input $(PARTITION_DIR)/2_pdn.odb --input $(PARTITION_SDC) --input flow/scripts/place.tcl \
+	  --input flow/scripts/report_place.tcl --input flow/scripts/pins_lpd_partition.tcl --input flow/scripts/scan_stitch.tcl \
+	  $(addprefix --input ,$(COMMON_TCL)) --output $(PARTITION_DIR)/3_place.odb \
+	  -- env $(PARTITION_ENV) $(OPENROAD) flow/scripts/place.tcl
+	@$(STAGE) --name image-partition --stamp $(PARTITION_DIR)/stamps/image --log $(PARTITION_DIR)/logs/3_image.log \
+	  --input $(PARTITION_DIR)/3_place.odb --input flow/scripts/image.tcl --output $(PARTITION_DIR)/reports/3_place.png \
+	  -- env $(PARTITION_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/scripts/image.tcl
+
+# One session for each corner, since with both loaded the fast view gets the slow clock-to-output.
+abstract-partition: place-partition
+	@$(STAGE) --name abstract-partition --stamp $(PARTITION_DIR)/stamps/abstract --log $(PARTITION_DIR)/logs/3_abstract.log \
+	  --input $(PARTITION_DIR)/3_place.odb --input $(PARTITION_SDC) --input flow/scripts/abstract.tcl \
+	  --input flow/scripts/abstract.sh $(addprefix --input ,$(COMMON_TCL)) $(addprefix --output ,$(ABSTRACT_FILES)) \
+	  -- env $(PARTITION_ENV) OPENROAD="$(OPENROAD)" sh flow/scripts/abstract.sh
+
+# TOP
+TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/lpd_top/config.mk WORK_HOME=$(CURDIR)/$(TOP_DIR)/orfs PARTITION_DIR=$(CURDIR)/$(PARTITION_DIR)
+
+synth-top: tech abstract-partition
+	@$(STAGE) --name synth-top --stamp $(TOP_DIR)/stamps/synth --log $(TOP_DIR)/logs/1_synth.log \
+	  $(addprefix --input ,$(shell $(PYTHON_EXE) flow/scripts/design_files.py designs/lpd_top.json)) \
+	  --input designs/lpd_top.json --input flow/lpd_top/config.mk --input flow/kit.mk $(addprefix --input ,$(ABSTRACT_FILES)) \
+	  --input $(TOP_SDC) --input flow/scripts/synth.sh --input flow/scripts/synth_cells.py $(addprefix --input ,$(TECH_FILES)) \
+	  --output $(TOP_DIR)/1_synth.odb \
+	  -- sh flow/scripts/synth.sh "$(TOP_ORFS)" lpd_top $(TOP_DIR)
+
+floorplan-top: synth-top
+	@$(STAGE) --name floorplan-top --stamp $(TOP_DIR)/stamps/floorplan --log $(TOP_DIR)/logs/2_floorplan.log \
+	  --input $(TOP_DIR)/1_synth.odb --input $(TOP_SDC) --input flow/scripts/floorplan_top.tcl \
+	  $(addprefix --input ,$(COMMON_TCL)) $(addprefix --input ,$(ABSTRACT_FILES)) --output $(TOP_DIR)/2_floorplan.odb \
+	  -- env $(TOP_ENV) $(OPENROAD) flow/scripts/floorplan_top.tcl
+
+scan-top: floorplan-top
+	@$(STAGE) --name scan-top --stamp $(TOP_DIR)/stamps/scan --log $(TOP_DIR)/logs/2_scan.log \
+	  --input $(TOP_DIR)/2_floorplan.odb --input $(TOP_SDC) --input flow/scripts/scan.tcl \
+	  $(addprefix --input ,$(COMMON_TCL)) $(addprefix --input ,$(ABSTRACT_FILES)) --output $(TOP_DIR)/2_scan.odb \
+	  -- env $(TOP_ENV) $(OPENROAD) flow/scripts/scan.tcl
+
+pdn-top: scan-top
+	@$(STAGE) --name pdn-top --stamp $(TOP_DIR)/stamps/pdn --log $(TOP_DIR)/logs/2_pdn.log \
+	  --input $(TOP_DIR)/2_scan.odb --input $(TOP_SDC) --input flow/scripts/pdn_top.tcl \
+	  $(addprefix --input ,$(COMMON_TCL)) $(addprefix --input ,$(ABSTRACT_FILES)) --output $(TOP_DIR)/2_pdn.odb \
+	  -- env $(TOP_ENV) $(OPENROAD) flow/scripts/pdn_top.tcl
+
+place-top: pdn-top
+	@$(STAGE) --name place-top --stamp $(TOP_DIR)/stamps/place --log $(TOP_DIR)/logs/3_place.log \
+	  --input $(TOP_DIR)/2_pdn.odb --input $(TOP_SDC) --input flow/scripts/place.tcl \
+	  --input flow/scripts/report_place.tcl --input flow/scripts/pins_lpd_top.tcl --input flow/scripts/scan_stitch.tcl \
+	  $(addprefix --input ,$(COMMON_TCL)) $(addprefix --input ,$(ABSTRACT_FILES)) \
+	  --output $(TOP_DIR)/3_place.odb \
+	  -- env $(TOP_ENV) $(OPENROAD) flow/scripts/place.tcl
+	@$(STAGE) --name image-top --stamp $(TOP_DIR)/stamps/image --log $(TOP_DIR)/logs/3_image.log \
+	  --input $(TOP_DIR)/3_place.odb --input flow/scripts/image.tcl --output $(TOP_DIR)/reports/3_place.png \
+	  -- env $(TOP_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/scripts/image.tcl
+
+# CI
+# The flow through global placement of the partition, held to the checks that a placed block must pass.
+ci-place: place-partition
+	@$(STAGE) --name ci-place --stamp $(PARTITION_DIR)/stamps/ci_place --log $(PARTITION_DIR)/logs/ci_place.log \
+	  --input $(PARTITION_DIR)/3_place.odb --input $(PARTITION_SDC) --input flow/scripts/check_place.tcl \
+	  $(addprefix --input ,$(COMMON_TCL)) --output $(PARTITION_DIR)/reports/ci_place.txt \
+	  -- env $(PARTITION_ENV) $(OPENROAD) flow/scripts/check_place.tcl
+	@cat $(PARTITION_DIR)/reports/ci_place.txt
+
+clean-partition:
+	rm -rf $(PARTITION_DIR)
+
+clean-top:
+	rm -rf $(TOP_DIR)
+
+# Shows that each check of ci-place fails on a database or SDC with one fault.
+ci-place-selftest: place-partition
+	@$(STAGE) --name ci-place-selftest --stamp $(PARTITION_DIR)/stamps/ci_place_selftest --log $(PARTITION_DIR)/logs/ci_place_selftest.log \
+	  --input $(PARTITION_DIR)/3_place.odb --input $(PARTITION_SDC) --input flow/scripts/check_place.tcl \
+	  --input flow/scripts/check_place_faults.tcl --input flow/scripts/check_place_selftest.sh $(addprefix --input ,$(COMMON_TCL)) \
+	  -- env $(PARTITION_ENV) OPENROAD="$(OPENROAD)" sh flow/scripts/check_place_selftest.sh
+	@cat $(PARTITION_DIR)/logs/ci_place_selftest.log
+
+# The same checks on the placed top.
+check-place-top: place-top
+	@$(STAGE) --name check-place-top --stamp $(TOP_DIR)/stamps/check_place --log $(TOP_DIR)/logs/check_place.log \
+	  --input $(TOP_DIR)/3_place.odb --input $(TOP_SDC) --input flow/scripts/check_place.tcl \
+	  $(addprefix --input ,$(COMMON_TCL)) $(addprefix --input ,$(ABSTRACT_FILES)) --output $(TOP_DIR)/reports/ci_place.txt \
+	  -- env $(TOP_ENV) $(OPENROAD) flow/scripts/check_place.tcl
+	@cat $(TOP_DIR)/reports/ci_place.txt
+
+include mk/checks.mk

@@ -1,0 +1,157 @@
+set stage_input 1_synth.odb
+source flow/scripts/open.tcl
+
+# ABC BUFFERS
+remove_buffers
+
+# AREA
+# Scan swaps every flop for its scan twin, and the tree, repair and hold buffers add about 20 % on this kit.
+set utilization 0.52
+set growth 1.20
+set flop_area [expr {[[[$tech getDb] findMaster sg13g2_dfrbpq_1] getArea] / double($dbu * $dbu)}]
+set scan_flop_area [expr {[[[$tech getDb] findMaster sg13g2_sdfrbpq_1] getArea] / double($dbu * $dbu)}]
+
+set cell_area 0.0
+set macro_area 0.0
+set flops 0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getArea] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+    if {[$master isSequential]} {
+      incr flops
+    }
+  }
+}
+set scan_area [expr {$flops * ($scan_flop_area - $flop_area)}]
+set planned_cell_area [expr {($cell_area + $scan_area) * $growth}]
+
+# CORE
+# The core is 3:2 upright. Width snaps to the site and height to the row.
+set site_width 0.48
+set row_height 3.78
+set core_area [expr {($planned_cell_area + $macro_area) / $utilization}]
+set core_width [expr {$site_width * round(sqrt($core_area / 1.5) / $site_width)}]
+set core_height [expr {$row_height * round(1.5 * $core_width / $row_height)}]
+set margin_x [expr {16 * $site_width}]
+set margin_y [expr {2 * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+# TRACKS
+# The platform's tracks miss the cells' grid (0.48 um sites, rows of nine 0.42 um tracks), so every
+# lower layer gets 0.48 um in x and 0.42 um in y.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# ROUTING LAYERS
+# The partition routes signals on Metal2 to Metal5. TopMetal1 carries its supply pins.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# TIE CELLS
+repair_tie_fanout -separation 5 [get_lib_pins -of_objects [get_lib_cells */sg13g2_tielo] -filter "direction == output"]
+repair_tie_fanout -separation 5 [get_lib_pins -of_objects [get_lib_cells */sg13g2_tiehi] -filter "direction == output"]
+
+# MACROS BY ROLE
+set candidate_macros {}
+set count_macro ""
+foreach inst $macros {
+  set name [$inst getName]
+  if {[regexp {^u_counts/} $name]} {
+    set count_macro $inst
+  } elseif {[regexp {^u_candidates/g_macro\\\[(\d+)\\\]} $name -> index]} {
+    lappend candidate_macros [list $index $inst]
+  } else {
+    error "macro $name belongs to neither the candidate store nor the pair counts"
+  }
+}
+set candidate_macros [lmap pair [lsort -integer -index 0 $candidate_macros] {lindex $pair 1}]
+if {$count_macro eq "" || [llength $candidate_macros] != 2} {
+  error "the floorplan places two candidate macros and one count macro, found [llength $candidate_macros] and [llength $count_macro]"
+}
+
+# BAND HEIGHTS
+# The candidate band holds the units between the two candidate macros. Its height gives those units the
+# same growth as above at 60 % local density. The count and event band takes the rest of the core.
+proc unit_area {module} {
+  set area 0
+  foreach inst [$module getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      set area [expr {$area + [[$inst getMaster] getArea]}]
+    }
+  }
+  foreach child [$module getChildren] {
+    set area [expr {$area + [unit_area [$child getMaster]]}]
+  }
+  return $area
+}
+set band_units {u_candidates u_window u_classify u_issue}
+set band_area 0.0
+foreach name $band_units {
+  set unit [$block findModInst $name]
+  if {$unit eq "NULL"} {
+    error "no unit $name for the candidate band"
+  }
+  set band_area [expr {$band_area + [unit_area [$unit getMaster]] / double($dbu * $dbu)}]
+}
+set band_height [expr {$row_height * ceil($band_area * $growth / (0.60 * $core_width) / $row_height)}]
+
+# MACRO PLACEMENT
+# Bottom to top: candidate macro 1 mirrored with pins north, the candidate band, candidate macro 0 with
+# pins south, the count macro mirrored with pins north and its back to candidate macro 0, then the count
+# and event band. All sit against the west edge, leaving the column to the east for the photon word and
+# the broadcast windows.
+set macro_width [expr {[[$count_macro getMaster] getWidth] / double($dbu)}]
+set macro_height [expr {[[$count_macro getMaster] getHeight] / double($dbu)}]
+set back_gap [expr {2 * $row_height}]
+set x0 $margin_x
+set y1 $margin_y
+set y0 [expr {$y1 + $row_height * ceil(($macro_height + $band_height) / $row_height)}]
+set y_count [expr {$y0 + $row_height * ceil(($macro_height + $back_gap) / $row_height)}]
+set column_width [expr {$core_width - $macro_width}]
+
+place_macro -macro_name [[lindex $candidate_macros 1] getName] -location [list $x0 $y1] -orientation MX
+place_macro -macro_name [[lindex $candidate_macros 0] getName] -location [list $x0 $y0] -orientation R0
+place_macro -macro_name [$count_macro getName] -location [list $x0 $y_count] -orientation MX
+foreach inst $macros {
+  $inst setPlacementStatus FIRM
+}
+
+# Halo rows are cut, and the gap between the backs of candidate macro 0 and the count macro is kept free of logic.
+set halo 10.0
+cut_rows -halo_width_x $halo -halo_width_y $halo
+set gap_bottom [expr {$y0 + $macro_height}]
+create_blockage -soft -region [list $x0 $gap_bottom [expr {$x0 + $macro_width + $halo}] $y_count]
+
+# REPORT
+set report [open $reports/2_floorplan.txt w]
+puts $report "cell_area_um2 [format %.0f $cell_area] (after removing ABC buffers, $flops flops)"
+puts $report "planned_cell_area_um2 [format %.0f $planned_cell_area] (scan [format %.0f $scan_area], growth $growth)"
+puts $report "macro_area_um2 [format %.0f $macro_area] ([llength $macros] macros)"
+puts $report "core_um [format %.2f $core_width] x [format %.2f $core_height]"
+puts $report "die_um [format %.2f $die_width] x [format %.2f $die_height]"
+puts $report "planned_utilization [format %.3f [expr {($planned_cell_area + $macro_area) / ($core_width * $core_height)}]]"
+puts $report "utilization_now [format %.3f [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]"
+puts $report "candidate_band_um [format %.2f $band_height] (units $band_units, [format %.0f $band_area] um2)"
+puts $report "count_band_um [format %.2f [expr {$margin_y + $core_height - $y_count - $macro_height}]]"
+puts $report "column_um [format %.2f $column_width]"
+foreach inst $macros {
+  set box [$inst getBBox]
+  puts $report "macro [$inst getName] [$inst getOrient] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]"
+}
+close $report
+puts [read [open $reports/2_floorplan.txt]]
+
+write_db $build/2_floorplan.odb

@@ -1,0 +1,62 @@
+# CLOCK
+create_clock -name clk -period 40.0 -waveform {0 20.0} [get_ports clk]
+
+set_clock_uncertainty -setup 0.2 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# SHIFT MODE
+
+# Scan shift with the root gate open and the reset synchronizer bypassed
+set_case_analysis 1 [get_ports {scan_enable test_mode}]
+
+# DRIVE AND LOAD
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports -filter "direction == input && name != clk" *]
+
+# The timing views leave the clock port undriven, since a driving cell there would be counted into every arc
+# and the top's own tree drives the pin. The view writer sets LPD_TIMING_VIEWS to 1.
+if {![info exists ::env(LPD_TIMING_VIEWS)] || $::env(LPD_TIMING_VIEWS) != 1} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports clk]
+}
+
+set_load 0.020 [all_outputs]
+
+# Shift ports get the top's 10 ns tester budget
+set outside 10.0
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# PHOTON PORT, SOUTH EDGE
+set photon_in [get_ports photon_* -filter "direction == input"]
+set photon_out [get_ports photon_* -filter "direction == output"]
+set_input_delay {*}$core -max $outside $photon_in
+set_input_delay {*}$core -min 0.0 $photon_in
+set_output_delay {*}$core -max $outside $photon_out
+set_output_delay {*}$core -min 0.0 $photon_out
+
+# NORTH EDGE: WINDOWS, PUSHES, EVENTS, SUMMARIES, ACCESS SLOTS, FLAGS, SCAN
+set north_in [get_ports -filter "direction == input && name !~ photon_* && name != clk && name != rst_n" *]
+set north_out [get_ports -filter "direction == output && name !~ photon_*" *]
+set_input_delay {*}$core -max $outside $north_in
+set_input_delay {*}$core -min 0.0 $north_in
+set_output_delay {*}$core -max $outside $north_out
+set_output_delay {*}$core -min 0.0 $north_out
+
+# RESET
+
+# rst_n is asynchronous. It gets the budget of its neighbours, so that the timer has a clock for every
+# input, and its set_max_delay below is the bound that holds it.
+set_input_delay {*}$core -max $outside [get_ports rst_n]
+set_input_delay {*}$core -min 0.0 [get_ports rst_n]
+
+# In test mode rst_n bypasses the synchronizer and reaches every register's reset pin, so half a shift cycle bounds it
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n]
+
+# The scan program changes the reset only while the clocks are stopped, so it has no hold requirement
+set_false_path -hold -from [get_ports rst_n]

@@ -1,0 +1,88 @@
+# CLOCKS
+
+# Both clocks shift at 25 MHz from one tester source, edge-aligned, so they are timed together
+create_clock -name clk -period 40.0 -waveform {0 20.0} [get_ports clk]
+create_clock -name axi_aclk -period 40.0 -waveform {0 20.0} [get_ports axi_aclk]
+
+set_clock_uncertainty -setup 0.2 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# SHIFT MODE
+
+# Scan shift with every clock gate open and the reset synchronizers bypassed
+set_case_analysis 1 [get_ports {scan_enable test_mode}]
+
+# DRIVE AND LOAD
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# Port delays count from the mean clock arrival at the registers once the tree is built
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set register [at_mean_arrival axi_aclk]
+
+# TEST PORTS, WEST EDGE
+set_input_delay {*}$core -max 10.0 [get_ports {scan_enable test_mode}]
+set_input_delay {*}$core -min 0.0 [get_ports {scan_enable test_mode}]
+
+# chains 0 to 9 run on clk, chain 10 on axi_aclk
+set_input_delay {*}$core -max 10.0 [get_ports {scan_in[9:0]}]
+set_input_delay {*}$core -min 0.0 [get_ports {scan_in[9:0]}]
+set_output_delay {*}$core -max 10.0 [get_ports {scan_out[9:0]}]
+set_output_delay {*}$core -min 0.0 [get_ports {scan_out[9:0]}]
+set_input_delay {*}$register -max 10.0 [get_ports {scan_in[10]}]
+set_input_delay {*}$register -min 0.0 [get_ports {scan_in[10]}]
+set_output_delay {*}$register -max 10.0 [get_ports {scan_out[10]}]
+set_output_delay {*}$register -min 0.0 [get_ports {scan_out[10]}]
+
+# PHOTON LANES, SOUTH EDGE
+set photon_in [get_ports {photon_valid* photon_data*}]
+set_input_delay {*}$core -max 10.0 $photon_in
+set_input_delay {*}$core -min 0.0 $photon_in
+set_output_delay {*}$core -max 10.0 [get_ports photon_ready*]
+set_output_delay {*}$core -min 0.0 [get_ports photon_ready*]
+
+# EVENT OUTPUT, NORTH EDGE
+set_output_delay {*}$core -max 10.0 [get_ports {event_valid* event_data*}]
+set_output_delay {*}$core -min 0.0 [get_ports {event_valid* event_data*}]
+set_input_delay {*}$core -max 10.0 [get_ports event_ready]
+set_input_delay {*}$core -min 0.0 [get_ports event_ready]
+
+# LASER PORT, EAST EDGE
+set_output_delay {*}$core -max 10.0 [get_ports laser_*]
+set_output_delay {*}$core -min 0.0 [get_ports laser_*]
+
+# AXI4-LITE, WEST EDGE
+set axi_in [get_ports axi_* -filter "direction == input && name != axi_aclk && name != axi_aresetn"]
+set axi_out [get_ports axi_* -filter "direction == output"]
+set_input_delay {*}$register -max 10.0 $axi_in
+set_input_delay {*}$register -min 0.0 $axi_in
+set_output_delay {*}$register -max 10.0 $axi_out
+set_output_delay {*}$register -min 0.0 $axi_out
+
+# RESETS
+
+# Both reset ports are asynchronous. Each gets the budget of its neighbours, so that the timer has a clock
+# for every input, and its set_max_delay below is the bound that holds it.
+set_input_delay {*}$core -max 10.0 [get_ports rst_n]
+set_input_delay {*}$core -min 0.0 [get_ports rst_n]
+set_input_delay {*}$register -max 10.0 [get_ports axi_aresetn]
+set_input_delay {*}$register -min 0.0 [get_ports axi_aresetn]
+
+# In test mode rst_n bypasses its synchronizer and reaches reset pins directly, so half a shift cycle bounds it
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n]
+
+# The scan program changes the reset only while the clocks are stopped, so it has no hold requirement
+set_false_path -hold -from [get_ports rst_n]
+
+# In test mode axi_aresetn bypasses its synchronizer and reaches reset pins directly, bounded like rst_n
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports axi_aresetn]
+
+# The scan program changes the reset only while the clocks are stopped, so it has no hold requirement
+set_false_path -hold -from [get_ports axi_aresetn]

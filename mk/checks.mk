@@ -1,0 +1,76 @@
+# SIGN-OFF CHECKS
+
+SIGNOFF ?= signoff
+CHECK_OPENROAD ?= openroad -exit -no_init -threads 4
+CHECKS_OUT ?= build/checks
+
+# Mutants join the bench checks once the bench passes: make ci CI_MUTANTS=1
+CI_MUTANTS ?= 0
+comma := ,
+BENCH_CHECKS := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+
+# Early checks read the placed partition and the synthesized top
+EARLY_PARTITION ?= build/lpd_partition/3_place.odb
+EARLY_TOP ?= build/lpd_top/1_synth.v
+
+.PHONY: lock bench bench-partition bench-top early-partition early-top signoff-partition signoff-top targets targets-bad ci
+
+lock:
+	$(SIGNOFF) lock
+
+bench: bench-partition bench-top
+
+bench-partition:
+	$(SIGNOFF) run signoff/lpd_partition.toml --only $(BENCH_CHECKS) --out $(CHECKS_OUT)/lpd_partition.bench
+
+bench-top:
+	$(SIGNOFF) run signoff/lpd_top.toml --only $(BENCH_CHECKS) --out $(CHECKS_OUT)/lpd_top.bench
+
+early-partition:
+	$(SIGNOFF) run signoff/lpd_partition.toml --early $(EARLY_PARTITION)
+
+early-top:
+	$(SIGNOFF) run signoff/lpd_top.toml --early $(EARLY_TOP)
+
+signoff-partition:
+	$(SIGNOFF) run signoff/lpd_partition.toml
+
+signoff-top:
+	$(SIGNOFF) run signoff/lpd_top.toml
+
+targets:
+	$(CHECK_OPENROAD) flow/check/targets.tcl
+
+# The same check must fail on a copy of the placed partition with a turned macro, no blockage between the
+# macros' backs and a photon pin on the north edge
+targets-bad:
+	CASE_OUTPUT=$(CHECKS_OUT)/targets_bad_floorplan.odb $(CHECK_OPENROAD) tests/cases/targets_bad_floorplan.tcl
+	! TARGETS_ODB=$(CHECKS_OUT)/targets_bad_floorplan.odb $(CHECK_OPENROAD) flow/check/targets.tcl \
+	    > $(CHECKS_OUT)/targets_bad.log 2>&1
+	cat $(CHECKS_OUT)/targets_bad.log
+	grep -q "^FAIL  macro_orientation" $(CHECKS_OUT)/targets_bad.log
+	grep -q "^FAIL  macro_gap" $(CHECKS_OUT)/targets_bad.log
+	grep -q "^FAIL  pin_sides: .*photon_valid not south" $(CHECKS_OUT)/targets_bad.log
+
+# CI
+
+# Each step runs to its end, so that one failure does not hide the next
+CI_STEPS ?= lock bench-partition bench-top ci-place early-partition targets targets-bad synth-top early-top
+
+ci:
+	@mkdir -p $(CHECKS_OUT)
+	@passed=0; failed=0; begin=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step > $(CHECKS_OUT)/ci.$$step.log 2>&1; then \
+	        verdict=PASS; passed=$$((passed + 1)); lines=6; \
+	    else \
+	        verdict=FAIL; failed=$$((failed + 1)); lines=40; \
+	    fi; \
+	    tail -n $$lines $(CHECKS_OUT)/ci.$$step.log; \
+	    echo "$$verdict $$step ($$(( $$(date +%s) - start )) s, log $(CHECKS_OUT)/ci.$$step.log)"; \
+	    echo; \
+	done; \
+	echo "ci took $$(( $$(date +%s) - begin )) s"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

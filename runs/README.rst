@@ -1,0 +1,11 @@
+Runs
+====
+
+``runs.csv`` has one row for each run that decided something. Setup WNS and TNS are read at the slow
+corner (1.08 V, 125 C) and hold WNS at the fast corner, all with the SDC's 5 % derates and uncertainty and
+with ideal clocks, since no run has a clock tree yet. Overflow is the global placer's final figure. Area
+is standard-cell area without macros or partitions, and cells counts every placed instance except macros.
+No run has been routed, so DRC reads "not run". Figures that rest on the partition's abstract (every top
+row) are estimates.
+
+The records beside this file give the tool's lines, the diagnosis, the fix and the figures before and after.

@@ -1,0 +1,60 @@
+include = "signoff/lpd_top.limits.toml"
+design = "designs/lpd_top.json"
+related_clocks = [["clk", "axi_aclk"]]
+
+[files]
+synth = "build/lpd_top/1_synth.v"
+odb = "build/lpd_top/6_final.odb"
+gds = "build/lpd_top/6_final.gds"
+
+# MACROS
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "lpd_partition"
+lef = "build/lpd_partition/abstract/lpd_partition.lef"
+gds = "build/lpd_partition/6_final.gds"
+lib = { slow = "build/lpd_partition/abstract/lpd_partition_slow.lib", typical = "build/lpd_partition/abstract/lpd_partition_typ.lib", fast = "build/lpd_partition/abstract/lpd_partition_fast.lib" }
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/lpd_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/lpd_top.shift.sdc"]
+
+# SCAN
+
+[[inserted]]
+hold = { scan_enable = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow replaces flops by scan flops and stitches the chains after synthesis; the RTL declares the scan ports and ties scan_out low"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_aresetn"]
+modes = ["func"]
+reason = "each reset port is synchronized in two stages in its own clock domain; the toggle pairs take both synchronized resets over timed paths between the related clocks"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_aresetn"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers, so that scan shift cannot reset the logic"
+
+[power]
+workload = "test=workload"
