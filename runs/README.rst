@@ -8,4 +8,5 @@ is standard-cell area without macros or partitions, and cells counts every place
 No run has been routed, so DRC reads "not run". Figures that rest on the partition's abstract (every top
 row) are estimates.
 
-The records beside this file give the tool's lines, the diagnosis, the fix and the figures before and after.
+The rows ``*_rtl_update`` repeat both levels on the latest RTL with the flow unchanged. The records beside
+this file give the tool's lines, the diagnosis, the fix and the figures before and after.

@@ -5,5 +5,7 @@ partition_place_scan_enable_after,lpd_partition,place,0.885,0.000,-0.156,0.100,n
 top_place_scan_chains_before,lpd_top,place,-0.494,-0.581,-0.410,0.099,not run,439168,26705
 top_place_scan_chains_after,lpd_top,place,-0.097,-0.182,-0.339,0.099,not run,439322,26676
 top_place_slew_margin_after,lpd_top,place,0.035,0.000,-0.339,0.099,not run,440266,26718
-partition_place_final,lpd_partition,place,0.972,0.000,-0.136,0.100,not run,313126,19760
-top_place_final,lpd_top,place,0.051,0.000,-0.356,0.099,not run,440607,26745
+partition_place_slew_margin_after,lpd_partition,place,0.972,0.000,-0.136,0.100,not run,313126,19760
+top_place_exact,lpd_top,place,0.051,0.000,-0.356,0.099,not run,440607,26745
+partition_place_rtl_update,lpd_partition,place,0.829,0.000,-0.180,0.099,not run,304748,19191
+top_place_rtl_update,lpd_top,place,0.290,0.000,-0.415,0.100,not run,380719,22903
