@@ -39,7 +39,6 @@ module lpd_partition #(
 
   output logic         idle,
   output logic         token_dropped,
-  output logic         push_full,
   output logic         queue_flushed
 );
 
@@ -83,8 +82,9 @@ module lpd_partition #(
   logic        issue_flag;
   logic [7:0]  issue_pixel;
   logic [14:0] issue_time;
+  logic        issue_photon;
+  logic [7:0]  issue_address;
   logic        issue_active;
-  logic        spacing_active;
 
   // candidate store
   logic                   slot_valid;
@@ -122,7 +122,9 @@ module lpd_partition #(
   logic        counts_active;
   logic        events_active;
 
-  // Scan chains are inserted after synthesis.
+  // Scan chains are inserted after synthesis, so the scan inputs have no function in the RTL.
+  logic unused;
+  assign unused = ^{scan_enable, scan_in};
   assign scan_out = 2'b00;
 
   // RESET AND ROOT CLOCK GATE
@@ -136,8 +138,8 @@ module lpd_partition #(
   // The port registers wake the gate in the cycle before the gated logic takes their word.
   // The gate is also open during reset, so that the gated flops are cleared on a clock edge
   // even where the reset was already low when the clock started.
-  assign pipeline_busy = issue_valid | candidates_busy | window_busy | class_valid;
-  assign gate_enable = ~reset_n | wake | issue_active | spacing_active | pipeline_busy | classify_active | counts_active | events_active;
+  assign pipeline_busy = candidates_busy | window_busy | class_valid;
+  assign gate_enable = ~reset_n | wake | issue_active | pipeline_busy | classify_active | counts_active | events_active;
 
   lpd_clock_gate u_root_gate (
     .clk       (clk),
@@ -212,6 +214,8 @@ module lpd_partition #(
     .issue_flag     (issue_flag),
     .issue_pixel    (issue_pixel),
     .issue_time     (issue_time),
+    .issue_photon   (issue_photon),
+    .issue_address  (issue_address),
     .token_dropped  (token_dropped),
     .queue_flushed  (queue_flushed),
     .active         (issue_active)
@@ -227,9 +231,7 @@ module lpd_partition #(
     .pop        (spacing_pop),
     .empty      (spacing_empty),
     .head_index (spacing_index),
-    .head_shot  (spacing_shot),
-    .push_full  (push_full),
-    .active     (spacing_active)
+    .head_shot  (spacing_shot)
   );
 
   // CANDIDATE STORE
@@ -244,6 +246,8 @@ module lpd_partition #(
     .issue_flag      (issue_flag),
     .issue_pixel     (issue_pixel),
     .issue_time      (issue_time),
+    .issue_photon    (issue_photon),
+    .issue_address   (issue_address),
     .slot_valid      (slot_valid),
     .slot_token      (slot_token),
     .slot_access     (slot_access),

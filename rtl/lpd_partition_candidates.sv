@@ -11,6 +11,8 @@ module lpd_partition_candidates #(
   input  logic                   issue_flag,
   input  logic [7:0]             issue_pixel,
   input  logic [14:0]            issue_time,
+  input  logic                   issue_photon,
+  input  logic [7:0]             issue_address,
 
   output logic                   slot_valid,
   output logic                   slot_token,
@@ -32,16 +34,15 @@ module lpd_partition_candidates #(
   logic [255:0] shot_valid;
   logic         clear;
 
-  // read stage, cycle 4
+  // lookup stage, cycle 3
   logic        lookup_valid;
   logic        lookup_token;
   logic        lookup_access;
   logic        lookup_flag;
-  logic        lookup_current;
   logic [7:0]  lookup_pixel;
   logic [14:0] lookup_time;
 
-  // merge stage, cycle 5
+  // merge stage, cycle 4
   logic        merge_valid;
   logic        merge_token;
   logic        merge_access;
@@ -56,7 +57,6 @@ module lpd_partition_candidates #(
   logic [7:0]             written_pixel;
   logic [DEPTH-1:0][15:0] written_slots;
 
-  logic                   issue_photon;
   logic                   read_enable;
   logic                   slot_photon;
   logic                   near_match;
@@ -68,23 +68,22 @@ module lpd_partition_candidates #(
   logic [DEPTH-1:0]       old_valid;
   logic [DEPTH-1:0][14:0] old_time;
 
-  assign issue_photon = issue_valid & ~issue_token & ~issue_access;
   assign merge_photon = merge_valid & ~merge_token & ~merge_access;
   assign slot_photon = slot_valid & ~slot_token & ~slot_access;
 
-  // An accepted token clears the shot-valid array at its cycle 5.
+  // An accepted token clears the shot-valid array at its cycle 5, with the slot updates.
   assign clear = merge_valid & merge_token;
 
   // MACROS
   // The macro has no conflict handling between its ports, so a read of the address being
   // written at the same edge is left out. That word takes its candidates from the bypass.
-  assign read_enable = issue_photon & ~(merge_photon & (merge_pixel == issue_pixel));
+  assign read_enable = issue_photon & ~(merge_photon & (merge_pixel == issue_address));
 
   for (genvar m = 0; m < MACROS; m++) begin : g_macro
     lpd_sram_2p_256x32 u_sram (
       .clk           (clk),
       .read_enable   (read_enable),
-      .read_address  (issue_pixel),
+      .read_address  (issue_address),
       .read_data     (read_data[m]),
       .write_enable  (merge_photon),
       .write_address (merge_pixel),
@@ -92,8 +91,9 @@ module lpd_partition_candidates #(
     );
   end
 
-  // READ STAGE
-  // A word read before the clear and still in cycle 3 or 4 when it happens sees no candidates.
+  // LOOKUP AND MERGE STAGES
+  // The shot-valid read is issued with the macro read and registered a cycle later. The one
+  // word behind a token reads before the clear, so it is forced to no candidates here.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lookup_valid <= 1'b0;
@@ -110,13 +110,12 @@ module lpd_partition_candidates #(
     lookup_flag <= issue_flag;
     lookup_pixel <= issue_pixel;
     lookup_time <= issue_time;
-    lookup_current <= shot_valid[issue_pixel] & ~clear;
     merge_token <= lookup_token;
     merge_access <= lookup_access;
     merge_flag <= lookup_flag;
     merge_pixel <= lookup_pixel;
     merge_time <= lookup_time;
-    merge_current <= lookup_current & ~clear;
+    merge_current <= shot_valid[lookup_pixel] & ~clear;
   end
 
   // SHOT-VALID ARRAY

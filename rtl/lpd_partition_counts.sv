@@ -21,7 +21,7 @@ module lpd_partition_counts (
 
   logic [31:0] read_data;
 
-  // update stage, cycle 10
+  // update stage, cycle 9
   logic        update_valid;
   logic        update_access;
   logic        update_write;

@@ -30,6 +30,8 @@ module lpd_partition_issue (
   output logic        issue_flag,    // token closes a shot, or access writes
   output logic [7:0]  issue_pixel,   // shot number on a token
   output logic [14:0] issue_time,    // spacing index in bits 2 to 0 on a token
+  output logic        issue_photon,
+  output logic [7:0]  issue_address, // candidate read address
 
   output logic        token_dropped,
   output logic        queue_flushed,
@@ -57,7 +59,6 @@ module lpd_partition_issue (
   logic       summary_open;
 
   logic slot_free;
-  logic photon_issue;
   logic photon_drop;
   logic token_accept;
   logic token_drop;
@@ -74,11 +75,11 @@ module lpd_partition_issue (
   // An access slot takes the issue cycle, and nothing else issues while a close is pending.
   assign slot_free = head_valid & ~access_valid & ~close_pending;
   assign summary_open = summary_room != 3'd0;
-  assign photon_issue = slot_free & ~head_token & has_current & ~dropping & (event_room != 5'd0);
+  assign issue_photon = slot_free & ~head_token & has_current & ~dropping & (event_room != 5'd0);
   assign photon_drop = slot_free & ~head_token & ~(has_current & ~dropping);
   assign token_accept = slot_free & head_token & ~spacing_empty & (~has_current | summary_open);
   assign token_drop = slot_free & head_token & spacing_empty;
-  assign head_taken = photon_issue | photon_drop | token_accept | token_drop;
+  assign head_taken = issue_photon | photon_drop | token_accept | token_drop;
 
   // QUEUE
   assign queue_read = head_taken & head_queued;
@@ -134,35 +135,34 @@ module lpd_partition_issue (
       event_room <= 5'd16;
       summary_room <= 3'd2;
     end else begin
-      event_room <= event_room - {4'd0, photon_issue} + {4'd0, release_free} + {4'd0, release_sent};
+      event_room <= event_room - {4'd0, issue_photon} + {4'd0, release_free} + {4'd0, release_sent};
       summary_room <= summary_room - {2'd0, summary_take} + {2'd0, summary_credit};
     end
   end
 
-  // ISSUE REGISTER
+  // ISSUE
+  // The issued word goes straight to the candidate macros' address pins and into the lookup
+  // register, with no register between. The address is the head's pixel field alone.
+  assign issue_valid = access_valid | issue_photon | token_accept;
+  assign issue_token = token_accept;
+  assign issue_access = access_valid;
+  assign issue_address = head_word[22:15];
+  assign issue_flag = access_valid ? access_write : has_current;
+  assign issue_pixel = access_valid ? access_pixel : (token_accept ? spacing_shot : head_word[22:15]);
+  assign issue_time[14:3] = head_word[14:3];
+  assign issue_time[2:0] = token_accept ? spacing_index : head_word[2:0];
+
+  // FLAG PULSES
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      issue_valid <= 1'b0;
-      issue_token <= 1'b0;
-      issue_access <= 1'b0;
       token_dropped <= 1'b0;
       queue_flushed <= 1'b0;
     end else begin
-      issue_valid <= access_valid | photon_issue | token_accept;
-      issue_token <= token_accept;
-      issue_access <= access_valid;
       token_dropped <= token_drop;
       queue_flushed <= close_queued;
     end
   end
 
-  always_ff @(posedge clk) begin
-    issue_flag <= access_valid ? access_write : has_current;
-    issue_pixel <= access_valid ? access_pixel : (token_accept ? spacing_shot : head_word[22:15]);
-    issue_time[14:3] <= head_word[14:3];
-    issue_time[2:0] <= token_accept ? spacing_index : head_word[2:0];
-  end
-
-  assign active = head_queued | close_pending | issue_valid | token_dropped | queue_flushed;
+  assign active = head_queued | close_pending | token_dropped | queue_flushed;
 
 endmodule

@@ -80,7 +80,6 @@ module lpd_top (
   logic [3:0][31:0]  access_reply_data;
   logic [3:0]        partition_idle;
   logic [3:0]        token_dropped;
-  logic [3:0]        push_full;
   logic [3:0]        queue_flushed;
 
   // register file
@@ -108,7 +107,7 @@ module lpd_top (
   logic         drained;
   logic         start;
   logic         shots_closed;
-  logic [15:0]  flag_set;
+  logic [8:0]   flag_set;
 
   // sequencer and summary
   logic        apply_valid;
@@ -209,7 +208,6 @@ module lpd_top (
     .access_reply_data  (access_reply_data[0]),
     .idle               (partition_idle[0]),
     .token_dropped      (token_dropped[0]),
-    .push_full          (push_full[0]),
     .queue_flushed      (queue_flushed[0])
   );
 
@@ -243,7 +241,6 @@ module lpd_top (
     .access_reply_data  (access_reply_data[1]),
     .idle               (partition_idle[1]),
     .token_dropped      (token_dropped[1]),
-    .push_full          (push_full[1]),
     .queue_flushed      (queue_flushed[1])
   );
 
@@ -277,7 +274,6 @@ module lpd_top (
     .access_reply_data  (access_reply_data[2]),
     .idle               (partition_idle[2]),
     .token_dropped      (token_dropped[2]),
-    .push_full          (push_full[2]),
     .queue_flushed      (queue_flushed[2])
   );
 
@@ -311,7 +307,6 @@ module lpd_top (
     .access_reply_data  (access_reply_data[3]),
     .idle               (partition_idle[3]),
     .token_dropped      (token_dropped[3]),
-    .push_full          (push_full[3]),
     .queue_flushed      (queue_flushed[3])
   );
 
@@ -359,7 +354,6 @@ module lpd_top (
     .close_valid              (close_valid),
     .no_slot                  (no_slot),
     .token_dropped            (token_dropped),
-    .push_full                (push_full),
     .queue_flushed            (queue_flushed),
     .flag_set                 (flag_set)
   );

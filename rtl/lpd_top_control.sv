@@ -29,9 +29,8 @@ module lpd_top_control (
 
   input  logic         no_slot,
   input  logic [3:0]   token_dropped,
-  input  logic [3:0]   push_full,
   input  logic [3:0]   queue_flushed,
-  output logic [15:0]  flag_set             // each set for two cycles, so an axi_aclk edge sees it
+  output logic [8:0]   flag_set             // each set for two cycles, so an axi_aclk edge sees it
 );
 
   localparam logic [1:0] STOPPING = 2'd0;
@@ -47,10 +46,10 @@ module lpd_top_control (
   logic        quiet;
   logic [15:0] quiet_count;
   logic        close_sent;
-  logic [15:0] flag_pulse;
-  logic [15:0] flag_first;
+  logic [8:0]  flag_pulse;
+  logic [8:0]  flag_first;
 
-  assign flag_pulse = {queue_flushed, push_full, token_dropped, 3'b000, no_slot};
+  assign flag_pulse = {queue_flushed, token_dropped, no_slot};
 
   // UNIT CLOCK GATE
   // Drained with the block disabled and no flag is the idle state.
@@ -155,8 +154,8 @@ module lpd_top_control (
   // FLAG STRETCH
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      flag_first <= 16'd0;
-      flag_set <= 16'd0;
+      flag_first <= 9'd0;
+      flag_set <= 9'd0;
     end else begin
       flag_first <= flag_pulse;
       flag_set <= flag_pulse | flag_first;

@@ -28,7 +28,7 @@ module lpd_top_regfile (
   input  logic         running,
   input  logic         drained,
   input  logic [7:0]   next_shot,
-  input  logic [15:0]  flag_set,
+  input  logic [8:0]   flag_set,           // queue_flushed, token_dropped, no_slot
   input  logic         held_toggle,
 
   output logic         control_enable,
@@ -93,7 +93,8 @@ module lpd_top_regfile (
   logic [31:0] read_value;
 
   logic        flag_no_slot;
-  logic [11:0] flag_partition;
+  logic [3:0]  flag_dropped;
+  logic [3:0]  flag_flushed;
   logic [15:0] flags;
   logic [15:0] held_shots;
   logic        held_seen;
@@ -229,7 +230,8 @@ module lpd_top_regfile (
     if (!rst_n) begin
       control_enable <= 1'b0;
       flag_no_slot <= 1'b0;
-      flag_partition <= 12'd0;
+      flag_dropped <= 4'd0;
+      flag_flushed <= 4'd0;
       held_shots <= 16'd0;
       shot_period <= 16'd256;
       schedule_length <= 9'd1;
@@ -260,10 +262,12 @@ module lpd_top_regfile (
       // A flag raised in the cycle of its clearing write stays set.
       if (write_ok & select_flags) begin
         flag_no_slot <= (flag_no_slot & ~request_data[0]) | flag_set[0];
-        flag_partition <= (flag_partition & ~request_data[15:4]) | flag_set[15:4];
+        flag_dropped <= (flag_dropped & ~request_data[7:4]) | flag_set[4:1];
+        flag_flushed <= (flag_flushed & ~request_data[15:12]) | flag_set[8:5];
       end else begin
         flag_no_slot <= flag_no_slot | flag_set[0];
-        flag_partition <= flag_partition | flag_set[15:4];
+        flag_dropped <= flag_dropped | flag_set[4:1];
+        flag_flushed <= flag_flushed | flag_set[8:5];
       end
 
       // A write of HELD_SHOTS wins over a held shot counted in the same cycle.
@@ -280,7 +284,7 @@ module lpd_top_regfile (
     end
   end
 
-  assign flags = {flag_partition, 3'b000, flag_no_slot};
+  assign flags = {flag_flushed, 4'd0, flag_dropped, 3'd0, flag_no_slot};
 
   // READ DATA
   always_comb begin
