@@ -1,6 +1,6 @@
 // Hardened partition: pulse-pair discrimination for one photon lane of 256 macro-pixels.
 module lpd_partition #(
-  parameter int CANDIDATE_DEPTH = 4
+  parameter int CANDIDATE_DEPTH = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,
