@@ -1,5 +1,5 @@
 NUM_CORES ?= 4
-CANDIDATE_DEPTH ?= 4
+CANDIDATE_DEPTH ?= 6
 
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
@@ -14,7 +14,7 @@ STAGE = $(PYTHON_EXE) flow/scripts/stage.py
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) FLOW_VARIANT=base
 
 # The default depth builds in build/lpd_partition, any other in a folder of its own.
-ifeq ($(CANDIDATE_DEPTH),4)
+ifeq ($(CANDIDATE_DEPTH),6)
 PARTITION_DIR = build/lpd_partition
 else
 PARTITION_DIR = build/lpd_partition_depth$(CANDIDATE_DEPTH)
@@ -28,17 +28,19 @@ COMMON_TCL = flow/scripts/open.tcl $(TECH_FILES)
 PARTITION_SDC = flow/sdc/lpd_partition.func.sdc
 TOP_SDC = flow/sdc/lpd_top.func.sdc
 ABSTRACT_DIR = $(PARTITION_DIR)/abstract
-ABSTRACT_FILES = $(ABSTRACT_DIR)/lpd_partition.lef $(ABSTRACT_DIR)/lpd_partition_slow.lib $(ABSTRACT_DIR)/lpd_partition_fast.lib
+ABSTRACT_FILES = $(ABSTRACT_DIR)/lpd_partition.lef $(ABSTRACT_DIR)/lpd_partition_slow.lib $(ABSTRACT_DIR)/lpd_partition_fast.lib \
+	$(ABSTRACT_DIR)/lpd_partition_typ.lib
 
 # Stage settings for openroad, read by flow/scripts/open.tcl
 PARTITION_ENV = DESIGN=lpd_partition BUILD=$(PARTITION_DIR) SDC=$(PARTITION_SDC) TECH=$(TECH_DIR) MACROS="$(PARTITION_MACROS)" \
 	SLOW_LIBS="$(STDCELL_SLOW_LIB) $(call sram_slow_lib,$(PARTITION_MACROS))" \
-	FAST_LIBS="$(STDCELL_FAST_LIB) $(call sram_fast_lib,$(PARTITION_MACROS))"
+	FAST_LIBS="$(STDCELL_FAST_LIB) $(call sram_fast_lib,$(PARTITION_MACROS))" \
+	TYP_LIBS="$(STDCELL_TYP_LIB) $(call sram_typ_lib,$(PARTITION_MACROS))"
 TOP_ENV = DESIGN=lpd_top BUILD=$(TOP_DIR) SDC=$(TOP_SDC) TECH=$(TECH_DIR) MACROS="$(TOP_MACROS)" \
 	SLOW_LIBS="$(STDCELL_SLOW_LIB) $(call sram_slow_lib,$(TOP_MACROS)) $(ABSTRACT_DIR)/lpd_partition_slow.lib" \
 	FAST_LIBS="$(STDCELL_FAST_LIB) $(call sram_fast_lib,$(TOP_MACROS)) $(ABSTRACT_DIR)/lpd_partition_fast.lib"
 
-.PHONY: all tech synth-partition floorplan-partition scan-partition pdn-partition place-partition abstract-partition \
+.PHONY: all tech synth-partition floorplan-partition scan-partition pdn-partition place-partition cts-partition abstract-partition \
 	synth-top floorplan-top scan-top pdn-top place-top ci-place ci-place-selftest check-place-top clean-partition clean-top
 
 all: place-top
@@ -84,19 +86,26 @@ pdn-partition: scan-partition
 place-partition: pdn-partition
 	@$(STAGE) --name place-partition --stamp $(PARTITION_DIR)/stamps/place --log $(PARTITION_DIR)/logs/3_place.log \
 	  --input $(PARTITION_DIR)/2_pdn.odb --input $(PARTITION_SDC) --input flow/scripts/place.tcl \
-	  --input flow/scripts/report_place.tcl --input flow/scripts/pins_lpd_partition.tcl --input flow/scripts/scan_stitch.tcl \
+	  --input flow/scripts/report_stage.tcl --input flow/scripts/pins_lpd_partition.tcl --input flow/scripts/scan_stitch.tcl \
 	  $(addprefix --input ,$(COMMON_TCL)) --output $(PARTITION_DIR)/3_place.odb \
 	  -- env $(PARTITION_ENV) $(OPENROAD) flow/scripts/place.tcl
 	@$(STAGE) --name image-partition --stamp $(PARTITION_DIR)/stamps/image --log $(PARTITION_DIR)/logs/3_image.log \
 	  --input $(PARTITION_DIR)/3_place.odb --input flow/scripts/image.tcl --output $(PARTITION_DIR)/reports/3_place.png \
 	  -- env $(PARTITION_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/scripts/image.tcl
 
-# One session for each corner, since with both loaded the fast view gets the slow clock-to-output.
+cts-partition: place-partition
+	@$(STAGE) --name cts-partition --stamp $(PARTITION_DIR)/stamps/cts --log $(PARTITION_DIR)/logs/4_cts.log \
+	  --input $(PARTITION_DIR)/3_place.odb --input $(PARTITION_SDC) --input flow/scripts/cts.tcl \
+	  --input flow/scripts/report_clock.tcl --input flow/scripts/report_stage.tcl \
+	  $(addprefix --input ,$(COMMON_TCL)) --output $(PARTITION_DIR)/4_cts.odb \
+	  -- env $(PARTITION_ENV) $(OPENROAD) flow/scripts/cts.tcl
+
+# One session for each corner, since with several loaded the fast view gets the slow clock-to-output.
 abstract-partition: place-partition
 	@$(STAGE) --name abstract-partition --stamp $(PARTITION_DIR)/stamps/abstract --log $(PARTITION_DIR)/logs/3_abstract.log \
 	  --input $(PARTITION_DIR)/3_place.odb --input $(PARTITION_SDC) --input flow/scripts/abstract.tcl \
 	  --input flow/scripts/abstract.sh $(addprefix --input ,$(COMMON_TCL)) $(addprefix --output ,$(ABSTRACT_FILES)) \
-	  -- env $(PARTITION_ENV) OPENROAD="$(OPENROAD)" sh flow/scripts/abstract.sh
+	  -- env $(PARTITION_ENV) LPD_TIMING_VIEWS=1 OPENROAD="$(OPENROAD)" sh flow/scripts/abstract.sh
 
 # TOP
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/lpd_top/config.mk WORK_HOME=$(CURDIR)/$(TOP_DIR)/orfs PARTITION_DIR=$(CURDIR)/$(PARTITION_DIR)
@@ -130,7 +139,7 @@ pdn-top: scan-top
 place-top: pdn-top
 	@$(STAGE) --name place-top --stamp $(TOP_DIR)/stamps/place --log $(TOP_DIR)/logs/3_place.log \
 	  --input $(TOP_DIR)/2_pdn.odb --input $(TOP_SDC) --input flow/scripts/place.tcl \
-	  --input flow/scripts/report_place.tcl --input flow/scripts/pins_lpd_top.tcl --input flow/scripts/scan_stitch.tcl \
+	  --input flow/scripts/report_stage.tcl --input flow/scripts/pins_lpd_top.tcl --input flow/scripts/scan_stitch.tcl \
 	  $(addprefix --input ,$(COMMON_TCL)) $(addprefix --input ,$(ABSTRACT_FILES)) \
 	  --output $(TOP_DIR)/3_place.odb \
 	  -- env $(TOP_ENV) $(OPENROAD) flow/scripts/place.tcl

@@ -2,11 +2,14 @@ Runs
 ====
 
 ``runs.csv`` has one row for each run that decided something. Setup WNS and TNS are read at the slow
-corner (1.08 V, 125 C) and hold WNS at the fast corner, all with the SDC's 5 % derates and uncertainty and
-with ideal clocks, since no run has a clock tree yet. Overflow is the global placer's final figure. Area
-is standard-cell area without macros or partitions, and cells counts every placed instance except macros.
-No run has been routed, so DRC reads "not run". Figures that rest on the partition's abstract (every top
-row) are estimates.
+corner (1.08 V, 125 C) and hold WNS at the fast corner, all with the SDC's 5 % derates and uncertainty.
+Rows of stage ``place`` have ideal clocks, and rows of stage ``cts`` the built tree with wires estimated
+from the placement. Overflow is the global placer's final figure. Area is standard-cell area without
+macros or partitions, and cells counts every placed instance except macros. No run has been routed, so
+DRC reads "not run". Figures that rest on the partition's abstract (every top row) are estimates.
 
-The rows ``*_rtl_update`` repeat both levels on the latest RTL with the flow unchanged. The records beside
-this file give the tool's lines, the diagnosis, the fix and the figures before and after.
+The rows ``*_rtl_update`` repeat both levels on the latest RTL with the flow unchanged. From
+``partition_floorplan_depth6_proportional`` on, the partition is built at ``CANDIDATE_DEPTH`` 6 with
+four macros. The records beside this file give the tool's lines, the diagnosis, the fix and the figures
+before and after. ``lpd_partition_place.png`` and ``lpd_top_place.png`` show the last placed run of each
+level (``place_read_registers_partition`` and ``place_read_registers_top``).

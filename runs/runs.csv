@@ -9,3 +9,9 @@ partition_place_slew_margin_after,lpd_partition,place,0.972,0.000,-0.136,0.100,n
 top_place_exact,lpd_top,place,0.051,0.000,-0.356,0.099,not run,440607,26745
 partition_place_rtl_update,lpd_partition,place,0.829,0.000,-0.180,0.099,not run,304748,19191
 top_place_rtl_update,lpd_top,place,0.290,0.000,-0.415,0.100,not run,380719,22903
+partition_floorplan_depth6_proportional,lpd_partition,place,0.952,0.000,-0.186,0.100,not run,337908,21887
+partition_floorplan_depth6,lpd_partition,place,0.974,0.000,-0.190,0.099,not run,338188,21861
+place_read_registers_partition,lpd_partition,place,0.926,0.000,-0.198,0.099,not run,338090,21854
+place_read_registers_top_before,lpd_top,place,0.414,0.000,-0.157,0.099,not run,381886,23019
+place_read_registers_top,lpd_top,place,0.249,0.000,-0.168,0.100,not run,380892,22990
+partition_cts,lpd_partition,cts,0.277,0.000,0.092,0.099,not run,358794,22927

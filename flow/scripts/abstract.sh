@@ -1,5 +1,5 @@
 #!/bin/sh
 set -e
-for corner in slow fast; do
+for corner in fast typ slow; do
   CORNER=$corner $OPENROAD flow/scripts/abstract.tcl
 done

@@ -1,6 +1,44 @@
 set stage_input 2_pdn.odb
 source flow/scripts/open.tcl
 
+# READ REGISTERS AT THE SRAM PINS
+# An SRAM read takes most of the cycle, so the register behind each data output is placed in the first
+# row past the halo in front of its pin and held there through global placement. Left to the placer,
+# the top's collision log register was pulled up to 1.2 mm towards the access bridge.
+set rows [$block getRows]
+set row_height [[[lindex $rows 0] getSite] getHeight]
+set site_width [[[lindex $rows 0] getSite] getWidth]
+set core [$block getCoreArea]
+set halo [expr {round(10.0 * $dbu)}]
+set read_registers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $::env(MACROS)} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set loads [lsearch -all -inline -not -exact [[$iterm getNet] getITerms] $iterm]
+    if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isSequential]} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] drives anything but one read register"
+    }
+    set flop [[lindex $loads 0] getInst]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {$pin_y - [$box yMin] < [$box yMax] - $pin_y} {
+      set row [expr {([$box yMin] - $halo - [$core yMin]) / $row_height - 1}]
+    } else {
+      set row [expr {int(ceil(double([$box yMax] + $halo - [$core yMin]) / $row_height))}]
+    }
+    set x [expr {$site_width * round(double($pin_x - [[$flop getMaster] getWidth] / 2) / $site_width)}]
+    $flop setLocation $x [expr {[$core yMin] + $row * $row_height}]
+    $flop setPlacementStatus FIRM
+    lappend read_registers $flop
+  }
+}
+puts "read registers held at the SRAM pins: [llength $read_registers]"
+
 # GLOBAL PLACEMENT WITHOUT PINS
 # A low density target leaves room for scan, repair and the tree in every band.
 set density 0.55
@@ -11,6 +49,10 @@ source flow/scripts/pins_$design.tcl
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $density
+
+foreach flop $read_registers {
+  $flop setPlacementStatus PLACED
+}
 
 # SCAN CHAINS
 set scan_chains [dict get {
@@ -34,6 +76,8 @@ global_connect
 # REPORTS
 read_sdc $::env(SDC)
 estimate_parasitics -placement
-source flow/scripts/report_place.tcl
+set stage place
+set prefix 3_place
+source flow/scripts/report_stage.tcl
 
 write_db $build/3_place.odb

@@ -7,13 +7,13 @@ set hold_slow [sta::time_sta_ui [sta::worst_slack_scene $slow min]]
 set hold_fast [sta::time_sta_ui [sta::worst_slack_scene $fast min]]
 
 report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
-  -fields {slew capacitance fanout} -digits 3 > $reports/3_place_setup.rpt
+  -fields {slew capacitance fanout} -digits 3 > $reports/${prefix}_setup.rpt
 report_checks -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 -sort_by_slack -format end \
-  -digits 3 > $reports/3_place_setup_endpoints.rpt
+  -digits 3 > $reports/${prefix}_setup_endpoints.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded -digits 3 \
-  > $reports/3_place_hold.rpt
-check_setup -verbose > $reports/3_place_check_setup.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.rpt
+  > $reports/${prefix}_hold.rpt
+check_setup -verbose > $reports/${prefix}_check_setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${prefix}_electrical.rpt
 
 # AREA
 set core [$block getCoreArea]
@@ -36,9 +36,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-set report [open $reports/3_place.txt w]
+set report [open $reports/${prefix}.txt w]
 puts $report "setup_wns_ns [format %.3f $setup_wns] (slow)"
-puts $report "setup_margin_ns $::setup_margin(place) ([expr {$setup_wns >= $::setup_margin(place) ? "met" : "missed"}])"
+puts $report "setup_margin_ns $::setup_margin($stage) ([expr {$setup_wns >= $::setup_margin($stage) ? "met" : "missed"}])"
 puts $report "setup_tns_ns [format %.3f $setup_tns] (slow)"
 puts $report "hold_wns_ns [format %.3f $hold_fast] (fast), [format %.3f $hold_slow] (slow)"
 puts $report "cells $cells (of which $buffers buffers and inverters)"
@@ -47,4 +47,4 @@ puts $report "macro_area_um2 [format %.0f $macro_area]"
 puts $report "core_area_um2 [format %.0f $core_area]"
 puts $report "utilization [format %.3f [expr {($cell_area + $macro_area) / $core_area}]]"
 close $report
-puts [read [open $reports/3_place.txt]]
+puts [read [open $reports/${prefix}.txt]]
