@@ -126,7 +126,8 @@ set status [catch {
             $utilization $cell_area $macro_area $core_area]
 
     # MACRO ORIENTATION
-    # Bottom to top: candidate macro 1 faces north, candidate macro 0 faces south into the same band, the count macro north.
+    # Bottom to top: candidate macro 1 faces north, candidate macro 0 faces south into the same band,
+    # candidate macro 2 faces north into the count band, the count macro faces south into it.
     set stack {}
     foreach inst $macros {
         set box [$inst getBBox]
@@ -144,7 +145,7 @@ set status [catch {
         lappend stack [list [$box yMin] $inst $facing]
     }
     set stack [lsort -integer -index 0 $stack]
-    set planned {north south north}
+    set planned {north south north south}
     judge [expr {[llength $stack] == [llength $planned]}] macro_count "[llength $stack] macros, planned [llength $planned]"
     foreach macro $stack facing $planned {
         if {$macro eq ""} break
