@@ -154,7 +154,9 @@ A word is read at cycle 3 and written at cycle 5, so the next two words of the s
 candidates from the bypass registers and not from the macro.
 
 - Candidate store. The bypass never forwards across a token. The token clears the shot-valid array at
-  cycle 5, in pipeline order, and forces "no candidates" on the words behind it in cycles 3 and 4.
+  cycle 5, in pipeline order. The shot-valid bit is read one cycle after the SRAM address, so only the
+  one word behind the token in cycle 4 has read it before the clear, and that word is forced to "no
+  candidates".
 - Pair counts. Counts persist across shots, so their bypass is keyed on the pixel alone and forwards
   across tokens. An access slot takes part in it like a photon.
 
@@ -229,22 +231,35 @@ Inside a partition, from south to north:
   photon pins and their port registers in the column beside it;
 - the candidate band (read registers, bypass, comparator, classifier), about 350 um;
 - candidate macro 0, pins facing south into the same band;
-- the count macro, mirrored so that its pins face north;
-- the count and event band (count update, event queue, summary, spacing queue), with the north pins.
+- candidate macro 2, back to back with macro 0 and mirrored so that its pins face north;
+- the count and event band (macro 2's read registers, count update, event queue, summary, spacing queue);
+- the count macro, pins facing south into the same band;
+- a strip along the north edge for the north pins' port registers.
 
-The column of about 187 um east of the macros carries the photon word up to the candidate band, the
-classifier output up to the count band, and the spacings and tolerance down from the north pins. Sending
-135 bits of spacing and tolerance in place of 256 bits of bounds keeps the column's vertical tracks under
-half full. Soft blockages keep logic out of the gaps between macros.
+The column of about 268 um east of the macros carries the photon word up to the candidate band, candidate
+macro 2's read data down to it, the classifier output up to the count band, and the spacings and tolerance
+down from the north pins. Sending 135 bits of spacing and tolerance in place of 256 bits of bounds keeps
+the column's vertical tracks under half full. Soft blockages keep logic out of the gaps between macros,
+and each SRAM read register is placed in front of its macro's pins.
 
 Sizes
 ~~~~~
 
 Utilization is standard-cell area without fill, plus macro area, over core area, measured on the final
-layout. The first estimate gives each partition about 340,000 um2 of standard cells after scan, tree and
-repair, and three macros of 702.83 x 136.97 um (288,800 um2). At 52% that is a core of about 890 x 1,340
-um, and a top of about 3,760 x 1,880 um. These figures are replaced from the first synthesis and placement
-(runs record).
+layout. The first estimate, for three macros, gave a partition core of about 890 x 1,340 um. At depth 6
+each partition has four macros of 702.83 x 136.97 um (385,067 um2 in all). The floorplan script sizes the
+core from the synthesized cell area after scan, with 20% added for the tree and repair, to 52%.
+
+=========================  =====================  ====================  ====================
+level                      die (um)               core (um)             core area (um2)
+=========================  =====================  ====================  ====================
+``lpd_partition``          986.40 x 1,470.42      971.04 x 1,455.30     1,413,155
+``lpd_top``                4,051.20 x 2,026.08    4,035.84 x 2,010.96   8,115,913
+=========================  =====================  ====================  ====================
+
+The partition measured 51.2% after placement and 52.6% after its clock tree (runs record, partition
+floorplan at depth 6). The top's four partitions stand 30 um apart above a 60 um photon band, under a
+strip of 480 um.
 
 Power grid and layers
 ---------------------
@@ -281,5 +296,8 @@ at its pins, and every macro is clocked 0.3 to 0.5 ns ahead of the flops around 
 also pays for the macros' input hold time, about 1.0 ns on data and 0.85 ns on address at the slow corner.
 Hold delay on SRAM inputs is budgeted at about 300 cells a partition.
 
-``CANDIDATE_DEPTH`` sets the partition's size. Four candidates are planned and three to six are accepted,
-with one macro for each two candidates. Throughput and latency do not depend on it.
+``CANDIDATE_DEPTH`` sets the partition's size. Four candidates were planned and three to six are
+accepted, with one macro for each two candidates. Throughput and latency do not depend on it. At the first
+synthesis the partition had 13,442, 14,295, 15,442 and 16,177 cells (without buffers and ties) at depths 3
+to 6, so we set the depth to 6, nearest the planned 16,000. A partition then has three candidate macros and
+one count macro, and the block 18 SRAM macros in place of the 14 planned at depth 4.
