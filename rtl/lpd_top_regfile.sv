@@ -255,8 +255,10 @@ module lpd_top_regfile (
       if (write_ok & select_tolerance) begin
         tolerance <= request_data[14:0];
       end
-      if (write_ok & select_spacing) begin
-        spacing[15*register_index[2:0] +: 15] <= request_data[14:0];
+      for (int k = 0; k < 8; k++) begin
+        if (write_ok & select_spacing & (register_index[2:0] == 3'(k))) begin
+          spacing[15*k +: 15] <= request_data[14:0];
+        end
       end
 
       // A flag raised in the cycle of its clearing write stays set.
@@ -316,8 +318,10 @@ module lpd_top_regfile (
     if (select_tolerance) begin
       register_value = {17'd0, tolerance};
     end
-    if (select_spacing) begin
-      register_value = {17'd0, spacing[15*register_index[2:0] +: 15]};
+    for (int k = 0; k < 8; k++) begin
+      if (select_spacing & (register_index[2:0] == 3'(k))) begin
+        register_value = {17'd0, spacing[15*k +: 15]};
+      end
     end
     if (select_log & log_high) begin
       register_value = holding;

@@ -51,7 +51,8 @@ module lpd_top_sequencer (
   logic [7:0]  sram_address;
   logic [31:0] entry;
   logic        entry_valid;
-  logic [7:0]  below;               // held total below the threshold, a bit a spacing
+  logic [7:0][14:0] spacing_table;
+  logic [7:0]  below;                 // held total below the threshold, a bit a spacing
   logic [1:0]  open_count;
   logic [2:0]  open_first;
   logic [2:0]  open_second;
@@ -236,6 +237,8 @@ module lpd_top_sequencer (
   end
 
   // LASER PORT
+  assign spacing_table = spacing;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       laser_shot <= 1'b0;
@@ -245,7 +248,7 @@ module lpd_top_sequencer (
       laser_shot <= fire;
       if (fire) begin
         laser_index <= chosen;
-        laser_spacing <= spacing[15*chosen +: 15];
+        laser_spacing <= spacing_table[chosen];
       end
     end
   end
