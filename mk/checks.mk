@@ -4,8 +4,8 @@ SIGNOFF ?= signoff
 CHECK_OPENROAD ?= openroad -exit -no_init -threads 4
 CHECKS_OUT ?= build/checks
 
-# Mutants join the bench checks once the bench passes: make ci CI_MUTANTS=1
-CI_MUTANTS ?= 0
+# Mutants run with the bench checks; make ci CI_MUTANTS=0 leaves them out while working
+CI_MUTANTS ?= 1
 comma := ,
 BENCH_CHECKS := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 

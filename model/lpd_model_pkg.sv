@@ -3,10 +3,13 @@ package lpd_model_pkg;
   localparam int LANES = 4;
   localparam int PIXELS = 256;
   localparam int SPACINGS = 8;
-  localparam int SPACING_QUEUE = 4;
-  localparam int CANDIDATES = 4;          // CANDIDATE_DEPTH as planned
+  localparam int SPACING_QUEUE = 2;
+  localparam int CANDIDATES = 6;          // CANDIDATE_DEPTH, as the plan sets it
   localparam int SETTLE = 200;            // cycles with event_ready high after which a word is surely done
-  localparam int CONTROL_SEEN = 5;        // cycles from a CONTROL write taken to a shot that follows from it
+  localparam int CONTROL_SEEN = 5;        // cycles from a disable write taken to the last shot that may still fire
+  localparam int START_LIMIT = 10;        // cycles from an enable write taken, when drained, to the first shot
+  localparam int LATENCY_LIMIT = 12;      // photon taken to event taken, without contention
+  localparam bit [15:0] FLAGS_USED = 16'hF0F1;
 
   localparam bit [1:0] OKAY = 2'd0;
   localparam bit [1:0] SLVERR = 2'd2;
@@ -177,6 +180,7 @@ package lpd_model_pkg;
     int skipped_slots;
     int totals_peak;
     int fallbacks;
+    int slot_taken[9];                      // shots by chosen slot, 8 for the fallback
 
     // register file
     bit enable;
@@ -186,6 +190,9 @@ package lpd_model_pkg;
     bit [14:0] tolerance;
     bit [14:0] spacing[SPACINGS];
     bit [15:0] flags;
+    bit [15:0] flags_open;                  // bits that a core reset left either way
+    int drop_cycle[LANES];                  // token that set token_dropped, while it may still be queued
+    int settled_cycle;                      // every word taken up to here has left the pipeline
     int held_low;
     int held_high;
     value_set log_hold;
@@ -275,6 +282,11 @@ package lpd_model_pkg;
       return (high > 32767) ? 15'd32767 : 15'(high);
     endfunction
 
+    // A SHOT_PERIOD below 8 acts as 8, for shots and for the idle wait.
+    function int shot_period();
+      return (copy_period < 16'd8) ? 8 : int'(copy_period);
+    endfunction
+
     function void load_copy();
       copy_period = period;
       copy_length = length;
@@ -292,6 +304,7 @@ package lpd_model_pkg;
       tolerance = 0;
       foreach (spacing[k]) spacing[k] = 0;
       flags = 0;
+      flags_open = 0;
       held_low = 0;
       held_high = 0;
       log_hold = new(1, 0);
@@ -306,6 +319,7 @@ package lpd_model_pkg;
     function void core_reset(int cycle);
       note_stop(cycle);
       for (int p = 0; p < LANES; p++) begin
+        if (flags[4 + p] && drop_cycle[p] > settled_cycle) flags_open[4 + p] = 1;
         foreach (history[p][i]) begin
           count_step_record step = history[p][i];
           if (step.id > confirmed_id[p]) counts[p][step.pixel].join_set(step.prior);
@@ -344,7 +358,7 @@ package lpd_model_pkg;
     // A shot not fired when it came due was held, and counts once.
     function void tick(int cycle);
       if (run_state != RUNNING || !fired_since_start || due_counted) return;
-      if (cycle >= last_fire_cycle + copy_period && cycle != last_fire_cycle) begin
+      if (cycle >= last_fire_cycle + shot_period() && cycle != last_fire_cycle) begin
         due_counted = 1;
         due_cycle = cycle;
         held_low++;
@@ -355,7 +369,7 @@ package lpd_model_pkg;
     // A shot coming due while the core learns of a stop may or may not be counted.
     function void note_stop(int cycle);
       if (run_state != RUNNING || !fired_since_start || due_counted) return;
-      if (last_fire_cycle + copy_period <= cycle + grace) held_high++;
+      if (last_fire_cycle + shot_period() <= cycle + grace) held_high++;
     endfunction
 
     // REGISTER FILE
@@ -372,7 +386,8 @@ package lpd_model_pkg;
         end
         enable = data[0];
       end else if (a == FLAGS_ADDR) begin
-        flags = flags & ~(data[15:0] & 16'hFFF1);
+        flags = flags & ~(data[15:0] & FLAGS_USED);
+        flags_open = flags_open & ~(data[15:0] & FLAGS_USED);
       end else if (a == HELD_ADDR) begin
         held_low = data[15:0];
         held_high = data[15:0];
@@ -489,6 +504,13 @@ package lpd_model_pkg;
         if (response != SLVERR) error($sformatf("%s: collision log write answered %0d, expected SLVERR", where, response));
         return;
       end
+      // The holding register answers a high log word without the core.
+      if (access.region == REGION_LOG && access.high) begin
+        if (response != OKAY) error($sformatf("%s: high log word answered %0d, expected OKAY", where, response));
+        else if (!log_hold.has({32'd0, data}))
+          error($sformatf("%s: high log word %08h, expected holding register %s", where, data, log_hold.image()));
+        return;
+      end
       if (access.in_reset) begin
         if (response != SLVERR) error($sformatf("%s: taken while the core is in reset, answered %0d, expected SLVERR", where, response));
         if (!access.write && data != 0) error($sformatf("%s: SLVERR read returned %08h, expected 0", where, data));
@@ -519,10 +541,7 @@ package lpd_model_pkg;
           end
         end
         REGION_LOG: begin
-          if (access.high) begin
-            if (!log_hold.has({32'd0, data}))
-              error($sformatf("%s: high log word %08h, expected holding register %s", where, data, log_hold.image()));
-          end else if (maybe_done) begin
+          if (maybe_done) begin
             log_hold = new();
           end else begin
             value_set allowed = log_entry[access.entry].copy();
@@ -624,6 +643,7 @@ package lpd_model_pkg;
     // With event_ready high for SETTLE cycles, every word accepted before that has left the pipeline.
     function void settle(int cycle, int ready_low_cycle);
       if (cycle - ready_low_cycle < SETTLE) return;
+      settled_cycle = cycle - SETTLE;
       for (int p = 0; p < LANES; p++) begin
         int newest = 0;
         foreach (history[p][i]) if (history[p][i].cycle <= cycle - SETTLE) newest = history[p][i].id;
@@ -647,11 +667,13 @@ package lpd_model_pkg;
         if (slot[3] && judged[slot[2:0]] < copy_threshold) begin
           index = slot[2:0];
           no_slot = 0;
+          if (known) slot_taken[j]++;
           return;
         end
       end
       index = entry[2:0];
       no_slot = 1;
+      if (known) slot_taken[8]++;
     endfunction
 
     function void start(int cycle);
@@ -685,9 +707,9 @@ package lpd_model_pkg;
 
       if (fired_since_start) begin
         int gap = cycle - last_fire_cycle;
-        if (gap < copy_period) error($sformatf("shot %0d fired %0d cycles after the previous one, SHOT_PERIOD is %0d",
-                                             shot_count & 255, gap, copy_period));
-        if (gap > copy_period && !due_counted) error($sformatf("shot %0d fired late without being held", shot_count & 255));
+        if (gap < shot_period()) error($sformatf("shot %0d fired %0d cycles after the previous one, SHOT_PERIOD is %0d",
+                                                shot_count & 255, gap, copy_period));
+        if (gap > shot_period() && !due_counted) error($sformatf("shot %0d fired late without being held", shot_count & 255));
       end
       due_counted = 0;
 
@@ -708,13 +730,12 @@ package lpd_model_pkg;
       shot_index[n & 255] = index;
       handed[n & 255] = 0;
       foreach (shot_sums[n & 255][k]) shot_sums[n & 255][k] = 0;
+      // The two-open-shots rule leaves room for every push.
       for (int p = 0; p < LANES; p++) begin
-        if (queue_shot[p].size() >= SPACING_QUEUE) begin
-          flags[8 + p] = 1;
-        end else begin
-          queue_shot[p].push_back(n);
-          queue_index[p].push_back(index);
-        end
+        if (queue_shot[p].size() >= SPACING_QUEUE)
+          error($sformatf("shot %0d pushed onto the full spacing queue of partition %0d", n & 255, p));
+        queue_shot[p].push_back(n);
+        queue_index[p].push_back(index);
       end
       shot_count++;
       pointer = (pointer + 1 >= copy_length) ? 0 : pointer + 1;
@@ -772,6 +793,7 @@ package lpd_model_pkg;
 
     function void token(int p, int cycle);
       if (queue_shot[p].size() == 0) begin
+        if (!flags[4 + p]) drop_cycle[p] = cycle;
         flags[4 + p] = 1;
         dropping[p] = 1;
         return;

@@ -70,3 +70,10 @@ reason = "test mode bypasses the reset synchronizer, so that scan shift cannot r
 
 [power]
 workload = "test=workload"
+
+# COVERAGE
+
+[[coverage.exclude]]
+module = "lpd_reset_sync"
+text = ["assign sync_rst_n = test_mode ? rst_n : held;"]
+reason = "the test-mode arm bypasses the synchronizer for scan shift, which no functional run enters"

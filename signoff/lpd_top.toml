@@ -58,3 +58,15 @@ reason = "test mode bypasses the reset synchronizers, so that scan shift cannot 
 
 [power]
 workload = "test=workload"
+
+# COVERAGE
+
+[[coverage.exclude]]
+module = "lpd_reset_sync"
+text = ["assign sync_rst_n = test_mode ? rst_n : held;"]
+reason = "the test-mode arm bypasses the synchronizer for scan shift, which no functional run enters"
+
+[[coverage.exclude]]
+module = "lpd_top_reset"
+text = ["assign pair_core_rst_n = test_mode ?", "assign pair_axi_rst_n = test_mode ?"]
+reason = "the test-mode arms take the reset ports directly for scan shift, which no functional run enters"

@@ -397,6 +397,7 @@ module lpd_tb;
   int own_percent;
   int foreign_percent;
   bit [7:0] jam_mask;
+  bit jam_random;                            // a new jam mask of random weight at every shot
   int jam_pairs;
   int skip_token_lane;
   int skip_token_shot;
@@ -507,8 +508,27 @@ module lpd_tb;
     end
   endfunction
 
+  function automatic bit [7:0] random_mask();
+    int order[8] = '{0, 1, 2, 3, 4, 5, 6, 7};
+    bit [7:0] mask = 0;
+    int weight = random_range(2, 8);
+    order.shuffle();
+    for (int i = 0; i < weight; i++) mask[order[i]] = 1;
+    return mask;
+  endfunction
+
+  // eight slots in random order, most enabled
+  function automatic bit [31:0] random_entry();
+    int order[8] = '{0, 1, 2, 3, 4, 5, 6, 7};
+    bit [31:0] value = 0;
+    order.shuffle();
+    for (int j = 0; j < 8; j++) value[4*j +: 4] = {$urandom_range(9) < 8, 3'(order[j])};
+    return value;
+  endfunction
+
   function automatic void on_shot(bit [2:0] index);
     int shot = shots_seen;
+    if (jam_random) jam_mask = random_mask();
     for (int lane = 0; lane < 4; lane++) begin
       if (!auto_token) begin
         // tokens are queued by the test
@@ -613,7 +633,7 @@ module lpd_tb;
       lane_idle_run = 0;
     end else begin
       lane_idle_run++;
-      if (lane_idle_run >= model.copy_period && core_release_done) idle_seen_since_reset = 1;
+      if (lane_idle_run >= model.shot_period() && core_release_done) idle_seen_since_reset = 1;
     end
   endfunction
 
@@ -668,6 +688,9 @@ module lpd_tb;
       if (first_shot_after_reset && !idle_seen_since_reset)
         fail("first shot after a core reset before every lane was idle for SHOT_PERIOD cycles");
       first_shot_after_reset = 0;
+      if (model.run_state == STOPPING && model.enable && cycle - last_lane_busy <= model.shot_period())
+        fail($sformatf("shot fired %0d cycles after the last photon word ended a stop, SHOT_PERIOD is %0d",
+                       cycle - last_lane_busy, model.copy_period));
       model.fire(laser_index, laser_spacing, cycle);
       laser_index_held = laser_index;
       laser_spacing_held = laser_spacing;
@@ -927,7 +950,7 @@ module lpd_tb;
   function automatic void check_dynamic_bits(bit [15:0] address, bit [31:0] data);
     bit [15:0] a = {address[15:2], 2'b00};
     if (a == STATUS_ADDR && (data & ~32'h0000_FF07) != 0) fail($sformatf("STATUS %08h has unused bits set", data));
-    if (a == FLAGS_ADDR && (data & ~32'h0000_FFF1) != 0) fail($sformatf("FLAGS %08h has unused bits set", data));
+    if (a == FLAGS_ADDR && (data & ~{16'd0, FLAGS_USED}) != 0) fail($sformatf("FLAGS %08h has unused bits set", data));
     if (a == HELD_ADDR && (data & ~32'h0000_FFFF) != 0) fail($sformatf("HELD_SHOTS %08h has unused bits set", data));
   endfunction
 
@@ -989,7 +1012,8 @@ module lpd_tb;
   task automatic check_flags();
     bit [31:0] data;
     read_register(FLAGS_ADDR, data);
-    if (data[15:0] !== model.flags) fail($sformatf("FLAGS %04h, expected %04h", data[15:0], model.flags));
+    if ((data[15:0] & ~model.flags_open) !== (model.flags & ~model.flags_open))
+      fail($sformatf("FLAGS %04h, expected %04h (bits %04h either way)", data[15:0], model.flags, model.flags_open));
   endtask
 
   task automatic check_held();
@@ -1025,7 +1049,7 @@ module lpd_tb;
         return;
       end
     end while (!data[1]);
-    if (taken - last_lane_busy < model.copy_period)
+    if (taken - last_lane_busy < model.shot_period())
       fail($sformatf("drained %0d cycles after the last photon word, SHOT_PERIOD is %0d", taken - last_lane_busy,
                      model.copy_period));
     model.drained_seen(cycle);
@@ -1044,10 +1068,10 @@ module lpd_tb;
         return;
       end
     end
-    if (strict_control && last_shot_cycle - result_taken[id] > CONTROL_SEEN) begin
+    if (strict_control && last_shot_cycle - result_taken[id] > START_LIMIT) begin
       if (late_starts == 0)
         fail($sformatf("first shot %0d cycles after the enable write was taken, expected at most %0d",
-                       last_shot_cycle - result_taken[id], CONTROL_SEEN));
+                       last_shot_cycle - result_taken[id], START_LIMIT));
       late_starts++;
     end
   endtask
@@ -1136,6 +1160,15 @@ module lpd_tb;
     $display("FIGURE %s %0.4f", name, value);
   endtask
 
+  // Every lane takes one word a cycle. A shot of P cycles carries one token and P - 1 photons, in pairs.
+  function automatic void check_rates(real photons_rate, real events_rate, int shot_period);
+    real photons_full = 4.0 * real'(shot_period - 1) / real'(shot_period);
+    real events_full = 4.0 * real'((shot_period - 1) / 2) / real'(shot_period);
+    if (photons_rate < photons_full - 0.01)
+      fail($sformatf("%0.4f photons a cycle, expected %0.4f", photons_rate, photons_full));
+    if (events_rate < events_full - 0.01) fail($sformatf("%0.4f events a cycle, expected %0.4f", events_rate, events_full));
+  endfunction
+
   // sustained workload at one word a cycle per lane
   task automatic test_workload();
     int start_cycle;
@@ -1160,6 +1193,7 @@ module lpd_tb;
                    accepted_photons - photons_start, events_taken - events_start));
     print_figure("photons_per_cycle", photons_rate);
     print_figure("events_per_cycle", events_rate);
+    check_rates(photons_rate, events_rate, 1024);
     stop_and_drain();
     read_log_entries(first_shot, shots_seen - first_shot);
     check_flags();
@@ -1186,7 +1220,28 @@ module lpd_tb;
     end
     wait_events_out();
     latency_on = 0;
+
+    // the event is offered while event_ready is low
+    for (int i = 0; i < 8; i++) begin
+      int lane = i % 4;
+      int accept;
+      if (cycle - last_shot_cycle > 500) begin
+        wait_shots(1);
+        wait_cycles(40);
+      end
+      event_mode = READY_LOW;
+      wait_cycles(2);
+      queue_pair(lane, 8'($urandom_range(255)), lane_own[lane], 0);
+      while (model.events[lane].size() == 0 && cycle - last_shot_cycle < 590) @(negedge clk);
+      accept = (model.events[lane].size() > 0) ? model.events[lane][0].cycle : cycle;
+      while (event_valid[0] !== 1'b1 && cycle - accept <= LATENCY_LIMIT) @(negedge clk);
+      if (event_valid[0] !== 1'b1)
+        fail($sformatf("no event offered %0d cycles after its photon was taken, with event_ready low", cycle - accept));
+      event_mode = READY_HIGH;
+      wait_events_out();
+    end
     $display("FIGURE latency_cycles %0d", latency_max);
+    if (latency_max > LATENCY_LIMIT) fail($sformatf("latency %0d cycles, expected at most %0d", latency_max, LATENCY_LIMIT));
     stop_and_drain();
     check_flags();
   endtask
@@ -1249,20 +1304,22 @@ module lpd_tb;
     int lane = kind % 4;
     bit [7:0] x = subset[lane][0];
     bit [31:0] data;
+    bit cut_read = kind >= 2;
     case (kind)
-      0: address = COUNT_BASE + 16'(lane * 1024 + 4 * x);
+      0, 3: address = COUNT_BASE + 16'(lane * 1024 + 4 * x);
       1: address = SCHEDULE_BASE + 16'h3F0;
       default: address = LOG_BASE + 16'(8 * 1);
     endcase
     check_address = (kind == 2) ? LOG_BASE + 16'(8 * 2) : address;
-    id = (kind == 2) ? post_read(address) : post_write(address, 32'h1111_0000);
+    if (kind == 0 || kind == 3) write_register(COUNT_BASE + 16'(lane * 1024), 32'h0101_0101);
+    id = cut_read ? post_read(address) : post_write(address, 32'h1111_0000);
     wait_result(id);
     duration = result_answered[id] - result_taken[id];
     note($sformatf("%s reset across %s %04h, access takes %0d cycles", core ? "core" : "register-file",
-                   kind == 2 ? "read" : "write", address, duration));
+                   cut_read ? "read" : "write", address, duration));
     for (int offset = 0; offset <= duration + 1; offset++) begin
       int follow;
-      if (kind == 2) id = post_read(address);
+      if (cut_read) id = post_read(address);
       else id = post_write(address, 32'h2222_0000 + offset);
       wait_taken(id);
       wait_cycles(offset);
@@ -1283,6 +1340,9 @@ module lpd_tb;
       wait_cycles(random_range(0, 6));
       read_register(check_address, data);
     end
+
+    // no access carried out after the reset lands on another pixel
+    if (kind == 0 || kind == 3) read_register(COUNT_BASE + 16'(lane * 1024), data);
   endtask
 
   function automatic void write_queue_after_release();
@@ -1368,7 +1428,7 @@ module lpd_tb;
     // window accesses cut off in every cycle
     generator = GEN_NONE;
     write_register(PERIOD_ADDR, 24);
-    for (int kind = 0; kind < 3; kind++) begin
+    for (int kind = 0; kind < 4; kind++) begin
       cut_sweep(1, kind);
       cut_sweep(0, kind);
     end
@@ -1427,6 +1487,70 @@ module lpd_tb;
     first_shot = shots_seen;
     enable_block();
     wait_shots(4);
+
+    // core reset with shots open and every partition idle, then words that no shot stands behind
+    note("core reset while idle with shots open");
+    generator = GEN_NONE;
+    wait_shots(1);
+    wait_cycles(60);
+    core_reset_assert();
+    wait_cycles(8);
+    core_reset_release();
+    wait_cycles(6);
+    for (int lane = 0; lane < 4; lane++) begin
+      queue_word(lane, photon_word(subset[lane][6], 50), 0);
+      queue_word(lane, photon_word(subset[lane][6], 50 + int'(model.own_spacing(lane_own[lane]))), 0);
+      queue_word(lane, 24'h800000, 0);
+      queue_pair(lane, subset[lane][7], lane_own[lane], 0);
+    end
+    wait_lanes_empty();
+    wait_cycles(30);
+    check_flags();
+    write_register(FLAGS_ADDR, 32'h0000_FFFF);
+    wait_shots(1, 3000);
+
+    // core resets in full-rate traffic with event_ready high, at several points of a shot
+    note("core resets in full-rate traffic");
+    stop_and_drain();
+    write_register(PERIOD_ADDR, 64);
+    write_register(FLAGS_ADDR, 32'h0000_FFFF);
+    generator = GEN_WORKLOAD;
+    enable_block();
+    for (int trial = 0; trial < 6; trial++) begin
+      wait_shots(2, 3000);
+      wait_cycles(random_range(3, 60));
+      core_reset_assert();
+      wait_cycles(8);
+      core_reset_release();
+    end
+    wait_shots(2, 3000);
+
+    // Words left in the skids by event_ready low, cleared by a core reset or let through. The next
+    // shot's token follows the pairs, so that a sweep of pair counts leaves it in each place of the skid.
+    note("skids full at a core reset");
+    stop_and_drain();
+    write_register(PERIOD_ADDR, 24);
+    check_flags();
+    write_register(FLAGS_ADDR, 32'h0000_FFFF);
+    enable_block();
+    for (int trial = 0; trial < 32; trial++) begin
+      wait_shots(1, 3000);
+      event_mode = READY_LOW;
+      for (int lane = 0; lane < 4; lane++)
+        for (int i = 0; i < 12 + trial / 2; i++) queue_pair(lane, subset[lane][i % 8], lane_own[lane], 0);
+      wait_cycles(60);
+      if (trial % 2 == 0) begin
+        core_reset_assert();
+        wait_cycles(8);
+        core_reset_release();
+      end
+      event_mode = READY_HIGH;
+      wait_lanes_empty();
+      wait_events_out();
+      wait_cycles(40);
+      check_flags();
+      write_register(FLAGS_ADDR, 32'h0000_FFFF);
+    end
     stop_and_drain();
     final_checks(0, shots_seen - first_shot);
   endtask
@@ -1512,6 +1636,36 @@ module lpd_tb;
     check_held();
     stop_and_drain();
     final_checks(first_shot, shots_seen - first_shot);
+
+    // full rate with a token every 32 cycles, then with event_ready low about one cycle in eight
+    write_register(PERIOD_ADDR, 32);
+    generator = GEN_WORKLOAD;
+    first_shot = shots_seen;
+    enable_block();
+    for (int phase = 0; phase < 2; phase++) begin
+      int start_cycle;
+      int photons_start;
+      int events_start;
+      real photons_rate;
+      real events_rate;
+      wait_cycles(200);
+      start_cycle = cycle;
+      photons_start = accepted_photons;
+      events_start = events_taken;
+      if (phase == 1) begin
+        event_mode = READY_RANDOM;
+        event_percent = 88;
+      end
+      wait_cycles(960);
+      photons_rate = real'(accepted_photons - photons_start) / real'(cycle - start_cycle);
+      events_rate = real'(events_taken - events_start) / real'(cycle - start_cycle);
+      note($sformatf("period 32: %0.4f photons and %0.4f events a cycle", photons_rate, events_rate));
+      if (phase == 0) check_rates(photons_rate, events_rate, 32);
+      event_mode = READY_HIGH;
+    end
+    stop_and_drain();
+    read_log_entries(first_shot, shots_seen - first_shot);
+    check_held();
   endtask
 
   // same-pixel words around a token, for the candidate and the count bypass
@@ -1638,11 +1792,75 @@ module lpd_tb;
       read_register(COUNT_BASE + 16'(lane * 1024 + 4 * x), data);
     end
     wait_events_out();
+
+    // candidates of every age from the macros, in the shot that is queued already
+    queue_tokens();
+    for (int lane = 0; lane < 4; lane++) queue_candidate_ages(lane, 36);
+    wait_events_out();
     disable_block();
     wait_drained();
     auto_token = 1;
     final_checks(first_shot, shots_seen - first_shot);
+
+    // every spacing as the own one, every pixel with candidates of every age
+    note("candidate ages at every spacing");
+    program_block(1600, 8, 255);
+    for (int e = 0; e < 8; e++) write_schedule(e, slots(e));
+    first_shot = shots_seen;
+    enable_block();
+    for (int shot = 0; shot < 8; shot++) begin
+      if (shot > 0) wait_shots(1);
+      for (int lane = 0; lane < 4; lane++) queue_candidate_ages(lane, 256);
+    end
+    stop_and_drain();
+    read_log_entries(first_shot, shots_seen - first_shot);
   endtask
+
+  // Up to eight stamps a pixel with pixels interleaved, so that candidates come from the macros, then one
+  // closing photon against a stamp of each age: an own pair, a foreign pair, a near miss of a window edge,
+  // or a window moved by one power of two.
+  function automatic void queue_candidate_ages(int lane, int pixel_count);
+    int order[256];
+    int stamps[256][$];
+    int rank[256];
+    bit [2:0] own = lane_own[lane];
+    for (int x = 0; x < 256; x++) order[x] = x;
+    order.shuffle();
+    for (int i = 0; i < pixel_count; i++) begin
+      int x = order[i];
+      int depth = 1 + i % 8;
+      int t = random_range(0, 1200);
+      rank[x] = i;
+      for (int r = 0; r < depth; r++) begin
+        stamps[x].push_back(t);
+        t += (r == 0 && $urandom_range(3) == 0) ? random_range(100, 3000) : random_range(5, 20);
+      end
+    end
+    for (int r = 0; r < 9; r++) begin
+      int picks[$];
+      for (int i = 0; i < pixel_count; i++) picks.push_back(order[i]);
+      picks.shuffle();
+      foreach (picks[i]) begin
+        int x = picks[i];
+        int depth = stamps[x].size();
+        if (r < depth) begin
+          queue_word(lane, photon_word(8'(x), stamps[x][r]), 0);
+        end else if (r == 8) begin
+          int age = 1 + (rank[x] / 8) % depth;
+          int c = stamps[x][depth - age];
+          int k = ($urandom_range(1) == 0) ? own : random_range(0, 7);
+          int t;
+          case ((pixel_count == 256) ? (rank[x] / 64) % 4 : $urandom_range(3))
+            0: t = c + int'(model.window_low(k)) - random_range(1, 5);
+            1: t = c + int'(model.window_high(k)) + random_range(0, 5);
+            2: t = c + int'(model.own_spacing(k)) + (1 << random_range(2, 13));
+            default: t = c + pair_difference(k);
+          endcase
+          if (t >= c && t <= 32767 && t >= stamps[x][depth - 1]) queue_word(lane, photon_word(8'(x), t), 0);
+        end
+      end
+    end
+  endfunction
 
   // a doubled and a missing token
   task automatic test_tokens();
@@ -1694,6 +1912,7 @@ module lpd_tb;
   // disable and reprogram with the last shot still in flight
   task automatic test_reprogram();
     bit [14:0] new_spacing[8] = '{15'd200, 15'd204, 15'd330, 15'd450, 15'd580, 15'd600, 15'd760, 15'd905};
+    bit [14:0] end_spacing[8] = '{15'd5, 15'd32760, 15'd32767, 15'd300, 15'd3, 15'd16000, 15'd900, 15'd32000};
     bit [31:0] data;
     bit [1:0] response;
     int first_shot;
@@ -1730,6 +1949,82 @@ module lpd_tb;
     enable_block();
     wait_shots(4);
     axi_write(SPACING_ADDR, 32'd111, response);
+
+    // an enable during Stopping takes effect when Stopping ends
+    note("enable again while stopping");
+    generator = GEN_NONE;
+    disable_block();
+    wait_cycles(40);
+    for (int i = 0; i < 6; i++) begin
+      queue_word(i % 4, photon_word(subset[i % 4][5], 20000 + 20 * i), cycle + 1 + 100 * i);
+      if (i == 2) begin
+        write_register(CONTROL_ADDR, 1);
+        axi_write(TOLERANCE_ADDR, 32'd5, response);
+        check_status(32'h0, 32'h0000_0003);
+      end
+    end
+    wait_lanes_empty();
+    wait_shots(1, 2000);
+    generator = GEN_RANDOM;
+    wait_shots(2);
+
+    // an enable withdrawn during Stopping, and one cleared by a register-file reset
+    for (int round = 0; round < 2; round++) begin
+      int mark;
+      note(round == 0 ? "enable withdrawn while stopping" : "register-file reset while stopping");
+      write_register(CONTROL_ADDR, 1);
+      generator = GEN_NONE;
+      disable_block();
+      disable_block();
+      mark = shots_seen;
+      wait_cycles(40);
+      for (int i = 0; i < 5; i++) queue_word(i % 4, photon_word(subset[i % 4][6], 21000 + 20 * i), cycle + 1 + 100 * i);
+      wait_cycles(120);
+      write_register(CONTROL_ADDR, 1);
+      wait_cycles(60);
+      if (round == 0) begin
+        write_register(CONTROL_ADDR, 0);
+        write_register(CONTROL_ADDR, 0);
+      end else begin
+        axi_reset_pulse(8);
+        wait_cycles(8);
+        program_windows(new_spacing, 15'd4);
+        write_register(PERIOD_ADDR, 250);
+      end
+      wait_lanes_empty();
+      wait_drained();
+      wait_cycles(300);
+      if (shots_seen != mark) fail("a shot fired after the enable that came during Stopping was withdrawn");
+      generator = GEN_RANDOM;
+      enable_block();
+      wait_shots(2);
+    end
+    stop_and_drain();
+
+    // windows clamped at 0 and at 32767
+    note("windows clamped at both ends");
+    program_windows(end_spacing, 15'd12);
+    program_block(300, 3, 255);
+    for (int e = 0; e < 3; e++) write_schedule(e, slots(e));
+    enable_block();
+    for (int shot = 0; shot < 4; shot++) begin
+      wait_shots(1);
+      for (int lane = 0; lane < 4; lane++) begin
+        int base = (shot + lane) % 3;
+        queue_word(lane, photon_word(subset[lane][0], 40 + base), 0);
+        queue_word(lane, photon_word(subset[lane][0], 40 + base), 0);
+        queue_word(lane, photon_word(subset[lane][0], 57 + base), 0);
+        queue_word(lane, photon_word(subset[lane][1], base), 0);
+        queue_word(lane, photon_word(subset[lane][1], 32747 + base), 0);
+        queue_word(lane, photon_word(subset[lane][1], 32767), 0);
+        queue_word(lane, photon_word(subset[lane][2], 5 + base), 0);
+        queue_word(lane, photon_word(subset[lane][2], 32767), 0);
+        queue_word(lane, photon_word(subset[lane][3], 100 + base), 0);
+        queue_word(lane, photon_word(subset[lane][3], 32100 + base), 0);
+        queue_word(lane, photon_word(subset[lane][4], 32766 - base), 0);
+        queue_word(lane, photon_word(subset[lane][4], 32766), 0);
+      end
+    end
     stop_and_drain();
     final_checks(first_shot, shots_seen - first_shot);
   endtask
@@ -1742,6 +2037,7 @@ module lpd_tb;
                                16'h2800, 16'h3FFC, 16'h5000, 16'h8000, 16'hC000, 16'hFFFC};
     bit [15:0] registers[] = '{ID_ADDR, CONTROL_ADDR, FLAGS_ADDR, HELD_ADDR, PERIOD_ADDR, LENGTH_ADDR,
                                 THRESHOLD_ADDR, TOLERANCE_ADDR};
+    int short_periods[] = '{5, 0, 7};
     int id;
     int read_id;
     int first_shot;
@@ -1808,6 +2104,43 @@ module lpd_tb;
       read_register(COUNT_BASE + 16'(p * 1024 + 1020), data);
     end
 
+    // a window write and a window read outstanding together
+    for (int i = 0; i < 6; i++) begin
+      bit [15:0] write_address;
+      bit [15:0] read_address;
+      case (i % 3)
+        0: begin
+          write_address = COUNT_BASE + 16'(4 * (10 + i));
+          read_address = SCHEDULE_BASE + 16'(4 * 51);
+        end
+        1: begin
+          write_address = SCHEDULE_BASE + 16'(4 * (100 + i));
+          read_address = COUNT_BASE + 16'(2 * 1024 + 1020);
+        end
+        default: begin
+          write_address = COUNT_BASE + 16'(1024 + 4 * (20 + i));
+          read_address = COUNT_BASE + 16'(3 * 1024);
+        end
+      endcase
+      @(negedge clk);
+      id = post_write(write_address, 32'h0F1E_2D3C ^ i);
+      read_id = post_read(read_address);
+      wait_result(id);
+      wait_result(read_id);
+      read_register(write_address, data);
+    end
+    for (int i = 0; i < 2; i++) begin
+      bit [15:0] address = (i == 0) ? SCHEDULE_BASE + 16'(4 * 120) : COUNT_BASE + 16'(2 * 1024 + 4 * 77);
+      @(negedge clk);
+      id = post_write(address, 32'h6B6B_0000 + i);
+      read_id = post_read(address);
+      wait_result(id);
+      wait_result(read_id);
+      if (result_data[read_id] != 32'h6B6B_0000 + i)
+        fail($sformatf("window read %04h waiting with a write returned %08h, expected the written %08h", address,
+                       result_data[read_id], 32'h6B6B_0000 + i));
+    end
+
     // AW and W apart, and a write and a read of one register in the same cycle
     id = post_write(PERIOD_ADDR, 32'd300, 2);
     wait_result(id);
@@ -1850,6 +2183,16 @@ module lpd_tb;
     strict_control = 0;
     model.grace = 12;
     if (late_starts > 0) note($sformatf("%0d of 15 starts were late", late_starts));
+
+    // SHOT_PERIOD below 8 acts as 8
+    foreach (short_periods[i]) begin
+      write_register(PERIOD_ADDR, short_periods[i]);
+      enable_block();
+      wait_shots(6, 400);
+      disable_block();
+      wait_drained();
+    end
+    check_held();
 
     // running: spacing and tolerance writes refused, FLAGS, HELD_SHOTS, log halves
     standard_setup(120, 3, 255, 8);
@@ -1957,9 +2300,9 @@ module lpd_tb;
     // a full schedule and shot numbers past 256
     note("256 schedule entries and shot numbers past 256");
     program_block(24, 256, 3);
-    for (int e = 0; e < 256; e++) write_schedule(e, slots((e * 5) % 8, (e + 1) % 8, (e + 6) % 8));
+    for (int e = 0; e < 256; e++) write_schedule(e, random_entry());
     generator = GEN_RANDOM;
-    jam_mask = 8'b1000_0100;
+    jam_random = 1;
     jam_pairs = 1;
     random_words_low = 0;
     random_words_high = 3;
@@ -1970,6 +2313,8 @@ module lpd_tb;
     first_shot = shots_seen;
     enable_block();
     wait_shots(270, 12000);
+    jam_random = 0;
+    note($sformatf("shots by slot 0 to 7 and fallback: %p", model.slot_taken));
     stop_and_drain();
     if (model.shot_count < 256) fail("shot numbers did not pass 256");
     final_checks(shots_seen - 12, 12);
@@ -2025,6 +2370,7 @@ module lpd_tb;
     own_percent = 50;
     foreign_percent = 30;
     jam_mask = 0;
+    jam_random = 0;
     jam_pairs = 0;
     skip_token_lane = -1;
     skip_token_shot = -1;
