@@ -25,6 +25,13 @@ TECH_DIR = build/tech
 TECH_FILES = $(TECH_DIR)/dont_use.txt $(TECH_DIR)/clock_cells.txt $(TECH_DIR)/layer_rc.tcl $(TECH_DIR)/margins.tcl
 COMMON_TCL = flow/scripts/open.tcl $(TECH_FILES)
 
+# GDS STREAMING
+sram_gds = $(foreach macro,$(1),$(SRAM_DIR)/gds/$(macro).gds)
+KLAYOUT_FILES = $(KIT_DIR)/sg13g2.lyt $(KIT_DIR)/sg13g2.map $(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef \
+	$(KIT_DIR)/gds/sg13g2_stdcell.gds
+# Cells of the SRAMs' GDS that are empty by design, as the platform lists them
+SRAM_EMPTY_CELLS := $(shell sed -n 's/^export GDS_ALLOW_EMPTY *= *//p' $(KIT_DIR)/config.mk)
+
 PARTITION_SDC = flow/sdc/lpd_partition.func.sdc
 TOP_SDC = flow/sdc/lpd_top.func.sdc
 ABSTRACT_DIR = $(PARTITION_DIR)/abstract
@@ -40,8 +47,8 @@ TOP_ENV = DESIGN=lpd_top BUILD=$(TOP_DIR) SDC=$(TOP_SDC) TECH=$(TECH_DIR) MACROS
 	SLOW_LIBS="$(STDCELL_SLOW_LIB) $(call sram_slow_lib,$(TOP_MACROS)) $(ABSTRACT_DIR)/lpd_partition_slow.lib" \
 	FAST_LIBS="$(STDCELL_FAST_LIB) $(call sram_fast_lib,$(TOP_MACROS)) $(ABSTRACT_DIR)/lpd_partition_fast.lib"
 
-.PHONY: all tech synth-partition floorplan-partition scan-partition pdn-partition place-partition cts-partition abstract-partition \
-	synth-top floorplan-top scan-top pdn-top place-top ci-place ci-place-selftest check-place-top clean-partition clean-top
+.PHONY: all tech synth-partition floorplan-partition scan-partition pdn-partition place-partition cts-partition grt-partition \
+	route-partition final-partition abstract-partition synth-top floorplan-top scan-top pdn-top place-top cts-top ci-place ci-place-selftest check-place-top clean-partition clean-top
 
 all: place-top
 
@@ -91,7 +98,7 @@ place-partition: pdn-partition
 	  -- env $(PARTITION_ENV) $(OPENROAD) flow/scripts/place.tcl
 	@$(STAGE) --name image-partition --stamp $(PARTITION_DIR)/stamps/image --log $(PARTITION_DIR)/logs/3_image.log \
 	  --input $(PARTITION_DIR)/3_place.odb --input flow/scripts/image.tcl --output $(PARTITION_DIR)/reports/3_place.png \
-	  -- env $(PARTITION_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/scripts/image.tcl
+	  -- env $(PARTITION_ENV) IMAGE=3_place QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/scripts/image.tcl
 
 cts-partition: place-partition
 	@$(STAGE) --name cts-partition --stamp $(PARTITION_DIR)/stamps/cts --log $(PARTITION_DIR)/logs/4_cts.log \
@@ -100,12 +107,48 @@ cts-partition: place-partition
 	  $(addprefix --input ,$(COMMON_TCL)) --output $(PARTITION_DIR)/4_cts.odb \
 	  -- env $(PARTITION_ENV) $(OPENROAD) flow/scripts/cts.tcl
 
-# One session for each corner, since with several loaded the fast view gets the slow clock-to-output.
-abstract-partition: place-partition
-	@$(STAGE) --name abstract-partition --stamp $(PARTITION_DIR)/stamps/abstract --log $(PARTITION_DIR)/logs/3_abstract.log \
-	  --input $(PARTITION_DIR)/3_place.odb --input $(PARTITION_SDC) --input flow/scripts/abstract.tcl \
+grt-partition: cts-partition
+	@$(STAGE) --name grt-partition --stamp $(PARTITION_DIR)/stamps/grt --log $(PARTITION_DIR)/logs/5_1_grt.log \
+	  --input $(PARTITION_DIR)/4_cts.odb --input $(PARTITION_SDC) --input flow/scripts/global_route.tcl \
+	  --input flow/scripts/report_stage.tcl $(addprefix --input ,$(COMMON_TCL)) --output $(PARTITION_DIR)/5_1_grt.odb \
+	  -- env $(PARTITION_ENV) $(OPENROAD) flow/scripts/global_route.tcl
+
+# Detailed routing takes 20 to 60 minutes at 4 threads.
+route-partition: grt-partition
+	@$(STAGE) --name route-partition --stamp $(PARTITION_DIR)/stamps/route --log $(PARTITION_DIR)/logs/5_2_route.log \
+	  --input $(PARTITION_DIR)/5_1_grt.odb --input $(PARTITION_SDC) --input flow/scripts/detail_route.tcl \
+	  $(addprefix --input ,$(COMMON_TCL)) --output $(PARTITION_DIR)/5_route.odb \
+	  -- env $(PARTITION_ENV) $(OPENROAD) flow/scripts/detail_route.tcl
+
+# The ECO stage repairs what extraction of the routed database shows and writes the final views.
+final-partition: route-partition
+	@$(STAGE) --name final-partition --stamp $(PARTITION_DIR)/stamps/final --log $(PARTITION_DIR)/logs/6_final.log \
+	  --input $(PARTITION_DIR)/5_route.odb --input $(PARTITION_SDC) --input flow/scripts/eco.tcl \
+	  --input flow/scripts/report_stage.tcl --input flow/scripts/report_clock.tcl $(addprefix --input ,$(COMMON_TCL)) \
+	  $(addprefix --output $(PARTITION_DIR)/6_final.,odb def v spef) \
+	  -- env $(PARTITION_ENV) RCX_RULES=$(KIT_DIR)/rcx_patterns.rules $(OPENROAD) flow/scripts/eco.tcl
+	@$(STAGE) --name gds-partition --stamp $(PARTITION_DIR)/stamps/gds --log $(PARTITION_DIR)/logs/6_gds.log \
+	  --input $(PARTITION_DIR)/6_final.def --input flow/scripts/gds.py $(addprefix --input ,$(KLAYOUT_FILES)) \
+	  $(addprefix --input ,$(call sram_lef,$(PARTITION_MACROS)) $(call sram_gds,$(PARTITION_MACROS))) \
+	  --output $(PARTITION_DIR)/6_final.gds \
+	  -- $(PYTHON_EXE) flow/scripts/gds.py --design lpd_partition --def $(PARTITION_DIR)/6_final.def \
+	  --lyt $(KIT_DIR)/sg13g2.lyt --map $(KIT_DIR)/sg13g2.map --allow-empty '$(SRAM_EMPTY_CELLS)' \
+	  $(addprefix --lef ,$(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef $(call sram_lef,$(PARTITION_MACROS))) \
+	  $(addprefix --gds ,$(KIT_DIR)/gds/sg13g2_stdcell.gds $(call sram_gds,$(PARTITION_MACROS))) \
+	  --out $(PARTITION_DIR)/6_final.gds
+	@$(STAGE) --name image-final-partition --stamp $(PARTITION_DIR)/stamps/image_final --log $(PARTITION_DIR)/logs/6_image.log \
+	  --input $(PARTITION_DIR)/6_final.odb --input flow/scripts/image.tcl --output $(PARTITION_DIR)/reports/6_final.png \
+	  -- env $(PARTITION_ENV) IMAGE=6_final QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/scripts/image.tcl
+
+# One session for each corner, since with several loaded the fast view gets the slow clock-to-output. The
+# views come from the routed database. VIEW_SOURCE=4_cts gives views with the built tree before routing.
+VIEW_SOURCE ?= 6_final
+abstract-partition: $(if $(filter 6_final,$(VIEW_SOURCE)),final-partition,cts-partition)
+	@$(STAGE) --name abstract-partition --stamp $(PARTITION_DIR)/stamps/abstract --log $(PARTITION_DIR)/logs/6_abstract.log \
+	  --input $(PARTITION_DIR)/$(VIEW_SOURCE).odb --input $(PARTITION_SDC) --input flow/scripts/abstract.tcl \
 	  --input flow/scripts/abstract.sh $(addprefix --input ,$(COMMON_TCL)) $(addprefix --output ,$(ABSTRACT_FILES)) \
-	  -- env $(PARTITION_ENV) LPD_TIMING_VIEWS=1 OPENROAD="$(OPENROAD)" sh flow/scripts/abstract.sh
+	  -- env $(PARTITION_ENV) LPD_TIMING_VIEWS=1 VIEW_SOURCE=$(VIEW_SOURCE) RCX_RULES=$(KIT_DIR)/rcx_patterns.rules \
+	  OPENROAD="$(OPENROAD)" sh flow/scripts/abstract.sh
 
 # TOP
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/lpd_top/config.mk WORK_HOME=$(CURDIR)/$(TOP_DIR)/orfs PARTITION_DIR=$(CURDIR)/$(PARTITION_DIR)
@@ -145,7 +188,14 @@ place-top: pdn-top
 	  -- env $(TOP_ENV) $(OPENROAD) flow/scripts/place.tcl
 	@$(STAGE) --name image-top --stamp $(TOP_DIR)/stamps/image --log $(TOP_DIR)/logs/3_image.log \
 	  --input $(TOP_DIR)/3_place.odb --input flow/scripts/image.tcl --output $(TOP_DIR)/reports/3_place.png \
-	  -- env $(TOP_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/scripts/image.tcl
+	  -- env $(TOP_ENV) IMAGE=3_place QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/scripts/image.tcl
+
+cts-top: place-top
+	@$(STAGE) --name cts-top --stamp $(TOP_DIR)/stamps/cts --log $(TOP_DIR)/logs/4_cts.log \
+	  --input $(TOP_DIR)/3_place.odb --input $(TOP_SDC) --input flow/scripts/cts_top.tcl \
+	  --input flow/scripts/report_stage.tcl $(addprefix --input ,$(COMMON_TCL)) $(addprefix --input ,$(ABSTRACT_FILES)) \
+	  --output $(TOP_DIR)/4_cts.odb \
+	  -- env $(TOP_ENV) $(OPENROAD) flow/scripts/cts_top.tcl
 
 # CI
 # The flow through global placement of the partition, held to the checks that a placed block must pass.

@@ -1,0 +1,462 @@
+set stage_input 3_place.odb
+source flow/scripts/open.tcl
+
+# CLOCK CELLS
+set tree_buffers {}
+foreach line [split [read [open $::env(TECH)/clock_cells.txt]] "\n"] {
+  if {[regexp {^(sg13g2_\w+)\s+buffer$} $line -> cell]} {
+    lappend tree_buffers $cell
+  }
+}
+set root_buffer [lindex $tree_buffers end]
+set delay_buffer [lindex $tree_buffers 1]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# Late arrival at the slow corner, with the SDC's derates
+proc arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+proc mean_arrival {iterms} {
+  return [expr {[tcl::mathop::+ {*}[lmap iterm $iterms {arrival $iterm}]] / double([llength $iterms])}]
+}
+
+# Register clock pins of a clock, gates and macros left out
+proc registers {clock} {
+  set pins {}
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![string match *lgcp* [$master getName]]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+# The nets of a tree below a net and the sinks they reach, through clock buffers only
+proc tree_below {net} {
+  set nets {}
+  set sinks {}
+  set frontier [list $net]
+  while {[llength $frontier] > 0} {
+    set frontier [lassign $frontier net]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+        continue
+      }
+      set output [[$iterm getInst] findITerm X]
+      if {[[[$iterm getInst] getMaster] getName] in $::tree_buffers && [$output getNet] ne "NULL"} {
+        lappend frontier [$output getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return [list $nets $sinks]
+}
+
+# A chain of clock buffers from a net to loads, placed at one spot that legalization settles. The loads
+# leave whatever net they are on.
+proc chain {net loads count name location {cell ""}} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster [expr {$cell eq "" ? $::delay_buffer : $cell}]]
+  set buffers {}
+  for {set stage 1} {$stage <= $count} {incr stage} {
+    set buffer [odb::dbInst_create $block $master ${name}_$stage]
+    set output [odb::dbNet_create $block ${name}_$stage]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    lappend buffers $buffer
+    set net $output
+  }
+  foreach load $loads {
+    $load connect $net
+  }
+  return $buffers
+}
+
+# Delays loads by clock buffers ahead of them, one at a time, until the sinks' mean arrival reaches
+# a target less the tolerance. The target is a command, evaluated again after each buffer, since the
+# buffers move the arrivals that it reads.
+proc delay_until {loads sinks target name} {
+  set added 0
+  while {[mean_arrival $sinks] < [uplevel #0 $target] - $::tolerance && $added < 30} {
+    incr added
+    chain [[lindex $loads 0] getNet] $loads 1 ${name}_$added [[[lindex $loads 0] getInst] getLocation]
+    estimate_parasitics -placement
+    puts [format "%s: %d buffers, %.3f ns against %.3f" $name $added [mean_arrival $sinks] [uplevel #0 $target]]
+  }
+  return $added
+}
+
+# Hangs loads on the tree net, through one to four of the strongest clock buffers, that brings the sinks' mean arrival to a
+# target within the tolerance. Nets in reach with room under the fanout limit are tried, the closest
+# estimate first, and the closest result is kept if none lands within the tolerance.
+proc hang {loads sinks nets target name location} {
+  set buffer_delay 0.15
+  set candidates {}
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    lassign [$driver getAvgXY] found x y
+    if {abs($x - [lindex $location 0]) + abs($y - [lindex $location 1]) > $::reach || [llength [$net getITerms]] > 7} {
+      continue
+    }
+    foreach stages {1 2 3 4} {
+      set estimate [expr {[arrival $driver] + $stages * $buffer_delay}]
+      lappend candidates [list $net $stages [expr {abs($estimate - $target)}]]
+    }
+  }
+  set best {}
+  foreach candidate [lrange [lsort -real -index 2 $candidates] 0 23] {
+    lassign $candidate net stages
+    set buffers [chain $net $loads $stages $name $location $::root_buffer]
+    estimate_parasitics -placement
+    set error [expr {abs([mean_arrival $sinks] - $target)}]
+    if {$error <= $::tolerance} {
+      return [mean_arrival $sinks]
+    }
+    if {[llength $best] == 0 || $error < [lindex $best 2]} {
+      set best [list $net $stages $error]
+    }
+    foreach buffer $buffers {
+      set output [[$buffer findITerm X] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+    }
+  }
+  if {[llength $best] == 0} {
+    error "$name: no tree net within reach"
+  }
+  chain [lindex $best 0] $loads [lindex $best 1] $name $location $::root_buffer
+  estimate_parasitics -placement
+  return [mean_arrival $sinks]
+}
+
+# Splits a clock net with more loads than the fanout limit: its loads, in order of x, go in groups
+# under buffers of their own at each group's centre, and the net is split again if it still has too many.
+proc split_fanout {net limit name} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+      lappend loads [list [lindex [$iterm getAvgXY] 1] $iterm]
+    }
+  }
+  if {[llength $loads] <= $limit} {
+    return 0
+  }
+  set master [[ord::get_db] findMaster $::root_buffer]
+  set groups [expr {int(ceil([llength $loads] / double($limit)))}]
+  set size [expr {int(ceil([llength $loads] / double($groups)))}]
+  set loads [lsort -integer -index 0 $loads]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lmap pair [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {lindex $pair 1}]
+    set x [expr {[tcl::mathop::+ {*}[lmap iterm $members {lindex [$iterm getAvgXY] 1}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap iterm $members {lindex [$iterm getAvgXY] 2}]] / [llength $members]}]
+    chain $net $members 1 ${name}_$group [list $x $y]
+  }
+  split_fanout $net $limit ${name}_up
+  return $groups
+}
+
+# SINKS OFF THE TREE
+# The partitions' clock pins get a trunk of their own and the SRAMs are hung back on their gated branches
+# ahead of their read registers, so both are taken off their nets while the tree builder runs.
+set partition_pins {}
+set sram_pins {}
+set lanes [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq "lpd_partition"} {
+    lappend partition_pins [$inst findITerm clk]
+  } elseif {[$master getName] in $::env(MACROS)} {
+    lappend sram_pins [list [$inst findITerm A_CLK] [[$inst findITerm A_CLK] getNet]]
+  } elseif {[regexp {^g_skid\\\[(\d+)\\\]} [$inst getName] -> lane] && [$master isSequential]} {
+    dict lappend lanes $lane [$inst findITerm CLK]
+  }
+}
+foreach iterm [concat $partition_pins [lmap pair $sram_pins {lindex $pair 0}]] {
+  $iterm disconnect
+}
+set clock_net [[$block findBTerm clk] getNet]
+set axi_net [[$block findBTerm axi_aclk] getNet]
+
+# PHOTON SKID DROPS
+# The photon skids sit in the south band, below the partitions, and the plain channels between the
+# partitions have no rows. Each lane's registers get a clock net of their own, fed by a buffer in the
+# band at the foot of the nearest channel, which a buffer above the channel drives down the channel.
+# The tree builder takes the upper buffers as sinks and builds each lane's net from its foot.
+set partition_boxes [lsort -integer -index 0 [lmap iterm $partition_pins {
+  set box [[$iterm getInst] getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]]
+set channels {}
+foreach left [lrange $partition_boxes 0 end-1] right [lrange $partition_boxes 1 end] {
+  lappend channels [expr {([lindex $left 2] + [lindex $right 0]) / 2}]
+}
+set partition_bottom [lindex $partition_boxes 0 1]
+set partition_top [lindex $partition_boxes 0 3]
+set band_y [expr {([[$block getCoreArea] yMin] + $partition_bottom) / 2}]
+set drops {}
+dict for {lane pins} $lanes {
+  set centre [expr {[tcl::mathop::+ {*}[lmap iterm $pins {lindex [$iterm getAvgXY] 1}]] / [llength $pins]}]
+  set channel [lindex [lsort -command [list apply {{centre a b} {
+    expr {abs($a - $centre) < abs($b - $centre) ? -1 : 1}
+  }} $centre] $channels] 0]
+  set master [[ord::get_db] findMaster $root_buffer]
+  set upper [odb::dbInst_create $block $master skid_drop_$lane]
+  set foot [odb::dbInst_create $block $master skid_foot_$lane]
+  set drop_net [odb::dbNet_create $block skid_drop_$lane]
+  set lane_net [odb::dbNet_create $block skid_clock_$lane]
+  $drop_net setSigType CLOCK
+  $lane_net setSigType CLOCK
+  [$upper findITerm A] connect $clock_net
+  [$upper findITerm X] connect $drop_net
+  [$foot findITerm A] connect $drop_net
+  [$foot findITerm X] connect $lane_net
+  foreach iterm $pins {
+    $iterm connect $lane_net
+  }
+  # Lanes that share a channel stand a few rows apart, since the tree builder drops one of two sinks
+  # at the same spot.
+  set x [expr {$channel - [$master getWidth] / 2}]
+  $upper setLocation $x [expr {$partition_top + (3 + 2 * $lane) * $row_height}]
+  $foot setLocation [expr {$x + 2 * $lane * [$master getWidth]}] [expr {$band_y - $row_height / 2}]
+  $upper setPlacementStatus PLACED
+  $foot setPlacementStatus PLACED
+  lappend drops [list $lane $upper $pins]
+}
+puts "off the tree: [llength $partition_pins] partition pins, [llength $sram_pins] SRAMs; [llength $drops] skid drops"
+
+# TREE
+# The kit's Liberty allows a fanout of 8, on clock nets too, so clusters hold at most 8 sinks.
+set cluster_size 8
+set cluster_diameter 60
+set buffer_distance 200
+set tree_options [list -buf_list $tree_buffers -root_buf $root_buffer -sink_clustering_enable \
+  -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
+  -distance_between_buffers $buffer_distance]
+clock_tree_synthesis {*}$tree_options
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach drop $drops {
+  if {[[[lindex $drop 1] findITerm A] getNet] eq "NULL"} {
+    error "the tree builder left skid drop [lindex $drop 0] unconnected"
+  }
+}
+
+# FANOUT
+# On nets of about 130 registers the tree builder gave the root buffer 32 loads, and the kit's fanout
+# limit of 8 holds on clock nets too.
+set split 0
+foreach root [list $clock_net $axi_net] {
+  foreach net [lindex [tree_below $root] 0] {
+    incr split [split_fanout $net $cluster_size "[string map {/ _ \\ {} [ _ ] _} [$net getName]]_split"]
+  }
+}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp*"] {
+  foreach net [lindex [tree_below [[[sta::sta_to_db_inst $cell] findITerm GCLK] getNet]] 0] {
+    incr split [split_fanout $net $cluster_size "[string map {/ _ \\ {} [ _ ] _} [$net getName]]_split"]
+  }
+}
+puts "clock nets split for fanout: buffers added $split"
+estimate_parasitics -placement
+
+# GATED BRANCHES AND DROPS
+# The tree builder balances gated branches and the drops against the free branches only coarsely. A
+# branch whose registers arrive more than 0.1 ns before the mean of its clock's registers gets clock
+# buffers ahead of it until they do not.
+set tolerance 0.1
+set branches {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp*"] {
+  set gate [sta::sta_to_db_inst $cell]
+  lappend branches [list [$gate getName] [$gate findITerm CLK] [$gate findITerm GCLK]]
+}
+foreach drop $drops {
+  lassign $drop lane upper
+  lappend branches [list skid_lane_$lane [$upper findITerm A] [$upper findITerm X]]
+}
+foreach clock {clk axi_aclk} {
+  set clock_registers [registers $clock]
+  foreach branch $branches {
+    lassign $branch name input output
+    set sinks {}
+    foreach sink [lindex [tree_below [$output getNet]] 1] {
+      if {$sink in $clock_registers} {
+        lappend sinks $sink
+      }
+    }
+    if {[llength $sinks] == 0} {
+      continue
+    }
+    set added [delay_until [list $input] $sinks {mean_arrival $clock_registers} [string map {/ _ \\ {}} $name]_delay]
+    puts [format "%s branch %s: %d registers at %.3f ns, %d buffers ahead" $clock $name [llength $sinks] \
+      [mean_arrival $sinks] $added]
+  }
+}
+
+# PARTITION TRUNK
+# The four partition clock pins stand in one row, a partition pitch apart, so the trunk is an H laid along
+# the strip just above the partitions: from the port to the middle of the row, out to the middle of each
+# pair and on to each pin, with a clock buffer every 400 um or less. Equal lengths at each level keep the
+# pins together, which the tree builder did not (0.6 ns apart).
+set step [expr {400 * $dbu}]
+set trunk_master [[ord::get_db] findMaster $root_buffer]
+
+# Clock buffers along the path from one point to another, upright first, the last at the end point
+proc buffered_path {net from to name} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set upright [expr {abs($y1 - $y0)}]
+  set length [expr {$upright + abs($x1 - $x0)}]
+  set count [expr {max(1, int(ceil(double($length) / $::step)))}]
+  for {set stage 1} {$stage <= $count} {incr stage} {
+    set along [expr {$length * $stage / $count}]
+    if {$along <= $upright} {
+      set location [list $x0 [expr {$y0 + ($y1 > $y0 ? $along : -$along)}]]
+    } else {
+      set location [list [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - $upright)}] $y1]
+    }
+    set buffer [odb::dbInst_create [ord::get_db_block] $::trunk_master ${name}_$stage]
+    set output [odb::dbNet_create [ord::get_db_block] ${name}_$stage]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation [expr {[lindex $location 0] - [$::trunk_master getWidth] / 2}] [lindex $location 1]
+    $buffer setPlacementStatus PLACED
+    set net $output
+  }
+  return $net
+}
+
+set pins [lsort -integer -index 0 [lmap iterm $partition_pins {
+  lassign [$iterm getAvgXY] found x y
+  list $x $iterm
+}]]
+set trunk_y [expr {$partition_top + round(10.0 * $dbu) + $row_height}]
+set middle [expr {([lindex $pins 1 0] + [lindex $pins 2 0]) / 2}]
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set tree_roots [lsearch -all -inline -not -exact [lmap iterm [$clock_net getITerms] {
+  expr {[[$iterm getMTerm] getIoType] eq "INPUT" ? $iterm : ""}
+}] ""]
+set trunk_net [buffered_path $clock_net [list [$port_box xMin] [expr {[[$block getCoreArea] yMax] - $row_height}]] \
+  [list $middle $trunk_y] partition_trunk]
+foreach pair {{0 1} {2 3}} side {west east} {
+  set pair_x [expr {([lindex $pins [lindex $pair 0] 0] + [lindex $pins [lindex $pair 1] 0]) / 2}]
+  set pair_net [buffered_path $trunk_net [list $middle $trunk_y] [list $pair_x $trunk_y] partition_trunk_$side]
+  foreach index $pair {
+    lassign [lindex $pins $index] x iterm
+    set leaf_net [buffered_path $pair_net [list $pair_x $trunk_y] [list $x $trunk_y] partition_trunk_[[$iterm getInst] getName]]
+    $iterm connect $leaf_net
+  }
+}
+estimate_parasitics -placement
+
+# The partitions' insertion delay is the view's latest register behind the clock pin at the slow corner.
+# The trunk brings the partition pins that much ahead of the top's clk registers, and whichever side is
+# early gets clock buffers at its root.
+set view [lsearch -inline $::env(SLOW_LIBS) *lpd_partition_slow.lib]
+if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([\d.]+)"\)} [read [open $view]] -> insertion]} {
+  error "no max_clock_tree_path in $view"
+}
+set clk_registers [registers clk]
+set trunk_added [delay_until [list [[$block findInst partition_trunk_1] findITerm A]] $partition_pins \
+  {expr {[mean_arrival $clk_registers] - $insertion}} partition_trunk_delay]
+set root_added [delay_until $tree_roots $clk_registers {expr {[mean_arrival $partition_pins] + $insertion}} clk_root_delay]
+puts [format "partition trunk: pins at %.3f ns, registers at %.3f ns, insertion %.3f ns; %d buffers on the trunk, %d at the register root" \
+  [mean_arrival $partition_pins] [mean_arrival $clk_registers] $insertion $trunk_added $root_added]
+
+# SRAMS ON THE TREE
+# Each SRAM is clocked 0.3 to 0.5 ns ahead of its read registers, from a net of its own gated branch
+# within 800 um, through one to four buffers beside its clock pin. Within 400 um the collision log found
+# no net early enough.
+set reach [expr {800 * $dbu}]
+
+# An SRAM aims at 0.4 ns within 0.05 ns, since later repair moves it by a few tens of ps.
+set tolerance 0.05
+set sram_leads {}
+set clock_pin_of [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set clock_pin_of [[sta::sta_to_db_pin $pin] getInst] [sta::sta_to_db_pin $pin]
+}
+foreach pair $sram_pins {
+  lassign $pair pin gated_net
+  set inst [$pin getInst]
+  set read_registers {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal] && [dict exists $clock_pin_of [$load getInst]]} {
+          lappend read_registers [dict get $clock_pin_of [$load getInst]]
+        }
+      }
+    }
+  }
+  set target [expr {[mean_arrival $read_registers] - 0.4}]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set location [list $pin_x [expr {$pin_y - 12 * $dbu}]]
+  set sram_clock [hang [list $pin] [list $pin] [lindex [tree_below $gated_net] 0] $target \
+    "[string map {/ _ \\ {}} [$inst getName]]_clock" $location]
+
+  # Where even the SRAM's own gate is too late for the window, the read registers move later instead:
+  # each leaf that drives only read registers gets one clock buffer more.
+  if {[mean_arrival $read_registers] - $sram_clock < 0.3} {
+    foreach net [lsort -unique [lmap iterm $read_registers {$iterm getNet}]] {
+      set loads [lindex [tree_below $net] 1]
+      if {[llength [lsearch -all -inline -not -exact [lmap iterm $loads {expr {$iterm in $read_registers}}] 1]] == 0} {
+        chain $net $loads 1 "[string map {/ _ \\ {} [ _ ] _} [$net getName]]_late" [[[lindex $loads 0] getInst] getLocation]
+      }
+    }
+    estimate_parasitics -placement
+  }
+  lappend sram_leads [list [$inst getName] $sram_clock [mean_arrival $read_registers]]
+  puts [format "%s clocked at %.3f ns, %.3f ns ahead of its read registers" [$inst getName] $sram_clock \
+    [expr {[mean_arrival $read_registers] - $sram_clock}]]
+}
+
+# AXI_ACLK ROOT
+# Paths between the two domains see no tree skew when the axi_aclk registers arrive at the mean of the clk
+# registers, so the axi_aclk tree gets clock buffers at its root.
+set tolerance 0.1
+set axi_roots [lsearch -all -inline -not -exact [lmap iterm [$axi_net getITerms] {
+  expr {[[$iterm getMTerm] getIoType] eq "INPUT" ? $iterm : ""}
+}] ""]
+set axi_added [delay_until $axi_roots [registers axi_aclk] {mean_arrival [registers clk]} axi_root_delay]
+puts [format "axi_aclk root: %d buffers, registers at %.3f ns against clk at %.3f ns" $axi_added \
+  [mean_arrival [registers axi_aclk]] [mean_arrival [registers clk]]]
+detailed_placement
+
+# TIMING REPAIR
+# Port budgets count from the registers' mean clock arrival, so the SDC is read again once the tree is
+# built.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+repair_design -slew_margin 40 -cap_margin 20
+repair_timing -setup -repair_tns 100
+
+# Hold is repaired with scan enable and test mode free, so that shift paths are repaired too, and with
+# the delay cells, which the don't-use list keeps for this step alone.
+unset_case_analysis [get_ports {scan_enable test_mode}]
+set delay_cells [get_lib_cells */sg13g2_dlygate*]
+unset_dont_use $delay_cells
+set hold_margin 0.1
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $delay_cells
+detailed_placement
+check_placement -verbose
+global_connect
+
+# REPORTS
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+set stage cts
+set prefix 4_cts
+source flow/scripts/report_clock_top.tcl
+source flow/scripts/report_stage.tcl
+
+write_db $build/4_cts.odb
