@@ -10,8 +10,10 @@ the hardened partition `lpd_partition`, one a lane.
 
 ![Placed top level](runs/lpd_top_place.png)
 
-The block is **not signed off**. Both levels are synthesized and placed at full size, and the partition has
-a clock tree. The table below
+The block is **not signed off**. Both levels are synthesized and placed at full size. The partition has a
+clock tree and is routed with no router violations and no antenna violations (runs: `partition_route`);
+its GDS, extraction and sign-off runs are the next work. The top has a clock tree stage on the partition's
+abstract. The table below
 gives each target against the latest measured figure and the run that gave it.
 
 | target | specification | measured | run |
@@ -29,7 +31,7 @@ gives each target against the latest measured figure and the run that gave it.
 | IR drop | 1.5% a level | not measured | |
 | idle power | 15% of full load | not measured | |
 | setup and hold after extraction | met | not routed | |
-| DRC, LVS | clean | not routed | |
+| DRC, LVS | clean | partition routed with 0 router violations; decks not run | runs: `partition_route` |
 
 Figures of the top rest on the partition's abstract and are estimates. Each run named here is a row of
 `runs/runs.csv` with a record beside it, made from the RTL of this commit. Bench figures are from
