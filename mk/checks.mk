@@ -13,7 +13,7 @@ BENCH_CHECKS := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 EARLY_PARTITION ?= build/lpd_partition/3_place.odb
 EARLY_TOP ?= build/lpd_top/1_synth.v
 
-.PHONY: lock bench bench-partition bench-top early-partition early-top signoff-partition signoff-top targets targets-bad ci
+.PHONY: lock bench bench-partition bench-top early-partition early-top signoff-partition signoff-top targets targets-bad ci-synth-top ci
 
 lock:
 	$(SIGNOFF) lock
@@ -54,8 +54,13 @@ targets-bad:
 
 # CI
 
+# The top is synthesized on partition views written from the clock-tree database, so that CI does not
+# wait for the partition's detailed routing.
+ci-synth-top:
+	$(MAKE) --no-print-directory synth-top VIEW_SOURCE=4_cts
+
 # Each step runs to its end, so that one failure does not hide the next
-CI_STEPS ?= lock bench-partition bench-top ci-place early-partition targets targets-bad synth-top early-top
+CI_STEPS ?= lock bench-partition bench-top ci-place early-partition targets targets-bad ci-synth-top early-top
 
 ci:
 	@mkdir -p $(CHECKS_OUT)
