@@ -113,7 +113,7 @@ grt-partition: cts-partition
 	  --input flow/scripts/report_stage.tcl $(addprefix --input ,$(COMMON_TCL)) --output $(PARTITION_DIR)/5_1_grt.odb \
 	  -- env $(PARTITION_ENV) $(OPENROAD) flow/scripts/global_route.tcl
 
-# Detailed routing takes 20 to 60 minutes at 4 threads.
+# Detailed routing with its antenna round took 17 minutes at 4 threads.
 route-partition: grt-partition
 	@$(STAGE) --name route-partition --stamp $(PARTITION_DIR)/stamps/route --log $(PARTITION_DIR)/logs/5_2_route.log \
 	  --input $(PARTITION_DIR)/5_1_grt.odb --input $(PARTITION_SDC) --input flow/scripts/detail_route.tcl \
@@ -121,12 +121,21 @@ route-partition: grt-partition
 	  -- env $(PARTITION_ENV) $(OPENROAD) flow/scripts/detail_route.tcl
 
 # The ECO stage repairs what extraction of the routed database shows and writes the final views.
+# Extraction runs in sessions of its own, since it changes the routed wires in memory.
+EXTRACT_TCL = flow/scripts/extract.tcl flow/scripts/report_stage.tcl flow/scripts/report_clock.tcl
 final-partition: route-partition
-	@$(STAGE) --name final-partition --stamp $(PARTITION_DIR)/stamps/final --log $(PARTITION_DIR)/logs/6_final.log \
-	  --input $(PARTITION_DIR)/5_route.odb --input $(PARTITION_SDC) --input flow/scripts/eco.tcl \
-	  --input flow/scripts/report_stage.tcl --input flow/scripts/report_clock.tcl $(addprefix --input ,$(COMMON_TCL)) \
-	  $(addprefix --output $(PARTITION_DIR)/6_final.,odb def v spef) \
-	  -- env $(PARTITION_ENV) RCX_RULES=$(KIT_DIR)/rcx_patterns.rules $(OPENROAD) flow/scripts/eco.tcl
+	@$(STAGE) --name extract-route-partition --stamp $(PARTITION_DIR)/stamps/extract_route --log $(PARTITION_DIR)/logs/5_3_extract.log \
+	  --input $(PARTITION_DIR)/5_route.odb --input $(PARTITION_SDC) $(addprefix --input ,$(EXTRACT_TCL) $(COMMON_TCL)) \
+	  --output $(PARTITION_DIR)/5_route.spef \
+	  -- env $(PARTITION_ENV) EXTRACT=5_route RCX_RULES=$(KIT_DIR)/rcx_patterns.rules $(OPENROAD) flow/scripts/extract.tcl
+	@$(STAGE) --name eco-partition --stamp $(PARTITION_DIR)/stamps/eco --log $(PARTITION_DIR)/logs/6_eco.log \
+	  --input $(PARTITION_DIR)/5_route.odb --input $(PARTITION_DIR)/5_route.spef --input $(PARTITION_SDC) \
+	  --input flow/scripts/eco.tcl $(addprefix --input ,$(COMMON_TCL)) $(addprefix --output $(PARTITION_DIR)/6_final.,odb def v) \
+	  -- env $(PARTITION_ENV) $(OPENROAD) flow/scripts/eco.tcl
+	@$(STAGE) --name extract-final-partition --stamp $(PARTITION_DIR)/stamps/extract_final --log $(PARTITION_DIR)/logs/6_extract.log \
+	  --input $(PARTITION_DIR)/6_final.odb --input $(PARTITION_SDC) $(addprefix --input ,$(EXTRACT_TCL) $(COMMON_TCL)) \
+	  --output $(PARTITION_DIR)/6_final.spef \
+	  -- env $(PARTITION_ENV) EXTRACT=6_final RCX_RULES=$(KIT_DIR)/rcx_patterns.rules $(OPENROAD) flow/scripts/extract.tcl
 	@$(STAGE) --name gds-partition --stamp $(PARTITION_DIR)/stamps/gds --log $(PARTITION_DIR)/logs/6_gds.log \
 	  --input $(PARTITION_DIR)/6_final.def --input flow/scripts/gds.py $(addprefix --input ,$(KLAYOUT_FILES)) \
 	  $(addprefix --input ,$(call sram_lef,$(PARTITION_MACROS)) $(call sram_gds,$(PARTITION_MACROS))) \
@@ -145,10 +154,10 @@ final-partition: route-partition
 VIEW_SOURCE ?= 6_final
 abstract-partition: $(if $(filter 6_final,$(VIEW_SOURCE)),final-partition,cts-partition)
 	@$(STAGE) --name abstract-partition --stamp $(PARTITION_DIR)/stamps/abstract --log $(PARTITION_DIR)/logs/6_abstract.log \
-	  --input $(PARTITION_DIR)/$(VIEW_SOURCE).odb --input $(PARTITION_SDC) --input flow/scripts/abstract.tcl \
+	  --input $(PARTITION_DIR)/$(VIEW_SOURCE).odb $(if $(filter 6_final,$(VIEW_SOURCE)),--input $(PARTITION_DIR)/6_final.spef) \
+	  --input $(PARTITION_SDC) --input flow/scripts/abstract.tcl \
 	  --input flow/scripts/abstract.sh $(addprefix --input ,$(COMMON_TCL)) $(addprefix --output ,$(ABSTRACT_FILES)) \
-	  -- env $(PARTITION_ENV) LPD_TIMING_VIEWS=1 VIEW_SOURCE=$(VIEW_SOURCE) RCX_RULES=$(KIT_DIR)/rcx_patterns.rules \
-	  OPENROAD="$(OPENROAD)" sh flow/scripts/abstract.sh
+	  -- env $(PARTITION_ENV) LPD_TIMING_VIEWS=1 VIEW_SOURCE=$(VIEW_SOURCE) OPENROAD="$(OPENROAD)" sh flow/scripts/abstract.sh
 
 # TOP
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/lpd_top/config.mk WORK_HOME=$(CURDIR)/$(TOP_DIR)/orfs PARTITION_DIR=$(CURDIR)/$(PARTITION_DIR)

@@ -4,9 +4,13 @@ Runs
 ``runs.csv`` has one row for each run that decided something. Setup WNS and TNS are read at the slow
 corner (1.08 V, 125 C) and hold WNS at the fast corner, all with the SDC's 5 % derates and uncertainty.
 Rows of stage ``place`` have ideal clocks, and rows of stage ``cts`` the built tree with wires estimated
-from the placement. Overflow is the global placer's final figure. Area is standard-cell area without
-macros or partitions, and cells counts every placed instance except macros. No run has been routed, so
-DRC reads "not run". Figures that rest on the partition's abstract (every top row) are estimates.
+from the placement. Rows of stage ``grt`` read the global router's guides, and rows of stage ``route``
+and ``final`` the routed wires extracted with the kit's OpenRCX rules. Overflow is the global placer's
+final figure in ``place`` and ``cts`` rows and the global router's total overflow in ``grt`` rows; an
+empty field was not measured. DRC is the detailed router's own violation count at the end of the run;
+the kit's KLayout decks have not been run on any GDS. Area is standard-cell area without macros,
+partitions and fill, and cells counts every placed instance except macros and fill. Figures that rest
+on the partition's abstract (every top row) are estimates.
 
 The rows ``*_rtl_update`` repeat both levels on the latest RTL with the flow unchanged. From
 ``partition_floorplan_depth6_proportional`` on, the partition is built at ``CANDIDATE_DEPTH`` 6 with

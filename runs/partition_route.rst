@@ -36,10 +36,9 @@ wire length                              1,333,913 um (Metal2 342,558; Metal3 45
 vias                                     161,514
 =======================================  ======================================================
 
-The ECO stage that follows (``flow/scripts/eco.tcl``) first stopped in its own detailed route with
-``DRT-1010 Unsupported non-orthogonal wire`` on nets into candidate macro 1's pins (``net220``,
-``net335`` and others, all at y = 144.4 um, the macro's north edge). The macros' pins lie off the track
-grid, and the router cannot read back the short jogs that it made into them. The ECO stage now routes
-every net on a macro pin again, with the nets it touches.
+The ECO stage that follows first stopped in its own detailed route with ``DRT-1010 Unsupported
+non-orthogonal wire`` on nets into candidate macro 1's pins (``net220``, ``net335`` and others, all at
+y = 144.4 um, the macro's north edge), after extracting in the same session. Extraction now runs in a
+session of its own and the ECO reads its SPEF (see the final record); the error has not come back.
 
 Not checked here: the KLayout DRC and LVS decks on the GDS, extracted timing (see the final record).

@@ -15,3 +15,13 @@ place_read_registers_partition,lpd_partition,place,0.926,0.000,-0.198,0.099,not 
 place_read_registers_top_before,lpd_top,place,0.414,0.000,-0.157,0.099,not run,381886,23019
 place_read_registers_top,lpd_top,place,0.249,0.000,-0.168,0.100,not run,380892,22990
 partition_cts,lpd_partition,cts,0.277,0.000,0.092,0.099,not run,358794,22927
+partition_grt_pins_spread,lpd_partition,grt,,,,2597,not run,,
+partition_place_pins_column,lpd_partition,place,0.958,0.000,-0.180,,not run,337654,21842
+partition_cts_pins_column,lpd_partition,cts,0.199,0.000,0.098,,not run,355133,22722
+partition_grt_stacks_before,lpd_partition,grt,,,,427,not run,,
+partition_grt,lpd_partition,grt,-0.030,-0.030,0.022,0,not run,361541,23183
+partition_route,lpd_partition,route,0.272,0.000,0.014,,0,361557,23186
+partition_final,lpd_partition,final,0.372,0.000,0.047,,0,361993,23215
+top_place_routed_views,lpd_top,place,0.376,0.000,-0.194,,not run,379741,22881
+top_cts_tree_views,lpd_top,cts,-0.539,-0.722,0.100,,not run,409917,24481
+top_cts,lpd_top,cts,-0.356,-0.366,0.099,,not run,411012,24526

@@ -13,21 +13,15 @@ read_db $build/$::env(VIEW_SOURCE).odb
 source $::env(TECH)/layer_rc.tcl
 
 # PARASITICS
-# A routed database is extracted with the kit's rules, an earlier one is estimated from its placement.
-set routed 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
+# A routed database comes with its extracted SPEF, an earlier one is estimated from its placement.
+set spef $build/$::env(VIEW_SOURCE).spef
+set routed [file exists $spef]
 if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }
-puts "parasitics from [expr {$routed ? "extraction" : "placement"}] of $::env(VIEW_SOURCE).odb"
+puts "parasitics of $::env(VIEW_SOURCE) from [expr {$routed ? $spef : "placement"}]"
 
 # The views carry the built tree's latency, so the SDC is read with propagated clocks and port delays
 # from the registers' mean arrival. LPD_TIMING_VIEWS leaves the clock port undriven.

@@ -92,7 +92,7 @@ proc sram_chain {tree_net sram_net stages name cell location} {
     if {$stage == $stages} {
       set input $sram_net
     } else {
-      set input [odb::dbNet_create $block ${name}_$stage]
+      set input [odb::dbNet_create $block ${name}_net$stage]
       $input setSigType CLOCK
     }
     [$buffer findITerm X] connect $input
@@ -112,7 +112,7 @@ foreach inst [lsort -unique [lmap pair $sram_clocks {[lindex $pair 0] getInst}]]
       lappend sta_pins [lindex $pair 1]
     }
   }
-  set name "[string map {/ _ \\ {}} [$inst getName]]_clock"
+  set name "[string map {/ _ \\ {} [ _ ] _} [$inst getName]]_clock"
   set sram_net [odb::dbNet_create $block $name]
   $sram_net setSigType CLOCK
   foreach iterm $pins {

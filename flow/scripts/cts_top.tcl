@@ -65,7 +65,7 @@ proc chain {net loads count name location {cell ""}} {
   set buffers {}
   for {set stage 1} {$stage <= $count} {incr stage} {
     set buffer [odb::dbInst_create $block $master ${name}_$stage]
-    set output [odb::dbNet_create $block ${name}_$stage]
+    set output [odb::dbNet_create $block ${name}_net$stage]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $output
@@ -210,7 +210,7 @@ dict for {lane pins} $lanes {
   set master [[ord::get_db] findMaster $root_buffer]
   set upper [odb::dbInst_create $block $master skid_drop_$lane]
   set foot [odb::dbInst_create $block $master skid_foot_$lane]
-  set drop_net [odb::dbNet_create $block skid_drop_$lane]
+  set drop_net [odb::dbNet_create $block skid_drop_net$lane]
   set lane_net [odb::dbNet_create $block skid_clock_$lane]
   $drop_net setSigType CLOCK
   $lane_net setSigType CLOCK
@@ -293,7 +293,7 @@ foreach clock {clk axi_aclk} {
     if {[llength $sinks] == 0} {
       continue
     }
-    set added [delay_until [list $input] $sinks {mean_arrival $clock_registers} [string map {/ _ \\ {}} $name]_delay]
+    set added [delay_until [list $input] $sinks {mean_arrival $clock_registers} [string map {/ _ \\ {} [ _ ] _} $name]_delay]
     puts [format "%s branch %s: %d registers at %.3f ns, %d buffers ahead" $clock $name [llength $sinks] \
       [mean_arrival $sinks] $added]
   }
@@ -322,7 +322,7 @@ proc buffered_path {net from to name} {
       set location [list [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - $upright)}] $y1]
     }
     set buffer [odb::dbInst_create [ord::get_db_block] $::trunk_master ${name}_$stage]
-    set output [odb::dbNet_create [ord::get_db_block] ${name}_$stage]
+    set output [odb::dbNet_create [ord::get_db_block] ${name}_net$stage]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $output
@@ -400,7 +400,7 @@ foreach pair $sram_pins {
   lassign [$pin getAvgXY] found pin_x pin_y
   set location [list $pin_x [expr {$pin_y - 12 * $dbu}]]
   set sram_clock [hang [list $pin] [list $pin] [lindex [tree_below $gated_net] 0] $target \
-    "[string map {/ _ \\ {}} [$inst getName]]_clock" $location]
+    "[string map {/ _ \\ {} [ _ ] _} [$inst getName]]_clock" $location]
 
   # Where even the SRAM's own gate is too late for the window, the read registers move later instead:
   # each leaf that drives only read registers gets one clock buffer more.

@@ -3,14 +3,14 @@ set stage_input 5_route.odb
 source flow/scripts/open.tcl
 set_propagated_clock [all_clocks]
 
-# EXTRACTION
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# PARASITICS
+# The routed database's own extraction, written in a session before this one
+read_spef $build/5_route.spef
 read_sdc $::env(SDC)
 
 # ECO
-# Cells already placed are locked, so that only new and resized cells move in legalization. Each net on a
-# pin of a new, resized or moved cell loses its wires and is routed again.
+# Cells already placed and not resized are locked, so that only new and resized cells move in
+# legalization. Each net on a pin of a new, resized or moved cell loses its wires and is routed again.
 remove_fillers
 set placed [dict create]
 foreach inst [$block getInsts] {
@@ -28,7 +28,7 @@ set_dont_use $delay_cells
 read_sdc $::env(SDC)
 
 dict for {inst state} $placed {
-  if {[lindex $state 2] eq "PLACED"} {
+  if {[lindex $state 2] eq "PLACED" && [lindex $state 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -52,18 +52,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The router cannot read back its own wires into the SRAM pins that lie off the track grid (DRT-1010,
-# non-orthogonal wire), so the nets on macro pins are routed again too.
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched $net 1
-      }
-    }
-  }
-}
 foreach net [dict keys $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -73,9 +61,9 @@ puts "ECO: [expr {[llength [$block getInsts]] - [dict size $placed]}] cells adde
 global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
 
 # DETAILED ROUTE
-# Extraction drops the router's patches, so the router runs even when the ECO touched nothing. It routes
-# the touched nets and restores the patches.
-detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
+if {[dict size $touched] > 0} {
+  detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
+}
 
 # FILL
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -85,16 +73,6 @@ global_connect
 check_antennas -report_file $reports/6_final_antennas.rpt
 
 # VIEWS
-# Written before the second extraction, for the same reason.
 write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog -remove_cells $fill_cells $build/6_final.v
-
-# REPORTS
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build/6_final.spef
-read_sdc $::env(SDC)
-set stage route
-set prefix 6_final
-source flow/scripts/report_stage.tcl
-source flow/scripts/report_clock.tcl

@@ -55,7 +55,7 @@ foreach net [$block getNets] {
     }
     incr around
     set buffer [odb::dbInst_create $block $buffer_master around_$around]
-    set far_net [odb::dbNet_create $block around_$around]
+    set far_net [odb::dbNet_create $block around_net$around]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $far_net
     foreach iterm $far {
