@@ -63,8 +63,12 @@ set_output_delay {*}$core -min 0.0 $north_out
 set_input_delay {*}$core -max $outside [get_ports rst_n]
 set_input_delay {*}$core -min 0.0 [get_ports rst_n]
 
+# The port delay counts from the registers' mean clock arrival, so the bound below counts from that edge
+# too. -ignore_clock_latency drops the capture latency but not the reference pin's, which the delay carries.
+set core_origin [mean_clock_arrival clk slow]
+
 # rst_n is synchronized again here and reaches only the synchronizer, so one period from the top bounds it
-set_max_delay 7.142 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay [expr {7.142 + $core_origin}] -ignore_clock_latency -from [get_ports rst_n]
 
 # The synchronizer's first stage has no hold requirement on an asynchronous input
 set_false_path -hold -from [get_ports rst_n]

@@ -55,8 +55,12 @@ set_output_delay {*}$core -min 0.0 $north_out
 set_input_delay {*}$core -max $outside [get_ports rst_n]
 set_input_delay {*}$core -min 0.0 [get_ports rst_n]
 
+# The port delay counts from the registers' mean clock arrival, so the bound below counts from that edge
+# too. -ignore_clock_latency drops the capture latency but not the reference pin's, which the delay carries.
+set core_origin [mean_clock_arrival clk slow]
+
 # In test mode rst_n bypasses the synchronizer and reaches every register's reset pin, so half a shift cycle bounds it
-set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay [expr {20.0 + $core_origin}] -ignore_clock_latency -from [get_ports rst_n]
 
 # The scan program changes the reset only while the clocks are stopped, so it has no hold requirement
 set_false_path -hold -from [get_ports rst_n]

@@ -19,7 +19,14 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 1 [get_ports {scan_enable test_mode}]
 
 # DRIVE AND LOAD
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports -filter "direction == input && name != clk && name != axi_aclk" *]
+
+# The timing views leave the clock ports undriven, since a driving cell there would be counted into every
+# arc. The view writer sets LPD_TIMING_VIEWS to 1.
+if {![info exists ::env(LPD_TIMING_VIEWS)] || $::env(LPD_TIMING_VIEWS) != 1} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {clk axi_aclk}]
+}
+
 set_load 0.020 [all_outputs]
 
 # Port delays count from the mean clock arrival at the registers once the tree is built
@@ -75,14 +82,19 @@ set_input_delay {*}$core -min 0.0 [get_ports rst_n]
 set_input_delay {*}$register -max 10.0 [get_ports axi_aresetn]
 set_input_delay {*}$register -min 0.0 [get_ports axi_aresetn]
 
+# The port delay counts from the registers' mean clock arrival, so the bound below counts from that edge
+# too. -ignore_clock_latency drops the capture latency but not the reference pin's, which the delay carries.
+set core_origin [mean_clock_arrival clk slow]
+set register_origin [mean_clock_arrival axi_aclk slow]
+
 # In test mode rst_n bypasses its synchronizer and reaches reset pins directly, so half a shift cycle bounds it
-set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay [expr {20.0 + $core_origin}] -ignore_clock_latency -from [get_ports rst_n]
 
 # The scan program changes the reset only while the clocks are stopped, so it has no hold requirement
 set_false_path -hold -from [get_ports rst_n]
 
 # In test mode axi_aresetn bypasses its synchronizer and reaches reset pins directly, bounded like rst_n
-set_max_delay 20.0 -ignore_clock_latency -from [get_ports axi_aresetn]
+set_max_delay [expr {20.0 + $register_origin}] -ignore_clock_latency -from [get_ports axi_aresetn]
 
 # The scan program changes the reset only while the clocks are stopped, so it has no hold requirement
 set_false_path -hold -from [get_ports axi_aresetn]
