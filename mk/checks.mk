@@ -4,16 +4,17 @@ SIGNOFF ?= signoff
 CHECK_OPENROAD ?= openroad -exit -no_init -threads 4
 CHECKS_OUT ?= build/checks
 
-# Mutants run with the bench checks; make ci CI_MUTANTS=0 leaves them out while working
+# Coverage and mutants run with the bench checks; make ci CI_MUTANTS=0 leaves mutants out while working
 CI_MUTANTS ?= 1
 comma := ,
-BENCH_CHECKS := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+BENCH_CHECKS := lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
 # Early checks read the placed partition and the synthesized top
 EARLY_PARTITION ?= build/lpd_partition/3_place.odb
 EARLY_TOP ?= build/lpd_top/1_synth.v
 
-.PHONY: lock bench bench-partition bench-top early-partition early-top signoff-partition signoff-top targets targets-bad ci-synth-top ci
+.PHONY: lock bench bench-partition bench-top early-partition early-top signoff-partition signoff-top targets targets-bad ci-synth-top ci \
+	supply-overlap-bad
 
 lock:
 	$(SIGNOFF) lock
@@ -60,7 +61,7 @@ ci-synth-top:
 	$(MAKE) --no-print-directory synth-top VIEW_SOURCE=4_cts
 
 # Each step runs to its end, so that one failure does not hide the next
-CI_STEPS ?= lock bench-partition bench-top ci-place early-partition targets targets-bad ci-synth-top early-top
+CI_STEPS ?= lock bench-partition bench-top ci-place supply-overlap-bad early-partition targets targets-bad ci-synth-top early-top
 
 ci:
 	@mkdir -p $(CHECKS_OUT)
@@ -79,3 +80,12 @@ ci:
 	echo "ci took $$(( $$(date +%s) - begin )) s"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# The supply overlap check of the power grid stage must fail on the partition's grid with a VSS patch on
+# a VDD via stack
+supply-overlap-bad:
+	@mkdir -p $(CHECKS_OUT)
+	! CASE_ODB=build/lpd_partition/2_pdn.odb $(CHECK_OPENROAD) tests/cases/supply_overlap_bad.tcl \
+	    > $(CHECKS_OUT)/supply_overlap_bad.log 2>&1
+	@cat $(CHECKS_OUT)/supply_overlap_bad.log | tail -4
+	grep -q "supply overlap: VDD touches VSS" $(CHECKS_OUT)/supply_overlap_bad.log

@@ -28,10 +28,11 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # SRAM GRID
-# The SRAMs' supply pins run upright on Metal4, so Metal5 straps cross them.
+# The SRAMs' supply pins run upright on Metal4, so Metal5 straps cross them. The straps stay over the
+# macros, since beyond their edges they would meet the via stacks from the rails to TopMetal1.
 set m5_width 2.0
 set m5_pitch 30.24
-define_pdn_grid -name sram -macro -cells $::env(MACROS) -grid_over_boundary
+define_pdn_grid -name sram -macro -cells $::env(MACROS)
 add_pdn_stripe -grid sram -layer Metal5 -width $m5_width -pitch $m5_pitch -offset 5.0 \
   -spacing [expr {$m5_pitch / 2 - $m5_width}]
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
@@ -49,5 +50,6 @@ pdngen
 # Cells are not placed yet, so only the grid's own shapes are checked here.
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
+source flow/scripts/check_supply_overlap.tcl
 
 write_db $build/2_pdn.odb
