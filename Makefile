@@ -48,14 +48,15 @@ TOP_ENV = DESIGN=lpd_top BUILD=$(TOP_DIR) SDC=$(TOP_SDC) TECH=$(TECH_DIR) MACROS
 	FAST_LIBS="$(STDCELL_FAST_LIB) $(call sram_fast_lib,$(TOP_MACROS)) $(ABSTRACT_DIR)/lpd_partition_fast.lib"
 
 .PHONY: all tech synth-partition floorplan-partition scan-partition pdn-partition place-partition cts-partition grt-partition \
-	route-partition final-partition abstract-partition synth-top floorplan-top scan-top pdn-top place-top cts-top ci-place ci-place-selftest check-place-top clean-partition clean-top
+	route-partition final-partition abstract-partition synth-top floorplan-top scan-top pdn-top place-top cts-top \
+	grt-top route-top final-top ci-place ci-place-selftest check-place-top clean-partition clean-top
 
 all: place-top
 
 # TECHNOLOGY
 tech:
 	@$(STAGE) --name tech --stamp $(TECH_DIR)/stamps/tech --log $(TECH_DIR)/generate.log \
-	  --input flow/tech/generate.py --input flow/tech/margins.tsv \
+	  --input flow/tech/generate.py --input flow/tech/margins.tsv --input flow/tech/layer_rc_fit.tsv \
 	  --input $(KIT_DIR)/lef/sg13g2_tech.lef --input $(KIT_DIR)/lef/sg13g2_stdcell.lef \
 	  --input $(STDCELL_SLOW_LIB) --input $(KIT_DIR)/setRC.tcl --input $(KIT_DIR)/config.mk \
 	  $(addprefix --output ,$(TECH_FILES)) \
@@ -86,7 +87,7 @@ scan-partition: floorplan-partition
 
 pdn-partition: scan-partition
 	@$(STAGE) --name pdn-partition --stamp $(PARTITION_DIR)/stamps/pdn --log $(PARTITION_DIR)/logs/2_pdn.log \
-	  --input $(PARTITION_DIR)/2_scan.odb --input $(PARTITION_SDC) --input flow/scripts/pdn_partition.tcl \
+	  --input $(PARTITION_DIR)/2_scan.odb --input $(PARTITION_SDC) --input flow/scripts/pdn_partition.tcl --input flow/scripts/check_supply_overlap.tcl \
 	  $(addprefix --input ,$(COMMON_TCL)) --output $(PARTITION_DIR)/2_pdn.odb \
 	  -- env $(PARTITION_ENV) $(OPENROAD) flow/scripts/pdn_partition.tcl
 
@@ -107,47 +108,57 @@ cts-partition: place-partition
 	  $(addprefix --input ,$(COMMON_TCL)) --output $(PARTITION_DIR)/4_cts.odb \
 	  -- env $(PARTITION_ENV) $(OPENROAD) flow/scripts/cts.tcl
 
-grt-partition: cts-partition
-	@$(STAGE) --name grt-partition --stamp $(PARTITION_DIR)/stamps/grt --log $(PARTITION_DIR)/logs/5_1_grt.log \
-	  --input $(PARTITION_DIR)/4_cts.odb --input $(PARTITION_SDC) --input flow/scripts/global_route.tcl \
-	  --input flow/scripts/report_stage.tcl $(addprefix --input ,$(COMMON_TCL)) --output $(PARTITION_DIR)/5_1_grt.odb \
-	  -- env $(PARTITION_ENV) $(OPENROAD) flow/scripts/global_route.tcl
+# ROUTING AND FINAL STAGES
+# The same stages serve both levels: $(1) is the level's target suffix, $(2) its build folder, $(3) its stage
+# settings, $(4) its SDC, $(5) further inputs, $(6) the LEF and $(7) the GDS of its macros.
+define route_stages
+grt-$(1): cts-$(1)
+	@$$(STAGE) --name grt-$(1) --stamp $(2)/stamps/grt --log $(2)/logs/5_1_grt.log \
+	  --input $(2)/4_cts.odb --input $(4) --input flow/scripts/global_route.tcl --input flow/scripts/global_route_$$(DESIGN_$(1)).tcl \
+	  --input flow/scripts/report_stage.tcl $$(addprefix --input ,$$(COMMON_TCL) $(5)) --output $(2)/5_1_grt.odb \
+	  -- env $(3) $$(OPENROAD) flow/scripts/global_route.tcl
 
-# Detailed routing with its antenna round took 17 minutes at 4 threads.
-route-partition: grt-partition
-	@$(STAGE) --name route-partition --stamp $(PARTITION_DIR)/stamps/route --log $(PARTITION_DIR)/logs/5_2_route.log \
-	  --input $(PARTITION_DIR)/5_1_grt.odb --input $(PARTITION_SDC) --input flow/scripts/detail_route.tcl \
-	  $(addprefix --input ,$(COMMON_TCL)) --output $(PARTITION_DIR)/5_route.odb \
-	  -- env $(PARTITION_ENV) $(OPENROAD) flow/scripts/detail_route.tcl
+route-$(1): grt-$(1)
+	@$$(STAGE) --name route-$(1) --stamp $(2)/stamps/route --log $(2)/logs/5_2_route.log \
+	  --input $(2)/5_1_grt.odb --input $(4) --input flow/scripts/detail_route.tcl \
+	  $$(addprefix --input ,$$(COMMON_TCL) $(5)) --output $(2)/5_route.odb \
+	  -- env $(3) $$(OPENROAD) flow/scripts/detail_route.tcl
 
+final-$(1): route-$(1)
+	@$$(STAGE) --name extract-route-$(1) --stamp $(2)/stamps/extract_route --log $(2)/logs/5_3_extract.log \
+	  --input $(2)/5_route.odb --input $(4) $$(addprefix --input ,$$(EXTRACT_TCL) $$(COMMON_TCL) $(5)) \
+	  --output $(2)/5_route.spef \
+	  -- env $(3) EXTRACT=5_route RCX_RULES=$$(KIT_DIR)/rcx_patterns.rules $$(OPENROAD) flow/scripts/extract.tcl
+	@$$(STAGE) --name eco-$(1) --stamp $(2)/stamps/eco --log $(2)/logs/6_eco.log \
+	  --input $(2)/5_route.odb --input $(2)/5_route.spef --input $(4) \
+	  --input flow/scripts/eco.tcl $$(addprefix --input ,$$(COMMON_TCL) $(5)) $$(addprefix --output $(2)/6_final.,odb def v) \
+	  -- env $(3) $$(OPENROAD) flow/scripts/eco.tcl
+	@$$(STAGE) --name extract-final-$(1) --stamp $(2)/stamps/extract_final --log $(2)/logs/6_extract.log \
+	  --input $(2)/6_final.odb --input $(4) $$(addprefix --input ,$$(EXTRACT_TCL) $$(COMMON_TCL) $(5)) \
+	  --output $(2)/6_final.spef \
+	  -- env $(3) EXTRACT=6_final RCX_RULES=$$(KIT_DIR)/rcx_patterns.rules $$(OPENROAD) flow/scripts/extract.tcl
+	@$$(STAGE) --name gds-$(1) --stamp $(2)/stamps/gds --log $(2)/logs/6_gds.log \
+	  --input $(2)/6_final.def --input flow/scripts/gds.py $$(addprefix --input ,$$(KLAYOUT_FILES) $(6) $(7)) \
+	  --output $(2)/6_final.gds \
+	  -- $$(PYTHON_EXE) flow/scripts/gds.py --design $$(DESIGN_$(1)) --def $(2)/6_final.def \
+	  --lyt $$(KIT_DIR)/sg13g2.lyt --map $$(KIT_DIR)/sg13g2.map --allow-empty '$$(SRAM_EMPTY_CELLS)' \
+	  $$(addprefix --lef ,$$(KIT_DIR)/lef/sg13g2_tech.lef $$(KIT_DIR)/lef/sg13g2_stdcell.lef $(6)) \
+	  $$(addprefix --gds ,$$(KIT_DIR)/gds/sg13g2_stdcell.gds $(7)) \
+	  --out $(2)/6_final.gds
+	@$$(STAGE) --name image-final-$(1) --stamp $(2)/stamps/image_final --log $(2)/logs/6_image.log \
+	  --input $(2)/6_final.odb --input flow/scripts/image.tcl --output $(2)/reports/6_final.png \
+	  -- env $(3) IMAGE=6_final QT_QPA_PLATFORM=offscreen $$(OPENROAD) flow/scripts/image.tcl
+endef
+
+DESIGN_partition = lpd_partition
+DESIGN_top = lpd_top
+
+# Detailed routing of the partition with its antenna round took 17 minutes at 4 threads.
 # The ECO stage repairs what extraction of the routed database shows and writes the final views.
 # Extraction runs in sessions of its own, since it changes the routed wires in memory.
 EXTRACT_TCL = flow/scripts/extract.tcl flow/scripts/report_stage.tcl flow/scripts/report_clock.tcl
-final-partition: route-partition
-	@$(STAGE) --name extract-route-partition --stamp $(PARTITION_DIR)/stamps/extract_route --log $(PARTITION_DIR)/logs/5_3_extract.log \
-	  --input $(PARTITION_DIR)/5_route.odb --input $(PARTITION_SDC) $(addprefix --input ,$(EXTRACT_TCL) $(COMMON_TCL)) \
-	  --output $(PARTITION_DIR)/5_route.spef \
-	  -- env $(PARTITION_ENV) EXTRACT=5_route RCX_RULES=$(KIT_DIR)/rcx_patterns.rules $(OPENROAD) flow/scripts/extract.tcl
-	@$(STAGE) --name eco-partition --stamp $(PARTITION_DIR)/stamps/eco --log $(PARTITION_DIR)/logs/6_eco.log \
-	  --input $(PARTITION_DIR)/5_route.odb --input $(PARTITION_DIR)/5_route.spef --input $(PARTITION_SDC) \
-	  --input flow/scripts/eco.tcl $(addprefix --input ,$(COMMON_TCL)) $(addprefix --output $(PARTITION_DIR)/6_final.,odb def v) \
-	  -- env $(PARTITION_ENV) $(OPENROAD) flow/scripts/eco.tcl
-	@$(STAGE) --name extract-final-partition --stamp $(PARTITION_DIR)/stamps/extract_final --log $(PARTITION_DIR)/logs/6_extract.log \
-	  --input $(PARTITION_DIR)/6_final.odb --input $(PARTITION_SDC) $(addprefix --input ,$(EXTRACT_TCL) $(COMMON_TCL)) \
-	  --output $(PARTITION_DIR)/6_final.spef \
-	  -- env $(PARTITION_ENV) EXTRACT=6_final RCX_RULES=$(KIT_DIR)/rcx_patterns.rules $(OPENROAD) flow/scripts/extract.tcl
-	@$(STAGE) --name gds-partition --stamp $(PARTITION_DIR)/stamps/gds --log $(PARTITION_DIR)/logs/6_gds.log \
-	  --input $(PARTITION_DIR)/6_final.def --input flow/scripts/gds.py $(addprefix --input ,$(KLAYOUT_FILES)) \
-	  $(addprefix --input ,$(call sram_lef,$(PARTITION_MACROS)) $(call sram_gds,$(PARTITION_MACROS))) \
-	  --output $(PARTITION_DIR)/6_final.gds \
-	  -- $(PYTHON_EXE) flow/scripts/gds.py --design lpd_partition --def $(PARTITION_DIR)/6_final.def \
-	  --lyt $(KIT_DIR)/sg13g2.lyt --map $(KIT_DIR)/sg13g2.map --allow-empty '$(SRAM_EMPTY_CELLS)' \
-	  $(addprefix --lef ,$(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef $(call sram_lef,$(PARTITION_MACROS))) \
-	  $(addprefix --gds ,$(KIT_DIR)/gds/sg13g2_stdcell.gds $(call sram_gds,$(PARTITION_MACROS))) \
-	  --out $(PARTITION_DIR)/6_final.gds
-	@$(STAGE) --name image-final-partition --stamp $(PARTITION_DIR)/stamps/image_final --log $(PARTITION_DIR)/logs/6_image.log \
-	  --input $(PARTITION_DIR)/6_final.odb --input flow/scripts/image.tcl --output $(PARTITION_DIR)/reports/6_final.png \
-	  -- env $(PARTITION_ENV) IMAGE=6_final QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/scripts/image.tcl
+
+$(eval $(call route_stages,partition,$(PARTITION_DIR),$(PARTITION_ENV),$(PARTITION_SDC),,$(call sram_lef,$(PARTITION_MACROS)),$(call sram_gds,$(PARTITION_MACROS))))
 
 # One session for each corner, since with several loaded the fast view gets the slow clock-to-output. The
 # views come from the routed database. VIEW_SOURCE=4_cts gives views with the built tree before routing.
@@ -184,7 +195,7 @@ scan-top: floorplan-top
 
 pdn-top: scan-top
 	@$(STAGE) --name pdn-top --stamp $(TOP_DIR)/stamps/pdn --log $(TOP_DIR)/logs/2_pdn.log \
-	  --input $(TOP_DIR)/2_scan.odb --input $(TOP_SDC) --input flow/scripts/pdn_top.tcl \
+	  --input $(TOP_DIR)/2_scan.odb --input $(TOP_SDC) --input flow/scripts/pdn_top.tcl --input flow/scripts/check_supply_overlap.tcl \
 	  $(addprefix --input ,$(COMMON_TCL)) $(addprefix --input ,$(ABSTRACT_FILES)) --output $(TOP_DIR)/2_pdn.odb \
 	  -- env $(TOP_ENV) $(OPENROAD) flow/scripts/pdn_top.tcl
 
@@ -205,6 +216,9 @@ cts-top: place-top
 	  --input flow/scripts/report_stage.tcl $(addprefix --input ,$(COMMON_TCL)) $(addprefix --input ,$(ABSTRACT_FILES)) \
 	  --output $(TOP_DIR)/4_cts.odb \
 	  -- env $(TOP_ENV) $(OPENROAD) flow/scripts/cts_top.tcl
+
+# The top routes with the partition's routed views, and its GDS takes the partition's own.
+$(eval $(call route_stages,top,$(TOP_DIR),$(TOP_ENV),$(TOP_SDC),$(ABSTRACT_FILES),$(call sram_lef,$(TOP_MACROS)) $(ABSTRACT_DIR)/lpd_partition.lef,$(call sram_gds,$(TOP_MACROS)) $(PARTITION_DIR)/6_final.gds))
 
 # CI
 # The flow through global placement of the partition, held to the checks that a placed block must pass.
@@ -237,4 +251,5 @@ check-place-top: place-top
 	  -- env $(TOP_ENV) $(OPENROAD) flow/scripts/check_place.tcl
 	@cat $(TOP_DIR)/reports/ci_place.txt
 
-include mk/checks.mk
+# Check, view and simulation targets, one file a subject
+include $(sort $(wildcard mk/*.mk))

@@ -236,6 +236,11 @@ Inside a partition, from south to north:
 - the count macro, pins facing south into the same band;
 - a strip along the north edge for the north pins' port registers.
 
+The photon pins and the north pins stand only over the column east of the macros, on every Metal4 track
+there. The macros block Metal2 to Metal4, so a pin above the count macro could reach the logic only
+through the thin strip above it, and global routing overflowed there when the pins were spread over the
+whole north edge.
+
 The column of about 268 um east of the macros carries the photon word up to the candidate band, candidate
 macro 2's read data down to it, the classifier output up to the count band, and the spacings and tolerance
 down from the north pins. Sending 135 bits of spacing and tolerance in place of 256 bits of bounds keeps

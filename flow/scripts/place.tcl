@@ -66,6 +66,10 @@ source flow/scripts/scan_stitch.tcl
 # The SDC holds scan_enable and test_mode by case analysis, and repair skips constant nets, so they are
 # freed while the design is repaired and the SDC is read again for the reports.
 unset_case_analysis [get_ports {scan_enable test_mode}]
+
+# PORT BUFFERS
+# Every port meets a buffer first, so that the outside sees one known load and drive at each pin.
+buffer_ports
 estimate_parasitics -placement
 # The kit allows 2.5 ns of slew, which lets a small gate drive a millimetre of wire, so repair aims at 60 % of it.
 repair_design -slew_margin 40 -cap_margin 20

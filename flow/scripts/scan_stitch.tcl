@@ -75,6 +75,25 @@ foreach {clock chains} $scan_chains {
     }
     set ordered [concat $synchronizers $ordered]
 
+    # A chain ends on a flop with a reset, so that scan_out is known once the reset has acted in
+    # functional mode. A flop whose reset pin is tied off came from RTL without a reset.
+    for {set last [expr {[llength $ordered] - 1}]} {$last >= 0} {incr last -1} {
+      set reset_net [[[lindex $ordered $last] findITerm RESET_B] getNet]
+      set tied [expr {$reset_net eq "NULL"}]
+      foreach iterm [expr {$tied ? {} : [$reset_net getITerms]}] {
+        if {[string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+          set tied 1
+        }
+      }
+      if {!$tied} {
+        break
+      }
+    }
+    if {$last < 0} {
+      error "scan chain $chain has no flop with a reset to end on"
+    }
+    set ordered [concat [lreplace $ordered $last $last] [list [lindex $ordered $last]]]
+
     set scan_in [scan_port scan_in\[$chain\]]
     set scan_out [scan_port scan_out\[$chain\]]
     set previous [$scan_in getNet]

@@ -1,0 +1,88 @@
+# ROUTES AROUND THE MACRO STACKS
+# The macros block Metal2 to Metal4 and Metal5 runs east to west, so a net with pins on both sides of a
+# stack of macros must go round it through the column east of the macros. When all its pins lie west of
+# the column, the global router keeps to the net's box and overflows across the macro. Such a net gets a
+# buffer in the column beside the stack, which drives the pins on the far side from the driver.
+set halo [expr {round(20.0 * $dbu)}]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [list [[$inst getBBox] yMin] [[$inst getBBox] yMax] [[$inst getBBox] xMax]]
+  }
+}
+set column_x [expr {[tcl::mathfunc::max {*}[lmap macro $macros {lindex $macro 2}]] + $halo}]
+set stacks {}
+foreach macro [lsort -integer -index 0 $macros] {
+  lassign $macro bottom top
+  if {[llength $stacks] > 0 && $bottom - [lindex $stacks end 1] < $halo} {
+    lset stacks end 1 $top
+  } else {
+    lappend stacks [list $bottom $top]
+  }
+}
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+set around 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set pins [lmap iterm [$net getITerms] {lrange [$iterm getAvgXY] 1 2}]
+  if {[tcl::mathfunc::max {*}[lmap pin $pins {lindex $pin 0}]] >= $column_x} {
+    continue
+  }
+  # A pin within a stack's height is a macro pin, reached from the nearer edge.
+  set driver_y [lindex [$driver getAvgXY] 2]
+  foreach stack $stacks {
+    lassign $stack bottom top
+    set middle [expr {($bottom + $top) / 2}]
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {([lindex [$iterm getAvgXY] 2] < $middle) != ($driver_y < $middle)} {
+        lappend far $iterm
+      }
+    }
+    if {[llength $far] == 0} {
+      continue
+    }
+    incr around
+    set buffer [odb::dbInst_create $block $buffer_master around_$around]
+    set far_net [odb::dbNet_create $block around_net$around]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $far_net
+    foreach iterm $far {
+      $iterm connect $far_net
+    }
+    $buffer setLocation $column_x $middle
+    $buffer setPlacementStatus PLACED
+
+    # The buffer joins such a net only on Metal5, above its long lower runs, which the kit's stricter
+    # antenna deck then counts against the SRAM's gate without the driver. Each SRAM pin on it gets a diode.
+    foreach iterm $far {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        incr diodes
+        set diode [odb::dbInst_create $block $diode_master around_diode_$diodes]
+        [$diode findITerm A] connect $far_net
+        lassign [$iterm getAvgXY] found x y
+        set box [[$iterm getInst] getBBox]
+        if {$y - [$box yMin] < [$box yMax] - $y} {
+          set y [expr {[$box yMin] - $halo - round(4.0 * $dbu)}]
+        } else {
+          set y [expr {[$box yMax] + $halo}]
+        }
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+      }
+    }
+    break
+  }
+}
+puts "nets led round a macro stack: $around, with $diodes diodes at SRAM pins"
+global_connect
+detailed_placement
+check_placement -verbose
