@@ -1,0 +1,2 @@
+read_db $::env(SIM_ODB)
+write_verilog $::env(SIM_NETLIST)
