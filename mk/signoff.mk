@@ -1,0 +1,40 @@
+# FULL BUILD AND SIGN-OFF
+# Builds every level to GDS with its hand-off views, runs signoff on each level, the partition first since
+# the top's levels check reads its verdict, and then the project's own checks. Every step runs to its end
+# and the summary lists each verdict. It takes hours and stays out of CI.
+SIGNOFF_RECORD ?= --record
+
+SIGNOFF_BUILD_STEPS = handoff-partition final-top handoff-top
+SIGNOFF_RUN_STEPS = signoff-run-partition signoff-run-top
+SIGNOFF_OWN_STEPS = scan-sim-partition scan-sim-top xprop-top flat-timing flat-clock util-partition util-top \
+	power-idle tm2-spacing antenna-strict correlation-partition correlation-top
+
+.PHONY: signoff signoff-build signoff-run-partition signoff-run-top
+
+signoff-build:
+	$(MAKE) --no-print-directory $(SIGNOFF_BUILD_STEPS)
+
+signoff-run-partition:
+	$(SIGNOFF) run signoff/lpd_partition.toml $(SIGNOFF_RECORD)
+
+signoff-run-top:
+	$(SIGNOFF) run signoff/lpd_top.toml $(SIGNOFF_RECORD)
+
+signoff:
+	@mkdir -p $(CHECKS_OUT)
+	@$(MAKE) --no-print-directory signoff-build || { echo "FAIL signoff-build"; exit 1; }
+	@passed=0; failed=0; verdicts=""; \
+	for step in $(SIGNOFF_RUN_STEPS) $(SIGNOFF_OWN_STEPS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step > $(CHECKS_OUT)/signoff.$$step.log 2>&1; then \
+	        verdict=PASS; passed=$$((passed + 1)); \
+	    else \
+	        verdict=FAIL; failed=$$((failed + 1)); \
+	    fi; \
+	    tail -n 8 $(CHECKS_OUT)/signoff.$$step.log; \
+	    line="$$verdict $$step ($$(( $$(date +%s) - start )) s, log $(CHECKS_OUT)/signoff.$$step.log)"; \
+	    echo "$$line"; echo; verdicts="$$verdicts$$line\n"; \
+	done; \
+	printf "$$verdicts"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
