@@ -198,7 +198,9 @@ the logic.
 
 The minimum reset length is 4 ``axi_aclk`` cycles. A 2-stage synchronizer needs the port low across at
 least two edges to be sure of one capture, the slower clock sets that, and one more cycle is margin.
-Every register and queue is cleared directly, so no longer reset is needed to flush a pipeline.
+Every valid bit, state register and queue pointer is cleared directly, so no longer reset is needed to
+flush a pipeline. Data registers behind a valid bit have no reset, and the flow ties their flops' reset
+pins inactive.
 
 Modes
 ~~~~~
