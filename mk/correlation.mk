@@ -20,7 +20,7 @@ correlation-$(1):
 	  CORRELATION_OUTPUT=$$(CORRELATION_DIR)/$(2)/5_1_grt_slack.txt $$(OPENROAD) flow/check/correlation.tcl
 	@$$(STAGE) --name correlation-final-$(1) --stamp $$(CORRELATION_DIR)/$(2)/stamps/final \
 	  --log $$(CORRELATION_DIR)/$(2)/6_final_slack.log \
-	  --input $(3)/6_final.odb --input $(3)/6_final.spef --input $(5) --input flow/check/correlation.tcl \
+	  --input $(3)/6_final.odb --input $(3)/6_final_slow.spef --input $(5) --input flow/check/correlation.tcl \
 	  $$(addprefix --input ,$$(CORRELATION_TECH)/margins.tcl $(6)) \
 	  --output $$(CORRELATION_DIR)/$(2)/6_final_slack.txt \
 	  -- env $(4) TECH=$$(CORRELATION_TECH) CORRELATION_STAGE=final \

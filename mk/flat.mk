@@ -15,11 +15,12 @@ FLAT_PARTITION_NETLIST ?= $(PARTITION_DIR)/6_final.v
 FLAT_TOP_SPEF ?= $(TOP_DIR)/6_final.spef
 FLAT_PARTITION_SPEF ?= $(PARTITION_DIR)/6_final.spef
 
-# Our own extraction has one RC corner, read at both timing corners
-FLAT_TOP_SPEF_slow ?= $(FLAT_TOP_SPEF)
-FLAT_TOP_SPEF_fast ?= $(FLAT_TOP_SPEF)
-FLAT_PARTITION_SPEF_slow ?= $(FLAT_PARTITION_SPEF)
-FLAT_PARTITION_SPEF_fast ?= $(FLAT_PARTITION_SPEF)
+# Our own extraction gives each timing corner its SPEF, the kit's nominal capacitance 12 % up at the slow
+# corner and 12 % down at the fast corner. Setting FLAT_TOP_SPEF or FLAT_PARTITION_SPEF reads one file at both.
+FLAT_TOP_SPEF_slow ?= $(if $(filter command line,$(origin FLAT_TOP_SPEF)),$(FLAT_TOP_SPEF),$(TOP_DIR)/6_final_slow.spef)
+FLAT_TOP_SPEF_fast ?= $(if $(filter command line,$(origin FLAT_TOP_SPEF)),$(FLAT_TOP_SPEF),$(TOP_DIR)/6_final_fast.spef)
+FLAT_PARTITION_SPEF_slow ?= $(if $(filter command line,$(origin FLAT_PARTITION_SPEF)),$(FLAT_PARTITION_SPEF),$(PARTITION_DIR)/6_final_slow.spef)
+FLAT_PARTITION_SPEF_fast ?= $(if $(filter command line,$(origin FLAT_PARTITION_SPEF)),$(FLAT_PARTITION_SPEF),$(PARTITION_DIR)/6_final_fast.spef)
 
 FLAT_SDC_func ?= flow/sdc/lpd_top.func.sdc
 FLAT_SDC_shift ?= flow/sdc/lpd_top.shift.sdc

@@ -31,8 +31,11 @@ define handoff_recipe
 	  -- install -D -m 644 $(HANDOFF_BUILD)/6_final.gds $(HANDOFF_VIEWS)/$(HANDOFF_DESIGN).gds
 	@$(STAGE) --name handoff-spef-$(HANDOFF_DESIGN) --stamp $(HANDOFF_DIR)/stamps/$(HANDOFF_DESIGN)_spef \
 	  --log $(HANDOFF_DIR)/logs/$(HANDOFF_DESIGN)_spef.log \
+	  $(foreach corner,_slow _fast,--input $(HANDOFF_BUILD)/6_final$(corner).spef --output $(HANDOFF_VIEWS)/$(HANDOFF_DESIGN)$(corner).spef) \
 	  --input $(HANDOFF_BUILD)/6_final.spef --output $(HANDOFF_VIEWS)/$(HANDOFF_DESIGN).spef \
-	  -- install -D -m 644 $(HANDOFF_BUILD)/6_final.spef $(HANDOFF_VIEWS)/$(HANDOFF_DESIGN).spef
+	  -- sh -c "install -D -m 644 $(HANDOFF_BUILD)/6_final.spef $(HANDOFF_VIEWS)/$(HANDOFF_DESIGN).spef \
+	  && install -m 644 $(HANDOFF_BUILD)/6_final_slow.spef $(HANDOFF_VIEWS)/$(HANDOFF_DESIGN)_slow.spef \
+	  && install -m 644 $(HANDOFF_BUILD)/6_final_fast.spef $(HANDOFF_VIEWS)/$(HANDOFF_DESIGN)_fast.spef"
 	@$(STAGE) --name handoff-sdc-$(HANDOFF_DESIGN) --stamp $(HANDOFF_DIR)/stamps/$(HANDOFF_DESIGN)_sdc \
 	  --log $(HANDOFF_DIR)/logs/$(HANDOFF_DESIGN)_sdc.log \
 	  --input flow/sdc/$(HANDOFF_DESIGN).func.sdc --input flow/sdc/$(HANDOFF_DESIGN).shift.sdc \
@@ -47,7 +50,8 @@ define handoff_recipe
 	@for corner in slow typ fast; do \
 	  $(STAGE) --name handoff-$$corner-$(HANDOFF_DESIGN) --stamp $(HANDOFF_DIR)/stamps/$(HANDOFF_DESIGN)_$$corner \
 	    --log $(HANDOFF_DIR)/logs/$(HANDOFF_DESIGN)_$$corner.log \
-	    --input $(HANDOFF_BUILD)/6_final.odb --input $(HANDOFF_BUILD)/6_final.spef --input flow/sdc/$(HANDOFF_DESIGN).func.sdc \
+	    --input $(HANDOFF_BUILD)/6_final.odb $(addprefix --input $(HANDOFF_BUILD)/6_final,.spef _slow.spef _fast.spef) \
+	    --input flow/sdc/$(HANDOFF_DESIGN).func.sdc \
 	    --input $(SIGNOFF_SDC_TCL) --input flow/scripts/handoff_views.tcl $(addprefix --input ,$(HANDOFF_LIBS)) \
 	    --output $(HANDOFF_VIEWS)/$(HANDOFF_DESIGN)_$$corner.lib \
 	    -- env $(HANDOFF_ENV) LPD_TIMING_VIEWS=1 CORNER=$$corner VIEWS=$(HANDOFF_VIEWS) $(OPENROAD) flow/scripts/handoff_views.tcl \

@@ -18,14 +18,14 @@ if {$stage eq "grt"} {
 } elseif {$stage eq "final"} {
   read_db $build/6_final.odb
   sta::redirect_string_begin
-  set spef_failed [catch {read_spef $build/6_final.spef} spef_error]
+  set spef_failed [catch {read_spef $build/6_final_slow.spef} spef_error]
   set spef_messages [sta::redirect_string_end]
   puts -nonewline $spef_messages
   if {$spef_failed} {
     error $spef_error
   }
   if {[regexp -line {^.*STA-16\d\d.*$} $spef_messages line]} {
-    error "6_final.spef does not match 6_final.odb: $line"
+    error "6_final_slow.spef does not match 6_final.odb: $line"
   }
 } else {
   error "CORRELATION_STAGE must be grt or final, not $stage"

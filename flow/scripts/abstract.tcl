@@ -13,8 +13,12 @@ read_db $build/$::env(VIEW_SOURCE).odb
 source $::env(TECH)/layer_rc.tcl
 
 # PARASITICS
-# A routed database comes with its extracted SPEF, an earlier one is estimated from its placement.
-set spef $build/$::env(VIEW_SOURCE).spef
+# A routed database comes with its extracted SPEF for each corner, the nominal one for the typical corner.
+# An earlier database is estimated from its placement.
+set spef $build/$::env(VIEW_SOURCE)_$corner.spef
+if {$corner eq "typ"} {
+  set spef $build/$::env(VIEW_SOURCE).spef
+}
 set routed [file exists $spef]
 if {$routed} {
   read_spef $spef

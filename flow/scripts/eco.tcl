@@ -4,8 +4,9 @@ source flow/scripts/open.tcl
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# The routed database's own extraction, written in a session before this one
-read_spef $build/5_route.spef
+# The routed database's own extraction for each corner, written in a session before this one
+read_spef -corner slow $build/5_route_slow.spef
+read_spef -corner fast $build/5_route_fast.spef
 read_sdc $::env(SDC)
 
 # ECO
@@ -65,8 +66,16 @@ if {[dict size $touched] > 0} {
   detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
 }
 
-# FILL
+# ANTENNAS
+# Nets routed again can break the rule again; at the top seven did. Diodes and routing alternate up to
+# three times, with the fill taken out while diodes are placed.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+for {set round 1} {$round <= 3 && [check_antennas -report_file $reports/6_eco_antennas.rpt] > 0} {incr round} {
+  repair_antennas -ratio_margin 10
+  detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
+}
+
+# FILL
 filler_placement $fill_cells
 check_placement -verbose
 global_connect

@@ -26,8 +26,12 @@ if {![info exists ::env(CORNER)]} {
 }
 
 # PARASITICS
-# The one extracted corner of the final layout serves every timing corner.
-read_spef $build/6_final.spef
+# Each timing corner reads its own extraction, the nominal one at the typical corner.
+set spef $build/6_final_$::env(CORNER).spef
+if {$::env(CORNER) eq "typ"} {
+  set spef $build/6_final.spef
+}
+read_spef $spef
 report_parasitic_annotation
 
 # CONSTRAINTS
