@@ -103,7 +103,7 @@ place-partition: pdn-partition
 
 cts-partition: place-partition
 	@$(STAGE) --name cts-partition --stamp $(PARTITION_DIR)/stamps/cts --log $(PARTITION_DIR)/logs/4_cts.log \
-	  --input $(PARTITION_DIR)/3_place.odb --input $(PARTITION_SDC) --input flow/scripts/cts.tcl \
+	  --input $(PARTITION_DIR)/3_place.odb --input $(PARTITION_SDC) --input flow/scripts/cts.tcl --input flow/scripts/cts_far_sinks.tcl \
 	  --input flow/scripts/report_clock.tcl --input flow/scripts/report_stage.tcl \
 	  $(addprefix --input ,$(COMMON_TCL)) --output $(PARTITION_DIR)/4_cts.odb \
 	  -- env $(PARTITION_ENV) $(OPENROAD) flow/scripts/cts.tcl
@@ -114,7 +114,7 @@ cts-partition: place-partition
 define route_stages
 grt-$(1): cts-$(1)
 	@$$(STAGE) --name grt-$(1) --stamp $(2)/stamps/grt --log $(2)/logs/5_1_grt.log \
-	  --input $(2)/4_cts.odb --input $(4) --input flow/scripts/global_route.tcl --input flow/scripts/global_route_$$(DESIGN_$(1)).tcl \
+	  --input $(2)/4_cts.odb --input $(4) --input flow/scripts/global_route.tcl --input flow/scripts/global_route_$$(DESIGN_$(1)).tcl --input flow/scripts/sram_diodes.tcl \
 	  --input flow/scripts/report_stage.tcl $$(addprefix --input ,$$(COMMON_TCL) $(5)) --output $(2)/5_1_grt.odb \
 	  -- env $(3) $$(OPENROAD) flow/scripts/global_route.tcl
 
@@ -127,15 +127,15 @@ route-$(1): grt-$(1)
 final-$(1): route-$(1)
 	@$$(STAGE) --name extract-route-$(1) --stamp $(2)/stamps/extract_route --log $(2)/logs/5_3_extract.log \
 	  --input $(2)/5_route.odb --input $(4) $$(addprefix --input ,$$(EXTRACT_TCL) $$(COMMON_TCL) $(5)) \
-	  --output $(2)/5_route.spef \
+	  $$(addprefix --output $(2)/5_route,.spef _slow.spef _fast.spef) \
 	  -- env $(3) EXTRACT=5_route RCX_RULES=$$(KIT_DIR)/rcx_patterns.rules $$(OPENROAD) flow/scripts/extract.tcl
 	@$$(STAGE) --name eco-$(1) --stamp $(2)/stamps/eco --log $(2)/logs/6_eco.log \
-	  --input $(2)/5_route.odb --input $(2)/5_route.spef --input $(4) \
+	  --input $(2)/5_route.odb $$(addprefix --input $(2)/5_route,_slow.spef _fast.spef) --input $(4) \
 	  --input flow/scripts/eco.tcl $$(addprefix --input ,$$(COMMON_TCL) $(5)) $$(addprefix --output $(2)/6_final.,odb def v) \
 	  -- env $(3) $$(OPENROAD) flow/scripts/eco.tcl
 	@$$(STAGE) --name extract-final-$(1) --stamp $(2)/stamps/extract_final --log $(2)/logs/6_extract.log \
 	  --input $(2)/6_final.odb --input $(4) $$(addprefix --input ,$$(EXTRACT_TCL) $$(COMMON_TCL) $(5)) \
-	  --output $(2)/6_final.spef \
+	  $$(addprefix --output $(2)/6_final,.spef _slow.spef _fast.spef) \
 	  -- env $(3) EXTRACT=6_final RCX_RULES=$$(KIT_DIR)/rcx_patterns.rules $$(OPENROAD) flow/scripts/extract.tcl
 	@$$(STAGE) --name gds-$(1) --stamp $(2)/stamps/gds --log $(2)/logs/6_gds.log \
 	  --input $(2)/6_final.def --input flow/scripts/gds.py $$(addprefix --input ,$$(KLAYOUT_FILES) $(6) $(7)) \
@@ -165,7 +165,7 @@ $(eval $(call route_stages,partition,$(PARTITION_DIR),$(PARTITION_ENV),$(PARTITI
 VIEW_SOURCE ?= 6_final
 abstract-partition: $(if $(filter 6_final,$(VIEW_SOURCE)),final-partition,cts-partition)
 	@$(STAGE) --name abstract-partition --stamp $(PARTITION_DIR)/stamps/abstract --log $(PARTITION_DIR)/logs/6_abstract.log \
-	  --input $(PARTITION_DIR)/$(VIEW_SOURCE).odb $(if $(filter 6_final,$(VIEW_SOURCE)),--input $(PARTITION_DIR)/6_final.spef) \
+	  --input $(PARTITION_DIR)/$(VIEW_SOURCE).odb $(if $(filter 6_final,$(VIEW_SOURCE)),$(addprefix --input $(PARTITION_DIR)/6_final,.spef _slow.spef _fast.spef)) \
 	  --input $(PARTITION_SDC) --input flow/scripts/abstract.tcl \
 	  --input flow/scripts/abstract.sh $(addprefix --input ,$(COMMON_TCL)) $(addprefix --output ,$(ABSTRACT_FILES)) \
 	  -- env $(PARTITION_ENV) LPD_TIMING_VIEWS=1 VIEW_SOURCE=$(VIEW_SOURCE) OPENROAD="$(OPENROAD)" sh flow/scripts/abstract.sh
@@ -212,7 +212,7 @@ place-top: pdn-top
 
 cts-top: place-top
 	@$(STAGE) --name cts-top --stamp $(TOP_DIR)/stamps/cts --log $(TOP_DIR)/logs/4_cts.log \
-	  --input $(TOP_DIR)/3_place.odb --input $(TOP_SDC) --input flow/scripts/cts_top.tcl \
+	  --input $(TOP_DIR)/3_place.odb --input $(TOP_SDC) --input flow/scripts/cts_top.tcl --input flow/scripts/cts_far_sinks.tcl \
 	  --input flow/scripts/report_stage.tcl $(addprefix --input ,$(COMMON_TCL)) $(addprefix --input ,$(ABSTRACT_FILES)) \
 	  --output $(TOP_DIR)/4_cts.odb \
 	  -- env $(TOP_ENV) $(OPENROAD) flow/scripts/cts_top.tcl

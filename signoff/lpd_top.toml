@@ -42,6 +42,28 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow replaces flops by scan flops and stitches the chains after synthesis; the RTL declares the scan ports and ties scan_out low"
 
+# CONSTANT AND UNREAD PORTS
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the register file answers OKAY (0) or SLVERR (2) only, so bit 0 of each response is always 0"
+
+[[allow]]
+what = "constant_output"
+names = ["event_data[63]", "event_data[62]", "event_data[61]", "event_data[60]", "event_data[59]", "event_data[58]", "event_data[57]", "event_data[56]", "event_data[55]", "event_data[54]", "event_data[53]", "event_data[52]", "event_data[51]", "event_data[127]", "event_data[126]", "event_data[125]", "event_data[124]", "event_data[123]", "event_data[122]", "event_data[121]", "event_data[120]", "event_data[119]", "event_data[118]", "event_data[117]", "event_data[116]", "event_data[115]"]
+reason = "bits 63 to 51 of each 64-bit event word are specified as zero"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[1]", "axi_awaddr[0]", "axi_araddr[1]", "axi_araddr[0]"]
+reason = "registers are 32-bit words on word addresses, so the byte offset within a word is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awprot", "axi_arprot", "axi_wstrb"]
+reason = "protection and byte strobes are not used; every write is a full-word write"
+
 # CROSSINGS
 
 [[crossing]]

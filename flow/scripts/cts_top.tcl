@@ -266,6 +266,8 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp*"] {
 puts "clock nets split for fanout: buffers added $split"
 estimate_parasitics -placement
 
+source flow/scripts/cts_far_sinks.tcl
+
 # GATED BRANCHES AND DROPS
 # The tree builder balances gated branches and the drops against the free branches only coarsely. A
 # branch whose registers arrive more than 0.1 ns before the mean of its clock's registers gets clock

@@ -21,8 +21,6 @@ foreach macro [lsort -integer -index 0 $macros] {
   }
 }
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set diodes 0
 set around 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
@@ -60,29 +58,12 @@ foreach net [$block getNets] {
     }
     $buffer setLocation $column_x $middle
     $buffer setPlacementStatus PLACED
-
-    # The buffer joins such a net only on Metal5, above its long lower runs, which the kit's stricter
-    # antenna deck then counts against the SRAM's gate without the driver. Each SRAM pin on it gets a diode.
-    foreach iterm $far {
-      if {[[[$iterm getInst] getMaster] isBlock]} {
-        incr diodes
-        set diode [odb::dbInst_create $block $diode_master around_diode_$diodes]
-        [$diode findITerm A] connect $far_net
-        lassign [$iterm getAvgXY] found x y
-        set box [[$iterm getInst] getBBox]
-        if {$y - [$box yMin] < [$box yMax] - $y} {
-          set y [expr {[$box yMin] - $halo - round(4.0 * $dbu)}]
-        } else {
-          set y [expr {[$box yMax] + $halo}]
-        }
-        $diode setLocation $x $y
-        $diode setPlacementStatus PLACED
-      }
-    }
     break
   }
 }
-puts "nets led round a macro stack: $around, with $diodes diodes at SRAM pins"
+puts "nets led round a macro stack: $around"
+
+source flow/scripts/sram_diodes.tcl
 global_connect
 detailed_placement
 check_placement -verbose

@@ -44,6 +44,8 @@ foreach inst [$block getInsts] {
   }
 }
 puts "diodes at partition pins: $diodes"
+
+source flow/scripts/sram_diodes.tcl
 global_connect
 detailed_placement
 check_placement -verbose
