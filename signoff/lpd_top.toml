@@ -7,6 +7,12 @@ synth = "build/lpd_top/1_synth.v"
 odb = "build/lpd_top/6_final.odb"
 gds = "build/lpd_top/6_final.gds"
 
+# DECKS
+# The top holds four partitions of 23,000 cells each, and the kit's extra rules took over an hour on it.
+# The release leaves them out over 10,000 cells; each partition runs them in its own sign-off.
+[decks]
+extra_rules = false
+
 # MACROS
 
 [[macro]]
