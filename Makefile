@@ -36,7 +36,7 @@ PARTITION_SDC = flow/sdc/lpd_partition.func.sdc
 TOP_SDC = flow/sdc/lpd_top.func.sdc
 ABSTRACT_DIR = $(PARTITION_DIR)/abstract
 ABSTRACT_FILES = $(ABSTRACT_DIR)/lpd_partition.lef $(ABSTRACT_DIR)/lpd_partition_slow.lib $(ABSTRACT_DIR)/lpd_partition_fast.lib \
-	$(ABSTRACT_DIR)/lpd_partition_typ.lib
+	$(ABSTRACT_DIR)/lpd_partition_typ.lib $(ABSTRACT_DIR)/lpd_partition_clock.txt
 
 # Stage settings for openroad, read by flow/scripts/open.tcl
 PARTITION_ENV = DESIGN=lpd_partition BUILD=$(PARTITION_DIR) SDC=$(PARTITION_SDC) TECH=$(TECH_DIR) MACROS="$(PARTITION_MACROS)" \
@@ -129,10 +129,18 @@ final-$(1): route-$(1)
 	  --input $(2)/5_route.odb --input $(4) $$(addprefix --input ,$$(EXTRACT_TCL) $$(COMMON_TCL) $(5)) \
 	  $$(addprefix --output $(2)/5_route,.spef _slow.spef _fast.spef) \
 	  -- env $(3) EXTRACT=5_route RCX_RULES=$$(KIT_DIR)/rcx_patterns.rules $$(OPENROAD) flow/scripts/extract.tcl
-	@$$(STAGE) --name eco-$(1) --stamp $(2)/stamps/eco --log $(2)/logs/6_eco.log \
+	@$$(STAGE) --name eco-$(1) --stamp $(2)/stamps/eco --log $(2)/logs/6_1_eco.log \
 	  --input $(2)/5_route.odb $$(addprefix --input $(2)/5_route,_slow.spef _fast.spef) --input $(4) \
+	  --input flow/scripts/eco.tcl $$(addprefix --input ,$$(COMMON_TCL) $(5)) $$(addprefix --output $(2)/6_1_eco.,odb def v) \
+	  -- env $(3) ECO_FROM=5_route ECO_TO=6_1_eco $$(OPENROAD) flow/scripts/eco.tcl
+	@$$(STAGE) --name extract-eco-$(1) --stamp $(2)/stamps/extract_eco --log $(2)/logs/6_1_extract.log \
+	  --input $(2)/6_1_eco.odb --input $(4) $$(addprefix --input ,$$(EXTRACT_TCL) $$(COMMON_TCL) $(5)) \
+	  $$(addprefix --output $(2)/6_1_eco,.spef _slow.spef _fast.spef) \
+	  -- env $(3) EXTRACT=6_1_eco RCX_RULES=$$(KIT_DIR)/rcx_patterns.rules $$(OPENROAD) flow/scripts/extract.tcl
+	@$$(STAGE) --name eco-final-$(1) --stamp $(2)/stamps/eco_final --log $(2)/logs/6_2_eco.log \
+	  --input $(2)/6_1_eco.odb $$(addprefix --input $(2)/6_1_eco,_slow.spef _fast.spef) --input $(4) \
 	  --input flow/scripts/eco.tcl $$(addprefix --input ,$$(COMMON_TCL) $(5)) $$(addprefix --output $(2)/6_final.,odb def v) \
-	  -- env $(3) $$(OPENROAD) flow/scripts/eco.tcl
+	  -- env $(3) ECO_FROM=6_1_eco ECO_TO=6_final $$(OPENROAD) flow/scripts/eco.tcl
 	@$$(STAGE) --name extract-final-$(1) --stamp $(2)/stamps/extract_final --log $(2)/logs/6_extract.log \
 	  --input $(2)/6_final.odb --input $(4) $$(addprefix --input ,$$(EXTRACT_TCL) $$(COMMON_TCL) $(5)) \
 	  $$(addprefix --output $(2)/6_final,.spef _slow.spef _fast.spef) \
@@ -154,8 +162,10 @@ DESIGN_partition = lpd_partition
 DESIGN_top = lpd_top
 
 # Detailed routing of the partition with its antenna round took 17 minutes at 4 threads.
-# The ECO stage repairs what extraction of the routed database shows and writes the final views.
-# Extraction runs in sessions of its own, since it changes the routed wires in memory.
+# The ECO stage repairs what extraction of the routed database shows and writes the final views. It runs
+# twice, since the nets that its first round routes again move the slack it repaired: at the top a clock
+# gate's enable went from met to -0.063 ns. Extraction runs in sessions of its own, since it changes the
+# routed wires in memory.
 EXTRACT_TCL = flow/scripts/extract.tcl flow/scripts/report_stage.tcl flow/scripts/report_clock.tcl
 
 $(eval $(call route_stages,partition,$(PARTITION_DIR),$(PARTITION_ENV),$(PARTITION_SDC),,$(call sram_lef,$(PARTITION_MACROS)),$(call sram_gds,$(PARTITION_MACROS))))

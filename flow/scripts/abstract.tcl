@@ -39,4 +39,24 @@ write_timing_model -library_name $::env(DESIGN)_$corner $abstract/$::env(DESIGN)
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $abstract/$::env(DESIGN).lef
+
+  # CLOCK SUMMARY
+  # The view gives only the earliest and latest path behind the clock pin, and the earliest is an SRAM's
+  # early clock. The top aligns its own registers with the mean of the registers here.
+  set latencies {}
+  foreach pin [all_registers -clock_pins] {
+    set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+    if {![$master isBlock] && ![string match *lgcp* [$master getName]]} {
+      lappend latencies [get_property $pin arrival_max_rise]
+    }
+  }
+  if {[llength $latencies] == 0} {
+    error "no register behind the clock pin"
+  }
+  set summary [open $abstract/$::env(DESIGN)_clock.txt w]
+  puts $summary [format "registers %d" [llength $latencies]]
+  puts $summary [format "latency_min_ns %.4f" [tcl::mathfunc::min {*}$latencies]]
+  puts $summary [format "latency_mean_ns %.4f" [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]]
+  puts $summary [format "latency_max_ns %.4f" [tcl::mathfunc::max {*}$latencies]]
+  close $summary
 }

@@ -358,12 +358,15 @@ foreach pair {{0 1} {2 3}} side {west east} {
 }
 estimate_parasitics -placement
 
-# The partitions' insertion delay is the view's latest register behind the clock pin at the slow corner.
-# The trunk brings the partition pins that much ahead of the top's clk registers, and whichever side is
-# early gets clock buffers at its root.
+# The partitions' insertion delay is the mean latency of their registers behind the clock pin at the slow
+# corner, from the view writer's clock summary. Aligned to the latest register instead, as the view's
+# max_clock_tree_path gives it, the partitions' registers all arrived before the top's mean and the flat
+# skew was 0.94 ns. The trunk brings the partition pins that much ahead of the top's clk registers, and
+# whichever side is early gets clock buffers at its root.
 set view [lsearch -inline $::env(SLOW_LIBS) *lpd_partition_slow.lib]
-if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([\d.]+)"\)} [read [open $view]] -> insertion]} {
-  error "no max_clock_tree_path in $view"
+set summary [file join [file dirname $view] lpd_partition_clock.txt]
+if {![regexp -line {^latency_mean_ns ([\d.]+)$} [read [open $summary]] -> insertion]} {
+  error "no latency_mean_ns in $summary"
 }
 set clk_registers [registers clk]
 set trunk_added [delay_until [list [[$block findInst partition_trunk_1] findITerm A]] $partition_pins \

@@ -1,12 +1,14 @@
 set ::clock_tree_built 1
-set stage_input 5_route.odb
+set source $::env(ECO_FROM)
+set result $::env(ECO_TO)
+set stage_input $source.odb
 source flow/scripts/open.tcl
 set_propagated_clock [all_clocks]
 
 # PARASITICS
 # The routed database's own extraction for each corner, written in a session before this one
-read_spef -corner slow $build/5_route_slow.spef
-read_spef -corner fast $build/5_route_fast.spef
+read_spef -corner slow $build/${source}_slow.spef
+read_spef -corner fast $build/${source}_fast.spef
 read_sdc $::env(SDC)
 
 # ECO
@@ -59,29 +61,29 @@ foreach net [dict keys $touched] {
   }
 }
 puts "ECO: [expr {[llength [$block getInsts]] - [dict size $placed]}] cells added, [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${result}_congestion.rpt
 
 # DETAILED ROUTE
 if {[dict size $touched] > 0} {
-  detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
+  detailed_route -output_drc $reports/${result}_drc.rpt -verbose 1
 }
 
 # ANTENNAS
 # Nets routed again can break the rule again; at the top seven did. Diodes and routing alternate up to
 # three times, with the fill taken out while diodes are placed.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-for {set round 1} {$round <= 3 && [check_antennas -report_file $reports/6_eco_antennas.rpt] > 0} {incr round} {
+for {set round 1} {$round <= 3 && [check_antennas -report_file $reports/${result}_eco_antennas.rpt] > 0} {incr round} {
   repair_antennas -ratio_margin 10
-  detailed_route -output_drc $reports/6_eco_drc.rpt -verbose 1
+  detailed_route -output_drc $reports/${result}_drc.rpt -verbose 1
 }
 
 # FILL
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
-check_antennas -report_file $reports/6_final_antennas.rpt
+check_antennas -report_file $reports/${result}_antennas.rpt
 
 # VIEWS
-write_db $build/6_final.odb
-write_def $build/6_final.def
-write_verilog -remove_cells $fill_cells $build/6_final.v
+write_db $build/$result.odb
+write_def $build/$result.def
+write_verilog -remove_cells $fill_cells $build/$result.v

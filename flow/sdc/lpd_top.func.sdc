@@ -29,6 +29,12 @@ if {![info exists ::env(LPD_TIMING_VIEWS)] || $::env(LPD_TIMING_VIEWS) != 1} {
 
 set_load 0.020 [all_outputs]
 
+# SLEW
+# The kit's cells allow 2.5 ns. Weak gates on the strip's long wires reached 1.1 ns, over a nanosecond of
+# delay each, and the clock gate enable of the summary unit failed by 0.063 ns, so repair buffers every net
+# of the top to 0.75 ns.
+set_max_transition 0.75 [current_design]
+
 # Port delays count from the mean clock arrival at the registers once the tree is built
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
