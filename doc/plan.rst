@@ -257,16 +257,27 @@ layout. The first estimate, for three macros, gave a partition core of about 890
 each partition has four macros of 702.83 x 136.97 um (385,067 um2 in all). The floorplan script sizes the
 core from the synthesized cell area after scan, with 20% added for the tree and repair, to 52%.
 
-=========================  =====================  ====================  ====================
-level                      die (um)               core (um)             core area (um2)
-=========================  =====================  ====================  ====================
-``lpd_partition``          986.40 x 1,470.42      971.04 x 1,455.30     1,413,155
-``lpd_top``                4,051.20 x 2,026.08    4,035.84 x 2,010.96   8,115,913
-=========================  =====================  ====================  ====================
+These outlines are the specification's, fixed at RTL freeze and measured on the first full pass.
 
-The partition measured 51.2% after placement and 52.6% after its clock tree (runs record, partition
-floorplan at depth 6). The top's four partitions stand 30 um apart above a 60 um photon band, under a
-strip of 480 um.
+=================  =====================  ===========  =====================  ===========
+level              die (um)               die (um2)    core (um)              core (um2)
+=================  =====================  ===========  =====================  ===========
+``lpd_partition``  986.40 x 1,470.42      1,450,422    971.04 x 1,455.30      1,413,155
+``lpd_top``        4,051.20 x 2,026.08    8,208,055    4,035.84 x 2,010.96    8,115,913
+=================  =====================  ===========  =====================  ===========
+
+The partition is 3:2 upright (1.491) and measured 53.5% on its final layout, with 370,600 um2 of
+standard cells (1,267 of them antenna diodes) and 385,067 um2 of SRAM. The top is 2:1 (1.9995). Its four
+partitions stand R0 with 30 um channels between them, above a 60 um photon band and under a strip of
+480 um.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen from the first full pass on. As sign-off's coverage check counts them, the bench
+reaches 100% of the partition's lines and branches, and 100% of the top's lines and 99.4% of its branches
+(339 of 341). From here an RTL change
+needs a reason from a report, a review or a failing test, and its commit names it.
 
 Power grid and layers
 ---------------------

@@ -5,15 +5,18 @@ Runs
 corner (1.08 V, 125 C) and hold WNS at the fast corner, all with the SDC's 5 % derates and uncertainty.
 Rows of stage ``place`` have ideal clocks, and rows of stage ``cts`` the built tree with wires estimated
 from the placement. Rows of stage ``grt`` read the global router's guides, and rows of stage ``route``
-and ``final`` the routed wires extracted with the kit's OpenRCX rules. Overflow is the global placer's
+and ``final`` the routed wires extracted with the kit's OpenRCX rules; from the ``*_fitted_rc_*`` rows on,
+the slow corner reads that extraction with its capacitance 12 % up, as sign-off does. Overflow is the global placer's
 final figure in ``place`` and ``cts`` rows and the global router's total overflow in ``grt`` rows; an
 empty field was not measured. DRC is the detailed router's own violation count at the end of the run;
-the kit's KLayout decks have not been run on any GDS. Area is standard-cell area without macros,
+the kit's KLayout decks run in sign-off (records ``partition_signoff`` and ``first_full_pass``). Area is standard-cell area without macros,
 partitions and fill, and cells counts every placed instance except macros and fill. Figures that rest
 on the partition's abstract (every top row) are estimates.
 
 The rows ``*_rtl_update`` repeat both levels on the latest RTL with the flow unchanged. From
 ``partition_floorplan_depth6_proportional`` on, the partition is built at ``CANDIDATE_DEPTH`` 6 with
 four macros. The records beside this file give the tool's lines, the diagnosis, the fix and the figures
-before and after. ``lpd_partition_place.png`` and ``lpd_top_place.png`` show the last placed run of each
-level (``place_read_registers_partition`` and ``place_read_registers_top``).
+before and after. ``lpd_partition_final.png`` and ``lpd_top_final.png`` show the routed final layout of each level
+(``partition_fitted_rc_final`` and ``top_fitted_rc_final``). ``lpd_partition_place.png`` and
+``lpd_top_place.png`` show the last placed runs before them (``place_read_registers_partition`` and
+``place_read_registers_top``).

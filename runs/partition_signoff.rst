@@ -1,9 +1,9 @@
 Partition sign-off runs
 =======================
 
-``signoff run signoff/lpd_partition.toml`` was run in full on three builds of the partition. The first
-failed on a supply short that the flow's own checks had missed, the second passed, and the third adds
-diodes that only the stricter antenna deck asked for.
+``signoff run signoff/lpd_partition.toml`` was run in full on four builds of the partition. The first
+failed on a supply short that the flow's own checks had missed, and the other three passed. The third
+adds diodes that only the stricter antenna deck asked for, and the fourth a second ECO round.
 
 First run
 ---------
@@ -63,6 +63,19 @@ The stricter antenna deck of the kit (``make antenna-strict`` on the partition's
 SRAM input at a metal ratio of 220.1, over the allowance of 220, on a net whose driver joins it only on a
 higher metal. Every SRAM input now gets a diode in front of its pin (1,232 in the partition), in place of
 the diodes on the nets led round a macro stack.
+
+Third and fourth runs
+---------------------
+
+With the SRAM diodes the partition was routed again from global routing; the stricter deck then found
+20 ratios between 200 and 220 (worst 200.8) and nothing else, and sign-off passed. The fourth build adds
+the second ECO round (2 cells, 4 nets routed again) and is the one that the top is built on::
+
+    SIGNOFF PASS lpd_partition: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+    figures: ... cell_area_um2=3.7063e+05 power_mw=30.071 setup_slack_ns=0.19088 hold_slack_ns=0.057897
+
+Its register clock spread is 0.81 ns (sign-off's clock_skew_ns), against 0.28 ns estimated after the
+tree; the record ``first_full_pass`` gives the cause.
 
 Not checked here: the top-level checks, which read the partition only as a macro, and the partition's
 behaviour at the top's clock arrival, which the flat checks cover.

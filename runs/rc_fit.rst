@@ -144,12 +144,17 @@ instead of the routed lengths. That gave 0.124 fF/um and 0.356 ohm/um on Metal2 
 slack of 0.303 ns at global routing. Those values describe the router's lengths, not the wires, and they
 come from the same database that they are checked on. They are the values now in ``layer_rc_fit.tsv``.
 
+Rebuild
+-------
+
+Both levels were rebuilt with the fitted RC. On their final views, against the slow corner's
+extraction (capacitance 12 % up, as sign-off reads it), the partition had 96.6 % of endpoints within
+0.357 ns and no new failure, and the top 97.7 % with one new failure (``scan_out[6]``, +0.447 ns at
+global routing, -0.076 ns extracted through the partition's view). The record ``first_full_pass`` has
+the figures.
+
 Not checked
 -----------
 
-- No flow stage has run with the fitted RC. The placement, tree and global routing repairs will change
-  with it, and the correlation must be run again on that build, since the global route database used here
-  was repaired with the kit RC.
-- The top has no final views yet, so ``make correlation-top`` stops on its missing inputs.
 - Only the slow corner was compared. The fast corner and hold were not.
 - The fit rests on one block and one extraction corner and was judged on the same nets.

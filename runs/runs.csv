@@ -25,3 +25,13 @@ partition_final,lpd_partition,final,0.372,0.000,0.047,,0,361993,23215
 top_place_routed_views,lpd_top,place,0.376,0.000,-0.194,,not run,379741,22881
 top_cts_tree_views,lpd_top,cts,-0.539,-0.722,0.100,,not run,409917,24481
 top_cts,lpd_top,cts,-0.356,-0.366,0.099,,not run,411012,24526
+partition_fitted_rc_place,lpd_partition,place,0.848,0.000,-0.187,,not run,341104,22224
+partition_fitted_rc_cts,lpd_partition,cts,0.536,0.000,0.100,,not run,358353,23090
+partition_fitted_rc_grt,lpd_partition,grt,0.235,0.000,0.091,0,not run,370314,24663
+partition_fitted_rc_route,lpd_partition,route,-0.212,-0.212,-0.008,,0,370330,24666
+partition_fitted_rc_final,lpd_partition,final,0.200,0.000,0.058,,0,370629,24686
+top_fitted_rc_place,lpd_top,place,0.578,0.000,-0.182,,not run,417312,24656
+top_fitted_rc_cts,lpd_top,cts,0.265,0.000,0.100,,not run,447052,26243
+top_fitted_rc_grt,lpd_top,grt,0.429,0.000,0.101,0,not run,463911,28748
+top_fitted_rc_route,lpd_top,route,-0.255,-0.260,0.021,,0,463944,28754
+top_fitted_rc_final,lpd_top,final,-0.075,-0.075,0.058,,0,469385,29016

@@ -3,16 +3,33 @@ lpd_partition,bench_cycles,4761
 lpd_partition,bench_events_per_cycle,1.9967
 lpd_partition,bench_latency_cycles,11
 lpd_partition,bench_photons_per_cycle,3.9967
-lpd_partition,cell_area_um2,370597
+lpd_partition,cell_area_um2,370629
 lpd_partition,core_area_um2,1.41315e+06
 lpd_partition,die_area_um2,1.45042e+06
 lpd_partition,excepted_endpoints,812
 lpd_partition,exceptions,6
-lpd_partition,hold_slack_ns,0.045223
-lpd_partition,max_delays_ns,31.3695
+lpd_partition,hold_slack_ns,0.057897
+lpd_partition,max_delays_ns,31.367
 lpd_partition,period_ns,7.142
-lpd_partition,power_mw,30.0687
-lpd_partition,setup_slack_ns,0.190393
+lpd_partition,power_mw,30.0708
+lpd_partition,setup_slack_ns,0.190877
 lpd_partition,synth_cells,17741
 lpd_partition,timed_endpoints,12504
 lpd_partition,wire_length_um,1.37338e+06
+lpd_top,bench_cycles,4761
+lpd_top,bench_events_per_cycle,1.9967
+lpd_top,bench_latency_cycles,11
+lpd_top,bench_photons_per_cycle,3.9967
+lpd_top,cell_area_um2,469385
+lpd_top,core_area_um2,8.11591e+06
+lpd_top,die_area_um2,8.20806e+06
+lpd_top,excepted_endpoints,3414
+lpd_top,exceptions,10
+lpd_top,hold_slack_ns,0.058238
+lpd_top,max_delays_ns,74.3077
+lpd_top,period_ns,7.142
+lpd_top,power_mw,139.248
+lpd_top,setup_slack_ns,-0.076041
+lpd_top,synth_cells,18711
+lpd_top,timed_endpoints,17790
+lpd_top,wire_length_um,2.83296e+06

@@ -8,42 +8,53 @@ them out as events, two a cycle, while it counts pairs at the other spacings per
 that the hop sequencer can avoid spacings that other lidars use. The top `lpd_top` holds four copies of
 the hardened partition `lpd_partition`, one a lane.
 
-![Placed top level](runs/lpd_top_place.png)
+![Routed top level](runs/lpd_top_final.png)
 
-The block is **not signed off**. Both levels are synthesized and placed at full size. The partition has a
-clock tree and is routed with no router violations and no antenna violations (runs: `partition_route`);
-its GDS, extraction and sign-off runs are the next work. The top has a clock tree stage on the partition's
-abstract. The table below
-gives each target against the latest measured figure and the run that gave it.
+The block is **not signed off**. Both levels are built by `make` from synthesis to GDS, and `signoff run`
+has been run on each in full. The partition gives `SIGNOFF PASS` (28 checks). The top fails two checks,
+one path to a scan output at the slow corner and seven pins over the top SDC's own slew limit, and the
+project's own flat clock check misses the skew target. Those misses stand in `signoff/pending` with
+their figures and causes. The table gives each target against the figure of the final run
+(runs: `first_full_pass`, `partition_signoff`).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | photons a cycle, sustained | 3.98 at least | 3.9967 | bench `test=workload` |
 | events a cycle, sustained | 1.98 at least | 1.9967 | bench `test=workload` |
 | photon-to-event latency | 12 cycles at most | 11 cycles | bench `test=latency` |
+| setup and hold at each level, extracted | met in every mode and corner | partition +0.191 ns setup (slow), +0.058 ns hold (fast); top -0.076 ns setup at `scan_out[6]` (slow, through the partition's view), +0.058 ns hold | sign-off, `first_full_pass` |
+| flat timing across the hierarchy | met | func: setup +0.188 ns (slow), hold +0.045 ns (fast); shift: +3.051 ns, +0.045 ns | `make flat-timing` |
+| insertion delay, flat | 5.1 ns at most | clk 4.047 ns, axi_aclk 3.544 ns (slow) | `make flat-clock` |
+| skew, flat | 0.6 ns at most | clk 1.124 ns, axi_aclk 0.623 ns (slow); 0.593 and 0.242 ns (fast) | `make flat-clock` (miss) |
+| SRAM clock lead | 0.3 to 0.5 ns | 0.348 to 0.492 ns, one partition macro 0.888 ns | flow clock reports |
+| IR drop | 1.5 % a level | partition 0.072 %, top 0.048 % | sign-off `ir` |
+| idle power | 15 % of full load at most | 10.18 % (17.20 mW against 168.83 mW, standard cells, typical) | `make power-idle` |
+| utilization | 52 % a partition | 53.48 % (partition), top 79.03 % with its partitions | `make util-partition`, `make util-top` |
+| partition outline | 3:2 | 986.40 x 1,470.42 um die (1.491), 1,450,422 um2; core 971.04 x 1,455.30 um, 1,413,155 um2 | `make util-partition` |
+| top outline | 2:1, channels 30 um at most | 4,051.20 x 2,026.08 um die (1.9995), 8,208,055 um2; core 4,035.84 x 2,010.96 um, 8,115,913 um2; channels 30.00 um | `make util-top` |
+| correlation, global route against extraction | 95 % within 5 % of the period, no new failure | partition 96.6 %, none; top 97.7 %, one (`scan_out[6]`) | `make correlation-partition`, `correlation-top` (miss) |
+| DRC, LVS | clean | both levels clean (the top without the kit's extra rules, as at a release) | sign-off `drc`, `lvs` |
+| TopMetal2 wide-line spacing | 5 um where over 5 um wide for 50 um | no TopMetal2 line over 5 um wide | `make tm2-spacing` |
 | partition cells (synthesized, no buffers or ties) | 16,000 | 16,177 at `CANDIDATE_DEPTH` 6 | runs: `synth_candidate_depth` |
-| top's own cells (synthesized) | 12,000 | 17,061 | runs: `synth_candidate_depth` |
-| setup at 7.142 ns, slow corner, placed | met | partition +0.926 ns, top +0.249 ns (ideal clocks) | runs: `place_read_registers_*` |
-| partition utilization | 52% | 51.2% placed, 52.6% after the tree | runs: `partition_floorplan_depth6`, `partition_cts` |
-| partition outline | 3:2 | 986.4 x 1,470.4 um die (1.491) | runs: `partition_floorplan_depth6` |
-| top outline | 2:1, channels 30 um at most | 4,051.2 x 2,026.1 um, 30 um channels | runs: `top_floorplan_depth6` |
-| insertion delay, skew | 5.1 ns, 0.6 ns flat | partition alone 2.43 ns, 0.54 ns (estimated wires); top not built | runs: `partition_cts` |
-| IR drop | 1.5% a level | not measured | |
-| idle power | 15% of full load | not measured | |
-| setup and hold after extraction | met | not routed | |
-| DRC, LVS | clean | partition routed with 0 router violations; decks not run | runs: `partition_route` |
+| top's own cells (synthesized) | 12,000 | 16,959 | sign-off `size` |
+| coverage | 90 % of lines and branches | partition 100 % and 100 %, top 100 % and 99.4 % | sign-off `coverage` |
 
-Figures of the top rest on the partition's abstract and are estimates. Each run named here is a row of
-`runs/runs.csv` with a record beside it, made from the RTL of this commit. Bench figures are from
-`signoff run --only bench` on both levels.
+Timing of the top reads the partition by its Liberty views, as sign-off does; flat timing links both
+netlists with their own extraction. Sign-off extracts with the kit's nominal rules and reads the slow
+corner with capacitance 12 % up and the fast corner 12 % down, and the flow does the same.
 
-Open items stand in `signoff/pending` with their reasons.
+RTL freeze
+----------
+
+The RTL is frozen as of this pass. An RTL change from here needs a reason from a report, a review or a
+failing test, named in its commit. Coverage is part of CI.
 
 Tools
 -----
 
 The project needs the installed `signoff` command (its sign-off), OpenROAD and OpenROAD-flow-scripts
-(`$FLOW_HOME`), Yosys with `read_slang`, Verilator 5, KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`.
+(`$FLOW_HOME`), Yosys with `read_slang`, Verilator 5, Icarus Verilog (the own scan, four-state and power
+simulations), KLayout, and the IHP SG13G2 kit in `$PDK_ROOT`.
 Only `SIGNOFF PASS` from `signoff run` counts as signed off.
 
 Test
@@ -51,9 +62,19 @@ Test
 
     make ci
 
-runs the checks that CI runs: the lock, the bench on both levels, the partition flow through global
-placement with its checks, the early sign-off checks on both levels and the floorplan target check. It
-prints `N passed, N failed` at the end. `.ci/run` installs what it needs and calls it.
+runs the checks that CI runs: the lock, the bench on both levels with coverage and mutants, the partition
+flow through global placement with its checks, the supply overlap check on a bad grid, the early sign-off
+checks on both levels and the floorplan target check with its bad case. It prints `N passed, N failed` at
+the end. `.ci/run` installs what it needs and calls it.
+
+    make signoff
+
+rebuilds both levels to GDS with their hand-off views, runs `signoff run` on the partition and then on
+the top, and then the project's own checks: scan shift through every chain, the four-state simulation,
+flat timing and flat clock, utilization, idle power, TopMetal2 spacing, the strict antenna deck and the
+correlation. It takes about three hours at 4 threads and lists every verdict. No own clock-path slew
+check is part of it, since no SDC limits slew on clock paths alone; the top's design-wide 0.75 ns limit
+is held by sign-off's electrical check.
 
 Build
 -----
@@ -63,7 +84,10 @@ Build
 | `make tech` | technology set-up from the installed kit (`build/tech/`) |
 | `make synth-partition`, `make synth-top` | ORFS synthesis |
 | `make place-partition`, `make place-top` | floorplan, scan, power grid and global placement |
+| `make cts-partition`, `make final-partition`, `make final-top` | tree, global route, detailed route, two ECO rounds, extraction, GDS |
 | `make abstract-partition` | LEF and Liberty views of the partition for the top |
+| `make handoff-partition`, `make handoff-top` | hand-off views in `build/handoff/` (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) |
+| `make rc-fit` | the layer RC fit to OpenRCX extraction (`flow/tech/layer_rc_fit.tsv`) |
 | `make signoff-partition`, `make signoff-top` | `signoff run` on each level |
 
 Every stage writes its database under `build/<level>/` and reruns only when the content of its inputs
