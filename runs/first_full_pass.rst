@@ -81,7 +81,7 @@ idle power                     17.20 mW against 168.83 mW, 10.18 %              
 TopMetal2 spacing              67 TopMetal2 shapes, none over 5 um wide                             pass
 correlation, partition         96.6 % within 0.357 ns, no new failure                               pass
 correlation, top               97.7 % within 0.357 ns, 1 new failure (``scan_out[6]``)              miss
-strict antenna deck            partition: 20 ratios between 200 and 220, no other violation          pass
+strict antenna deck            top GDS: 20 ratios between 200 and 220, no other violation (848 s)    pass
 =============================  ===================================================================  ======
 
 The flat clock's breakdown at the slow corner::
@@ -103,8 +103,9 @@ top's at the slow corner.
 Not run or not checked
 ----------------------
 
-- The strict antenna deck on the top's GDS was started after the top's sign-off; its result is in the
-  README if it finished before this commit, else it stands as not run.
+- The strict antenna deck counts 20 markers on the top, the same count and worst ratio (200.8) as on
+  the partition's own GDS, so it counts the partition's markers once for its cell, not once for each
+  copy. Where the 4 gates behind them lie was not looked up.
 - The clock-path slew check of our own is not needed: no SDC limits slew on clock paths alone. The top's
   design-wide 0.75 ns limit covers clock pins and is held by sign-off's electrical check.
 - Hold at the typical corner was read only in sign-off.

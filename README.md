@@ -34,6 +34,7 @@ their figures and causes. The table gives each target against the figure of the 
 | top outline | 2:1, channels 30 um at most | 4,051.20 x 2,026.08 um die (1.9995), 8,208,055 um2; core 4,035.84 x 2,010.96 um, 8,115,913 um2; channels 30.00 um | `make util-top` |
 | correlation, global route against extraction | 95 % within 5 % of the period, no new failure | partition 96.6 %, none; top 97.7 %, one (`scan_out[6]`) | `make correlation-partition`, `correlation-top` (miss) |
 | DRC, LVS | clean | both levels clean (the top without the kit's extra rules, as at a release) | sign-off `drc`, `lvs` |
+| antenna, stricter deck of the kit | ratio 200 (220 may stand) | top GDS: 20 ratios from 200 to 200.8, as on the partition's own GDS, nothing else | `make antenna-strict` |
 | TopMetal2 wide-line spacing | 5 um where over 5 um wide for 50 um | no TopMetal2 line over 5 um wide | `make tm2-spacing` |
 | partition cells (synthesized, no buffers or ties) | 16,000 | 16,177 at `CANDIDATE_DEPTH` 6 | runs: `synth_candidate_depth` |
 | top's own cells (synthesized) | 12,000 | 16,959 | sign-off `size` |
