@@ -13,7 +13,11 @@ Verdicts
 
     SIGNOFF PASS lpd_partition: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
     SIGNOFF FAIL lpd_top (not signed off): 28 passed; failed: slack, electrical; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF OPEN lpd_top (not signed off): 29 passed; open: slack, electrical; not applicable: frozen, rebuilt, faults
 
+The second top line is the same layout once its recorded figures and ``signoff/pending`` were in place.
+A later ``make final-top`` from synthesis on the committed files wrote ``6_final.def`` and ``6_final.v``
+byte for byte as before, at 4 threads.
 The top's two misses and the own checks' misses stand in ``signoff/pending``. The top passed DRC (main
 rules), LVS against the partition's passing run, IR drop (0.048 %), the levels check and its clocks.
 

@@ -11,10 +11,10 @@ the hardened partition `lpd_partition`, one a lane.
 ![Routed top level](runs/lpd_top_final.png)
 
 The block is **not signed off**. Both levels are built by `make` from synthesis to GDS, and `signoff run`
-has been run on each in full. The partition gives `SIGNOFF PASS` (28 checks). The top fails two checks,
-one path to a scan output at the slow corner and seven pins over the top SDC's own slew limit, and the
-project's own flat clock check misses the skew target. Those misses stand in `signoff/pending` with
-their figures and causes. The table gives each target against the figure of the final run
+has been run on each in full. The partition gives `SIGNOFF PASS` (28 checks). The top gives `SIGNOFF
+OPEN`: 29 checks pass and two stay open, one path to a scan output at the slow corner and seven pins over
+the top SDC's own slew limit. The project's own flat clock check misses the skew target. These misses
+stand in `signoff/pending` with their figures and causes. The table gives each target against the figure of the final run
 (runs: `first_full_pass`, `partition_signoff`).
 
 | target | specification | measured | run |
