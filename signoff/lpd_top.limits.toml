@@ -79,3 +79,10 @@ min = 1.98
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+# Outline: 2:1 around four partitions with 30 um channels; RTL freeze stated 8,208,055 um2, and the range
+# follows the partition's
+[[goal]]
+figure = "die_area_um2"
+min = 8130000
+max = 8700000
