@@ -415,6 +415,9 @@ shot number, the held totals, the spacing queues and every queue. The register f
 copy is loaded again from the register file at the first core cycle after the release. No shot fires until
 every photon lane has been idle for ``SHOT_PERIOD`` cycles (plan, section Core-domain copy).
 
+``axi_bvalid`` and ``axi_rvalid`` are cleared as soon as ``axi_aresetn`` falls, without waiting for the
+synchronizer, and are low at every ``axi_aclk`` edge while ``axi_aresetn`` is low, as AXI4-Lite requires.
+
 ``axi_aresetn`` alone clears the register file to its reset values, which disables the block. Shots already
 fired complete against the copy in use, and their events, counts and log entries are written as usual.
 

@@ -46,6 +46,7 @@ module lpd_top (
   // resets
   logic core_rst_n;
   logic regfile_rst_n;
+  logic response_rst_n;
   logic pair_core_rst_n;
   logic pair_axi_rst_n;
   logic pair_core_live;
@@ -138,6 +139,7 @@ module lpd_top (
     .test_mode       (test_mode),
     .core_rst_n      (core_rst_n),
     .regfile_rst_n   (regfile_rst_n),
+    .response_rst_n  (response_rst_n),
     .pair_core_rst_n (pair_core_rst_n),
     .pair_axi_rst_n  (pair_axi_rst_n),
     .pair_core_live  (pair_core_live),
@@ -444,6 +446,7 @@ module lpd_top (
   lpd_top_regfile u_regfile (
     .axi_aclk        (axi_aclk),
     .rst_n           (regfile_rst_n),
+    .response_rst_n  (response_rst_n),
     .pair_rst_n      (pair_axi_rst_n),
     .test_mode       (test_mode),
     .resetting       (~pair_axi_live),

@@ -2,6 +2,7 @@
 module lpd_top_regfile (
   input  logic         axi_aclk,
   input  logic         rst_n,              // register file reset
+  input  logic         response_rst_n,     // response registers, asserted at the port
   input  logic         pair_rst_n,         // either reset, for the toggle pair ends
   input  logic         test_mode,
   input  logic         resetting,
@@ -340,8 +341,8 @@ module lpd_top_regfile (
 
   // RESPONSES
   // bready and rready drive their registers' load enables directly, so a ready held high takes one beat.
-  always_ff @(posedge axi_aclk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge axi_aclk or negedge response_rst_n) begin
+    if (!response_rst_n) begin
       axi_bvalid <= 1'b0;
       axi_bresp <= OKAY;
       axi_rvalid <= 1'b0;

@@ -7,6 +7,7 @@ module lpd_top_reset (
   input  logic test_mode,
   output logic core_rst_n,         // core domain
   output logic regfile_rst_n,      // register file domain
+  output logic response_rst_n,     // AXI response registers
   output logic pair_core_rst_n,    // toggle pair ends in the core domain
   output logic pair_axi_rst_n,     // toggle pair ends in the register file domain
   output logic pair_core_live,     // core ends out of reset, as data
@@ -34,6 +35,11 @@ module lpd_top_reset (
     .test_mode  (test_mode),
     .sync_rst_n (regfile_rst_n)
   );
+
+  // AXI RESPONSES
+  // AXI4-Lite wants BVALID and RVALID low while ARESETn is low, so the response registers are
+  // cleared by the port at once and released with the rest of the register file.
+  assign response_rst_n = axi_aresetn & regfile_rst_n;
 
   // COMBINED RESETS
   // A flop behind each synchronized reset shows it as data. Each domain takes the other's

@@ -99,8 +99,10 @@ set_max_delay [expr {7.142 + $core_origin}] -ignore_clock_latency -from [get_por
 # An asynchronous port has no hold requirement at a synchronizer
 set_false_path -hold -from [get_ports rst_n]
 
-# axi_aresetn reaches only the register file's reset synchronizer, so one axi_aclk period bounds it
+# axi_aresetn reaches the register file's reset synchronizer and, through an AND with its output, the
+# reset pins of the two AXI response registers, so one axi_aclk period bounds it
 set_max_delay [expr {14.284 + $register_origin}] -ignore_clock_latency -from [get_ports axi_aresetn]
 
-# An asynchronous port has no hold requirement at a synchronizer
+# An asynchronous port has no hold requirement at a synchronizer. At the response registers the port only
+# asserts the reset, since the synchronized reset is still low when the port rises, so no removal check applies.
 set_false_path -hold -from [get_ports axi_aresetn]
