@@ -14,7 +14,7 @@ EARLY_PARTITION ?= build/lpd_partition/3_place.odb
 EARLY_TOP ?= build/lpd_top/1_synth.v
 
 .PHONY: lock bench bench-partition bench-top early-partition early-top signoff-partition signoff-top targets targets-bad ci-synth-top ci \
-	supply-overlap-bad
+	supply-overlap-bad tech-rc-bad
 
 lock:
 	$(SIGNOFF) lock
@@ -61,7 +61,7 @@ ci-synth-top:
 	$(MAKE) --no-print-directory synth-top VIEW_SOURCE=4_cts
 
 # Each step runs to its end, so that one failure does not hide the next
-CI_STEPS ?= lock bench-partition bench-top ci-place supply-overlap-bad early-partition targets targets-bad ci-synth-top early-top
+CI_STEPS ?= lock tech-rc-bad bench-partition bench-top ci-place supply-overlap-bad early-partition targets targets-bad ci-synth-top early-top
 
 ci:
 	@mkdir -p $(CHECKS_OUT)
@@ -89,3 +89,11 @@ supply-overlap-bad:
 	    > $(CHECKS_OUT)/supply_overlap_bad.log 2>&1
 	@cat $(CHECKS_OUT)/supply_overlap_bad.log | tail -4
 	grep -q "supply overlap: VDD touches VSS" $(CHECKS_OUT)/supply_overlap_bad.log
+
+# The technology set-up must refuse a layer RC table below the kit's values.
+tech-rc-bad:
+	@mkdir -p $(CHECKS_OUT)
+	! $(PYTHON_EXE) flow/tech/generate.py $(CHECKS_OUT)/tech_rc_bad --fit tests/cases/layer_rc_below_kit.tsv \
+	    > $(CHECKS_OUT)/tech_rc_bad.log 2>&1
+	@cat $(CHECKS_OUT)/tech_rc_bad.log
+	grep -q "loosens the kit's RC on Metal2" $(CHECKS_OUT)/tech_rc_bad.log

@@ -163,8 +163,8 @@ set status [catch {
     set ratio [expr {$die_height / $die_width}]
     judge [expr {abs($ratio / 1.5 - 1.0) <= 0.02}] outline \
       [format "die %.2f x %.2f um, height over width %.4f, specified 1.5 within 2%%" $die_width $die_height $ratio]
-    judge [expr {abs($utilization - 52.0) <= 2.0}] utilization \
-      [format "%.2f%% of the core, specified 52%% within 2 points" $utilization]
+    judge [expr {abs($utilization - 52.0) <= 1.0}] utilization \
+      [format "%.2f%% of the core, specified 52%% within 1 point" $utilization]
   }
 
   # TOP: 2:1 WITH CHANNELS OF AT MOST 30 UM

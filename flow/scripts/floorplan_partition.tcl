@@ -5,9 +5,10 @@ source flow/scripts/open.tcl
 remove_buffers
 
 # AREA
-# Scan swaps every flop for its scan twin, and the tree, repair and hold buffers add about 20 % on this kit.
+# Scan swaps every flop for its scan twin. The tree, repair and hold buffers then took the standard-cell
+# area from 291,857 um2 after scan to 370,600 um2 on the first full pass's final layout, a growth of 1.27.
 set utilization 0.52
-set growth 1.20
+set growth 1.27
 set flop_area [expr {[[[$tech getDb] findMaster sg13g2_dfrbpq_1] getArea] / double($dbu * $dbu)}]
 set scan_flop_area [expr {[[[$tech getDb] findMaster sg13g2_sdfrbpq_1] getArea] / double($dbu * $dbu)}]
 

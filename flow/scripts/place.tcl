@@ -73,6 +73,12 @@ buffer_ports
 estimate_parasitics -placement
 # The kit allows 2.5 ns of slew, which lets a small gate drive a millimetre of wire, so repair aims at 60 % of it.
 repair_design -slew_margin 40 -cap_margin 20
+
+# SETUP REPAIR
+# Setup is repaired to the stage margin with ideal clocks, so that the tree starts from a met design.
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::setup_margin(place) -repair_tns 100
 detailed_placement
 check_placement -verbose
 global_connect

@@ -85,7 +85,7 @@ def fitted_rc(path):
         if not row.strip() or row.startswith("#"):
             continue
         parts = row.split("\t")
-        if len(parts) != 5:
+        if len(parts) != 7:
             fail(f"{path.name}: cannot read '{row}'")
         fits[parts[0]] = (float(parts[1]), float(parts[2]))
     if not fits:
@@ -103,6 +103,7 @@ def platform_dont_use(text):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("out")
+    parser.add_argument("--fit", type=Path, help="layer RC table in place of flow/tech/layer_rc_fit.tsv")
     args = parser.parse_args()
 
     flow_home = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
@@ -116,7 +117,7 @@ def main():
     slow_lib = platform / "lib" / "sg13g2_stdcell_slow_1p08V_125C.lib"
     set_rc = platform / "setRC.tcl"
     config = platform / "config.mk"
-    fit = here / "layer_rc_fit.tsv"
+    fit = args.fit or here / "layer_rc_fit.tsv"
     sources = [tech_lef, cell_lef, slow_lib, set_rc, config, here / "margins.tsv", fit]
     repository = here.parent.parent
     names = [str(p.relative_to(repository)) if p.is_relative_to(repository) else str(p) for p in sources]
@@ -190,16 +191,32 @@ def main():
     unknown = sorted(set(fits) - set(values) - {"signal", "clock"})
     if unknown:
         fail(f"layer_rc_fit.tsv names wires that are neither routing layers nor signal or clock: {unknown}")
+
+    # The set-up only removes or tightens, so no wire may take less resistance or capacitance than the kit gives it.
+    # The table holds five significant digits.
+    kit_values = {name: value[:2] for name, value in values.items()}
+    kit_values.update(wires)
+    below = []
+    for name, (r, c) in fits.items():
+        kit_r, kit_c = kit_values[name]
+        if r < kit_r * (1 - 1e-5) or c < kit_c * (1 - 1e-5):
+            below.append(f"{name} ({r:.5e}, {c:.5e} below the kit's {kit_r:.5e}, {kit_c:.5e})")
+    if below:
+        fail(f"{fit.name} loosens the kit's RC on {', '.join(below)}")
     lines = [f"# {banner}"]
     for name, (r, c, source_r, source_c) in values.items():
         if name in fits:
-            (r, c), source_r, source_c = fits[name], "fit", "fit"
+            source_r = "fit" if fits[name][0] > r * (1 + 1e-5) else source_r
+            source_c = "fit" if fits[name][1] > c * (1 + 1e-5) else source_c
+            r, c = fits[name]
         lines.append(f"set_layer_rc -layer {name} -resistance {r:.5e} -capacitance {c:.5e} ;# R {source_r}, C {source_c}")
     for name, r in vias.items():
         lines.append(f"set_layer_rc -via {name} -resistance {r:.5e}")
     for kind in ("signal", "clock"):
         r, c = fits.get(kind, wires[kind])
-        source = "fit" if kind in fits else "larger of the platform's value and the Metal2 to Metal5 mean"
+        source = "larger of the platform's value and the Metal2 to Metal5 mean"
+        if kind in fits and (r > wires[kind][0] * (1 + 1e-5) or c > wires[kind][1] * (1 + 1e-5)):
+            source = "fit where above the kit"
         lines.append(f"set_wire_rc -{kind} -resistance {r:.5e} -capacitance {c:.5e} ;# {source}")
     (out / "layer_rc.tcl").write_text("\n".join(lines) + "\n")
 
