@@ -104,6 +104,7 @@ place-partition: pdn-partition
 cts-partition: place-partition
 	@$(STAGE) --name cts-partition --stamp $(PARTITION_DIR)/stamps/cts --log $(PARTITION_DIR)/logs/4_cts.log \
 	  --input $(PARTITION_DIR)/3_place.odb --input $(PARTITION_SDC) --input flow/scripts/cts.tcl --input flow/scripts/cts_far_sinks.tcl \
+	  --input flow/scripts/bands.tcl \
 	  --input flow/scripts/report_clock.tcl --input flow/scripts/report_stage.tcl \
 	  $(addprefix --input ,$(COMMON_TCL)) --output $(PARTITION_DIR)/4_cts.odb \
 	  -- env $(PARTITION_ENV) $(OPENROAD) flow/scripts/cts.tcl
@@ -115,7 +116,7 @@ define route_stages
 grt-$(1): cts-$(1)
 	@$$(STAGE) --name grt-$(1) --stamp $(2)/stamps/grt --log $(2)/logs/5_1_grt.log \
 	  --input $(2)/4_cts.odb --input $(4) --input flow/scripts/global_route.tcl --input flow/scripts/global_route_$$(DESIGN_$(1)).tcl --input flow/scripts/sram_diodes.tcl \
-	  --input flow/scripts/report_stage.tcl $$(addprefix --input ,$$(COMMON_TCL) $(5)) --output $(2)/5_1_grt.odb \
+	  --input flow/scripts/report_stage.tcl --input flow/scripts/report_clock_nets.tcl --input flow/scripts/bands.tcl $$(addprefix --input ,$$(COMMON_TCL) $(5)) --output $(2)/5_1_grt.odb \
 	  -- env $(3) $$(OPENROAD) flow/scripts/global_route.tcl
 
 route-$(1): grt-$(1)
@@ -166,7 +167,8 @@ DESIGN_top = lpd_top
 # twice, since the nets that its first round routes again move the slack it repaired: at the top a clock
 # gate's enable went from met to -0.063 ns. Extraction runs in sessions of its own, since it changes the
 # routed wires in memory.
-EXTRACT_TCL = flow/scripts/extract.tcl flow/scripts/report_stage.tcl flow/scripts/report_clock.tcl
+EXTRACT_TCL = flow/scripts/extract.tcl flow/scripts/report_stage.tcl flow/scripts/report_clock.tcl \
+	flow/scripts/report_clock_nets.tcl flow/scripts/bands.tcl
 
 $(eval $(call route_stages,partition,$(PARTITION_DIR),$(PARTITION_ENV),$(PARTITION_SDC),,$(call sram_lef,$(PARTITION_MACROS)),$(call sram_gds,$(PARTITION_MACROS))))
 

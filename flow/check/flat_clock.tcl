@@ -103,6 +103,28 @@ set status [catch {
     }
   }
 
+  # SRAM LEAD
+  # Each SRAM is clocked ahead of the registers that take its read data straight from its outputs, by
+  # 0.3 to 0.5 ns at the slow corner. The fast corner is reported only.
+  say ""
+  foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
+    set macro_clocks [get_pins -of_objects $macro -filter "is_register_clock"]
+    set outputs [get_nets -of_objects [get_pins -of_objects $macro -filter "direction == output"]]
+    set readers [get_cells -of_objects [get_pins -of_objects $outputs -filter "direction == input"]]
+    set reader_clocks [get_pins -of_objects $readers -filter "is_register_clock"]
+    if {![llength $macro_clocks] || ![llength $reader_clocks]} {
+      error "[get_full_name $macro] has no clock pin or no register behind its outputs"
+    }
+    set macro_time [expr {[tcl::mathop::+ {*}[lmap pin $macro_clocks {lindex [latency $pin] 0}]] / [llength $macro_clocks]}]
+    set reader_time [expr {[tcl::mathop::+ {*}[lmap pin $reader_clocks {lindex [latency $pin] 0}]] / [llength $reader_clocks]}]
+    set lead [expr {$reader_time - $macro_time}]
+    say [format "  %s clocked %.3f ns, its %d read registers %.3f ns, lead %.3f ns" [get_full_name $macro] $macro_time \
+      [llength $reader_clocks] $reader_time $lead]
+    if {$corner eq "slow" && ($lead < 0.3 || $lead > 0.5)} {
+      lappend failures [format "%s leads its read registers by %.3f ns, not 0.3 to 0.5 ns" [get_full_name $macro] $lead]
+    }
+  }
+
   set offset [expr {[dict get $means axi_aclk] - [dict get $means clk]}]
   say ""
   say [format "mean arrival of axi_aclk registers less that of clk registers: %.3f ns" $offset]

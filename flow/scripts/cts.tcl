@@ -10,9 +10,18 @@ foreach line [split [read [open $::env(TECH)/clock_cells.txt]] "\n"] {
 }
 set root_buffer [lindex $tree_buffers end]
 
-# SRAM CLOCK PINS
-# The SRAMs are taken off the tree while it is built and hung back on it earlier than their flops, so
-# that the read, which takes most of the cycle, starts ahead of the registers that take its data.
+# BANDS
+# Every clock net below the trunk serves one band, so that no clock net has to go round a macro stack.
+source flow/scripts/bands.tcl
+
+# ROOTS
+# The ungated clock serves the port registers, the reset synchronizer and the root gate, and the gated
+# clock everything else. The SRAMs are taken off the tree while it is built and hung back on it earlier
+# than their flops, so that the read, which takes most of the cycle, starts ahead of the registers that
+# take its data.
+set gate [sta::sta_to_db_inst [lindex [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp*"] 0]]
+set ungated_net [[$gate findITerm CLK] getNet]
+set gated_net [[$gate findITerm GCLK] getNet]
 set sram_clocks {}
 set clock_pin_of [dict create]
 foreach pin [all_registers -clock_pins] {
@@ -25,24 +34,163 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "SRAM clock pins off the tree: [llength $sram_clocks]"
 
-# TREE
+# TRUNK
+# Both clocks run down the column from the clock pin in the north-east corner, with a repeater at least
+# every 250 um. The root gate stands at the head of the column, so that both trunks start together.
+set trunk_step [expr {250 * $dbu}]
+set trunk_x [expr {$column_x + 120 * $dbu}]
+set trunk_buffer [lindex $tree_buffers end]
+set pin_y [[[lindex [[$block findBTerm clk] getBPins] 0] getBBox] yMin]
+$gate setLocation $trunk_x [expr {$pin_y - 40 * $dbu}]
+
+proc clock_buffer {name cell input x y} {
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $cell] $name]
+  set output [odb::dbNet_create $::block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+# Taps at the middle of each band's height, from north to south along one chain of repeaters
+set band_y [dict create]
+dict set band_y north [expr {($north_edge + $pin_y) / 2}]
+dict set band_y count [expr {([macro_edge {u_candidates/g_macro\\\[2\\\]*} yMax] + $north_edge) / 2}]
+dict set band_y candidate [expr {([macro_edge {u_candidates/g_macro\\\[1\\\]*} yMax] + [macro_edge {u_candidates/g_macro\\\[0\\\]*} yMin]) / 2}]
+proc trunk {name source top_y} {
+  set taps [dict create]
+  set net $source
+  set y $top_y
+  set repeater 0
+  foreach band {north count candidate} {
+    set target [dict get $::band_y $band]
+    while {$y - $target > $::trunk_step} {
+      set y [expr {$y - $::trunk_step}]
+      set net [clock_buffer ${name}_trunk[incr repeater] $::trunk_buffer $net $::trunk_x $y]
+    }
+    dict set taps $band $net
+  }
+  return $taps
+}
+set ungated_taps [trunk clk_ungated $ungated_net $pin_y]
+set gated_taps [trunk clk_gated $gated_net [lindex [$gate getLocation] 1]]
+
+# Each band gets a root buffer on each clock, fed from its tap, and the band's sinks move to it
+set band_nets {}
+set band_roots [dict create]
+foreach {clock source taps} [list ungated $ungated_net $ungated_taps gated $gated_net $gated_taps] {
+  set sinks [dict create]
+  foreach iterm [$source getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $gate && [[[$iterm getInst] getMaster] getName] ni $tree_buffers} {
+      lassign [$iterm getAvgXY] found x y
+      dict lappend sinks [band_of $y] $iterm
+    }
+  }
+  dict for {band iterms} $sinks {
+    set root [clock_buffer clk_${clock}_${band} $trunk_buffer [dict get $taps $band] \
+      [expr {$trunk_x - 20 * $dbu}] [dict get $band_y $band]]
+    foreach iterm $iterms {
+      $iterm connect $root
+    }
+    lappend band_nets [$root getName]
+    dict set band_roots clk_${clock}_${band} $root
+    puts "band $band, $clock clock: [llength $iterms] sinks on [$root getName]"
+  }
+}
+
+# BAND TREES
 # The kit's Liberty allows a fanout of 8, on clock nets too, so clusters hold at most 8 sinks.
 set cluster_size 8
 set cluster_diameter 60
 set buffer_distance 200
-clock_tree_synthesis -buf_list $tree_buffers -root_buf $root_buffer \
+clock_tree_synthesis -clk_nets $band_nets -buf_list $tree_buffers -root_buf $root_buffer \
   -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
   -distance_between_buffers $buffer_distance
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# BAND BALANCE
+# Each band's registers are brought to the latest band's mean arrival at the slow corner by buffers
+# ahead of the band's root buffer. A buffer adds about 0.1 ns, so the target stays fixed and a band
+# takes one more only while it is over half a buffer short of it.
+proc mean_arrival {net} {
+  set arrivals {}
+  set frontier [list $net]
+  while {[llength $frontier] > 0} {
+    set current [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] in $::tree_buffers} {
+        # The tree builder's dummy loads drive nothing
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend frontier $output
+        }
+      } elseif {[dict exists $::clock_pin_of $inst]} {
+        lappend arrivals [get_property [dict get $::clock_pin_of $inst] arrival_max_rise]
+      }
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+proc band_means {} {
+  set means [dict create]
+  dict for {name root} $::band_roots {
+    dict set means $name [mean_arrival $root]
+  }
+  return $means
+}
+proc add_delay {name count} {
+  set root [$::block findInst $name]
+  set input [$root findITerm A]
+  lassign [$root getLocation] x y
+  for {set index 1} {$index <= $count} {incr index} {
+    set delayed [clock_buffer ${name}_delay[incr ::delay_count($name)] $::delay_buffer [$input getNet] $x \
+      [expr {$y - 4 * $::delay_count($name) * $::dbu}]]
+    $input connect $delayed
+  }
+}
+set delay_buffer [lindex $tree_buffers 0]
+set delay_step 0.1
+set means [band_means]
+set target [tcl::mathfunc::max {*}[dict values $means]]
+dict for {name mean} $means {
+  set delay_count($name) 0
+}
+for {set round 1} {$round <= 6} {incr round} {
+  set delayed 0
+  dict for {name mean} $means {
+    set short [expr {$target - $mean}]
+    if {$short > $delay_step / 2} {
+      # Most of a large gap at once, the rest one buffer a round
+      set count [expr {max(1, int($short / $delay_step * 0.8))}]
+      add_delay $name $count
+      incr delayed $count
+    }
+  }
+  estimate_parasitics -placement
+  set means [band_means]
+  puts [format "band balance, round %d: target %.3f ns, %s, %d buffers added" $round $target \
+    [join [lmap {name mean} $means {format "%s %.3f" $name $mean}] ", "] $delayed]
+  if {$delayed == 0} {
+    break
+  }
+}
+
 # SRAMS ON THE TREE
 # Each SRAM gets one to three buffers of its own beside its clock pins, fed from a net of the gated tree,
-# so that the SRAM is clocked 0.3 to 0.5 ns ahead of its read registers at the slow corner. Nets within
-# 400 um of the pins with room for one more load under the fanout limit are tried, the closest estimate
-# first, until one lands in that window.
+# so that the SRAM is clocked 0.3 to 0.5 ns ahead of its read registers at the slow corner. Global routing
+# added 0.02 to 0.12 ns to each lead on the first run of the band trees, so the estimate aims at 0.3 to
+# 0.42 ns. Nets of the band that the pins face, within 400 um of the pins and with room for one more load
+# under the fanout limit, are tried, the closest estimate first, until one lands in that window.
 set lead_min 0.3
-set lead_max 0.5
+set lead_max 0.42
 set reach [expr {400 * $dbu}]
 set sram_buffer [lindex $tree_buffers end]
 set buffer_delay 0.15
@@ -127,7 +275,7 @@ foreach inst [lsort -unique [lmap pair $sram_clocks {[lindex $pair 0] getInst}]]
   set candidates {}
   foreach candidate $tree_nets {
     lassign $candidate net x y arrival
-    if {abs($x - $pin_x) + abs($y - $pin_y) <= $reach && [llength [$net getITerms]] <= 7} {
+    if {abs($x - $pin_x) + abs($y - $pin_y) <= $reach && [band_of $y] eq [band_of [lindex $location 1]] && [llength [$net getITerms]] <= 7} {
       foreach stages {1 2 3} {
         lappend candidates [list $net $stages [expr {abs($arrival + $stages * $buffer_delay - $target)}]]
       }

@@ -30,3 +30,4 @@ set stage route
 set prefix $::env(EXTRACT)
 source flow/scripts/report_stage.tcl
 source flow/scripts/report_clock.tcl
+source flow/scripts/report_clock_nets.tcl

@@ -10,10 +10,11 @@ source flow/scripts/global_route_$design.tcl
 # Metal2 carries the cells' pin access and Metal3 the short hops, so the global router is kept well below
 # their capacity, since crowding Metal2 slows detailed routing most. With 0.65 and 0.5 on them and 0.15
 # above, about 70 gcells stayed one track over where the column meets the count band, and every
-# incremental route after it ran the full overflow iterations again.
+# incremental route after it ran the full overflow iterations again. At 0.1 on Metal4, two gcells at the
+# head of the column, where every Metal4 track carries a north pin, stayed one track over, so Metal4 gets 0.05.
 set_global_routing_layer_adjustment Metal2 0.6
 set_global_routing_layer_adjustment Metal3 0.45
-set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.1
 
 # GLOBAL ROUTE
@@ -58,5 +59,6 @@ estimate_parasitics -global_routing
 set stage grt
 set prefix 5_1_grt
 source flow/scripts/report_stage.tcl
+source flow/scripts/report_clock_nets.tcl
 
 write_db $build/5_1_grt.odb
