@@ -185,11 +185,42 @@ foreach iterm [concat $partition_pins [lmap pair $sram_pins {lindex $pair 0}]] {
 set clock_net [[$block findBTerm clk] getNet]
 set axi_net [[$block findBTerm axi_aclk] getNet]
 
+# CLOCK BUFFERS ALONG A PATH
+set step [expr {400 * $dbu}]
+set trunk_master [[ord::get_db] findMaster $root_buffer]
+
+# Clock buffers along the path from one point to another, upright first, the last at the end point
+proc buffered_path {net from to name} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set upright [expr {abs($y1 - $y0)}]
+  set length [expr {$upright + abs($x1 - $x0)}]
+  set count [expr {max(1, int(ceil(double($length) / $::step)))}]
+  for {set stage 1} {$stage <= $count} {incr stage} {
+    set along [expr {$length * $stage / $count}]
+    if {$along <= $upright} {
+      set location [list $x0 [expr {$y0 + ($y1 > $y0 ? $along : -$along)}]]
+    } else {
+      set location [list [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - $upright)}] $y1]
+    }
+    set buffer [odb::dbInst_create [ord::get_db_block] $::trunk_master ${name}_$stage]
+    set output [odb::dbNet_create [ord::get_db_block] ${name}_net$stage]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation [expr {[lindex $location 0] - [$::trunk_master getWidth] / 2}] [lindex $location 1]
+    $buffer setPlacementStatus PLACED
+    set net $output
+  }
+  return $net
+}
+
 # PHOTON SKID DROPS
-# The photon skids sit in the south band, below the partitions, and the plain channels between the
-# partitions have no rows. Each lane's registers get a clock net of their own, fed by a buffer in the
-# band at the foot of the nearest channel, which a buffer above the channel drives down the channel.
-# The tree builder takes the upper buffers as sinks and builds each lane's net from its foot.
+# The photon skids sit in the south band, below the partitions. Each lane's registers get a clock net of
+# their own, fed from a buffer above the nearest channel through clock buffers down the channel's rows, the
+# last at the channel's foot in the band. The tree builder takes the upper buffers as sinks and builds each
+# lane's net from the foot. With one unbuffered 1.5 mm drop a lane, the routed skids arrived 0.4 ns before
+# the mean of the top's registers.
 set partition_boxes [lsort -integer -index 0 [lmap iterm $partition_pins {
   set box [[$iterm getInst] getBBox]
   list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
@@ -209,25 +240,21 @@ dict for {lane pins} $lanes {
   }} $centre] $channels] 0]
   set master [[ord::get_db] findMaster $root_buffer]
   set upper [odb::dbInst_create $block $master skid_drop_$lane]
-  set foot [odb::dbInst_create $block $master skid_foot_$lane]
   set drop_net [odb::dbNet_create $block skid_drop_net$lane]
-  set lane_net [odb::dbNet_create $block skid_clock_$lane]
   $drop_net setSigType CLOCK
-  $lane_net setSigType CLOCK
   [$upper findITerm A] connect $clock_net
   [$upper findITerm X] connect $drop_net
-  [$foot findITerm A] connect $drop_net
-  [$foot findITerm X] connect $lane_net
+  # Lanes that share a channel stand a few rows apart, since the tree builder drops one of two sinks
+  # at the same spot, and their buffers down the channel a few sites apart.
+  set x [expr {$channel - [$master getWidth] / 2}]
+  set upper_y [expr {$partition_top + (3 + 2 * $lane) * $row_height}]
+  $upper setLocation $x $upper_y
+  $upper setPlacementStatus PLACED
+  set drop_x [expr {$channel + ($lane % 2 ? 2 : -2) * [$master getWidth]}]
+  set lane_net [buffered_path $drop_net [list $drop_x $upper_y] [list $drop_x [expr {$band_y - $row_height / 2}]] skid_drop_lane$lane]
   foreach iterm $pins {
     $iterm connect $lane_net
   }
-  # Lanes that share a channel stand a few rows apart, since the tree builder drops one of two sinks
-  # at the same spot.
-  set x [expr {$channel - [$master getWidth] / 2}]
-  $upper setLocation $x [expr {$partition_top + (3 + 2 * $lane) * $row_height}]
-  $foot setLocation [expr {$x + 2 * $lane * [$master getWidth]}] [expr {$band_y - $row_height / 2}]
-  $upper setPlacementStatus PLACED
-  $foot setPlacementStatus PLACED
   lappend drops [list $lane $upper $pins]
 }
 puts "off the tree: [llength $partition_pins] partition pins, [llength $sram_pins] SRAMs; [llength $drops] skid drops"
@@ -306,35 +333,6 @@ foreach clock {clk axi_aclk} {
 # the strip just above the partitions: from the port to the middle of the row, out to the middle of each
 # pair and on to each pin, with a clock buffer every 400 um or less. Equal lengths at each level keep the
 # pins together, which the tree builder did not (0.6 ns apart).
-set step [expr {400 * $dbu}]
-set trunk_master [[ord::get_db] findMaster $root_buffer]
-
-# Clock buffers along the path from one point to another, upright first, the last at the end point
-proc buffered_path {net from to name} {
-  lassign $from x0 y0
-  lassign $to x1 y1
-  set upright [expr {abs($y1 - $y0)}]
-  set length [expr {$upright + abs($x1 - $x0)}]
-  set count [expr {max(1, int(ceil(double($length) / $::step)))}]
-  for {set stage 1} {$stage <= $count} {incr stage} {
-    set along [expr {$length * $stage / $count}]
-    if {$along <= $upright} {
-      set location [list $x0 [expr {$y0 + ($y1 > $y0 ? $along : -$along)}]]
-    } else {
-      set location [list [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - $upright)}] $y1]
-    }
-    set buffer [odb::dbInst_create [ord::get_db_block] $::trunk_master ${name}_$stage]
-    set output [odb::dbNet_create [ord::get_db_block] ${name}_net$stage]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
-    $buffer setLocation [expr {[lindex $location 0] - [$::trunk_master getWidth] / 2}] [lindex $location 1]
-    $buffer setPlacementStatus PLACED
-    set net $output
-  }
-  return $net
-}
-
 set pins [lsort -integer -index 0 [lmap iterm $partition_pins {
   lassign [$iterm getAvgXY] found x y
   list $x $iterm

@@ -89,8 +89,14 @@ foreach inst [lsort -command {apply {{a b} {expr {[[$b getMaster] getWidth] - [[
 }
 
 # ROWS
-# Rows in the channels are cut too, so that the channels stay plain.
-cut_rows -halo_width_x [expr {$channel / 2}] -halo_width_y $halo
+# Rows stay in the channels, 2 um clear of the partitions, for the repeaters of the nets between the strip
+# and the south band: no other row lies between them, and a 1.5 mm net without one broke the slew limit.
+# Soft blockages keep the global placer's logic out, so the channels stay plain.
+cut_rows -halo_width_x 2.0 -halo_width_y $halo
+foreach left [lrange $partitions 0 end-1] right [lrange $partitions 1 end] {
+  create_blockage -soft -region [list [expr {[[$left getBBox] xMax] / double($dbu)}] [expr {[[$left getBBox] yMin] / double($dbu)}] \
+    [expr {[[$right getBBox] xMin] / double($dbu)}] [expr {[[$left getBBox] yMax] / double($dbu)}]]
+}
 
 # REPORT
 set cell_area 0.0

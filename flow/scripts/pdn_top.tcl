@@ -27,6 +27,21 @@ add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_width -pitch $tm2_pitch -
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
+# The rows in the channels between the partitions are too narrow to meet a TopMetal1 pair, so a Metal4 pair
+# runs up the middle of each channel, joining their rails to those of the south band and the strip.
+set partition_boxes [lsort -integer -index 0 [lmap inst [get_cells -filter "ref_name == lpd_partition" *] {
+  set box [[sta::sta_to_db_inst $inst] getBBox]
+  list [$box xMin] [$box xMax]
+}]]
+set m4_width 1.6
+set m4_spacing 4.0
+set channel_middle [expr {([lindex $partition_boxes 0 1] + [lindex $partition_boxes 1 0]) / 2.0 / $dbu}]
+set channel_pitch [expr {([lindex $partition_boxes 1 0] - [lindex $partition_boxes 0 0]) / double($dbu)}]
+set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+add_pdn_stripe -grid core -layer Metal4 -width $m4_width -pitch $channel_pitch -spacing $m4_spacing \
+  -offset [expr {$channel_middle - $core_x - $m4_width - $m4_spacing / 2}]
+add_pdn_connect -grid core -layers {Metal1 Metal4}
+
 # SRAM GRID
 # The SRAMs' supply pins run upright on Metal4, so Metal5 straps cross them. The straps stay over the
 # macros, since beyond their edges they would meet the via stacks from the rails to TopMetal1.

@@ -60,6 +60,10 @@ set scan_chains [dict get {
   lpd_top {clk {8 9} axi_aclk {10}}
 } $design]
 set scan_edge [dict get {lpd_partition north lpd_top west} $design]
+set scan_tails [dict get {
+  lpd_partition {}
+  lpd_top {clk {0 1 2 3 4 5 6 7}}
+} $design]
 source flow/scripts/scan_stitch.tcl
 
 # REPAIR AND LEGALIZATION

@@ -5,9 +5,29 @@
 # second, in rows of 20 um, so that both ends of a chain lie near the ports. A synchronizer flop never
 # ends a chain, so those go to the front of their chain.
 # The caller sets scan_chains ({clock {chain ...}}, chain numbers are bits of scan_in and scan_out) and
-# scan_edge (north or west).
+# scan_edge (north or west). It may also set scan_tails ({clock {chain ...}}) for chains that the RTL
+# already joins to their ports through a hardened partition: each such chain then ends on one more flop
+# of that clock, the one with a reset nearest the scan edge, so that scan_out leaves from a register
+# beside its pin and not from the far end of the block.
 set scan_enable_net [[$block findBTerm scan_enable] getNet]
 set stitched 0
+if {![info exists scan_tails]} {
+  set scan_tails {}
+}
+
+# A flop whose reset pin is tied off came from RTL without a reset
+proc has_reset {inst} {
+  set reset_net [[$inst findITerm RESET_B] getNet]
+  if {$reset_net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$reset_net getITerms] {
+    if {[string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
 
 proc scan_port {name} {
   set bterm [[ord::get_db_block] findBTerm $name]
@@ -38,6 +58,30 @@ foreach {clock chains} $scan_chains {
     error "no scan flops on clock $clock"
   }
 
+  set tails {}
+  if {[dict exists $scan_tails $clock]} {
+    foreach chain [dict get $scan_tails $clock] {
+      set pin_box [[lindex [[scan_port scan_out\[$chain\]] getBPins] 0] getBBox]
+      set best -1
+      for {set index 0} {$index < [llength $flops]} {incr index} {
+        set inst [lindex $flops $index 0]
+        if {![has_reset $inst] || [string match lpd_reset_sync* [[$inst getModule] getName]]} {
+          continue
+        }
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
+        if {$best < 0 || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      if {$best < 0} {
+        error "no flop with a reset on $clock to end chain $chain"
+      }
+      lappend tails $chain [lindex $flops $best 0]
+      set flops [lreplace $flops $best $best]
+    }
+  }
   set flops [lsort -integer -index 1 $flops]
   set per_chain [expr {int(ceil([llength $flops] / double([llength $chains])))}]
   set row_pitch [expr {round(20.0 * $dbu)}]
@@ -76,16 +120,9 @@ foreach {clock chains} $scan_chains {
     set ordered [concat $synchronizers $ordered]
 
     # A chain ends on a flop with a reset, so that scan_out is known once the reset has acted in
-    # functional mode. A flop whose reset pin is tied off came from RTL without a reset.
+    # functional mode.
     for {set last [expr {[llength $ordered] - 1}]} {$last >= 0} {incr last -1} {
-      set reset_net [[[lindex $ordered $last] findITerm RESET_B] getNet]
-      set tied [expr {$reset_net eq "NULL"}]
-      foreach iterm [expr {$tied ? {} : [$reset_net getITerms]}] {
-        if {[string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
-          set tied 1
-        }
-      }
-      if {!$tied} {
+      if {[has_reset [lindex $ordered $last]]} {
         break
       }
     }
@@ -123,6 +160,22 @@ foreach {clock chains} $scan_chains {
     }
     $scan_out connect $previous
     puts "scan chain $chain on $clock: [llength $ordered] flops"
+  }
+
+  # TAILS
+  foreach {chain inst} $tails {
+    set scan_out [scan_port scan_out\[$chain\]]
+    set previous [$scan_out getNet]
+    $scan_out disconnect
+    [$inst findITerm SCE] connect $scan_enable_net
+    [$inst findITerm SCD] connect $previous
+    set q [$inst findITerm Q]
+    if {[$q getNet] eq "NULL"} {
+      $q connect [odb::dbNet_create $block scan_[$inst getId]]
+    }
+    $scan_out connect [$q getNet]
+    incr stitched
+    puts "scan chain $chain on $clock ends on [$inst getName]"
   }
 }
 
