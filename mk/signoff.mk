@@ -4,7 +4,7 @@
 # and the summary lists each verdict. It takes hours and stays out of CI.
 SIGNOFF_RECORD ?= --record
 
-SIGNOFF_BUILD_STEPS = handoff-partition final-top handoff-top
+SIGNOFF_BUILD_STEPS = handoff
 SIGNOFF_RUN_STEPS = signoff-run-partition signoff-run-top
 SIGNOFF_OWN_STEPS = scan-sim-partition scan-sim-top xprop-top flat-timing flat-clock util-partition util-top \
 	power-idle tm2-spacing antenna-strict correlation-partition correlation-top

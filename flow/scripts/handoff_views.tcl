@@ -17,9 +17,12 @@ foreach lib $::env([string toupper $corner]_LIBS) {
 read_db $build/6_final.odb
 
 # LAYOUT VIEWS
-# The netlist leaves out fill cells and power pins, as the final netlist of the flow does.
+# The netlist leaves out fill cells and power pins, as the final netlist of the flow does. The partition
+# hands off the LEF of its abstract views, so it writes the netlist alone.
 if {![info exists ::env(CORNER)]} {
-  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  if {$::env(WRITE_LEF)} {
+    write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  }
   set fill_cells [lmap cell [get_lib_cells */sg13g2_fill_*] {get_name $cell}]
   write_verilog -remove_cells $fill_cells $views/$design.v
   exit

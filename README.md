@@ -87,7 +87,8 @@ Build
 | `make place-partition`, `make place-top` | floorplan, scan, power grid and global placement |
 | `make cts-partition`, `make final-partition`, `make final-top` | tree, global route, detailed route, two ECO rounds, extraction, GDS |
 | `make abstract-partition` | LEF and Liberty views of the partition for the top |
-| `make handoff-partition`, `make handoff-top` | hand-off views in `build/handoff/` (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) |
+| `make handoff` | hand-off views of both levels in `build/handoff/` (GDS, LEF, netlist, Liberty and SPEF for each corner, SDC for each mode) and the technology set-up in `build/handoff/platform/`, then a read-back of the top's views by OpenROAD and OpenSTA |
+| `make handoff-readback-bad` | the read-back on four copies of the top's views with one fault each, all of which must fail |
 | `make rc-fit` | the layer RC fit to OpenRCX extraction (`flow/tech/layer_rc_fit.tsv`) |
 | `make signoff-partition`, `make signoff-top` | `signoff run` on each level |
 
