@@ -14,7 +14,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "instance": "dut.u_partition0",
-    "plusargs": ["+test=workload", "+test=latency", "+test=ready", "+test=resets", "+test=gates", "+test=backpressure", "+test=bypass", "+test=tokens", "+test=reprogram", "+test=registers", "+test=hop"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=ready", "+test=resets", "+test=gates", "+test=backpressure", "+test=bypass", "+test=tokens", "+test=reprogram", "+test=registers", "+test=hop", "+test=stops"]
   },
   "spec": "doc/interface.rst",
   "model": "model/lpd_model_pkg.sv",

@@ -15,7 +15,7 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=latency", "+test=ready", "+test=resets", "+test=gates", "+test=backpressure", "+test=bypass", "+test=tokens", "+test=reprogram", "+test=registers", "+test=hop"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=ready", "+test=resets", "+test=gates", "+test=backpressure", "+test=bypass", "+test=tokens", "+test=reprogram", "+test=registers", "+test=hop", "+test=stops"]
   },
   "spec": "doc/interface.rst",
   "model": "model/lpd_model_pkg.sv",

@@ -184,9 +184,12 @@ bits         field   meaning
 ===========  ======  ==================================================
 
 A token carries no photon and its other bits are ignored. The TDC sends one token on every lane for every
-shot, before that shot's photons and no earlier than the cycle after ``laser_shot`` is seen high. Within a
-lane and a pixel, photons of one shot arrive in order of time bin. A photon whose time bin is lower than a
-stored time stamp of its pixel makes no pair with that time stamp.
+shot, before that shot's photons and no earlier than the cycle after ``laser_shot`` is seen high. It sends
+the token no later than ``SHOT_PERIOD`` - 2 cycles after the cycle in which ``laser_shot`` is high, that is
+6 cycles at a ``SHOT_PERIOD`` of 8 or less. A stop that comes with the shot closes it once every lane has
+been idle for ``SHOT_PERIOD`` cycles, so a later token can find its shot closed with zero totals and is then
+dropped. Within a lane and a pixel, photons of one shot arrive in order of time bin. A photon whose time bin
+is lower than a stored time stamp of its pixel makes no pair with that time stamp.
 
 Event output
 ------------
@@ -304,9 +307,12 @@ Unused bits read as zero and are ignored on write.
 
 ``STATUS.running`` is 1 while the hop sequencer fires shots. ``STATUS.drained`` is 1 while the block is
 stopped and drained, which is when the core-domain copy follows the registers (plan, section Core-domain
-copy). ``STATUS.core_reset`` is 1 while the core is in reset. ``next_shot`` is the number of the next shot
-to fire. All STATUS fields are read through a timed path from the core domain and are at most two
-``axi_aclk`` cycles old. STATUS reads 0x4 while the core is in reset.
+copy). When ``CONTROL.enable`` is cleared with every lane and every partition idle and no shot fires after
+the write, a STATUS read taken ``SHOT_PERIOD`` + 11 cycles or more after the edge at which the write is
+taken returns ``drained`` = 1. The 11 cycles are 4 for the core to see the write and 7 to close and apply
+two open shots, one of them still without its token. ``STATUS.core_reset`` is 1 while the core is in reset.
+``next_shot`` is the number of the next shot to fire. All STATUS fields are read through a timed path from
+the core domain and are at most two ``axi_aclk`` cycles old. STATUS reads 0x4 while the core is in reset.
 
 ``HELD_SHOTS`` counts shots that came due while the sequencer held them (plan, section Hop sequencer). A
 write sets it to the written value, and wins over an increment in the same cycle. A ``FLAGS`` bit that is

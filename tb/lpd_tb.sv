@@ -740,6 +740,16 @@ module lpd_tb;
     event_ready_q <= ready_draw(event_mode, event_percent);
   endfunction
 
+  // AXI RESPONSES IN RESET
+  // The run's first axi_aclk edge is left out: a flop that starts high with its reset already low
+  // is cleared by that edge in simulation, where silicon clears it at once.
+  bit axi_clock_seen;
+
+  always @(posedge axi_aclk) axi_clock_seen <= 1;
+
+  assert property (@(posedge axi_aclk) axi_clock_seen && !axi_aresetn |-> !axi_bvalid && !axi_rvalid)
+    else $error("axi_bvalid %b, axi_rvalid %b at an axi_aclk edge with axi_aresetn low", axi_bvalid, axi_rvalid);
+
   // AXI MASTER
   function automatic bit axi_reset_effect(int edge_number);
     if (!axi_effect_done && !axi_port_low) return 0;
@@ -1132,6 +1142,8 @@ module lpd_tb;
   endtask
 
   // TESTS
+  localparam int DRAIN_LIMIT = 11;          // disable taken to STATUS.drained, beyond SHOT_PERIOD, with the block idle
+
   // Queues an own or foreign pair on one pixel of one lane, in time order for the pixel.
   function automatic void queue_pair(int lane, bit [7:0] x, int k, int gap_cycles, int not_before = 0);
     int first_time = next_time[lane][x] + random_range(0, 30);
@@ -1553,6 +1565,31 @@ module lpd_tb;
     end
     stop_and_drain();
     final_checks(0, shots_seen - first_shot);
+
+    // register-file reset with a response waiting
+    note("register-file reset with a response waiting");
+    for (int trial = 0; trial < 4; trial++) begin
+      bit read = trial >= 2;
+      int start = cycle;
+      if (read) begin
+        r_mode = READY_LOW;
+        id = post_read(THRESHOLD_ADDR);
+      end else begin
+        b_mode = READY_LOW;
+        id = post_write(THRESHOLD_ADDR, 32'd100 + trial);
+      end
+      while ((read ? axi_rvalid : axi_bvalid) !== 1'b1 && cycle - start < 100) @(negedge clk);
+      if ((read ? axi_rvalid : axi_bvalid) !== 1'b1) fail("no response waiting, so the run does not test the reset");
+      wait_cycles(2 + trial % 2);
+      axi_reset_assert();
+      wait_cycles(8);
+      axi_reset_release();
+      b_mode = READY_HIGH;
+      r_mode = READY_HIGH;
+      wait_result(id);
+      if (!result_abandoned[id]) fail("a response waiting at a register-file reset was still taken");
+      read_register(THRESHOLD_ADDR, data);
+    end
   endtask
 
   // idle gaps for the clock gates, then one word of each kind first
@@ -1727,6 +1764,10 @@ module lpd_tb;
     end
     wait_events_out();
 
+    // candidate ages through both bypasses
+    for (int lane = 0; lane < 4; lane++) queue_bypass_ages(lane);
+    wait_events_out();
+
     // count updates on one pixel at distances one to three, and across the next token
     // Chains use the four largest spacings, so that no sum of two steps falls inside a window.
     for (int lane = 0; lane < 4; lane++) begin
@@ -1815,6 +1856,53 @@ module lpd_tb;
     stop_and_drain();
     read_log_entries(first_shot, shots_seen - first_shot);
   endtask
+
+  // Five stamps a pixel from the macros, then a photon of the pixel and, one to three words behind it, a
+  // photon whose only own pair is the candidate of one age, at a window edge or inside. Stamps lie 7 to 12
+  // bins apart, wider than a window, so that no other candidate pairs.
+  function automatic void queue_bypass_ages(int lane);
+    bit [2:0] own = model.current_index[lane];
+    bit [7:0] pixel[18];
+    int stamps[18][6];
+    int picks[$];
+    bit [7:0] filler;
+    int filler_time = 0;
+
+    for (int x = 0; x < 256; x++) begin
+      bit taken = 0;
+      foreach (subset[lane][i]) if (subset[lane][i] == x) taken = 1;
+      if (!taken) picks.push_back(x);
+    end
+    picks.shuffle();
+    filler = picks[18];
+    for (int i = 0; i < 18; i++) begin
+      int t = random_range(100, 3000);
+      pixel[i] = picks[i];
+      for (int j = 0; j < 6; j++) begin
+        stamps[i][j] = t;
+        t += random_range(7, 12);
+      end
+    end
+    for (int j = 0; j < 5; j++) for (int i = 0; i < 18; i++) queue_word(lane, photon_word(pixel[i], stamps[i][j]), 0);
+
+    for (int i = 0; i < 18; i++) begin
+      int distance = 1 + i / 6;
+      int age = i % 6;
+      int c = stamps[i][5 - age];
+      int t;
+      case ($urandom_range(2))
+        0: t = c + int'(model.window_low(own));
+        1: t = c + int'(model.window_high(own));
+        default: t = c + pair_difference(own);
+      endcase
+      queue_word(lane, photon_word(pixel[i], stamps[i][5]), 0);
+      for (int f = 1; f < distance; f++) begin
+        queue_word(lane, photon_word(filler, filler_time), 0);
+        filler_time += 3;
+      end
+      queue_word(lane, photon_word(pixel[i], t), 0);
+    end
+  endfunction
 
   // Up to eight stamps a pixel with pixels interleaved, so that candidates come from the macros, then one
   // closing photon against a stamp of each age: an own pair, a foreign pair, a near miss of a window edge,
@@ -2232,6 +2320,175 @@ module lpd_tb;
     wait_cycles(8);
     read_register(LOG_BASE + 16'(8 * (first_shot + 3)) + 16'h4, data);
     read_subset_counts();
+    core_events_in_both_phases();
+  endtask
+
+  // A one-cycle core event reaches FLAGS or HELD_SHOTS whichever axi_aclk phase it falls in. An axi_aclk
+  // edge comes with every other clk edge, so an event moved by one cycle moves to the other phase.
+  task automatic core_events_in_both_phases();
+    int shot_parity[2];
+    int due_parity[2];
+
+    // a token while drained is dropped and leaves the block drained
+    note("one-cycle core events in both axi_aclk phases");
+    wait_drained();
+    write_register(FLAGS_ADDR, 32'h0000_FFFF);
+    for (int phase = 0; phase < 2; phase++) begin
+      @(negedge clk);
+      if (cycle % 2 != phase) @(negedge clk);
+      for (int lane = 0; lane < 4; lane++) queue_word(lane, 24'h800000, cycle + 1);
+      wait_lanes_empty();
+      wait_cycles(20);
+      check_flags();
+      check_status_model(32'hFFFF_FFFF);
+      write_register(FLAGS_ADDR, 32'h0000_00F0);
+      check_flags();
+    end
+
+    // no slot qualifies at THRESHOLD 0, and an odd SHOT_PERIOD moves every shot to the other phase
+    program_windows(base_spacing, 15'd3);
+    program_block(101, 1, 0);
+    write_schedule(0, slots(2, 5));
+    enable_block();
+    for (int shot = 0; shot < 2; shot++) begin
+      if (shot > 0) wait_shots(1);
+      shot_parity[shot] = last_shot_cycle % 2;
+      wait_cycles(4);
+      check_flags();
+      check_status_model(32'h0000_FF03);
+      write_register(FLAGS_ADDR, 32'h0000_0001);
+      check_flags();
+    end
+    if (shot_parity[0] == shot_parity[1]) fail("both shots fell in one axi_aclk phase, so the run does not test no_slot");
+    stop_and_drain();
+
+    // Without tokens shot 2 is held at the due cycle after shot 1. With the tokens of shots 0 and 1,
+    // shot 2 fires and shot 3 is held, SHOT_PERIOD later, in the other phase.
+    program_block(41, 1, 255);
+    write_register(HELD_ADDR, 0);
+    auto_token = 0;
+    for (int round = 0; round < 2; round++) begin
+      enable_block();
+      if (round == 1) begin
+        queue_tokens();
+        wait_shots(1);
+        queue_tokens();
+      end
+      wait_shots(1);
+      due_parity[round] = (last_shot_cycle + model.shot_period()) % 2;
+      wait_cycles(model.shot_period() + 20);
+      check_held();
+      check_status_model(32'h0000_FF03);
+      disable_block();
+      wait_drained();
+      check_flags();
+      write_register(FLAGS_ADDR, 32'h0000_FFFF);
+    end
+    auto_token = 1;
+    if (due_parity[0] == due_parity[1]) fail("both held shots fell in one axi_aclk phase, so the run does not test them");
+    check_held();
+  endtask
+
+  // A close in an idle block, and the last shot's token at the latest cycle that still counts the shot
+  task automatic test_stops();
+    bit [31:0] data;
+    int first_shot;
+    int id;
+    int taken;
+    int deadline;
+    int worst;
+    wait_drained();
+
+    // Every lane stays quiet for 100 cycles, long after every partition has gone idle, then the block is
+    // disabled between two shots. The last shot carries foreign pairs, so its log entry is not zero. In the
+    // second round its tokens are left out, so that the close also flushes it from the spacing queues, and
+    // an odd SHOT_PERIOD puts the STATUS read on the bound itself.
+    standard_setup(256, 2, 255, 8);
+    for (int round = 0; round < 2; round++) begin
+      write_register(PERIOD_ADDR, 256 - round);
+      first_shot = shots_seen;
+      enable_block();
+      for (int shot = 0; shot < 3; shot++) begin
+        if (shot > 0) wait_shots(1);
+        if (round == 1 && shot == 2) break;
+        if (round == 1 && shot == 1) auto_token = 0;
+        for (int lane = 0; lane < 4; lane++) begin
+          queue_pair(lane, subset[lane][2 * shot], lane_own[lane], 0);
+          queue_pair(lane, subset[lane][2 * shot + 1], foreign_index(lane_own[lane]), 0);
+        end
+      end
+      auto_token = 1;
+      wait_lanes_empty();
+      wait_events_out();
+      while (cycle - last_lane_busy < 100) @(negedge clk);
+      if (cycle - last_shot_cycle > 200) fail("no quiet gap before the next shot, so the run does not test the close");
+      id = post_write(CONTROL_ADDR, 0);
+      wait_result(id);
+      taken = result_taken[id];
+
+      // one read taken at the first axi_aclk edge of the bound
+      deadline = taken + model.shot_period() + DRAIN_LIMIT;
+      while (cycle < deadline - 20) @(negedge clk);
+      id = post_read(STATUS_ADDR, deadline - 4);
+      wait_result(id);
+      if (result_taken[id] < deadline || result_taken[id] > deadline + 1)
+        fail($sformatf("STATUS read taken %0d cycles after the disable, so the run does not test the bound",
+                       result_taken[id] - taken));
+      else if (!result_data[id][1])
+        fail($sformatf("STATUS %08h in a read taken %0d cycles after the disable, expected drained", result_data[id],
+                       result_taken[id] - taken));
+      wait_drained();
+      wait_cycles(SETTLE);
+      read_log_entries(first_shot, shots_seen - first_shot);
+      check_flags();
+      write_register(FLAGS_ADDR, 32'h0000_FFFF);
+    end
+    check_held();
+
+    // Shot 1's token is held back, so that shot 2 waits for shot 0 to close and then fires on an idle
+    // block. Its token comes at the bound with pairs behind it. The disable moves by one axi_aclk cycle
+    // and shot 1's token by one clk cycle from trial to trial, so that in some trial the core sees the
+    // disable in the cycle of the last shot.
+    note("last token at its latest cycle");
+    program_block(8, 1, 255);
+    write_schedule(0, slots(5, 1));
+    auto_token = 0;
+    worst = 0;
+    for (int trial = 0; trial < 16; trial++) begin
+      int mark;
+      int token_cycle;
+      first_shot = shots_seen;
+      enable_block();
+      queue_tokens();
+      wait_shots(1);
+      wait_cycles(40);
+      mark = shots_seen;
+      token_cycle = cycle;
+      for (int lane = 0; lane < 4; lane++) queue_word(lane, 24'h800000, token_cycle + 2 + trial % 2);
+      id = post_write(CONTROL_ADDR, 0, 0, token_cycle + 2 * (trial / 2));
+      while (shots_seen == mark && cycle - token_cycle < 60) @(negedge clk);
+      if (shots_seen > mark) begin
+        int bound = model.shot_period() - 2;
+        for (int lane = 0; lane < 4; lane++) begin
+          queue_word(lane, 24'h800000, last_shot_cycle + bound);
+          queue_pair(lane, subset[lane][0], lane_own[lane], 0);
+          queue_pair(lane, subset[lane][1], foreign_index(lane_own[lane]), 0);
+        end
+      end
+      wait_result(id);
+      if (shots_seen > mark && last_shot_cycle == result_taken[id] + CONTROL_SEEN) worst++;
+      wait_lanes_empty();
+      wait_events_out();
+      wait_drained();
+      check_flags();
+      wait_cycles(SETTLE);
+      read_log_entries(first_shot, shots_seen - first_shot);
+    end
+    note($sformatf("%0d of 16 stops came in the cycle of the last shot", worst));
+    if (worst == 0) fail("no stop came in the cycle of the last shot, so the run does not test the bound");
+    auto_token = 1;
+    check_held();
+    read_subset_counts();
   endtask
 
   // hop sequence under jamming, THRESHOLD and the fallback to slot 0
@@ -2323,6 +2580,7 @@ module lpd_tb;
   initial begin
     error_count = 0;
     finished = 0;
+    axi_clock_seen = 0;
     monitor_on = 0;
     cycle = 0;
     axi_count = 0;
@@ -2422,6 +2680,7 @@ module lpd_tb;
       "reprogram": test_reprogram();
       "registers": test_registers();
       "hop": test_hop();
+      "stops": test_stops();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
