@@ -89,13 +89,30 @@ foreach inst [lsort -command {apply {{a b} {expr {[[$b getMaster] getWidth] - [[
 }
 
 # ROWS
-# Rows stay in the channels, 2 um clear of the partitions, for the repeaters of the nets between the strip
-# and the south band: no other row lies between them, and a 1.5 mm net without one broke the slew limit.
-# Soft blockages keep the global placer's logic out, so the channels stay plain.
-cut_rows -halo_width_x 2.0 -halo_width_y $halo
+# Rows are cut around every macro, in the channels too. Each channel then gets rows of its own, 2 um clear
+# of the partitions, for the repeaters of the nets between the strip and the south band: no other row
+# lies between them, and a 1.5 mm net without one broke the slew limit. Soft blockages keep the global
+# placer's logic out, so the channels stay plain.
+cut_rows -halo_width_x [expr {$channel / 2}] -halo_width_y $halo
+set first_row [lindex [$block getRows] 0]
+set site [$first_row getSite]
+set site_step [$site getWidth]
+set row_step [$site getHeight]
+lassign [$first_row getOrigin] core_x0 core_y0
+set clearance [expr {round(2.0 * $dbu)}]
+set channel_index 0
 foreach left [lrange $partitions 0 end-1] right [lrange $partitions 1 end] {
-  create_blockage -soft -region [list [expr {[[$left getBBox] xMax] / double($dbu)}] [expr {[[$left getBBox] yMin] / double($dbu)}] \
-    [expr {[[$right getBBox] xMin] / double($dbu)}] [expr {[[$left getBBox] yMax] / double($dbu)}]]
+  set x0 [expr {$core_x0 + $site_step * int(ceil(double([[$left getBBox] xMax] + $clearance - $core_x0) / $site_step))}]
+  set sites [expr {([[$right getBBox] xMin] - $clearance - $x0) / $site_step}]
+  set bottom [[$left getBBox] yMin]
+  set top [[$left getBBox] yMax]
+  for {set row [expr {int(ceil(double($bottom - $core_y0) / $row_step))}]} {$core_y0 + ($row + 1) * $row_step <= $top} {incr row} {
+    odb::dbRow_create $block CHANNEL_${channel_index}_$row $site $x0 [expr {$core_y0 + $row * $row_step}] \
+      [expr {$row % 2 ? "MX" : "R0"}] HORIZONTAL $sites $site_step
+  }
+  create_blockage -soft -region [list [expr {[[$left getBBox] xMax] / double($dbu)}] [expr {$bottom / double($dbu)}] \
+    [expr {[[$right getBBox] xMin] / double($dbu)}] [expr {$top / double($dbu)}]]
+  incr channel_index
 }
 
 # REPORT
