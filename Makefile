@@ -104,7 +104,7 @@ place-partition: pdn-partition
 cts-partition: place-partition
 	@$(STAGE) --name cts-partition --stamp $(PARTITION_DIR)/stamps/cts --log $(PARTITION_DIR)/logs/4_cts.log \
 	  --input $(PARTITION_DIR)/3_place.odb --input $(PARTITION_SDC) --input flow/scripts/cts.tcl --input flow/scripts/cts_far_sinks.tcl \
-	  --input flow/scripts/bands.tcl \
+	  --input flow/scripts/bands.tcl --input flow/scripts/clock_procs.tcl \
 	  --input flow/scripts/report_clock.tcl --input flow/scripts/report_stage.tcl \
 	  $(addprefix --input ,$(COMMON_TCL)) --output $(PARTITION_DIR)/4_cts.odb \
 	  -- env $(PARTITION_ENV) $(OPENROAD) flow/scripts/cts.tcl
@@ -224,7 +224,7 @@ place-top: pdn-top
 
 cts-top: place-top
 	@$(STAGE) --name cts-top --stamp $(TOP_DIR)/stamps/cts --log $(TOP_DIR)/logs/4_cts.log \
-	  --input $(TOP_DIR)/3_place.odb --input $(TOP_SDC) --input flow/scripts/cts_top.tcl --input flow/scripts/cts_far_sinks.tcl \
+	  --input $(TOP_DIR)/3_place.odb --input $(TOP_SDC) --input flow/scripts/cts_top.tcl --input flow/scripts/cts_far_sinks.tcl --input flow/scripts/clock_procs.tcl \
 	  --input flow/scripts/report_stage.tcl $(addprefix --input ,$(COMMON_TCL)) $(addprefix --input ,$(ABSTRACT_FILES)) \
 	  --output $(TOP_DIR)/4_cts.odb \
 	  -- env $(TOP_ENV) $(OPENROAD) flow/scripts/cts_top.tcl

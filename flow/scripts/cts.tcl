@@ -9,6 +9,8 @@ foreach line [split [read [open $::env(TECH)/clock_cells.txt]] "\n"] {
   }
 }
 set root_buffer [lindex $tree_buffers end]
+set delay_buffer [lindex $tree_buffers 1]
+source flow/scripts/clock_procs.tcl
 
 # BANDS
 # Every clock net below the trunk serves one band, so that no clock net has to go round a macro stack.
@@ -111,6 +113,18 @@ clock_tree_synthesis -clk_nets $band_nets -buf_list $tree_buffers -root_buf $roo
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# FANOUT
+# The tree builder gave the north bands' root buffers 32 loads, and the kit's fanout limit of 8 holds on
+# clock nets too.
+set split 0
+foreach root [dict values $band_roots] {
+  foreach net [lindex [tree_below $root] 0] {
+    incr split [split_fanout $net $cluster_size "[string map {/ _ \\ {} [ _ ] _} [$net getName]]_split"]
+  }
+}
+puts "clock nets split for fanout: buffers added $split"
+estimate_parasitics -placement
+
 # BAND BALANCE
 # Each band's registers are brought to the latest band's mean arrival at the slow corner by buffers
 # ahead of the band's root buffer. A buffer adds about 0.1 ns, so the target stays fixed and a band
@@ -151,12 +165,12 @@ proc add_delay {name count} {
   set input [$root findITerm A]
   lassign [$root getLocation] x y
   for {set index 1} {$index <= $count} {incr index} {
-    set delayed [clock_buffer ${name}_delay[incr ::delay_count($name)] $::delay_buffer [$input getNet] $x \
+    set delayed [clock_buffer ${name}_delay[incr ::delay_count($name)] $::balance_buffer [$input getNet] $x \
       [expr {$y - 4 * $::delay_count($name) * $::dbu}]]
     $input connect $delayed
   }
 }
-set delay_buffer [lindex $tree_buffers 0]
+set balance_buffer [lindex $tree_buffers 0]
 set delay_step 0.1
 set means [band_means]
 set target [tcl::mathfunc::max {*}[dict values $means]]

@@ -9,6 +9,12 @@ if {$partition} {
 }
 regexp -line {^set_wire_rc -clock -resistance \S+ -capacitance (\S+)} [read [open $::env(TECH)/layer_rc.tcl]] -> clock_c
 set clock_c [expr {$clock_c * 1e-12}]
+set routing_layers {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    lappend routing_layers [$layer getNumber]
+  }
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set lines {}
@@ -34,10 +40,13 @@ foreach net [$block getNets] {
     }
   }
   set bands [lsort -unique $bands]
-  set routed 0
   set wire [$net getWire]
+  set routed 0
   if {$wire ne "NULL"} {
-    set routed [expr {[$wire getLength] / double($dbu)}]
+    set lengths [drt::route_layer_lengths $wire]
+    foreach number $routing_layers {
+      set routed [expr {$routed + [lindex $lengths $number] / double($dbu)}]
+    }
   } else {
     foreach guide [$net getGuides] {
       set box [$guide getBox]
