@@ -50,7 +50,7 @@ proc delay_until {loads sinks target name} {
   return $added
 }
 
-# Hangs loads on the tree net, through one to four of the strongest clock buffers, that brings the sinks' mean arrival to a
+# Hangs loads on the tree net, through one to six of the strongest clock buffers, that brings the sinks' mean arrival to a
 # target within the tolerance. Nets in reach with room under the fanout limit are tried, the closest
 # estimate first, and the closest result is kept if none lands within the tolerance.
 proc hang {loads sinks nets target name location} {
@@ -62,7 +62,7 @@ proc hang {loads sinks nets target name location} {
     if {abs($x - [lindex $location 0]) + abs($y - [lindex $location 1]) > $::reach || [llength [$net getITerms]] > 7} {
       continue
     }
-    foreach stages {1 2 3 4} {
+    foreach stages {1 2 3 4 5 6} {
       set estimate [expr {[arrival $driver] + $stages * $buffer_delay}]
       lappend candidates [list $net $stages [expr {abs($estimate - $target)}]]
     }
@@ -223,6 +223,75 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp*"] {
 puts "clock nets split for fanout: buffers added $split"
 estimate_parasitics -placement
 
+# FAR REGISTERS
+# The tree builder left about 120 registers more than 150 um from the driver of their leaf net, and a
+# buffer of their own beside each made them the latest of the top. Such a register moves to the nearest
+# leaf net of the same branch, under the same gate or root, whose driver is within 150 um and which has
+# room under the fanout limit. Those with no such net get the buffer as before.
+proc branch_root {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [[[$driver getInst] getMaster] getName] ni $::tree_buffers} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+set near_limit [expr {150 * $dbu}]
+set leaves [dict create]
+foreach pin [concat [registers clk] [registers axi_aclk]] {
+  set net [$pin getNet]
+  if {![dict exists $leaves $net]} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [[[$driver getInst] getMaster] getName] ni $tree_buffers} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    set loads [llength [lsearch -all -exact [lmap iterm [$net getITerms] {[$iterm getMTerm] getIoType}] INPUT]]
+    dict set leaves $net [list $x $y $loads [branch_root $net]]
+  }
+}
+set moved 0
+foreach pin [concat [registers clk] [registers axi_aclk]] {
+  set net [$pin getNet]
+  if {![dict exists $leaves $net]} {
+    continue
+  }
+  lassign [dict get $leaves $net] driver_x driver_y loads root
+  lassign [$pin getAvgXY] found x y
+  if {abs($x - $driver_x) + abs($y - $driver_y) <= $near_limit} {
+    continue
+  }
+  set best ""
+  dict for {candidate fields} $leaves {
+    lassign $fields candidate_x candidate_y candidate_loads candidate_root
+    set distance [expr {abs($x - $candidate_x) + abs($y - $candidate_y)}]
+    if {$candidate_root eq $root && $candidate_loads < $cluster_size && $distance <= $near_limit &&
+        ($best eq "" || $distance < $best_distance)} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  if {$best ne ""} {
+    $pin connect $best
+    dict set leaves $net [lreplace [dict get $leaves $net] 2 2 [expr {$loads - 1}]]
+    dict set leaves $best [lreplace [dict get $leaves $best] 2 2 [expr {[lindex [dict get $leaves $best] 2] + 1}]]
+    incr moved
+  }
+}
+puts "far registers moved to a nearer leaf net: $moved"
+estimate_parasitics -placement
+
 source flow/scripts/cts_far_sinks.tcl
 
 # GATED BRANCHES AND DROPS
@@ -256,6 +325,40 @@ foreach clock {clk axi_aclk} {
     puts [format "%s branch %s: %d registers at %.3f ns, %d buffers ahead" $clock $name [llength $sinks] \
       [mean_arrival $sinks] $added]
   }
+}
+
+# EARLY LEAVES
+# A leaf net whose registers arrive more than 0.12 ns before the mean of their clock's registers gets a
+# clock buffer ahead of its driver, up to three rounds.
+set early_limit 0.12
+for {set round 1} {$round <= 3} {incr round} {
+  set delayed 0
+  foreach clock {clk axi_aclk} {
+    set clock_registers [registers $clock]
+    set mean [mean_arrival $clock_registers]
+    set by_leaf [dict create]
+    foreach pin $clock_registers {
+      dict lappend by_leaf [$pin getNet] $pin
+    }
+    dict for {net pins} $by_leaf {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || [[$driver getMaster] getName] ni $tree_buffers || [mean_arrival $pins] >= $mean - $early_limit} {
+        continue
+      }
+      chain [[$driver findITerm A] getNet] [list [$driver findITerm A]] 1 "[$driver getName]_early$round" [$driver getLocation]
+      incr delayed
+    }
+  }
+  puts "early leaves, round $round: $delayed delayed"
+  if {$delayed == 0} {
+    break
+  }
+  estimate_parasitics -placement
 }
 
 # PARTITION TRUNK
@@ -305,7 +408,7 @@ puts [format "partition trunk: pins at %.3f ns, registers at %.3f ns, insertion 
 
 # SRAMS ON THE TREE
 # Each SRAM is clocked 0.3 to 0.5 ns ahead of its read registers, from a net of its own gated branch
-# within 800 um, through one to four buffers beside its clock pin. Within 400 um the collision log found
+# within 800 um, through one to six buffers beside its clock pin. Within 400 um the collision log found
 # no net early enough.
 set reach [expr {800 * $dbu}]
 

@@ -33,7 +33,10 @@ set south_band 60.0
 set strip_min 430.0
 set margin_x [expr {16 * $site_width}]
 set margin_y [expr {2 * $row_height}]
-set row_width [expr {4 * $partition_width + 3 * $channel}]
+# A column of 20 um at each end of the partition row holds rows for the repeaters of nets that run from the
+# strip down the west or east edge, as a channel does between the partitions.
+set edge_column 20.0
+set row_width [expr {4 * $partition_width + 3 * $channel + 2 * $edge_column}]
 set die_width [expr {max($row_width + 2 * $margin_x, 2 * ($south_band + $partition_height + $strip_min + 2 * $margin_y))}]
 set core_width [expr {$site_width * ceil(($die_width - 2 * $margin_x) / $site_width)}]
 set core_height [expr {$row_height * round((($core_width + 2 * $margin_x) / 2 - 2 * $margin_y) / $row_height)}]
@@ -65,7 +68,7 @@ repair_tie_fanout -separation 5 [get_lib_pins -of_objects [get_lib_cells */sg13g
 # u_partition0 to u_partition3 from west to east, all R0, centred in the core width.
 set outer [expr {$site_width * floor(($core_width - $row_width) / 2 / $site_width)}]
 set partition_y [expr {$margin_y + $row_height * ceil($south_band / $row_height)}]
-set x [expr {$margin_x + $outer}]
+set x [expr {$margin_x + $outer + $edge_column}]
 foreach inst $partitions {
   place_macro -macro_name [$inst getName] -location [list $x $partition_y] -orientation R0 -exact
   $inst setPlacementStatus FIRM
@@ -89,10 +92,10 @@ foreach inst [lsort -command {apply {{a b} {expr {[[$b getMaster] getWidth] - [[
 }
 
 # ROWS
-# Rows are cut around every macro, in the channels too. Each channel then gets rows of its own, 2 um clear
-# of the partitions, for the repeaters of the nets between the strip and the south band: no other row
-# lies between them, and a 1.5 mm net without one broke the slew limit. Soft blockages keep the global
-# placer's logic out, so the channels stay plain.
+# Rows are cut around every macro, in the channels too. Each channel and each edge column then gets rows
+# of its own, 2 um clear of the partitions, for the repeaters of the nets between the strip and the south
+# band: no other row lies between them, and a 1.5 mm net without one broke the slew limit. Soft blockages
+# keep the global placer's logic out, so the channels stay plain.
 cut_rows -halo_width_x [expr {$channel / 2}] -halo_width_y $halo
 set first_row [lindex [$block getRows] 0]
 set site [$first_row getSite]
@@ -100,18 +103,25 @@ set site_step [$site getWidth]
 set row_step [$site getHeight]
 lassign [$first_row getOrigin] core_x0 core_y0
 set clearance [expr {round(2.0 * $dbu)}]
-set channel_index 0
+set core [$block getCoreArea]
+set gaps [list [list [$core xMin] [[[lindex $partitions 0] getBBox] xMin]]]
 foreach left [lrange $partitions 0 end-1] right [lrange $partitions 1 end] {
-  set x0 [expr {$core_x0 + $site_step * int(ceil(double([[$left getBBox] xMax] + $clearance - $core_x0) / $site_step))}]
-  set sites [expr {([[$right getBBox] xMin] - $clearance - $x0) / $site_step}]
-  set bottom [[$left getBBox] yMin]
-  set top [[$left getBBox] yMax]
+  lappend gaps [list [[$left getBBox] xMax] [[$right getBBox] xMin]]
+}
+lappend gaps [list [[[lindex $partitions end] getBBox] xMax] [$core xMax]]
+set bottom [[[lindex $partitions 0] getBBox] yMin]
+set top [[[lindex $partitions 0] getBBox] yMax]
+set channel_index 0
+foreach gap $gaps {
+  lassign $gap left_x right_x
+  set x0 [expr {$core_x0 + $site_step * int(ceil(double($left_x + $clearance - $core_x0) / $site_step))}]
+  set sites [expr {($right_x - $clearance - $x0) / $site_step}]
   for {set row [expr {int(ceil(double($bottom - $core_y0) / $row_step))}]} {$core_y0 + ($row + 1) * $row_step <= $top} {incr row} {
     odb::dbRow_create $block CHANNEL_${channel_index}_$row $site $x0 [expr {$core_y0 + $row * $row_step}] \
       [expr {$row % 2 ? "MX" : "R0"}] HORIZONTAL $sites $site_step
   }
-  create_blockage -soft -region [list [expr {[[$left getBBox] xMax] / double($dbu)}] [expr {$bottom / double($dbu)}] \
-    [expr {[[$right getBBox] xMin] / double($dbu)}] [expr {$top / double($dbu)}]]
+  create_blockage -soft -region [list [expr {$left_x / double($dbu)}] [expr {$bottom / double($dbu)}] \
+    [expr {$right_x / double($dbu)}] [expr {$top / double($dbu)}]]
   incr channel_index
 }
 

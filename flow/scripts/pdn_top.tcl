@@ -28,7 +28,8 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # The rows in the channels between the partitions are too narrow to meet a TopMetal1 pair, so a Metal4 pair
-# runs up the middle of each channel, joining their rails to those of the south band and the strip.
+# runs up the middle of each channel, joining their rails to those of the south band and the strip. The
+# pairs stand a partition pitch apart, so the same pattern falls in the middle of both edge columns too.
 set partition_boxes [lsort -integer -index 0 [lmap inst [get_cells -filter "ref_name == lpd_partition" *] {
   set box [[sta::sta_to_db_inst $inst] getBBox]
   list [$box xMin] [$box xMax]
@@ -39,7 +40,8 @@ set channel_middle [expr {([lindex $partition_boxes 0 1] + [lindex $partition_bo
 set channel_pitch [expr {([lindex $partition_boxes 1 0] - [lindex $partition_boxes 0 0]) / double($dbu)}]
 set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 add_pdn_stripe -grid core -layer Metal4 -width $m4_width -pitch $channel_pitch -spacing $m4_spacing \
-  -offset [expr {$channel_middle - $core_x - $m4_width - $m4_spacing / 2}]
+  -offset [expr {$channel_middle - $channel_pitch - $core_x - $m4_width - $m4_spacing / 2}]
+
 add_pdn_connect -grid core -layers {Metal1 Metal4}
 
 # SRAM GRID
