@@ -35,10 +35,6 @@ set_propagated_clock [all_clocks]
 
 # The model counts source latency into its arcs, and the top's tree supplies that.
 set_clock_latency -source 0 [all_clocks]
-
-# Sign-off derates every cell at the top by 5 %, the partition's view too, so the view is written without
-# the SDC's derates, which would otherwise count twice.
-unset_timing_derate
 write_timing_model -library_name $::env(DESIGN)_$corner $abstract/$::env(DESIGN)_$corner.lib
 
 if {$corner eq "slow"} {
