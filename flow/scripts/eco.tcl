@@ -64,7 +64,8 @@ puts "ECO: [expr {[llength [$block getInsts]] - [dict size $placed]}] cells adde
 global_route -end_incremental -congestion_report_file $reports/${result}_congestion.rpt
 
 # DETAILED ROUTE
-if {[dict size $touched] > 0} {
+set routed [expr {[dict size $touched] > 0}]
+if {$routed} {
   detailed_route -output_drc $reports/${result}_drc.rpt -verbose 1
 }
 
@@ -75,6 +76,47 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 for {set round 1} {$round <= 3 && [check_antennas -report_file $reports/${result}_eco_antennas.rpt] > 0} {incr round} {
   repair_antennas -ratio_margin 10
   detailed_route -output_drc $reports/${result}_drc.rpt -verbose 1
+  set routed 1
+}
+
+# SUPPLY SHORTS
+# The router can leave a signal net shorted to a supply net where it squeezes past a macro's edge, as it
+# did along the top edge of the partition's count macro. Such a net is routed again with the area of each
+# short blocked on its layer, and the stage stops if a short is left.
+proc supply_shorts {report} {
+  set shorts {}
+  set pattern {violation type: (\S+)\s+srcs: ([^\n]*)\s+bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer (\S+)}
+  foreach {all type sources x1 y1 x2 y2 layer} [regexp -all -inline $pattern [read [open $report]]] {
+    set nets [lmap source [split [string trim $sources]] {string map {net: {}} $source}]
+    set signals [lsearch -all -inline -not -regexp $nets {^(VDD|VSS)$}]
+    if {$type eq "Short" && [llength $nets] == 2 && [llength $signals] == 1} {
+      lappend shorts [list [lindex $signals 0] $layer $x1 $y1 $x2 $y2]
+    }
+  }
+  return $shorts
+}
+for {set round 1} {$routed && $round <= 2 && [llength [set shorts [supply_shorts $reports/${result}_drc.rpt]]] > 0} {incr round} {
+  set blockers {}
+  set shorted [dict create]
+  foreach short $shorts {
+    lassign $short name layer x1 y1 x2 y2
+    lappend blockers [odb::dbObstruction_create $block [$tech findLayer $layer] [expr {round(($x1 - 1.0) * $dbu)}] \
+      [expr {round(($y1 - 1.0) * $dbu)}] [expr {round(($x2 + 1.0) * $dbu)}] [expr {round(($y2 + 1.0) * $dbu)}]]
+    dict set shorted [$block findNet $name] 1
+  }
+  puts "ECO: [llength $shorts] supply shorts on [dict size $shorted] nets, routed again"
+  global_route -start_incremental
+  foreach net [dict keys $shorted] {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports/${result}_drc.rpt -verbose 1
+  foreach blocker $blockers {
+    odb::dbObstruction_destroy $blocker
+  }
+}
+if {$routed && [llength [supply_shorts $reports/${result}_drc.rpt]] > 0} {
+  error "signal nets shorted to a supply net remain, see $reports/${result}_drc.rpt"
 }
 
 # FILL
