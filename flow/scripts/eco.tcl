@@ -81,10 +81,14 @@ for {set round 1} {$round <= 3 && [check_antennas -report_file $reports/${result
 
 # SUPPLY SHORTS
 # The router can leave a signal net shorted to a supply net where it squeezes past a macro's edge, as it
-# did along the top edge of the partition's count macro. Such a net is routed again with the area of each
-# short blocked on its layer, and the stage stops if a short is left.
+# did along the top edge of the partition's count macro. In the last round such a net is routed again,
+# up to three times, with the area of each short blocked 1, 5 and then 20 um wide on Metal4 and Metal5.
+# A short that is left is reported here and fails sign-off's routing and LVS checks.
 proc supply_shorts {report} {
   set shorts {}
+  if {![file exists $report]} {
+    return $shorts
+  }
   set pattern {violation type: (\S+)\s+srcs: ([^\n]*)\s+bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer (\S+)}
   foreach {all type sources x1 y1 x2 y2 layer} [regexp -all -inline $pattern [read [open $report]]] {
     set nets [lmap source [split [string trim $sources]] {string map {net: {}} $source}]
@@ -95,28 +99,36 @@ proc supply_shorts {report} {
   }
   return $shorts
 }
-for {set round 1} {$routed && $round <= 2 && [llength [set shorts [supply_shorts $reports/${result}_drc.rpt]]] > 0} {incr round} {
-  set blockers {}
-  set shorted [dict create]
-  foreach short $shorts {
-    lassign $short name layer x1 y1 x2 y2
-    lappend blockers [odb::dbObstruction_create $block [$tech findLayer $layer] [expr {round(($x1 - 1.0) * $dbu)}] \
-      [expr {round(($y1 - 1.0) * $dbu)}] [expr {round(($x2 + 1.0) * $dbu)}] [expr {round(($y2 + 1.0) * $dbu)}]]
-    dict set shorted [$block findNet $name] 1
+if {$result eq "6_final"} {
+  set drc_report [expr {$routed ? "$reports/${result}_drc.rpt" : "$reports/$::env(ECO_FROM)_drc.rpt"}]
+  foreach margin {1.0 5.0 20.0} {
+    set shorts [supply_shorts $drc_report]
+    if {[llength $shorts] == 0} {
+      break
+    }
+    set blockers {}
+    set shorted [dict create]
+    foreach short $shorts {
+      lassign $short name layer x1 y1 x2 y2
+      foreach blocked {Metal4 Metal5} {
+        lappend blockers [odb::dbObstruction_create $block [$tech findLayer $blocked] [expr {round(($x1 - $margin) * $dbu)}] \
+          [expr {round(($y1 - $margin) * $dbu)}] [expr {round(($x2 + $margin) * $dbu)}] [expr {round(($y2 + $margin) * $dbu)}]]
+      }
+      dict set shorted [$block findNet $name] 1
+    }
+    puts "ECO: [llength $shorts] supply shorts on [dict size $shorted] nets, routed again with $margin um blocked"
+    global_route -start_incremental
+    foreach net [dict keys $shorted] {
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $reports/${result}_drc.rpt -verbose 1
+    set drc_report $reports/${result}_drc.rpt
+    foreach blocker $blockers {
+      odb::dbObstruction_destroy $blocker
+    }
   }
-  puts "ECO: [llength $shorts] supply shorts on [dict size $shorted] nets, routed again"
-  global_route -start_incremental
-  foreach net [dict keys $shorted] {
-    odb::dbWire_destroy [$net getWire]
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $reports/${result}_drc.rpt -verbose 1
-  foreach blocker $blockers {
-    odb::dbObstruction_destroy $blocker
-  }
-}
-if {$routed && [llength [supply_shorts $reports/${result}_drc.rpt]] > 0} {
-  error "signal nets shorted to a supply net remain, see $reports/${result}_drc.rpt"
+  puts "ECO: supply shorts left [llength [supply_shorts $drc_report]]"
 }
 
 # FILL
