@@ -167,6 +167,12 @@ foreach {clock chains} $scan_chains {
     set scan_out [scan_port scan_out\[$chain\]]
     set previous [$scan_out getNet]
     $scan_out disconnect
+
+    # The net keeps the port's name from the RTL, and the netlist writer would join it to the port again,
+    # where the partition's output and the port's buffer would both drive it.
+    if {[$previous getName] eq [$scan_out getName]} {
+      $previous rename "[$scan_out getName]_partition"
+    }
     [$inst findITerm SCE] connect $scan_enable_net
     [$inst findITerm SCD] connect $previous
     set q [$inst findITerm Q]
