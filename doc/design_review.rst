@@ -159,3 +159,116 @@ A second reading of the plan and requirements found the cases below. Nothing had
      - each reset asserted and released through a synchronizer on its domain's clock, the combined reset
        registered, every reset net driven by a flop
      - sign-off crossings check (reset scheme) and recovery and removal slack (first full pass)
+
+Third round
+-----------
+
+A third reading of the plan, with the reports of the first full pass, found the cases below. The outcome
+column is filled where the outcome is known, and otherwise names the test or run that will show it. Case
+7 collects the lesser cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 24 20 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - outcome
+   * - 1
+     - Clock nets between a partition's bands go round the macro stack. The tree net
+       ``clknet_6_11_0_gated_clk`` is driven from the candidate band and reaches its farthest flop in the
+       count band 335 um away, but is routed with 1,142 um of wire through the column. The registers
+       then spread over 0.83 ns after routing against 0.28 ns after the tree, and flat ``clk`` skew is
+       1.124 ns at the slow corner
+     - serious
+     - a partition clock structure designed around the floorplan: both clocks run down the column as a
+       trunk and each band gets its own root, so that no clock net goes round a stack (being built)
+     - flat clock check (``make flat-clock``) and sign-off's register clock spread
+     - shown by the next full pass
+   * - 2
+     - The early SRAM clock against the skew limit. A macro clocked 0.5 ns early and a 0.6 ns spread of
+       flops put 1.1 ns between a macro and a flop that exchange data, so a skew limit read over every
+       clock sink cannot be met with the lead that the plan asks for
+     - minor
+     - the skew limit holds among each clock's registers. The SRAM lead is a stated
+       offset with its own 0.3 to 0.5 ns window, and the macros' read and input hold are timed with
+       their own clock arrival (plan, section Skew and the SRAM lead)
+     - flat clock check, the flow's clock reports (SRAM lead), sign-off setup and hold at both corners
+     - first full pass: SRAM read and input hold met at both corners. Five SRAMs lead by 0.348 to
+       0.492 ns and candidate macro 2 by 0.888 ns (pending). The flat clock check counts registers
+       only, not clock gates
+   * - 3
+     - Port delays against a late clock. The constraints count port delays from the top's mean register
+       clock arrival, 3.324 ns after the ``clk`` pin at the slow corner. An SoC that balances its tree
+       to the pin gets an event word up to 6.87 ns after the pin's edge, leaving 0.28 ns of its 3.6 ns
+     - serious
+     - the integration notes give the latency at both clock pins for each corner, state that the port
+       budgets count from the registers' mean arrival, and ask the SoC to balance to that latency
+     - integration notes (section Clock latency), sign-off clocks check (port registers near the mean)
+     - stated with the first full pass's latencies, to be taken again from the next run
+   * - 4
+     - A close command into an idle partition. With every root gate closed, a close command that did not
+       wake the gate would never be taken, and the block would never drain
+     - serious
+     - the close valid, registered at the partition port on the ungated clock, wakes the root gate (in
+       the RTL). The plan now lists close commands among the words that wake it
+     - ``gates``: a close command into a partition whose root gate is closed (directed case being added)
+     - shown by ``gates`` once the case is in
+   * - 5
+     - Utilization. The partition measured 53.48% on its final layout against the specification's 52%,
+       and the check, which allowed 2 points, passed it
+     - minor
+     - the check allows 1 point. The floorplan script grows the cell area by 1.27, as measured on the
+       first full pass, in place of 1.20, so both levels regrow
+     - ``make util-partition`` and ``make util-top``
+     - shown by the next full pass
+   * - 6
+     - AXI valids in reset. The synchronized reset left ``axi_bvalid`` or ``axi_rvalid`` high for up to
+       three ``axi_aclk`` cycles after ``axi_aresetn`` fell
+     - serious
+     - the response registers are cleared by the port directly (commit "AXI response valids cleared at
+       the reset port")
+     - ``resets``: both valids low at every ``axi_aclk`` edge while ``axi_aresetn`` is low (bench
+       assertion being added)
+     - RTL fixed. Shown by ``resets`` once the assertion is in
+   * - 7a
+     - The plan said that the spacing queue holds at most the one shot just pushed. Just after a start it
+       can hold two, since the second shot can be pushed before the first shot's token arrives
+     - minor
+     - plan text corrected (section Tokens and the spacing queue). The RTL and the model already allowed
+       two
+     - every bench run: the model fails a push onto a full spacing queue
+     - text corrected. Whether a run reaches two entries was not looked up
+   * - 7b
+     - A core event that lasts one ``clk`` cycle can fall in either ``clk`` cycle of an ``axi_aclk``
+       period, and the register file sees it only at an ``axi_aclk`` edge
+     - minor
+     - flags are held for two ``clk`` cycles and held shots are carried by a toggle (in the RTL)
+     - a directed test with each flag and held shot raised in both phases (being added)
+     - shown by that test once it is in
+   * - 7c
+     - The bound on when a lane's token may come after ``laser_shot`` was not fully stated
+     - minor
+     - the bound is being stated in the interface note
+     - a bench case at the bound (being added)
+     - shown by that case once it is in
+   * - 7d
+     - The plan's own figures disagreed. The north strip was given as about 430 um and as 480 um, the
+       macros were said to block Metal2 to Metal4, and the SRAM read margin was given as 0.8 ns
+     - minor
+     - the strip is given once as built (480.06 um on the first full pass, 502.74 um on the second, with
+       the end columns), the SRAM LEFs block Metal1 to Metal4, and the plan's own figures
+       leave 1.09 ns of SRAM read margin
+     - the top's floorplan report, the SRAM LEFs' obstructions
+     - corrected
+   * - 7e
+     - The plan had no hold budget across the partition boundary, where the launch and capture clocks
+       share no path and 5% derate applies to both whole
+     - minor
+     - budget derived in the plan (section Hold across the partition boundary), about 0.18 ns beyond
+       hold time and nominal skew at the fast corner
+     - flat timing at the fast corner (``make flat-timing``)
+     - first full pass: the worst boundary path kept +0.122 ns. The next full pass will show it again

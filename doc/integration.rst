@@ -1,55 +1,231 @@
 Integration notes
 =================
 
-These notes are for the team that places Canary-LPD in the lidar SoC. The ports and registers are in the
-interface note, and the function and its limits in the plan.
+Canary-LPD reaches the SoC as one hard macro, ``lpd_top``, with its four partitions inside. On the first
+full pass its die is 4,051.20 x 2,026.08 um. The block is being rebuilt, and the partitions grow to 52%
+utilization at the next run, so the outline will grow within the specification's 8,130,000 to
+8,700,000 um2. The ports and registers are specified in the interface note and the function in the plan.
+Figures below are from the first full pass, named as such, and will be taken again from the next run.
 
-Clocks and resets
------------------
+Pins and port timing
+--------------------
 
-``clk`` (140 MHz) and ``axi_aclk`` (70 MHz) must come from one source and be edge-aligned at the block's
-pins, with ``axi_aclk`` at half the rate of ``clk``. The block times every path between them and has no
-synchronizer between the two domains, so a chip that drives them from unrelated sources breaks the
-register file. The SoC's clock tree should balance the two pins to within the block's port budgets.
+Signal pins sit on Metal4 on the north and south edges and on Metal3 on the east and west edges (the
+top's LEF of the first full pass). The LEF obstructs every layer from Metal1 to TopMetal2 over the whole
+block, so SoC wiring goes round it.
 
-Both resets are asynchronous at the pins and are synchronized inside. Each must stay low for at least
-4 ``axi_aclk`` cycles (57.2 ns) with both clocks running, since assertion is taken in step with the clock
-as well as release. A reset with the clocks stopped takes effect only when they start.
+Every port delay in the table is the time spent outside the block. A maximum input delay is the latest
+arrival of the data at the pin, and a maximum output delay is the time that the SoC needs from the pin to
+its own register. Each counts from the clock edge as it reaches the top's registers, not from the clock
+pin (section Clock latency). Every minimum delay is zero. The constraints drive each input with
+``sg13g2_buf_4`` and load each output with 20 fF. In scan shift every port has 10.0 ns.
 
-Software sequence
------------------
+.. list-table::
+   :header-rows: 1
+   :widths: 40 9 9 12 30
 
-To start the block:
+   * - ports
+     - edge
+     - layer
+     - clock
+     - maximum delay, functional mode
+   * - ``photon_valid``, ``photon_data``
+     - south
+     - Metal4
+     - ``clk``
+     - input 3.2 ns
+   * - ``photon_ready``
+     - south
+     - Metal4
+     - ``clk``
+     - output 3.2 ns
+   * - ``event_valid``, ``event_data``
+     - north
+     - Metal4
+     - ``clk``
+     - output 3.6 ns
+   * - ``event_ready``
+     - north
+     - Metal4
+     - ``clk``
+     - input 3.6 ns
+   * - ``laser_shot``, ``laser_index``, ``laser_spacing``
+     - east
+     - Metal3
+     - ``clk``
+     - output 3.9 ns
+   * - ``axi_*`` inputs and outputs
+     - west
+     - Metal3
+     - ``axi_aclk``
+     - input and output 6.4 ns
+   * - ``scan_in[9:0]``, ``scan_out[9:0]``, ``scan_enable``, ``test_mode``
+     - west
+     - Metal3
+     - ``clk``
+     - 3.571 ns (half a period)
+   * - ``scan_in[10]``, ``scan_out[10]``
+     - west
+     - Metal3
+     - ``axi_aclk``
+     - 7.142 ns (half a period)
+   * - ``rst_n``
+     - north
+     - Metal4
+     - async
+     - asynchronous, bounded inside to one period (7.142 ns)
+   * - ``axi_aresetn``
+     - west
+     - Metal3
+     - async
+     - asynchronous, bounded inside to one period (14.284 ns)
+   * - ``clk``
+     - north
+     - Metal4
+     -
+     -
+   * - ``axi_aclk``
+     - west
+     - Metal3
+     -
+     -
 
-1. Write ``SPACING0`` to ``SPACING7``, ``TOLERANCE``, ``THRESHOLD``, ``SHOT_PERIOD`` and
-   ``SCHEDULE_LENGTH``.
-2. Write schedule entries 0 to ``SCHEDULE_LENGTH`` - 1. The SRAMs come up with unknown contents.
-3. Clear the pair counts that will be read, by writing zero to their window words.
-4. Write ``CONTROL.enable`` = 1. The block starts once ``STATUS.drained`` has been reached, which after a
-   reset takes ``SHOT_PERIOD`` cycles of quiet photon lanes.
+Clocks
+------
 
-To change spacings or tolerance, write ``CONTROL.enable`` = 0, wait for ``STATUS.drained``, write the new
-values, and enable again. A spacing or tolerance write while enabled answers SLVERR and changes nothing.
+=============  ============  ===========  =====  ===============
+clock          functional    scan shift   pin    domain
+=============  ============  ===========  =====  ===============
+``clk``        7.142 ns      40 ns        north  core and partitions
+``axi_aclk``   14.284 ns     40 ns        west   register file
+=============  ============  ===========  =====  ===============
 
-The TDC must send one shot-start token on every lane for every shot, no earlier than the cycle after
-``laser_shot``, and must leave no gap of ``SHOT_PERIOD`` cycles or more inside a shot. A lane that drops or
-doubles a token is flagged in ``FLAGS``. A missing token stalls the sequencer, which ``HELD_SHOTS`` shows,
-and a disable then closes the open shots.
+Both clocks must come from one source and be edge-aligned at the block's pins, with every other ``clk``
+edge an ``axi_aclk`` edge. The block has no synchronizer between them and times every path between the
+domains with the two pins aligned, so any skew between the pins comes straight out of those paths. On the
+first full pass the tightest of them were two hold paths at the fast corner (sign-off timing, its path
+list sorted by launch and capture clock):
 
-Test
+- ``axi_aclk`` to ``clk``, +0.058 ns, register file to the window bridge. This is also the top's worst
+  hold path. ``clk`` must therefore not reach its pin more than 0.058 ns after ``axi_aclk``, beyond the
+  0.05 ns hold uncertainty already counted.
+- ``clk`` to ``axi_aclk``, +0.294 ns, in the reset logic of the toggle pairs. ``axi_aclk`` must not reach
+  its pin more than 0.294 ns after ``clk``.
+
+Setup between the domains kept 2.84 ns (``axi_aclk`` to ``clk``) and 2.41 ns (``clk`` to ``axi_aclk``) at
+the slow corner. These paths lie in the top's own logic, so they do not rest on the partition's views.
+
+Clock latency
+~~~~~~~~~~~~~
+
+The constraints count every port delay from the mean clock arrival at the top's own registers, with the
+register nearest that mean at each corner as the reference. Partition registers, SRAMs and clock gates
+are not in the mean. The block's clock pins therefore carry this latency:
+
+======================  ========  ============
+corner                  ``clk``   ``axi_aclk``
+======================  ========  ============
+slow, 1.08 V, 125 C     3.324 ns  3.116 ns
+typical, 1.20 V, 25 C   2.050 ns  1.921 ns
+fast, 1.32 V, -40 C     1.348 ns  1.270 ns
+======================  ========  ============
+
+These are the sign-off figures of the first full pass. The SoC must balance its clock tree as if each
+clock pin were a sink with this insertion delay, so that the SoC registers that exchange data with the
+block are clocked together with the block's registers. The port budgets then hold as written.
+
+A tree balanced to the pin itself leaves the block's registers one latency late. The block delivers an
+event word within 7.142 - 3.6 = 3.542 ns of its registers' edge, so at the slow corner the word may reach
+the pin 6.87 ns after the pin's edge, which leaves the SoC 0.28 ns of the 3.6 ns that it was given. Each
+input must then also be held about 3.3 ns longer after the pin's edge. The Liberty views count from the
+pin and carry the latency in their arcs. The slow view of the first full pass gives 3.84 ns from ``clk``
+to ``event_valid[0]`` at 1 fF and asks for ``photon_data[0]`` to be held 1.77 ns after the pin's edge,
+so an SoC that times with the views sees the latency without further figures. The new clock structure
+will change these latencies.
+
+Resets
+------
+
+Both reset ports are asynchronous and active low. Each is synchronized in its own domain and takes
+effect at the third edge of that domain's clock after the port falls, and the partitions follow the
+core reset three ``clk`` edges later. Each reset must be held low for at least 4 ``axi_aclk`` cycles
+(57.2 ns) with both clocks running, so that every clock, pipeline and toggle pair sees it. A reset with
+the clocks stopped takes effect only when they start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - reset
+     - alone, it clears
+     - alone, it leaves
+   * - ``rst_n``
+     - the core domain and the four partitions, with the core-domain copy, the shot number, the held
+       totals and every queue. ``photon_ready`` is low and a window access answers SLVERR while it lasts.
+     - the register file and its contents. The copy is loaded from them again after the release, and no
+       shot fires until every photon lane has been idle for ``SHOT_PERIOD`` cycles.
+   * - ``axi_aresetn``
+     - the register file to its reset values, which disables the block. ``axi_bvalid`` and
+       ``axi_rvalid`` fall as soon as the port falls, and no AXI channel accepts a transfer.
+     - the core domain. Shots already fired complete against the copy in use, with their events, counts
+       and log entries.
+
+Either reset clears both ends of every toggle pair between the domains, and a window access that it cuts
+off is never carried out after the reset. The interface note (section Resets) gives the full behaviour.
+In ``test_mode`` each synchronizer passes its port straight through, so the tester must hold both reset
+ports high during shift.
+
+Supply
+------
+
+The block's supply pins are its TopMetal2 straps. They run east to west across the whole die, 4.0 um wide,
+with VSS straps at 15.56 um plus multiples of 60 um from the south edge and VDD straps 30 um above
+each, 34 VSS and 33 VDD straps in all (power grid script and LEF of the first full pass). TopMetal2 is
+the kit's top layer and the LEF obstructs it over the block, so the SoC grid joins the straps at the
+block's west and east edges, where each one ends. The straps are narrower than 5 um, so the kit's
+TopMetal2 wide-line spacing (TM2.bR) comes into play only where the SoC joins them with wider shapes.
+
+The specification's 3% static drop per rail is taken whole inside the block, 1.5% in each partition and
+1.5% in the top, counted from the TopMetal2 straps. The SoC's own drop up to the straps adds to it and must
+be budgeted at the SoC level. Sign-off of the first full pass measured 0.072% in the partition and
+0.048% in the top at the workload's power. At full load the project's own power check gave 168.83 mW in
+standard cells and 101.53 mW in the SRAMs at the typical corner (``make power-idle``).
+
+Scan
 ----
 
-Scan is full, with eleven chains (interface note, Top ports). ``test_mode`` opens every clock gate and
-bypasses the reset synchronizers. In shift mode both clocks run at 25 MHz. The SRAMs' BIST ports are tied
-off, so the SRAMs are tested through the functional path.
+Scan is full, with eleven chains, each on one clock. In shift both clocks run at 25 MHz, edge-aligned,
+with ``test_mode`` and ``scan_enable`` high. ``test_mode`` opens every clock gate and bypasses the reset
+synchronizers, and it must stay high for the whole test. In functional operation both ports must be
+low. The chain lengths below are those that the
+project's scan shift simulation traced and measured on the first full pass, where all eleven chains
+shifted with no wrong bit.
+
+The chains, by bit of ``scan_in`` and ``scan_out``:
+
+======  ==================================  ============  ===============
+bits    chain                               clock         flops
+======  ==================================  ============  ===============
+0 to 7  partitions 0 to 3, two chains each  ``clk``       1,372 each
+8, 9    top, chains 0 and 1                 ``clk``       1,481 and 1,480
+10      top register file                   ``axi_aclk``  322
+======  ==================================  ============  ===============
+
+The longest chain takes 1,481 shift cycles, 59.2 us at 25 MHz. Only the functional and shift modes are
+timed. A capture cycle (``scan_enable`` low, ``test_mode`` high) has no mode of its own and was not
+timed. The SRAMs' BIST ports are tied off and the SRAMs are in no chain, so they are tested through the
+functional path.
 
 Hand-off views
 --------------
 
-``make handoff-partition`` and ``make handoff-top`` write the views of each level into
-``build/handoff/LEVEL/``, where LEVEL is ``lpd_partition`` or ``lpd_top``. Every view comes from the
-level's final database, after the ECO stages and fill, and is written again when the content of its
-inputs changes.
+``make handoff`` writes the views of both levels into ``build/handoff/LEVEL/``, where LEVEL is
+``lpd_partition`` or ``lpd_top``, and the technology set-up into ``build/handoff/platform/``. As its last
+step it reads the top's views back. The top's views are what the chip receives. The partition's LEF and
+Liberty views are copies of its abstract views, the ones the top was built and signed off on, and the
+target stops if any corner of them was not written from the partition's final database. Every other view
+comes from the level's final database, after the ECO stages and fill, and is written again when the
+content of its inputs changes.
 
 .. list-table::
    :header-rows: 1
@@ -71,11 +247,11 @@ inputs changes.
      - ``write_timing_model``, in one session for each corner with that corner's Liberty alone, on that
        corner's extracted parasitics with propagated clocks
    * - ``LEVEL.v``
-     - Final netlist without fill cells and without supply pins. Antenna diodes and tie cells are
-       included.
+     - Final netlist with its scan chains, without fill cells and without supply pins. Antenna diodes
+       and tie cells are included.
      - ``write_verilog -remove_cells`` with the fill cells
-   * - ``LEVEL.spef``, ``LEVEL_slow.spef``, ``LEVEL_fast.spef``
-     - Parasitics of the final layout: nominal, and with capacitance 12 % up and 12 % down
+   * - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - Parasitics of the final layout with capacitance 12 % up, nominal, and 12 % down
      - OpenRCX extraction with the kit's nominal rules, scaled for the slow and fast corners as sign-off
        scales them
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
@@ -92,3 +268,84 @@ Note that the models cover the functional mode only, so ``scan_enable`` and ``te
 arcs. They list ``VDD`` and ``VSS`` as plain inputs and give the placed cell area, not the outline,
 which is in the LEF. The constraints read ``/opt/signoff/sdc.tcl``, which takes the port delays from
 the registers' mean clock arrival and so needs the layout loaded.
+
+We read the top's views back the way an integrator would. OpenROAD reads the LEF after the kit's
+technology and cell LEFs, then the three Liberty views, and links the netlist. The LEF pins must match
+the pins of each Liberty view, and the netlist's ports must match the LEF's signal pins. OpenSTA then
+reads the netlist at each corner with that corner's cell, SRAM and partition views, that corner's SPEF
+and each mode's SDC. Any warning or error fails the read-back, as does a driver that has a load but no
+parasitics, or a message from ``check_setup``. ``make handoff-readback-bad`` shows the read-back failing
+on a Liberty view cut in half, a renamed netlist cell, a renamed SPEF net and a renamed SDC port.
+
+Using the timing views
+----------------------
+
+Each level's hand-off views hold three timing corners. Read each Liberty view with the SPEF of the same
+corner.
+
+=======  ===========================================  ======================  =========
+corner   conditions                                   extraction              use
+=======  ===========================================  ======================  =========
+slow     1.08 V, 125 C                                capacitance 12 % up     setup
+fast     1.32 V, -40 C (SRAMs at -55 C)               capacitance 12 % down   hold
+typical  1.20 V, 25 C                                 nominal                 power
+=======  ===========================================  ======================  =========
+
+The Liberty views cover the functional mode alone. Shift is timed on the netlists and SPEF with
+``LEVEL.shift.sdc``, as ``make flat-timing`` does, and scan capture is not timed at all (section Scan).
+
+The top's Liberty views are written over the partition's abstract views, so every arc that passes
+through a partition is an estimate. On the first full pass the slow view put ``scan_out[6]`` at
+-0.076 ns, where flat timing of both netlists with their own extraction gave +0.188 ns. A figure that
+rests on the partition's abstract, or on an SRAM model that exists at the typical corner alone, is an
+estimate. For a figure that counts, time flat: link both levels' netlists and read each level's SPEF of
+the corner, the partition's once for each of its four instances, as ``make flat-timing`` does.
+
+Open items
+----------
+
+These items stand in ``signoff/pending`` with the first full pass's figures. Until they are closed the
+block is not signed off.
+
+- Top setup at the slow corner: -0.076 ns at ``scan_out[6]``, read through the partition's view, and
+  +0.188 ns in flat timing.
+- Top slew: 7 pins at 1.445 ns against the top constraints' own 0.75 ns limit (the kit allows 2.5 ns),
+  on fanout buffers of the ``g_skid[3]`` net where it runs 1.5 mm past ``u_partition3``.
+- Flat clock skew at the slow corner: ``clk`` 1.124 ns and ``axi_aclk`` 0.623 ns against 0.6 ns,
+  caused mainly by partition clock nets that go round the macro stacks.
+- Correlation: one top endpoint (``scan_out[6]``) met the global routing margin and fails after
+  extraction, with 97.7 % of 8,894 endpoints within 5 % of the period.
+- SRAM clock lead: candidate macro 2 of the partition leads its read registers by 0.888 ns against 0.3 to
+  0.5 ns.
+
+Platform for the next SG13G2 block
+----------------------------------
+
+``make tech`` writes the technology set-up into ``build/tech/`` from the installed kit and two tables of
+this project, and ``make handoff`` copies its four files (``dont_use.txt``, ``clock_cells.txt``,
+``layer_rc.tcl`` and ``margins.tcl``) into ``build/handoff/platform/``. Each file names its sources in
+its first comment line, and every cell, layer value and margin carries its reason in a comment beside it. It only removes cells or tightens values, and it stops on a table that would loosen the
+kit's layer values (CI checks this on a bad table).
+
+- Don't-use list (15 cells). It is derived from the kit alone, with no run behind it: the platform's own
+  four cells, the weakest and strongest drive of every function that has three drives or more (``buf``,
+  ``inv``, ``ebufn``, ``einvn``), and the three delay cells, which hold repair alone may use.
+- Clock-cell list (8 cells). Also from the kit alone: every buffer and inverter of drive 2 or more that
+  is not on the don't-use list (``buf_2``, ``buf_4``, ``buf_8``, ``inv_2``, ``inv_4``, ``inv_8``) and the
+  two clock gates. The gates stay on the don't-use list, since only the clock gate wrapper places them.
+- Layer RC table (``flow/tech/layer_rc_fit.tsv``). Resistance and capacitance per um of each routing
+  layer were fitted by least squares to the OpenRCX extraction of the routed partition with the kit's
+  rules, against the global router's guide lengths (``make rc-fit``, run record ``rc_fit``). The fit was
+  made on the partition's final layout built with the kit's values before the first full pass. Each wire
+  now keeps the larger of its fitted and its kit value, so resistance is the kit's on every layer and
+  capacitance is fitted only on Metal4 (0.184 against 0.166 fF/um) and Metal5 (0.151 against
+  0.089 fF/um). The first full pass was built with the fitted values alone. The next run is the first on
+  this table, and its correlation is not known yet.
+- Stage margins (``flow/tech/margins.tsv``). The setup slack that every endpoint must show at the end of
+  a stage, at the slow corner with the constraints' uncertainty and derates: 0.00 ns after placement,
+  0.15 ns after the tree, 0.08 ns after global routing and 0.00 ns after routing. Each was set when the
+  flow was written, from what the later stages still change (the reason column of the table), and not
+  fitted to a run. The first full pass tests them. Global routing against extraction put 96.6 %
+  (partition) and 97.7 % (top) of endpoints within 5 % of the period, and one top endpoint passed the
+  0.08 ns margin and failed after extraction. The placement margin was -0.36 ns on the first full pass.
+  It is 0.00 ns now that placement repairs setup, and no run has used it yet.

@@ -54,8 +54,11 @@ pixel's stored time stamps and clears its totals.
 - A token that meets an empty spacing queue is dropped and sets the partition's ``token_dropped`` flag.
   The photons behind it are dropped up to the next accepted token. The current shot stays open.
 - A photon that arrives while the partition has no current shot is dropped.
-- A push never meets a full queue. Shot n fires only after every partition has accepted the token of
-  shot n-1 (section Hop sequencer), so the queue holds at most the one shot just pushed.
+- A push never meets a full queue, and the queue holds two shots only just after a start. From the
+  third shot after a start on, shot n fires only once every partition has closed shot n-2 (section Hop
+  sequencer). A partition closes shot n-2 at the token that pops shot n-1, so the push of shot n finds the
+  queue empty. The first two shots after a start need no closed shot. The second can therefore be pushed
+  before the lane has brought the token of the first, and the queue then holds both.
 
 Shot closing
 ~~~~~~~~~~~~
@@ -193,8 +196,11 @@ synchronized as well as release, so that every signal seen by the other domain c
 The partition synchronizes the top's core reset again in the same way. The toggle pairs are cleared by a
 reset that combines both. Each domain registers the AND of the two synchronized resets, reading the other
 domain's over the timed path between the related clocks, so that no second synchronizer is needed and
-both ends of a pair enter and leave reset within one ``axi_aclk`` cycle of each other. In ``test_mode`` each synchronizer is bypassed by its port, so that scan shift cannot reset
-the logic.
+both ends of a pair enter and leave reset within one ``axi_aclk`` cycle of each other. The AXI response
+registers are the one exception to synchronized assertion. AXI4-Lite asks for ``axi_bvalid`` and
+``axi_rvalid`` low while the reset is asserted, so the port clears them at once, and they are released
+with the rest of the register file. In ``test_mode`` each synchronizer is bypassed by its port, so that
+scan shift cannot reset the logic.
 
 The minimum reset length is 4 ``axi_aclk`` cycles. A 2-stage synchronizer needs the port low across at
 least two edges to be sure of one capture, the slower clock sets that, and one more cycle is margin.
@@ -210,10 +216,45 @@ run at 25 MHz. Scan is full. Every flop is a scan flop, and each chain stays wit
 partition has two chains. The top has two ``clk`` chains and one ``axi_aclk`` chain.
 
 Clock gates sit at each partition's root and on each top unit with an idle state. Every gate opens on
-``test_mode``. In each partition the port registers for photons, access slots and spacing pushes, the
-window registers and the reset synchronizer are on the ungated clock ahead of the root gate. Their valid
-bits, the pipeline's busy state and any outstanding credit open the gate one edge before the gated logic
-first needs a word. The top's port registers are ungated in the same way.
+``test_mode``. In each partition the port registers for photons, access slots, spacing pushes, close
+commands and credits, the window registers and the reset synchronizer are on the ungated clock ahead of
+the root gate. Their valid bits and the pipeline's busy state open the gate one edge before the gated
+logic first needs a word. A close command must wake the gate too, because with every root gate closed it
+would otherwise never be taken. The top's port registers are ungated in the same way.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+The partition's clock is laid out around its macro stack. The stack covers the west three quarters of the
+partition from south to north, so a wire between bands can only pass through the column east of it. A
+clock net with loads in two bands would have to go round through the column, up to 2.7 times the length
+that the tree builder planned for. On the first full pass such nets spread the registers' arrivals from
+0.28 ns after the tree to 0.83 ns after routing.
+
+- The ``clk`` pin stands at the north-east corner of the column, and the root gate stands at the head of
+  the column beside it.
+- The ungated and the gated clock each run down the column as a trunk of ``sg13g2_buf_8`` repeaters, at
+  least one every 250 um. Each trunk has a tap at the middle height of each band.
+- Each of the three bands (the candidate band, the count and event band, and the north band beside and
+  above the count macro) has a root buffer on each clock at its tap. The band's registers hang on it, and
+  the tree builder builds one tree under each of these six roots, with clusters of at most 8 sinks. Column
+  cells between the candidate macros belong to the nearer band. No clock net below the trunks has loads
+  in two bands.
+- The bands' mean arrivals at the slow corner are brought to the latest band's by buffers ahead of each
+  band root, to within half a buffer (about 0.05 ns).
+- Each SRAM is fed from a tree net of the band that its pins face, through one to three buffers beside its
+  clock pins. The estimate aims at 0.3 to 0.42 ns of lead, since routing added up to 0.12 ns.
+
+Clock nets stay on Metal2 to Metal5, since none of them has to cross a stack. ``flow/scripts/cts.tcl``
+finds the macros, bands, gate and sinks by query, and the flow reports every clock net's bands and its
+routed against its estimated length after global routing and after extraction.
+
+At the top, an H-shaped trunk along the strip just above the partitions feeds the four partition clock
+pins, with a buffer at least every 400 um. The photon skids in the south band get one clock net per lane,
+fed from a buffer above the nearest channel through buffers in the channel's rows. The tree builder builds
+the rest. The partition pins are placed ahead of the top's registers by the partitions' mean register
+latency, which the partition's view writer records, and the ``axi_aclk`` tree is delayed at its root to
+the mean arrival of the ``clk`` registers.
 
 Floorplan
 ---------
@@ -222,10 +263,16 @@ The data flow runs from south to north at both levels.
 
 The top is a 2:1 rectangle. A band about 60 um high along its south edge holds the photon skids next to
 the photon pins. Above it the four partitions stand in one row, upright 3:2 rectangles placed R0, with
-channels of at most 30 um between them. Above them a strip of about 430 um holds the top's own logic. The
-register file sits at the west end beside the AXI pins, the merge in the middle under the event pins, and
-the hop sequencer with both top SRAMs at the east end beside the laser pins. The window broadcast and
-summary registers sit above each partition's north pins.
+channels of at most 30 um between them and a column of 20 um at each end of the row. The channels and
+the end columns hold rows for the repeaters of the nets between the strip and the south band, which have
+no other way past the partitions. Soft blockages keep the placer's logic out of them, and a Metal4 pair up
+the middle of each feeds their rails. Above the
+partitions a strip of about 500 um holds the top's own logic. The die
+is 2:1, so its height follows from the width of the partition row, and the strip takes the height that is
+left, more than the 430 um that the floorplan script asks for at least. The register file sits at the
+west end beside the AXI pins, the merge in the middle under the event pins, and the hop sequencer with
+both top SRAMs at the east end beside the laser pins. The window broadcast and summary registers sit
+above each partition's north pins.
 
 Inside a partition, from south to north:
 
@@ -239,7 +286,7 @@ Inside a partition, from south to north:
 - a strip along the north edge for the north pins' port registers.
 
 The photon pins and the north pins stand only over the column east of the macros, on every Metal4 track
-there. The macros block Metal2 to Metal4, so a pin above the count macro could reach the logic only
+there. The macros block Metal1 to Metal4, so a pin above the count macro could reach the logic only
 through the thin strip above it, and global routing overflowed there when the pins were spread over the
 whole north edge.
 
@@ -255,21 +302,25 @@ Sizes
 Utilization is standard-cell area without fill, plus macro area, over core area, measured on the final
 layout. The first estimate, for three macros, gave a partition core of about 890 x 1,340 um. At depth 6
 each partition has four macros of 702.83 x 136.97 um (385,067 um2 in all). The floorplan script sizes the
-core from the synthesized cell area after scan, with 20% added for the tree and repair, to 52%.
+core to 52% from the synthesized cell area after scan, times the growth that the tree, repair and hold
+cells then add. On the first full pass the partition's standard cells grew from 291,857 um2 after scan to
+370,600 um2 on the final layout, a factor of 1.27, where the script had assumed 1.20.
 
-These outlines are the specification's, fixed at RTL freeze and measured on the first full pass.
+The outlines below are those of the second full pass, built with the growth of 1.27. The specification
+bounds the die at 1,440,000 to 1,530,000 um2 for the partition and 8,130,000 to 8,700,000 um2 for the top.
 
 =================  =====================  ===========  =====================  ===========
 level              die (um)               die (um2)    core (um)              core (um2)
 =================  =====================  ===========  =====================  ===========
-``lpd_partition``  986.40 x 1,470.42      1,450,422    971.04 x 1,455.30      1,413,155
-``lpd_top``        4,051.20 x 2,026.08    8,208,055    4,035.84 x 2,010.96    8,115,913
+``lpd_partition``  999.84 x 1,493.10      1,492,861    984.48 x 1,477.98      1,455,042
+``lpd_top``        4,144.80 x 2,071.44    8,585,705    4,129.44 x 2,056.32    8,491,450
 =================  =====================  ===========  =====================  ===========
 
-The partition is 3:2 upright (1.491) and measured 53.5% on its final layout, with 370,600 um2 of
-standard cells (1,267 of them antenna diodes) and 385,067 um2 of SRAM. The top is 2:1 (1.9995). Its four
-partitions stand R0 with 30 um channels between them, above a 60 um photon band and under a strip of
-480 um.
+The partition is 3:2 upright (1.493) and measured 52.25% on its final layout, with 375,216 um2 of
+standard cells and 385,067 um2 of SRAM (``make util-partition``). The first full pass had measured 53.5% on
+a core of 971.04 x 1,455.30 um. The top is 2:1 (2.001). Its four partitions stand R0 with 30 um channels
+between them and a 20 um column at each end, above a 60 um photon band and under the 502.74 um strip (the
+top's floorplan report).
 
 RTL freeze
 ~~~~~~~~~~
@@ -298,24 +349,100 @@ Budgets
 item                   budget
 =====================  =================================================================================
 core period            7.142 ns, 0.2 ns setup and 0.05 ns hold uncertainty, 5% derate early and late
-SRAM read cycle        5.85 ns worst with derate, about 0.8 ns left for wire and setup before the early
-                       macro clock
+SRAM read cycle        5.85 ns worst with derate, 1.09 ns left for wire and setup before the macro's lead
 insertion delay        2.0 ns top trunk to the partition clock pins, 2.8 ns partition root gate and
                        tree, 4.8 ns planned against 5.1 ns
-skew                   0.6 ns flat, macros clocked 0.3 to 0.5 ns ahead of their flops
+skew                   0.6 ns among the registers of each clock. The SRAMs lead their
+                       read registers by 0.3 to 0.5 ns outside this figure
+boundary hold          about 0.18 ns beyond hold time and nominal skew on paths between the levels
 IR drop                1.5% partition, 1.5% top
-cells                  16,000 a partition, 12,000 of the top's own, 76,000 placed in all
+cells                  16,000 a partition and 12,000 of the top's own estimated, 16,177 and 16,959 at
+                       synthesis (section Size)
 latency                11 of 12 cycles
 throughput             4 words a cycle in, 2 events a cycle out
 =====================  =================================================================================
 
-The SRAM read takes 5.1 to 5.6 ns at the slow corner. Every macro output goes straight into a flop placed
-at its pins, and every macro is clocked 0.3 to 0.5 ns ahead of the flops around it. The early macro clock
-also pays for the macros' input hold time, about 1.0 ns on data and 0.85 ns on address at the slow corner.
-Hold delay on SRAM inputs is budgeted at about 300 cells a partition.
+SRAM read and input hold
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM read takes 5.1 to 5.6 ns at the slow corner, and 5.85 ns at worst with the late derate. Every
+macro output goes straight into a flop placed at its pins, so within one period the read leaves
+
+::
+
+    7.142 - 0.2 - 5.85 = 1.09 ns
+
+for the wire and the flop's setup time. Every macro is clocked 0.3 to 0.5 ns ahead of the flops around
+it, and that lead adds to the 1.09 ns. The early macro clock also pays for the macros' input hold time,
+about 1.0 ns on data and 0.85 ns on address at the slow corner. Hold delay on SRAM inputs is budgeted at
+about 300 cells a partition.
+
+Skew and the SRAM lead
+~~~~~~~~~~~~~~~~~~~~~~
+
+The 0.6 ns skew limit is held among the balanced sinks of each clock, its registers. A clock gate stands
+at the head of the branch that it gates, so its clock pin arrives ahead of its registers by the branch's
+own delay, and its enable is timed by the clock-gating check. The SRAMs are not counted in the skew either. A macro clocked 0.5 ns early and a 0.6 ns spread of flops put 1.1 ns
+between a macro and a flop that exchange data, so one skew figure over every sink could not allow the
+lead. The lead is a stated offset instead, judged against its own window of 0.3 to 0.5 ns. The macro's
+read and its input hold are timed with the macro's own clock arrival, so the offset is covered by setup
+and hold timing and not by the skew figure.
+
+Hold across the partition boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partitions' clock trunk leaves the ``clk`` port apart from the top's own tree. A path between a top
+register and a partition register therefore shares no clock path, and no pessimism is given back. At the
+fast corner the 5% derates apply to both clock paths whole, the launch path early and the capture path
+late. The worst such pair of the first full pass is a photon skid register driving the partition's photon
+port register. Flat timing at the fast corner puts its launch clock at 1.20 ns and its capture clock at
+1.47 ns before derating, so the boundary needs
+
+::
+
+    0.05 x (1.20 + 1.47) + 0.05 = 0.18 ns
+
+beyond the hold time and the nominal skew between the two ends, where the last term is the hold
+uncertainty. Flat timing holds this budget, since it times both clock paths. On the first full pass it
+left that path 0.122 ns of hold slack after these costs.
+
+Size
+~~~~
 
 ``CANDIDATE_DEPTH`` sets the partition's size. Four candidates were planned and three to six are
 accepted, with one macro for each two candidates. Throughput and latency do not depend on it. At the first
 synthesis the partition had 13,442, 14,295, 15,442 and 16,177 cells (without buffers and ties) at depths 3
 to 6, so we set the depth to 6, nearest the planned 16,000. A partition then has three candidate macros and
 one count macro, and the block 18 SRAM macros in place of the 14 planned at depth 4.
+
+The specification estimated 16,000 cells a partition and 12,000 of the top's own, 76,000 in all. The
+frozen RTL synthesizes to 16,177 a partition and 16,959 at the top, 81,667 in all, so the top is 4,959
+cells (41%) over its estimate. The table counts the top by unit in its synthesized netlist of the first
+full pass, with Yosys's statistics and without buffers, tie cells and macros.
+
+=====================  ======  =====  ===============================================================
+unit                   cells   flops  content
+=====================  ======  =====  ===============================================================
+``u_merge``            6,386   1,014  four four-entry merge queues (4,656 cells), round robin and the
+                                      two-entry output skid
+``u_summary``          4,811   666    four two-entry summary queues (3,120 cells), saturating sums and
+                                      the collision log
+``u_regfile``          1,521   316    AXI4-Lite register file
+``g_skid``, four       1,024   208    photon skids
+``u_bridge``           1,011   163    core-domain side of the window accesses
+``u_sequencer``        997     152    hop sequencer and schedule table
+``u_control``          617     210    run state and core-domain copy
+``g_window``, four     556     540    window broadcast registers
+``u_reset``            30      14     reset synchronizers
+``lpd_top`` itself     6       0
+total                  16,959  3,283
+=====================  ======  =====  ===============================================================
+
+The estimate came without a count by unit. Most of the difference is queue storage held in flops. The
+eight queues at the top hold 1,320 flops and take 7,776 cells, about six a flop, because every bit needs
+gates that choose between holding, shifting on a pop and loading a push. The merge queues and the output
+skid came from the first review round (cases 1 and 2), after the estimate was made.
+
+Placement adds buffers, tie cells, the clock tree, hold cells and antenna diodes. The first full pass
+placed 24,686 instances in each partition and 29,016 in the top, 127,760 in all (rows
+``partition_fitted_rc_final`` and ``top_fitted_rc_final`` of the run table).

@@ -35,3 +35,16 @@ top_fitted_rc_cts,lpd_top,cts,0.265,0.000,0.100,,not run,447052,26243
 top_fitted_rc_grt,lpd_top,grt,0.429,0.000,0.101,0,not run,463911,28748
 top_fitted_rc_route,lpd_top,route,-0.255,-0.260,0.021,,0,463944,28754
 top_fitted_rc_final,lpd_top,final,-0.075,-0.075,0.058,,0,469385,29016
+partition_band_clock_place,lpd_partition,place,0.711,0.000,-0.183,,not run,341401,22244
+partition_band_clock_cts,lpd_partition,cts,0.442,0.000,0.092,,not run,363141,23412
+partition_band_clock_grt,lpd_partition,grt,0.237,0.000,0.094,0,not run,374262,24936
+partition_band_clock_route,lpd_partition,route,0.328,0.000,-0.020,,,374316,24946
+partition_band_clock_final,lpd_partition,final,0.242,0.000,0.052,,,375492,25033
+partition_fanout_split_cts,lpd_partition,cts,0.508,0.000,0.096,,not run,363653,23444
+partition_fanout_split_grt,lpd_partition,grt,0.296,0.000,0.100,0,not run,374053,24930
+partition_fanout_split_route,lpd_partition,route,0.350,0.000,-0.023,,6,374091,24937
+partition_fanout_split_final,lpd_partition,final,0.487,0.000,0.050,,2,375216,25019
+top_channel_rows_place,lpd_top,place,0.321,0.000,-0.576,,not run,430385,25340
+top_channel_rows_cts,lpd_top,cts,-0.083,-0.083,0.097,,not run,460482,26968
+top_channel_rows_grt,lpd_top,grt,0.035,0.000,-0.047,,not run,,29449
+top_channel_rows_route,lpd_top,route,0.026,0.000,-0.086,,,477626,29458

@@ -1,0 +1,60 @@
+Closure: clock tree
+===================
+
+Cause
+-----
+
+On the first full pass the partition's tree was built by the tree builder over the whole partition, on
+straight wires. The macro stack covers the west three quarters of the partition from south to north, so
+every clock net with loads on both sides of a stack had to go round it through the column. The clock net
+report (``flow/scripts/report_clock_nets.tcl``), run afterwards on the first pass's global route, found
+9 such nets, for example::
+
+    clknet_0_gated_clk 3 candidate+count 512.7 1980.0 3.86 crosses a stack
+    clknet_6_11_0_gated_clk 7 candidate+count 507.3 1382.4 2.73 crosses a stack
+
+(pins, bands, estimated um, routed um from the guides, ratio). The registers spread over 0.28 ns after
+the tree and 0.83 ns after routing, candidate macro 2 led its read registers by 0.888 ns, and flat ``clk``
+skew was 1.124 ns at the slow corner.
+
+Design
+------
+
+``flow/scripts/cts.tcl`` now lays the tree out around the floorplan (plan, section Clock structure):
+
+- the root gate at the head of the column beside the ``clk`` pin;
+- the ungated and the gated clock down the column as trunks of ``sg13g2_buf_8``, one every 250 um at
+  least, with a tap at the middle height of each of the three bands (``flow/scripts/bands.tcl`` finds
+  them from the macros);
+- a root buffer for each band on each clock, six in all, with that band's registers moved onto it, and
+  the tree builder run on these six nets alone (``-clk_nets``), so that no clock net below the trunks has
+  loads in two bands;
+- tree nets split to the kit's fanout limit of 8 (sign-off found the north bands' roots at 32 on the first
+  run of this design, the only electrical miss of that run);
+- the bands' mean arrivals brought to the latest band's by buffers ahead of each band root, to within
+  half a buffer;
+- each SRAM fed from a tree net of the band that its pins face, 0.3 to 0.42 ns ahead at the estimate.
+
+Clock nets stay on Metal2 to Metal5. A trunk over the stack on TopMetal1, which the locked limits allow,
+was not needed, since no clock net has to cross a stack now.
+
+Partition figures
+-----------------
+
+Slow corner, late arrivals with the SDC's derates, from the flow's clock reports
+(``build/lpd_partition/reports/*_clock.txt`` and ``*_clock_nets.txt``):
+
+=============================  ====================  ======================
+item                           first full pass       this run
+=============================  ====================  ======================
+register spread after the tree  0.284 ns             0.288 ns
+register spread, routed         0.83 ns              0.354 ns
+register spread, final          0.83 ns              0.361 ns
+insertion delay, final (mean)   1.957 ns (view)      2.526 ns
+clock nets crossing a stack     9 (global route)     0 (global route, route, final)
+SRAM lead, final                0.348 to 0.888 ns    0.326 to 0.425 ns
+=============================  ====================  ======================
+
+The insertion delay grew by about 0.57 ns, since the trunks are a millimetre long and the ungated bands
+are padded to the gated ones. It stays within the plan's 2.8 ns for the partition. ``lpd_partition_clock.png``
+shows the clock nets of the final layout (``make image-clock-partition``).

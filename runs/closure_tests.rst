@@ -1,0 +1,55 @@
+Closure: mutants and coverage
+=============================
+
+The first full pass left 8 surviving mutants at the top and 7 in the partition, and two uncovered branches
+at the top. The runs below are ``signoff run --only design,bench,coverage,mutants`` on each level with the
+new bench, with the mutant draw that sign-off makes.
+
+Tool lines
+----------
+
+Before (first full pass)::
+
+    survivor 22 (all): rtl/lpd_partition_candidates.sv:172: u_candidates.written_slots[48] stuck at 0
+    survivor 103 (control): rtl/lpd_top_control.sv:79: '~lanes_busy' stuck at 1 in '~lanes_busy & (&partition_idle)'
+    branches 99.413 % (at least 90), 339 of 341 covered; not rtl/lpd_top_control.sv:96 (else), rtl/lpd_top_sequencer.sv:218 (cond_then)
+
+After::
+
+    top:       26 of 30 caught (all), 17 of 20 caught (control); branches 99.707 %, 340 of 341
+    partition: 28 of 30 caught (all), 16 of 20 caught (control); lines and branches 100 %
+
+What changed in the bench
+-------------------------
+
+- ``bypass`` pairs a photon with a candidate of each age, one, two and three words behind the previous
+  photon of its pixel, at a window edge and inside it. It catches the stuck ``written_slots`` bit.
+- ``registers`` raises one-cycle core events in both ``axi_aclk`` phases (a token dropped while drained,
+  a shot with no qualifying slot, a held shot) and reads FLAGS, STATUS and ``HELD_SHOTS``. The dropped
+  token while drained reaches the control branch that was uncovered.
+- A new run ``stops`` closes an idle block at ``SHOT_PERIOD`` 256 and reads STATUS at the bound that the
+  interface note now states, and sends the last shot's token at its stated bound with ``SHOT_PERIOD`` 8,
+  over 16 trials. It catches mutant 103.
+- An assertion in every run holds ``axi_bvalid`` and ``axi_rvalid`` low at every ``axi_aclk`` edge while
+  ``axi_aresetn`` is low, and ``resets`` cuts a pending write and read response in both phases.
+
+Each new check was seen to fail once on a bad copy of the RTL: the AXI reset before its fix, a token one
+cycle past the bound, a ``written_slots`` bit held at 0, a flag not stretched over two cycles, and a held
+shot sent as a pulse in place of a toggle.
+
+What stays open
+---------------
+
+- The survivors that only hold a clock gate open or shut (top 22, 24, 94; partition 31, 101, 102) change
+  power alone, which the ports do not show. Sign-off's bench check fails a bench that reaches inside the
+  design, so a check that each gated clock stops within a stated number of cycles of idle needs assertions
+  in the RTL. None were added, since the RTL is frozen and each change to it rebuilds both levels.
+- The spacing queue assertion (a push never meets a full queue) needs the same, for the same reason. The
+  reference model checks the queue at every token as the lanes take it, which is earlier than the
+  partitions do.
+- ``rtl/lpd_top_sequencer.sv:218`` (cond_then) stays uncovered. We believe it cannot be reached, since a
+  shot can only be closed by the next shot's token or by a close command, which is sent only while
+  stopping, but no bench assertion shows it, so it has no coverage exclusion.
+- The other survivors were reasoned about and not shown: top 19 (partition 3's clock inverted) only moves
+  lane 3's latency from 11 to 10 cycles, within the specified 12; top 29, 96 and 106 and partition 7, 91
+  and 107 need a state that cannot arise in time or is cleared by the clock that runs during reset.

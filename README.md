@@ -63,14 +63,15 @@ Test
 
     make ci
 
-runs the checks that CI runs: the lock, the bench on both levels with coverage and mutants, the partition
-flow through global placement with its checks, the supply overlap check on a bad grid, the early sign-off
-checks on both levels and the floorplan target check with its bad case. It prints `N passed, N failed` at
+runs the checks that CI runs: the lock, the technology set-up's refusal of a layer RC table below the
+kit's, the bench on both levels with coverage and mutants, the partition flow through global placement
+with its checks, the supply overlap check on a bad grid, the early sign-off checks on both levels and the
+floorplan target check with its bad case. It prints `N passed, N failed` at
 the end. `.ci/run` installs what it needs and calls it.
 
     make signoff
 
-rebuilds both levels to GDS with their hand-off views, runs `signoff run` on the partition and then on
+rebuilds both levels to GDS with their hand-off views (`make handoff`), runs `signoff run` on the partition and then on
 the top, and then the project's own checks: scan shift through every chain, the four-state simulation,
 flat timing and flat clock, utilization, idle power, TopMetal2 spacing, the strict antenna deck and the
 correlation. It takes about three hours at 4 threads and lists every verdict. No own clock-path slew
@@ -90,6 +91,8 @@ Build
 | `make handoff` | hand-off views of both levels in `build/handoff/` (GDS, LEF, netlist, Liberty and SPEF for each corner, SDC for each mode) and the technology set-up in `build/handoff/platform/`, then a read-back of the top's views by OpenROAD and OpenSTA |
 | `make handoff-readback-bad` | the read-back on four copies of the top's views with one fault each, all of which must fail |
 | `make rc-fit` | the layer RC fit to OpenRCX extraction (`flow/tech/layer_rc_fit.tsv`) |
+| `make tech-rc-bad` | the technology set-up on a layer RC table below the kit's, which it must refuse |
+| `make image-clock-partition` | picture of the partition's clock nets on its final layout |
 | `make signoff-partition`, `make signoff-top` | `signoff run` on each level |
 
 Every stage writes its database under `build/<level>/` and reruns only when the content of its inputs
