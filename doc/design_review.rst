@@ -185,9 +185,11 @@ column is filled where the outcome is known, and otherwise names the test or run
        1.124 ns at the slow corner
      - serious
      - a partition clock structure designed around the floorplan: both clocks run down the column as a
-       trunk and each band gets its own root, so that no clock net goes round a stack (being built)
-     - flat clock check (``make flat-clock``) and sign-off's register clock spread
-     - shown by the next full pass
+       trunk and each band gets its own root, so that no clock net goes round a stack
+     - flat clock check (``make flat-clock``), the clock net report after global routing and extraction
+     - fixed inside the partition: no clock net crosses a stack, registers spread 0.361 ns on the final
+       layout. Flat ``clk`` skew is 0.922 ns on the second full pass, since the partitions arrive 0.35 to
+       0.46 ns after the top's registers (still open, listed)
    * - 2
      - The early SRAM clock against the skew limit. A macro clocked 0.5 ns early and a 0.6 ns spread of
        flops put 1.1 ns between a macro and a flop that exchange data, so a skew limit read over every
@@ -197,9 +199,8 @@ column is filled where the outcome is known, and otherwise names the test or run
        offset with its own 0.3 to 0.5 ns window, and the macros' read and input hold are timed with
        their own clock arrival (plan, section Skew and the SRAM lead)
      - flat clock check, the flow's clock reports (SRAM lead), sign-off setup and hold at both corners
-     - first full pass: SRAM read and input hold met at both corners. Five SRAMs lead by 0.348 to
-       0.492 ns and candidate macro 2 by 0.888 ns (pending). The flat clock check counts registers
-       only, not clock gates
+     - handled. The flat clock check prints the span with the SRAM pins and judges each SRAM's lead;
+       on the second full pass all 18 lead by 0.311 to 0.405 ns
    * - 3
      - Port delays against a late clock. The constraints count port delays from the top's mean register
        clock arrival, 3.324 ns after the ``clk`` pin at the slow corner. An SoC that balances its tree
@@ -208,15 +209,16 @@ column is filled where the outcome is known, and otherwise names the test or run
      - the integration notes give the latency at both clock pins for each corner, state that the port
        budgets count from the registers' mean arrival, and ask the SoC to balance to that latency
      - integration notes (section Clock latency), sign-off clocks check (port registers near the mean)
-     - stated with the first full pass's latencies, to be taken again from the next run
+     - stated in the integration notes with the first full pass's latencies, not yet taken again
    * - 4
      - A close command into an idle partition. With every root gate closed, a close command that did not
        wake the gate would never be taken, and the block would never drain
      - serious
      - the close valid, registered at the partition port on the ungated clock, wakes the root gate (in
        the RTL). The plan now lists close commands among the words that wake it
-     - ``gates``: a close command into a partition whose root gate is closed (directed case being added)
-     - shown by ``gates`` once the case is in
+     - ``stops``: a disable into a block whose root gates have all closed
+     - already handled in the RTL; the ``stops`` run closes an idle block at ``SHOT_PERIOD`` 256 and
+       reads ``drained`` at the stated bound, and passes
    * - 5
      - Utilization. The partition measured 53.48% on its final layout against the specification's 52%,
        and the check, which allowed 2 points, passed it
@@ -224,16 +226,16 @@ column is filled where the outcome is known, and otherwise names the test or run
      - the check allows 1 point. The floorplan script grows the cell area by 1.27, as measured on the
        first full pass, in place of 1.20, so both levels regrow
      - ``make util-partition`` and ``make util-top``
-     - shown by the next full pass
+     - fixed: 52.25% on the second full pass, within 1 point
    * - 6
      - AXI valids in reset. The synchronized reset left ``axi_bvalid`` or ``axi_rvalid`` high for up to
        three ``axi_aclk`` cycles after ``axi_aresetn`` fell
      - serious
      - the response registers are cleared by the port directly (commit "AXI response valids cleared at
        the reset port")
-     - ``resets``: both valids low at every ``axi_aclk`` edge while ``axi_aresetn`` is low (bench
-       assertion being added)
-     - RTL fixed. Shown by ``resets`` once the assertion is in
+     - a bench assertion: both valids low at every ``axi_aclk`` edge while ``axi_aresetn`` is low
+     - fixed, and the assertion passes in every run. Sign-off's reset crossing check now reads the four
+       response registers as a synchronizer's first stage (still open, listed)
    * - 7a
      - The plan said that the spacing queue holds at most the one shot just pushed. Just after a start it
        can hold two, since the second shot can be pushed before the first shot's token arrives
@@ -247,14 +249,14 @@ column is filled where the outcome is known, and otherwise names the test or run
        period, and the register file sees it only at an ``axi_aclk`` edge
      - minor
      - flags are held for two ``clk`` cycles and held shots are carried by a toggle (in the RTL)
-     - a directed test with each flag and held shot raised in both phases (being added)
-     - shown by that test once it is in
+     - a directed test with each flag and held shot raised in both phases
+     - already handled in the RTL; the ``registers`` run raises each event in both phases and passes
    * - 7c
      - The bound on when a lane's token may come after ``laser_shot`` was not fully stated
      - minor
-     - the bound is being stated in the interface note
-     - a bench case at the bound (being added)
-     - shown by that case once it is in
+     - the bound is stated in the interface note
+     - the ``stops`` run sends the token at the stated bound (``SHOT_PERIOD`` - 2 cycles) over 16 trials
+     - stated and tested, passes
    * - 7d
      - The plan's own figures disagreed. The north strip was given as about 430 um and as 480 um, the
        macros were said to block Metal2 to Metal4, and the SRAM read margin was given as 0.8 ns
@@ -271,4 +273,5 @@ column is filled where the outcome is known, and otherwise names the test or run
      - budget derived in the plan (section Hold across the partition boundary), about 0.18 ns beyond
        hold time and nominal skew at the fast corner
      - flat timing at the fast corner (``make flat-timing``)
-     - first full pass: the worst boundary path kept +0.122 ns. The next full pass will show it again
+     - first full pass: the worst boundary path kept +0.122 ns. Flat timing of the second pass stopped on
+       its annotation check (listed), so it was not read again

@@ -1,11 +1,11 @@
 Integration notes
 =================
 
-Canary-LPD reaches the SoC as one hard macro, ``lpd_top``, with its four partitions inside. On the first
-full pass its die is 4,051.20 x 2,026.08 um. The block is being rebuilt, and the partitions grow to 52%
-utilization at the next run, so the outline will grow within the specification's 8,130,000 to
-8,700,000 um2. The ports and registers are specified in the interface note and the function in the plan.
-Figures below are from the first full pass, named as such, and will be taken again from the next run.
+Canary-LPD reaches the SoC as one hard macro, ``lpd_top``, with its four partitions inside. On the second
+full pass its die is 4,144.80 x 2,071.44 um (8,585,705 um2). The ports and registers are specified in the
+interface note and the function in the plan. Each figure below names the pass that it comes from. The
+clock latencies, port timing and scan chain lengths are those of the first full pass and were not taken
+again on the second.
 
 Pins and port timing
 --------------------
@@ -140,8 +140,9 @@ the pin 6.87 ns after the pin's edge, which leaves the SoC 0.28 ns of the 3.6 ns
 input must then also be held about 3.3 ns longer after the pin's edge. The Liberty views count from the
 pin and carry the latency in their arcs. The slow view of the first full pass gives 3.84 ns from ``clk``
 to ``event_valid[0]`` at 1 fF and asks for ``photon_data[0]`` to be held 1.77 ns after the pin's edge,
-so an SoC that times with the views sees the latency without further figures. The new clock structure
-will change these latencies.
+so an SoC that times with the views sees the latency without further figures. On the second full pass,
+with the new clock structure, flat timing put the mean of the top's ``clk`` registers at 3.627 ns at the
+slow corner.
 
 Resets
 ------
@@ -304,19 +305,19 @@ the corner, the partition's once for each of its four instances, as ``make flat-
 Open items
 ----------
 
-These items stand in ``signoff/pending`` with the first full pass's figures. Until they are closed the
+These items stand in ``signoff/pending`` with the second full pass's figures. Until they are closed the
 block is not signed off.
 
-- Top setup at the slow corner: -0.076 ns at ``scan_out[6]``, read through the partition's view, and
-  +0.188 ns in flat timing.
-- Top slew: 7 pins at 1.445 ns against the top constraints' own 0.75 ns limit (the kit allows 2.5 ns),
-  on fanout buffers of the ``g_skid[3]`` net where it runs 1.5 mm past ``u_partition3``.
-- Flat clock skew at the slow corner: ``clk`` 1.124 ns and ``axi_aclk`` 0.623 ns against 0.6 ns,
-  caused mainly by partition clock nets that go round the macro stacks.
-- Correlation: one top endpoint (``scan_out[6]``) met the global routing margin and fails after
-  extraction, with 97.7 % of 8,894 endpoints within 5 % of the period.
-- SRAM clock lead: candidate macro 2 of the partition leads its read registers by 0.888 ns against 0.3 to
-  0.5 ns.
+- Top netlist: ``scan_out[0]`` to ``scan_out[7]`` have two drivers in the top's netlist (the net name
+  kept from the RTL joins the partition's output to the port again). The layout database has them apart.
+  The flow is fixed and the top not yet rebuilt with it. The top's scan shift simulation, four-state
+  simulation and flat timing stop on these nets.
+- Reset crossing: the four AXI response registers take ``axi_aresetn`` directly for assertion, which
+  sign-off's reset check reads as a synchronizer's first stage.
+- Flat clock skew at the slow corner: ``clk`` 0.922 ns against 0.6 ns, with the partitions' registers
+  0.35 to 0.46 ns after the top's. Each SRAM leads its read registers by 0.311 to 0.405 ns.
+- Correlation at the top: 79.0 % of endpoints within 5 % of the period at global routing (target 95 %),
+  with no endpoint failing after extraction. The partition reaches 95.4 %.
 
 Platform for the next SG13G2 block
 ----------------------------------
@@ -339,8 +340,9 @@ kit's layer values (CI checks this on a bad table).
   made on the partition's final layout built with the kit's values before the first full pass. Each wire
   now keeps the larger of its fitted and its kit value, so resistance is the kit's on every layer and
   capacitance is fitted only on Metal4 (0.184 against 0.166 fF/um) and Metal5 (0.151 against
-  0.089 fF/um). The first full pass was built with the fitted values alone. The next run is the first on
-  this table, and its correlation is not known yet.
+  0.089 fF/um). The first full pass was built with the fitted values alone. On the second full pass,
+  built on this table, the partition correlated at 95.4 % and the top at 79.0 % (run record
+  ``closure_setup``).
 - Stage margins (``flow/tech/margins.tsv``). The setup slack that every endpoint must show at the end of
   a stage, at the slow corner with the constraints' uncertainty and derates: 0.00 ns after placement,
   0.15 ns after the tree, 0.08 ns after global routing and 0.00 ns after routing. Each was set when the
@@ -348,4 +350,5 @@ kit's layer values (CI checks this on a bad table).
   fitted to a run. The first full pass tests them. Global routing against extraction put 96.6 %
   (partition) and 97.7 % (top) of endpoints within 5 % of the period, and one top endpoint passed the
   0.08 ns margin and failed after extraction. The placement margin was -0.36 ns on the first full pass.
-  It is 0.00 ns now that placement repairs setup, and no run has used it yet.
+  It is 0.00 ns now that placement repairs setup. On the second full pass no endpoint that met its
+  margin at global routing failed after extraction, at either level.

@@ -20,3 +20,12 @@ before and after. ``lpd_partition_final.png`` and ``lpd_top_final.png`` show the
 (``partition_fitted_rc_final`` and ``top_fitted_rc_final``). ``lpd_partition_place.png`` and
 ``lpd_top_place.png`` show the last placed runs before them (``place_read_registers_partition`` and
 ``place_read_registers_top``).
+
+The rows ``partition_band_clock_*``, ``partition_fanout_split_*``, ``partition_supply_short_final``,
+``top_channel_rows_*`` and ``top_second_pass_*`` are the second full pass (records ``closure_clock``,
+``closure_slew``, ``closure_setup``, ``closure_scan_out`` and ``closure_tests``). Its DRC column for
+``partition_supply_short_final`` is the router's own count, two shorts at the count macro's edge that
+sign-off's routing and LVS checks, which read the GDS, did not find. ``lpd_partition_clock.png`` shows the
+partition's clock nets on that final layout, and ``lpd_partition_final.png`` and ``lpd_top_final.png`` now
+show the final layouts of this pass (``partition_supply_short_final`` and ``top_second_pass_final``).
+

@@ -44,17 +44,50 @@ Partition figures
 Slow corner, late arrivals with the SDC's derates, from the flow's clock reports
 (``build/lpd_partition/reports/*_clock.txt`` and ``*_clock_nets.txt``):
 
-=============================  ====================  ======================
-item                           first full pass       this run
-=============================  ====================  ======================
-register spread after the tree  0.284 ns             0.288 ns
-register spread, routed         0.83 ns              0.354 ns
-register spread, final          0.83 ns              0.361 ns
-insertion delay, final (mean)   1.957 ns (view)      2.526 ns
-clock nets crossing a stack     9 (global route)     0 (global route, route, final)
-SRAM lead, final                0.348 to 0.888 ns    0.326 to 0.425 ns
-=============================  ====================  ======================
+==============================  ====================  ======================
+item                            first full pass       this run
+==============================  ====================  ======================
+register spread after the tree  0.284 ns              0.288 ns
+register spread, routed         0.83 ns               0.354 ns
+register spread, final          0.83 ns               0.361 ns
+insertion delay, final (mean)   1.957 ns (view)       2.526 ns
+clock nets crossing a stack     9 (global route)      0 (global route, route, final)
+SRAM lead, final                0.348 to 0.888 ns     0.326 to 0.425 ns
+==============================  ====================  ======================
 
 The insertion delay grew by about 0.57 ns, since the trunks are a millimetre long and the ungated bands
 are padded to the gated ones. It stays within the plan's 2.8 ns for the partition. ``lpd_partition_clock.png``
 shows the clock nets of the final layout (``make image-clock-partition``).
+
+Top and flat figures
+--------------------
+
+At the top the photon skids now get their clock down buffered drops in the channels' new rows, far
+registers move to a nearer leaf of their own branch where one has room, and leaves more than 0.12 ns
+early get a buffer (``flow/scripts/cts_top.tcl``). After the tree, the top's ``clk`` registers spread over
+0.392 ns and the ``axi_aclk`` registers over 0.587 ns, with the partitions' registers estimated from the
+views at 3.45 to 3.96 ns against the top's mean of 3.99 ns.
+
+Flat clock on the final layouts, slow corner (``flow/check/flat_clock.tcl``; the run's annotation check
+failed on the scan_out nets in ``signoff/pending``, so these figures were read with that check set aside,
+and clock nets are not among those nets):
+
+=====================================  ====================  ======================
+item                                   first full pass       this run
+=====================================  ====================  ======================
+clk insertion delay, max               4.047 ns              4.265 ns
+clk skew (registers)                   1.124 ns              0.922 ns
+clk skew, fast corner                  0.593 ns              0.373 ns
+axi_aclk skew                          0.623 ns              0.406 ns
+top registers                          2.923 to 3.611 ns     3.343 to 3.951 ns
+partition registers                    3.19 to 4.05 ns       3.791 to 4.265 ns
+SRAM lead, all 18 macros               0.348 to 0.888 ns     0.311 to 0.405 ns
+=====================================  ====================  ======================
+
+The skew target is still missed at the slow corner. Inside a partition the registers now spread over
+0.34 ns, but the partitions as a whole arrive 0.35 to 0.46 ns after the top's registers. The top's tree
+was balanced against the partitions' mean latency on estimates, and with the kit's resistance those
+estimates read the top's long clock wires slow: the top's register mean fell from 3.99 ns after the tree
+to 3.63 ns once extracted, while the partitions' registers came to 3.79 to 4.27 ns. The next
+step is a balance on the extracted database: delay at the top's register root, or less at the partition
+trunk, by the measured difference.

@@ -48,3 +48,9 @@ top_channel_rows_place,lpd_top,place,0.321,0.000,-0.576,,not run,430385,25340
 top_channel_rows_cts,lpd_top,cts,-0.083,-0.083,0.097,,not run,460482,26968
 top_channel_rows_grt,lpd_top,grt,0.035,0.000,-0.047,,not run,,29449
 top_channel_rows_route,lpd_top,route,0.026,0.000,-0.086,,,477626,29458
+partition_supply_short_final,lpd_partition,final,0.487,0.000,0.050,,2,375216,25019
+top_second_pass_place,lpd_top,place,0.280,0.000,-0.625,,not run,430178,25419
+top_second_pass_cts,lpd_top,cts,-0.385,-0.498,0.096,,not run,463247,27236
+top_second_pass_grt,lpd_top,grt,0.007,0.000,0.099,0,not run,477795,29579
+top_second_pass_route,lpd_top,route,-0.127,-0.127,-0.040,,0,477871,29593
+top_second_pass_final,lpd_top,final,0.067,0.000,0.053,,0,484528,29955

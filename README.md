@@ -11,34 +11,38 @@ the hardened partition `lpd_partition`, one a lane.
 ![Routed top level](runs/lpd_top_final.png)
 
 The block is **not signed off**. Both levels are built by `make` from synthesis to GDS, and `signoff run`
-has been run on each in full. The partition gives `SIGNOFF PASS` (28 checks). The top gives `SIGNOFF
-OPEN`: 29 checks pass and two stay open, one path to a scan output at the slow corner and seven pins over
-the top SDC's own slew limit. The project's own flat clock check misses the skew target. These misses
-stand in `signoff/pending` with their figures and causes. The table gives each target against the figure of the final run
-(runs: `first_full_pass`, `partition_signoff`).
+has been run on each in full on the second full pass, built with the flow of commit `c781fe8` (records
+`runs/closure_*.rst`); the scan net fix of the next commit is not in it. The partition gives `SIGNOFF PASS` (29 checks, the kit's extra DRC rules
+included). The top does not pass: its netlist gives `scan_out[0]` to `scan_out[7]` two drivers, and
+sign-off's reset crossing check reads the AXI response registers, which the reset port clears at once,
+as a synchronizer's first stage. The project's own checks miss the flat clock skew and the top's
+correlation, and the top's scan shift and four-state simulations and flat timing stop on the same
+`scan_out` nets. These misses stand in `signoff/pending` with their figures and causes; the scan net fix
+is committed and not yet rebuilt. The table gives each target against the figure of the second full pass
+unless it names the first (`runs/first_full_pass.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | photons a cycle, sustained | 3.98 at least | 3.9967 | bench `test=workload` |
 | events a cycle, sustained | 1.98 at least | 1.9967 | bench `test=workload` |
 | photon-to-event latency | 12 cycles at most | 11 cycles | bench `test=latency` |
-| setup and hold at each level, extracted | met in every mode and corner | partition +0.191 ns setup (slow), +0.058 ns hold (fast); top -0.076 ns setup at `scan_out[6]` (slow, through the partition's view), +0.058 ns hold | sign-off, `first_full_pass` |
-| flat timing across the hierarchy | met | func: setup +0.188 ns (slow), hold +0.045 ns (fast); shift: +3.051 ns, +0.045 ns | `make flat-timing` |
-| insertion delay, flat | 5.1 ns at most | clk 4.047 ns, axi_aclk 3.544 ns (slow) | `make flat-clock` |
-| skew, flat | 0.6 ns at most | clk 1.124 ns, axi_aclk 0.623 ns (slow); 0.593 and 0.242 ns (fast) | `make flat-clock` (miss) |
-| SRAM clock lead | 0.3 to 0.5 ns | 0.348 to 0.492 ns, one partition macro 0.888 ns | flow clock reports |
-| IR drop | 1.5 % a level | partition 0.072 %, top 0.048 % | sign-off `ir` |
-| idle power | 15 % of full load at most | 10.18 % (17.20 mW against 168.83 mW, standard cells, typical) | `make power-idle` |
-| utilization | 52 % a partition | 53.48 % (partition), top 79.03 % with its partitions | `make util-partition`, `make util-top` |
-| partition outline | 3:2 | 986.40 x 1,470.42 um die (1.491), 1,450,422 um2; core 971.04 x 1,455.30 um, 1,413,155 um2 | `make util-partition` |
-| top outline | 2:1, channels 30 um at most | 4,051.20 x 2,026.08 um die (1.9995), 8,208,055 um2; core 4,035.84 x 2,010.96 um, 8,115,913 um2; channels 30.00 um | `make util-top` |
-| correlation, global route against extraction | 95 % within 5 % of the period, no new failure | partition 96.6 %, none; top 97.7 %, one (`scan_out[6]`) | `make correlation-partition`, `correlation-top` (miss) |
-| DRC, LVS | clean | both levels clean (the top without the kit's extra rules, as at a release) | sign-off `drc`, `lvs` |
-| antenna, stricter deck of the kit | ratio 200 (220 may stand) | top GDS: 20 ratios from 200 to 200.8, as on the partition's own GDS, nothing else | `make antenna-strict` |
+| setup and hold, partition, extracted | met in every mode and corner | +0.490 ns setup (slow), +0.051 ns hold (fast) | sign-off, second pass |
+| setup and hold, top, through the partition's views | met in every mode and corner | +0.067 ns setup at the summary clock gate (slow), +0.053 ns hold (fast); an estimate, through the views | sign-off, second pass |
+| flat timing across the hierarchy | met | not read: the run stops on 18 drivers without full parasitics, the `scan_out` nets | `make flat-timing` (miss) |
+| insertion delay, flat | 5.1 ns at most | clk 4.265 ns, axi_aclk 3.637 ns (slow) | flat clock, second pass |
+| skew, flat | 0.6 ns at most | clk 0.922 ns, axi_aclk 0.406 ns (slow); 0.373 and 0.142 ns (fast) | flat clock (miss), second pass |
+| SRAM clock lead | 0.3 to 0.5 ns | 0.311 to 0.405 ns, all 18 macros (slow) | flat clock, second pass |
+| IR drop | 1.5 % a level | partition 0.045 % | sign-off `ir` |
+| idle power | 15 % of full load at most | 10.18 % (first full pass; not run on the second) | `make power-idle` |
+| utilization | 52 % a partition, within 1 point | 52.25 % | `make util-partition` |
+| partition outline | 3:2 | 999.84 x 1,493.10 um die (1.493), 1,492,861 um2 | `make util-partition` |
+| top outline | 2:1, channels 30 um at most | 4,144.80 x 2,071.44 um die (2.001), 8,585,705 um2; channels 30.00 um | `make util-top` |
+| correlation, global route against extraction | 95 % within 5 % of the period, no new failure | partition 95.4 %, none; top 79.0 %, none | `make correlation-partition`, `correlation-top` (miss) |
+| DRC, LVS | clean | partition clean with the kit's extra rules | sign-off `drc`, `lvs` |
 | TopMetal2 wide-line spacing | 5 um where over 5 um wide for 50 um | no TopMetal2 line over 5 um wide | `make tm2-spacing` |
-| partition cells (synthesized, no buffers or ties) | 16,000 | 16,177 at `CANDIDATE_DEPTH` 6 | runs: `synth_candidate_depth` |
+| partition cells (synthesized) | 16,000 | 16,177 at `CANDIDATE_DEPTH` 6 | runs: `synth_candidate_depth` |
 | top's own cells (synthesized) | 12,000 | 16,959 | sign-off `size` |
-| coverage | 90 % of lines and branches | partition 100 % and 100 %, top 100 % and 99.4 % | sign-off `coverage` |
+| coverage | 90 % of lines and branches | partition 100 % and 100 %, top 100 % and 99.7 % | sign-off `coverage` |
 
 Timing of the top reads the partition by its Liberty views, as sign-off does; flat timing links both
 netlists with their own extraction. Sign-off extracts with the kit's nominal rules and reads the slow
