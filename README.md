@@ -15,9 +15,10 @@ has been run on each in full on the second full pass, built with the flow of com
 `runs/closure_*.rst`); the scan net fix of the next commit is not in it. The partition gives `SIGNOFF PASS` (29 checks, the kit's extra DRC rules
 included). The top gives `SIGNOFF FAIL` (24 passed). Its netlist gives `scan_out[0]` to `scan_out[7]` two
 drivers, and sign-off's reset crossing check reads the AXI response registers, which the reset port
-clears at once, as a synchronizer's first stage. Its LVS and levels checks ran before the partition's
-passing run had written its report, and two rows of the old pending list (slack at `scan_out[6]`, slew)
-failed only because nothing fails under them any more; they are removed. The project's own checks miss the flat clock skew and the top's
+clears at once, as a synchronizer's first stage. Its LVS and levels checks had run before the partition's
+passing run wrote its report, and both pass when run again on the same files
+(`signoff run --only lvs,levels`). Two rows of the old pending list (slack at `scan_out[6]`, slew) failed
+only because nothing fails under them any more; they are removed. The project's own checks miss the flat clock skew and the top's
 correlation, and the top's scan shift and four-state simulations and flat timing stop on the same
 `scan_out` nets. These misses stand in `signoff/pending` with their figures and causes; the scan net fix
 is committed and not yet rebuilt. The table gives each target against the figure of the second full pass
@@ -40,7 +41,7 @@ unless it names the first (`runs/first_full_pass.rst`).
 | partition outline | 3:2 | 999.84 x 1,493.10 um die (1.493), 1,492,861 um2 | `make util-partition` |
 | top outline | 2:1, channels 30 um at most | 4,144.80 x 2,071.44 um die (2.001), 8,585,705 um2; channels 30.00 um | `make util-top` |
 | correlation, global route against extraction | 95 % within 5 % of the period, no new failure | partition 95.4 %, none; top 79.0 %, none | `make correlation-partition`, `correlation-top` (miss) |
-| DRC, LVS | clean | partition clean with the kit's extra rules; top DRC clean (main rules), top LVS not judged (see above) | sign-off `drc`, `lvs` |
+| DRC, LVS | clean | partition clean with the kit's extra rules; top DRC clean (main rules), top LVS clean (run again on its own) | sign-off `drc`, `lvs` |
 | TopMetal2 wide-line spacing | 5 um where over 5 um wide for 50 um | no TopMetal2 line over 5 um wide | `make tm2-spacing` |
 | partition cells (synthesized) | 16,000 | 16,177 at `CANDIDATE_DEPTH` 6 | runs: `synth_candidate_depth` |
 | top's own cells (synthesized) | 12,000 | 16,959 | sign-off `size` |
