@@ -132,7 +132,7 @@ final-$(1): route-$(1)
 	  -- env $(3) EXTRACT=5_route RCX_RULES=$$(KIT_DIR)/rcx_patterns.rules $$(OPENROAD) flow/scripts/extract.tcl
 	@$$(STAGE) --name eco-$(1) --stamp $(2)/stamps/eco --log $(2)/logs/6_1_eco.log \
 	  --input $(2)/5_route.odb $$(addprefix --input $(2)/5_route,_slow.spef _fast.spef) --input $(4) \
-	  --input flow/scripts/eco.tcl $$(addprefix --input ,$$(COMMON_TCL) $(5)) $$(addprefix --output $(2)/6_1_eco.,odb def v) \
+	  --input flow/scripts/eco.tcl $$(addprefix --input ,$$(COMMON_TCL) $$(ECO_TCL_$(1)) $(5)) $$(addprefix --output $(2)/6_1_eco.,odb def v) \
 	  -- env $(3) ECO_FROM=5_route ECO_TO=6_1_eco $$(OPENROAD) flow/scripts/eco.tcl
 	@$$(STAGE) --name extract-eco-$(1) --stamp $(2)/stamps/extract_eco --log $(2)/logs/6_1_extract.log \
 	  --input $(2)/6_1_eco.odb --input $(4) $$(addprefix --input ,$$(EXTRACT_TCL) $$(COMMON_TCL) $(5)) \
@@ -140,7 +140,7 @@ final-$(1): route-$(1)
 	  -- env $(3) EXTRACT=6_1_eco RCX_RULES=$$(KIT_DIR)/rcx_patterns.rules $$(OPENROAD) flow/scripts/extract.tcl
 	@$$(STAGE) --name eco-final-$(1) --stamp $(2)/stamps/eco_final --log $(2)/logs/6_2_eco.log \
 	  --input $(2)/6_1_eco.odb $$(addprefix --input $(2)/6_1_eco,_slow.spef _fast.spef) --input $(4) \
-	  --input flow/scripts/eco.tcl $$(addprefix --input ,$$(COMMON_TCL) $(5)) $$(addprefix --output $(2)/6_final.,odb def v) \
+	  --input flow/scripts/eco.tcl $$(addprefix --input ,$$(COMMON_TCL) $$(ECO_TCL_$(1)) $(5)) $$(addprefix --output $(2)/6_final.,odb def v) \
 	  -- env $(3) ECO_FROM=6_1_eco ECO_TO=6_final $$(OPENROAD) flow/scripts/eco.tcl
 	@$$(STAGE) --name extract-final-$(1) --stamp $(2)/stamps/extract_final --log $(2)/logs/6_extract.log \
 	  --input $(2)/6_final.odb --input $(4) $$(addprefix --input ,$$(EXTRACT_TCL) $$(COMMON_TCL) $(5)) \
@@ -167,6 +167,9 @@ DESIGN_top = lpd_top
 # twice, since the nets that its first round routes again move the slack it repaired: at the top a clock
 # gate's enable went from met to -0.063 ns. Extraction runs in sessions of its own, since it changes the
 # routed wires in memory.
+# The top's ECO rounds balance its clock on the extracted wires first (clock_balance_top.tcl).
+ECO_TCL_partition =
+ECO_TCL_top = flow/scripts/clock_balance_top.tcl flow/scripts/clock_top_procs.tcl flow/scripts/clock_procs.tcl
 EXTRACT_TCL = flow/scripts/extract.tcl flow/scripts/report_stage.tcl flow/scripts/report_clock.tcl \
 	flow/scripts/report_clock_nets.tcl flow/scripts/bands.tcl
 
@@ -225,6 +228,7 @@ place-top: pdn-top
 cts-top: place-top
 	@$(STAGE) --name cts-top --stamp $(TOP_DIR)/stamps/cts --log $(TOP_DIR)/logs/4_cts.log \
 	  --input $(TOP_DIR)/3_place.odb --input $(TOP_SDC) --input flow/scripts/cts_top.tcl --input flow/scripts/cts_far_sinks.tcl --input flow/scripts/clock_procs.tcl \
+	  --input flow/scripts/clock_top_procs.tcl \
 	  --input flow/scripts/report_stage.tcl $(addprefix --input ,$(COMMON_TCL)) $(addprefix --input ,$(ABSTRACT_FILES)) \
 	  --output $(TOP_DIR)/4_cts.odb \
 	  -- env $(TOP_ENV) $(OPENROAD) flow/scripts/cts_top.tcl

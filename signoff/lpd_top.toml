@@ -72,6 +72,14 @@ reason = "protection and byte strobes are not used; every write is a full-word w
 
 # CROSSINGS
 
+# Comes before the reset entry, which would take these registers as a synchronizer's first stage.
+[[crossing]]
+scheme = "other"
+from = ["axi_aresetn"]
+to = ["u_regfile.axi_bvalid", "u_regfile.axi_rvalid", "u_regfile.axi_bresp[1]", "u_regfile.axi_rresp[1]"]
+modes = ["func"]
+reason = "AXI response registers: AXI4-Lite asks for BVALID and RVALID low while ARESETn is low, so axi_aresetn clears them at once through an AND with the register file's synchronized reset; the synchronizer's own stages clear at the same edge, so the AND's output rises only with the synchronized reset, a timed recovery path in axi_aclk; the bench asserts both valids low at every axi_aclk edge with axi_aresetn low"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axi_aresetn"]

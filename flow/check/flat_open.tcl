@@ -95,7 +95,7 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
 set loaded {}
 set unloaded 0
 foreach line [split $annotation "\n"] {
-  if {![regexp {^\s+(\S+)\s*$} $line -> name]} {
+  if {![regexp {^ (\S+)\s*$} $line -> name]} {
     continue
   }
   set pin [sta::find_pin $name]

@@ -1,54 +1,11 @@
 set stage_input 3_place.odb
 source flow/scripts/open.tcl
 
-# CLOCK CELLS
-set tree_buffers {}
-foreach line [split [read [open $::env(TECH)/clock_cells.txt]] "\n"] {
-  if {[regexp {^(sg13g2_\w+)\s+buffer$} $line -> cell]} {
-    lappend tree_buffers $cell
-  }
-}
-set root_buffer [lindex $tree_buffers end]
-set delay_buffer [lindex $tree_buffers 1]
+source flow/scripts/clock_top_procs.tcl
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
-# Late arrival at the slow corner, with the SDC's derates
-proc arrival {iterm} {
-  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-}
-
-proc mean_arrival {iterms} {
-  return [expr {[tcl::mathop::+ {*}[lmap iterm $iterms {arrival $iterm}]] / double([llength $iterms])}]
-}
-
-# Register clock pins of a clock, gates and macros left out
-proc registers {clock} {
-  set pins {}
-  foreach pin [all_registers -clock_pins -clock $clock] {
-    set iterm [sta::sta_to_db_pin $pin]
-    set master [[$iterm getInst] getMaster]
-    if {![$master isBlock] && ![string match *lgcp* [$master getName]]} {
-      lappend pins $iterm
-    }
-  }
-  return $pins
-}
-
 source flow/scripts/clock_procs.tcl
-
-# Delays loads by clock buffers ahead of them, one at a time, until the sinks' mean arrival reaches
-# a target less the tolerance. The target is a command, evaluated again after each buffer, since the
-# buffers move the arrivals that it reads.
-proc delay_until {loads sinks target name} {
-  set added 0
-  while {[mean_arrival $sinks] < [uplevel #0 $target] - $::tolerance && $added < 30} {
-    incr added
-    chain [[lindex $loads 0] getNet] $loads 1 ${name}_$added [[[lindex $loads 0] getInst] getLocation]
-    estimate_parasitics -placement
-    puts [format "%s: %d buffers, %.3f ns against %.3f" $name $added [mean_arrival $sinks] [uplevel #0 $target]]
-  }
-  return $added
-}
+set wires_after_change {estimate_parasitics -placement}
 
 # Hangs loads on the tree net, through one to six of the strongest clock buffers, that brings the sinks' mean arrival to a
 # target within the tolerance. Nets in reach with room under the fanout limit are tried, the closest

@@ -20,6 +20,10 @@ foreach inst [$block getInsts] {
   dict set placed $inst [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
 global_route -start_incremental
+if {$::env(DESIGN) eq "lpd_top"} {
+  source flow/scripts/clock_balance_top.tcl
+  read_sdc $::env(SDC)
+}
 repair_design -slew_margin 40 -cap_margin 20
 repair_timing -setup -setup_margin $::setup_margin(route) -repair_tns 100
 unset_case_analysis [get_ports {scan_enable test_mode}]
