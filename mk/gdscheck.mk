@@ -74,3 +74,17 @@ antenna-strict-cases:
 	    fi; \
 	done; \
 	test $$failed -eq 0
+
+# THE KIT'S EXTRA DRC RULES ON THE TOP
+# The signed-off configuration leaves the kit's extra rules out at the top, as the release does over
+# 10,000 cells. This target runs sign-off's DRC check once with them, from a copy of the configuration
+# in which only that setting is turned on, in a folder of its own. On the first pass's top it took 6,341 s.
+# It stays out of make signoff and out of CI.
+DRC_EXTRA_DIR ?= build/drc_extra
+.PHONY: drc-extra-top
+drc-extra-top:
+	@mkdir -p $(DRC_EXTRA_DIR)
+	@sed 's/^extra_rules = false$$/extra_rules = true/' signoff/lpd_top.toml > $(DRC_EXTRA_DIR)/lpd_top.toml
+	@test "$$(diff signoff/lpd_top.toml $(DRC_EXTRA_DIR)/lpd_top.toml | grep -c '^[<>]')" -eq 2 \
+	  || { echo "drc-extra-top: the configuration's extra_rules line was not found"; exit 1; }
+	$(SIGNOFF) run $(DRC_EXTRA_DIR)/lpd_top.toml --only drc --out $(DRC_EXTRA_DIR)/run
