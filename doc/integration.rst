@@ -3,9 +3,11 @@ Integration notes
 
 Canary-LPD reaches the SoC as one hard macro, ``lpd_top``, with its four partitions inside. On the second
 full pass its die is 4,144.80 x 2,071.44 um (8,585,705 um2). The ports and registers are specified in the
-interface note and the function in the plan. Each figure below names the pass that it comes from. The
-clock latencies, port timing and scan chain lengths are those of the first full pass and were not taken
-again on the second.
+interface note and the function in the plan. Each figure below names the pass or build that it comes
+from. The timing between the clock domains, the clock latencies and the scan chain lengths were taken
+again on the third top build, flow of commit 533c289. The port delays are set by the constraints and are
+the same in that build's sign-off. The pin layers and the figures of the Liberty views are those of the
+first full pass and were not taken again.
 
 Pins and port timing
 --------------------
@@ -103,46 +105,54 @@ clock          functional    scan shift   pin    domain
 Both clocks must come from one source and be edge-aligned at the block's pins, with every other ``clk``
 edge an ``axi_aclk`` edge. The block has no synchronizer between them and times every path between the
 domains with the two pins aligned, so any skew between the pins comes straight out of those paths. On the
-first full pass the tightest of them were two hold paths at the fast corner (sign-off timing, its path
-list sorted by launch and capture clock):
+third top build, flow of commit 533c289, the tightest of them were two hold paths at the fast corner. We
+timed them with OpenSTA on sign-off's set-up of each corner in the functional mode, with the paths reported
+from each clock to the other:
 
-- ``axi_aclk`` to ``clk``, +0.058 ns, register file to the window bridge. This is also the top's worst
-  hold path. ``clk`` must therefore not reach its pin more than 0.058 ns after ``axi_aclk``, beyond the
-  0.05 ns hold uncertainty already counted.
-- ``clk`` to ``axi_aclk``, +0.294 ns, in the reset logic of the toggle pairs. ``axi_aclk`` must not reach
-  its pin more than 0.294 ns after ``clk``.
+- ``axi_aclk`` to ``clk``, +0.114 ns, from the register file to the core-domain copy of the settings
+  (``u_regfile/tolerance[11]`` to ``u_control/tolerance[11]``). ``clk`` must therefore not reach its pin
+  more than 0.114 ns after ``axi_aclk``, beyond the 0.05 ns hold uncertainty already counted.
+- ``clk`` to ``axi_aclk``, +0.251 ns, from the window bridge's reply to the AXI read data
+  (``u_bridge/reply_data[29]`` to ``u_regfile/axi_rdata[29]``). ``axi_aclk`` must not reach its pin more
+  than 0.251 ns after ``clk``.
 
-Setup between the domains kept 2.84 ns (``axi_aclk`` to ``clk``) and 2.41 ns (``clk`` to ``axi_aclk``) at
-the slow corner. These paths lie in the top's own logic, so they do not rest on the partition's views.
+At the slow corner the tightest setup paths between the domains kept 2.343 ns from ``axi_aclk`` to
+``clk`` (``u_regfile/request_address[14]`` to ``u_bridge/schedule_data[26]``) and 1.845 ns from ``clk`` to
+``axi_aclk`` (``u_reset/pair_core_live`` of the toggle pairs' reset to ``u_regfile/axi_rresp[1]``). These
+paths lie in the top's own logic, so they do not rest on the partition's views.
 
 Clock latency
 ~~~~~~~~~~~~~
 
 The constraints count every port delay from the mean clock arrival at the top's own registers, with the
 register nearest that mean at each corner as the reference. Partition registers, SRAMs and clock gates
-are not in the mean. The block's clock pins therefore carry this latency:
+are not in the mean. The block's clock pins therefore carry this latency. The table gives the late
+arrival at the reference register with the constraints' derates, which is where every maximum port delay
+counts from:
 
 ======================  ========  ============
 corner                  ``clk``   ``axi_aclk``
 ======================  ========  ============
-slow, 1.08 V, 125 C     3.324 ns  3.116 ns
-typical, 1.20 V, 25 C   2.050 ns  1.921 ns
-fast, 1.32 V, -40 C     1.348 ns  1.270 ns
+slow, 1.08 V, 125 C     4.057 ns  4.081 ns
+typical, 1.20 V, 25 C   2.504 ns  2.496 ns
+fast, 1.32 V, -40 C     1.658 ns  1.648 ns
 ======================  ========  ============
 
-These are the sign-off figures of the first full pass. The SoC must balance its clock tree as if each
-clock pin were a sink with this insertion delay, so that the SoC registers that exchange data with the
-block are clocked together with the block's registers. The port budgets then hold as written.
+These are figures of the third top build, flow of commit 533c289, in the functional mode, measured with
+OpenSTA on sign-off's set-up of each corner. The SoC must balance its clock tree as if each clock pin were
+a sink with this insertion delay, so that the SoC registers that exchange data with the block are clocked
+together with the block's registers. The port budgets then hold as written.
 
 A tree balanced to the pin itself leaves the block's registers one latency late. The block delivers an
 event word within 7.142 - 3.6 = 3.542 ns of its registers' edge, so at the slow corner the word may reach
-the pin 6.87 ns after the pin's edge, which leaves the SoC 0.28 ns of the 3.6 ns that it was given. Each
-input must then also be held about 3.3 ns longer after the pin's edge. The Liberty views count from the
-pin and carry the latency in their arcs. The slow view of the first full pass gives 3.84 ns from ``clk``
-to ``event_valid[0]`` at 1 fF and asks for ``photon_data[0]`` to be held 1.77 ns after the pin's edge,
-so an SoC that times with the views sees the latency without further figures. On the second full pass,
-with the new clock structure, flat timing put the mean of the top's ``clk`` registers at 3.627 ns at the
-slow corner.
+the pin 7.60 ns after the pin's edge. That is 0.46 ns after the next edge, and nothing is left of the
+3.6 ns that the SoC was given. Each input must then also be held about 4.1 ns longer after the pin's edge.
+The Liberty views count from the pin and carry the latency in their arcs. The slow view of the first full
+pass gives 3.84 ns from ``clk`` to ``event_valid[0]`` at 1 fF and asks for ``photon_data[0]`` to be held
+1.77 ns after the pin's edge, so an SoC that times with the views sees the latency without further
+figures. No views were written from the third top build, so these two view figures were not taken again.
+On the third top build, flat clock timing put the mean of the top's ``clk`` registers at 3.863 ns at the
+slow corner. That mean is taken midway between the early and the late arrival and carries no derate.
 
 Resets
 ------
@@ -199,20 +209,21 @@ Scan is full, with eleven chains, each on one clock. In shift both clocks run at
 with ``test_mode`` and ``scan_enable`` high. ``test_mode`` opens every clock gate and bypasses the reset
 synchronizers, and it must stay high for the whole test. In functional operation both ports must be
 low. The chain lengths below are those that the
-project's scan shift simulation traced and measured on the first full pass, where all eleven chains
-shifted with no wrong bit.
+project's scan shift simulation traced and measured on the third top build, flow of commit 533c289, where
+all eleven chains shifted with no wrong bit. Each partition chain ends on one top flop beside its
+``scan_out`` pin, so chains 0 to 7 hold the partition's 1,372 flops and that one.
 
 The chains, by bit of ``scan_in`` and ``scan_out``:
 
 ======  ==================================  ============  ===============
 bits    chain                               clock         flops
 ======  ==================================  ============  ===============
-0 to 7  partitions 0 to 3, two chains each  ``clk``       1,372 each
-8, 9    top, chains 0 and 1                 ``clk``       1,481 and 1,480
+0 to 7  partitions 0 to 3, two chains each  ``clk``       1,373 each
+8, 9    top, chains 0 and 1                 ``clk``       1,477 and 1,476
 10      top register file                   ``axi_aclk``  322
 ======  ==================================  ============  ===============
 
-The longest chain takes 1,481 shift cycles, 59.2 us at 25 MHz. Only the functional and shift modes are
+The longest chain takes 1,477 shift cycles, 59.1 us at 25 MHz. Only the functional and shift modes are
 timed. A capture cycle (``scan_enable`` low, ``test_mode`` high) has no mode of its own and was not
 timed. The SRAMs' BIST ports are tied off and the SRAMs are in no chain, so they are tested through the
 functional path.
@@ -305,19 +316,19 @@ the corner, the partition's once for each of its four instances, as ``make flat-
 Open items
 ----------
 
-These items stand in ``signoff/pending`` with the second full pass's figures. Until they are closed the
-block is not signed off.
+These items stand in ``signoff/pending`` with the figures of the third top build (flow of commit
+533c289). Until they are closed the block is not signed off.
 
-- Top netlist: ``scan_out[0]`` to ``scan_out[7]`` have two drivers in the top's netlist (the net name
-  kept from the RTL joins the partition's output to the port again). The layout database has them apart.
-  The flow is fixed and the top not yet rebuilt with it. The top's scan shift simulation, four-state
-  simulation and flat timing stop on these nets.
-- Reset crossing: the four AXI response registers take ``axi_aresetn`` directly for assertion, which
-  sign-off's reset check reads as a synchronizer's first stage.
-- Flat clock skew at the slow corner: ``clk`` 0.922 ns against 0.6 ns, with the partitions' registers
-  0.35 to 0.46 ns after the top's. Each SRAM leads its read registers by 0.311 to 0.405 ns.
-- Correlation at the top: 79.0 % of endpoints within 5 % of the period at global routing (target 95 %),
-  with no endpoint failing after extraction. The partition reaches 95.4 %.
+- Flat timing at the slow corner: ``scan_in[6]`` reaches the first flop of a partition 3 chain at
+  -0.124 ns in the functional mode, the only failing endpoint of 32,406. It is a half-cycle input path
+  across the die, through a scan multiplexer that the functional mode holds on its data input. The top's
+  timing through the partition's views gives it at least +0.083 ns, since the views' setup arcs carry no
+  derate on the 2.3 ns clock path inside the partition. The fix under trial starts each partition chain
+  on a top flop beside its ``scan_in`` pin.
+- Correlation at the top: 81.8 % of endpoints within 5 % of the period at global routing (target 95 %),
+  with no endpoint failing after extraction. The partition reaches 95.4 %. The kit's wire resistance,
+  which the technology set-up may only tighten, is up to seven times the extraction's on Metal2 and
+  makes the top's long wires read slow before routing.
 
 Platform for the next SG13G2 block
 ----------------------------------
@@ -342,7 +353,7 @@ kit's layer values (CI checks this on a bad table).
   capacitance is fitted only on Metal4 (0.184 against 0.166 fF/um) and Metal5 (0.151 against
   0.089 fF/um). The first full pass was built with the fitted values alone. On the second full pass,
   built on this table, the partition correlated at 95.4 % and the top at 79.0 % (run record
-  ``closure_setup``).
+  ``closure_setup``), and the third top build's top at 81.8 %.
 - Stage margins (``flow/tech/margins.tsv``). The setup slack that every endpoint must show at the end of
   a stage, at the slow corner with the constraints' uncertainty and derates: 0.00 ns after placement,
   0.15 ns after the tree, 0.08 ns after global routing and 0.00 ns after routing. Each was set when the

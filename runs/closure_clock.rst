@@ -91,3 +91,52 @@ estimates read the top's long clock wires slow: the top's register mean fell fro
 to 3.63 ns once extracted, while the partitions' registers came to 3.79 to 4.27 ns. The next
 step is a balance on the extracted database: delay at the top's register root, or less at the partition
 trunk, by the measured difference.
+
+Balance on the extracted wires
+------------------------------
+
+``flow/scripts/clock_balance_top.tcl`` now runs at the start of each of the top's two ECO rounds, on the
+routed database with its extraction for each corner, before any repair. It reads the arrivals that
+sign-off reads (late, slow corner, with the SDC's derates), takes each partition's registers as its clock
+pin's arrival plus the view's minimum and maximum latency from the clock summary, and then:
+
+1. delays the registers of each leaf that arrive more than 0.12 ns before their clock's mean, by one to
+   three buffers of the leaf driver's own cell at the driver's output;
+2. adds clock buffers inside the chain of delay buffers at the root of the top's ``clk`` registers, where
+   both ends of the net stand together, until the top's registers are centred on the partitions'
+   registers;
+3. does the same at the ``axi_aclk`` root until those registers reach the ``clk`` registers' mean.
+
+A new net has no parasitics until the next extraction. Each is a few microns long, except a delayed leaf's
+wire, which its registers then read a few tens of picoseconds early. The second round reads them
+extracted and balances again. Its own log lines on the third top build (flow of commit 533c289)::
+
+    clock balance, before: clk top registers 3.322 to 4.077 ns (mean 3.772), partitions' registers 3.830 to 4.358 ns, flat skew 1.035 ns; axi_aclk registers mean 3.393 ns
+    clock balance: 32 early leaves delayed
+    clock balance: 2 buffers at the clk root, 5 at the axi_aclk root
+    clock balance, after: clk top registers 3.862 to 4.328 ns (mean 4.034), partitions' registers 3.830 to 4.358 ns, flat skew 0.528 ns; axi_aclk registers mean 4.027 ns
+
+and in the second round 38 more leaves and no root buffer, for an estimate of 0.535 ns. Timing after
+the final round: setup +0.083 ns (slow), hold +0.054 ns (fast).
+
+``make flat-clock`` on that build's final layouts (flat netlists of both levels with their own SPEF,
+the kit's Liberty, every loaded driver annotated):
+
+=====================================  ====================  ======================
+item                                   second full pass      third top build
+=====================================  ====================  ======================
+clk insertion delay, max               4.265 ns              4.201 ns
+clk insertion delay, late (derated)    --                    4.411 ns
+clk skew (registers), slow corner      0.922 ns              0.513 ns
+clk skew, fast corner                  0.373 ns              0.265 ns
+axi_aclk skew, slow and fast           0.406 ns, --          0.422 ns, 0.166 ns
+top registers, slow                    3.343 to 3.951 ns     3.739 to 4.127 ns
+partition registers, slow              3.791 to 4.265 ns     3.688 to 4.201 ns
+SRAM lead, all 18 macros               0.311 to 0.405 ns     0.311 to 0.406 ns
+axi_aclk mean less clk mean            -0.614 ns             -0.062 ns
+=====================================  ====================  ======================
+
+Both corners pass: insertion at most 5.1 ns, skew at most 0.6 ns for both clocks, and every SRAM leads
+its read registers by 0.3 to 0.5 ns. The span with the SRAM clock pins included is 0.788 ns at the slow
+corner, as the plan's budget section states for the SRAMs' timed lead. The balance's own estimate of
+the skew (0.535 ns) was within 0.03 ns of the flat figure.
