@@ -29,3 +29,9 @@ sign-off's routing and LVS checks, which read the GDS, did not find. ``lpd_parti
 partition's clock nets on that final layout, and ``lpd_partition_final.png`` and ``lpd_top_final.png`` now
 show the final layouts of this pass (``partition_supply_short_final`` and ``top_second_pass_final``).
 
+
+The rows ``*_release_1_0_*`` are the release build, from a clean clone at commit 533c289 (record
+``release_1_0``). The partition's rows repeat ``partition_supply_short_final`` and the second pass's
+earlier partition figures. The top's layout is the third top build's, with the clock balanced on the
+extracted wires in each ECO round (record ``closure_clock``), and its final row carries that balance.
+The router's DRC count of 2 on ``partition_release_1_0_final`` is the same two shorts at the count macro.

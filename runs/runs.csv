@@ -54,3 +54,13 @@ top_second_pass_cts,lpd_top,cts,-0.385,-0.498,0.096,,not run,463247,27236
 top_second_pass_grt,lpd_top,grt,0.007,0.000,0.099,0,not run,477795,29579
 top_second_pass_route,lpd_top,route,-0.127,-0.127,-0.040,,0,477871,29593
 top_second_pass_final,lpd_top,final,0.067,0.000,0.053,,0,484528,29955
+partition_release_1_0_place,lpd_partition,place,0.711,0.000,-0.183,,not run,341401,22244
+partition_release_1_0_cts,lpd_partition,cts,0.508,0.000,0.096,,not run,363653,23444
+partition_release_1_0_grt,lpd_partition,grt,0.296,0.000,0.100,0,not run,374053,24930
+partition_release_1_0_route,lpd_partition,route,0.350,0.000,-0.023,,6,374091,24937
+partition_release_1_0_final,lpd_partition,final,0.487,0.000,0.050,,2,375216,25019
+top_release_1_0_place,lpd_top,place,0.281,0.000,-0.625,,not run,430100,25415
+top_release_1_0_cts,lpd_top,cts,-0.344,-0.419,0.100,,not run,462411,27187
+top_release_1_0_grt,lpd_top,grt,0.124,0.000,0.101,0,not run,478726,29630
+top_release_1_0_route,lpd_top,route,-0.056,-0.056,-0.026,,0,478753,29635
+top_release_1_0_final,lpd_top,final,0.083,0.000,0.054,,0,485160,29954

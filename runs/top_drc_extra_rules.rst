@@ -23,3 +23,7 @@ The tool's own lines on the third top build::
 
 and its deck item: ``ran 862 KLayout rules``, with no marker. Density was not checked in either run, as
 in sign-off.
+
+The release 1.0 build (record ``release_1_0``) wrote the same top layout: KLayout's layout comparison
+(``LayoutDiff``) found its ``6_final.gds`` identical to the third top build's, and its database and
+netlist are byte for byte the same. The result above therefore stands for the release's top GDS.

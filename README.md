@@ -10,41 +10,53 @@ the hardened partition `lpd_partition`, one a lane.
 
 ![Routed top level](runs/lpd_top_final.png)
 
-The block is **not signed off**. Both levels are built by `make` from synthesis to GDS, and `signoff run`
-has been run on each in full on the second full pass, built with the flow of commit `c781fe8` (records
-`runs/closure_*.rst`); the scan net fix of the next commit is not in it. The partition gives `SIGNOFF PASS` (29 checks, the kit's extra DRC rules
-included). The top gives `SIGNOFF FAIL` (24 passed). Its netlist gives `scan_out[0]` to `scan_out[7]` two
-drivers, and sign-off's reset crossing check reads the AXI response registers, which the reset port
-clears at once, as a synchronizer's first stage. Its LVS and levels checks had run before the partition's
-passing run wrote its report, and both pass when run again on the same files
-(`signoff run --only lvs,levels`). Two rows of the old pending list (slack at `scan_out[6]`, slew) failed
-only because nothing fails under them any more; they are removed. The project's own checks miss the flat clock skew and the top's
-correlation, and the top's scan shift and four-state simulations and flat timing stop on the same
-`scan_out` nets. These misses stand in `signoff/pending` with their figures and causes; the scan net fix
-is committed and not yet rebuilt. The table gives each target against the figure of the second full pass
-unless it names the first (`runs/first_full_pass.rst`).
+Release 1.0
+-----------
+
+Release 1.0 is built from commit `533c289`: one `make signoff` from a clean clone with an empty `build/`,
+whose sign-off steps read the pending list of commit `e3a15ad` (no stage input differs, record
+`runs/release_1_0.rst`). `signoff run` gives **SIGNOFF PASS** on the partition (29 checks, the kit's extra
+DRC rules included) and on the top (30 checks), and `signoff run --release` gives SIGNOFF PASS on both
+levels as well. The kit's extra DRC rules also pass on the top's GDS (862 rules, no marker; record
+`runs/top_drc_extra_rules.rst`).
+
+The release is **not signed off as a whole**. Of the project's own checks, 11 pass and 3 fail, and each
+failure stands in `signoff/pending` with its cause:
+
+- flat timing: one functional-mode path, `scan_in[6]` into a partition 3 chain, at -0.124 ns at the slow
+  corner, which the top's timing through the partition's views reads as met, since the views carry no
+  derate on their checks;
+- the kit's antenna deck on the top's GDS: two gates inside partition 2 on top nets, over the ratio the
+  project tolerates, since the partition's LEF gives no gate area behind its pins;
+- the top's correlation of global routing with extraction, 81.8 % against 95 %, with the kit's wire
+  resistance, which the technology set-up may only tighten.
+
+Fixes for the first two are committed after the release and tried on a copy of its build (record
+`runs/release_1_0.rst`); they are not in Release 1.0. The table gives each target against the figure of
+the release build unless it names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | photons a cycle, sustained | 3.98 at least | 3.9967 | bench `test=workload` |
 | events a cycle, sustained | 1.98 at least | 1.9967 | bench `test=workload` |
 | photon-to-event latency | 12 cycles at most | 11 cycles | bench `test=latency` |
-| setup and hold, partition, extracted | met in every mode and corner | +0.490 ns setup (slow), +0.051 ns hold (fast) | sign-off, second pass |
-| setup and hold, top, through the partition's views | met in every mode and corner | +0.067 ns setup at the summary clock gate (slow), +0.053 ns hold (fast); an estimate, through the views | sign-off, second pass |
-| flat timing across the hierarchy | met | not read: the run stops on 18 drivers without full parasitics, the `scan_out` nets | `make flat-timing` (miss) |
-| insertion delay, flat | 5.1 ns at most | clk 4.265 ns, axi_aclk 3.637 ns (slow) | flat clock, second pass |
-| skew, flat | 0.6 ns at most | clk 0.922 ns, axi_aclk 0.406 ns (slow); 0.373 and 0.142 ns (fast) | flat clock (miss), second pass |
-| SRAM clock lead | 0.3 to 0.5 ns | 0.311 to 0.405 ns, all 18 macros (slow) | flat clock, second pass |
-| IR drop | 1.5 % a level | partition 0.045 %, top 0.237 % | sign-off `ir` |
-| idle power | 15 % of full load at most | 10.18 % (first full pass; not run on the second) | `make power-idle` |
-| utilization | 52 % a partition, within 1 point | 52.25 % | `make util-partition` |
-| partition outline | 3:2 | 999.84 x 1,493.10 um die (1.493), 1,492,861 um2 | `make util-partition` |
-| top outline | 2:1, channels 30 um at most | 4,144.80 x 2,071.44 um die (2.001), 8,585,705 um2; channels 30.00 um | `make util-top` |
-| correlation, global route against extraction | 95 % within 5 % of the period, no new failure | partition 95.4 %, none; top 79.0 %, none | `make correlation-partition`, `correlation-top` (miss) |
-| DRC, LVS | clean | partition clean with the kit's extra rules; top DRC clean (main rules), top LVS clean (run again on its own) | sign-off `drc`, `lvs` |
-| TopMetal2 wide-line spacing | 5 um where over 5 um wide for 50 um | no TopMetal2 line over 5 um wide | `make tm2-spacing` |
+| setup and hold, partition, extracted | met in every mode and corner | +0.490 ns setup (slow), +0.051 ns hold (fast) | sign-off, release |
+| setup and hold, top, through the partition's views | met in every mode and corner | +0.083 ns setup (slow), +0.054 ns hold (fast); an estimate, through the views | sign-off, release |
+| flat timing across the hierarchy | met | setup -0.124 ns at `scan_in[6]` (func, slow), hold +0.051 ns (fast); shift mode met | `make flat-timing` (miss), release |
+| insertion delay, flat | 5.1 ns at most | clk 4.201 ns (4.411 ns derated), axi_aclk 4.190 ns (slow) | `make flat-clock`, release |
+| skew, flat | 0.6 ns at most | clk 0.513 ns, axi_aclk 0.422 ns (slow); 0.265 and 0.166 ns (fast) | `make flat-clock`, release |
+| SRAM clock lead | 0.3 to 0.5 ns | 0.311 to 0.406 ns, all 18 macros (slow) | `make flat-clock`, release |
+| IR drop | 1.5 % a level | partition 0.045 %, top 0.248 % | sign-off `ir`, release |
+| idle power | 15 % of full load at most | 11.40 % | `make power-idle`, release |
+| utilization | 52 % a partition, within 1 point | 52.25 % | `make util-partition`, release |
+| partition outline | 3:2 | 999.84 x 1,493.10 um die (1.493), 1,492,861 um2 | `make util-partition`, release |
+| top outline | 2:1, channels 30 um at most | 4,144.80 x 2,071.44 um die (2.001), 8,585,705 um2; channels 30.00 um | `make util-top`, release |
+| correlation, global route against extraction | 95 % within 5 % of the period, no new failure | partition 95.4 %, none; top 81.8 %, none | `make correlation-partition`, `correlation-top` (miss), release |
+| DRC, LVS | clean | clean at both levels; the kit's extra rules clean on both | sign-off `drc`, `lvs`; `make drc-extra-top` |
+| antennas | the kit's rules | sign-off clean (the partition's inputs not checked at the top); the kit's own deck on the top's GDS finds 2 gates over the tolerated ratio | sign-off `antenna`; `make antenna-strict` (miss) |
+| TopMetal2 wide-line spacing | 5 um where over 5 um wide for 50 um | no TopMetal2 line over 5 um wide | `make tm2-spacing`, release |
 | partition cells (synthesized) | 16,000 | 16,177 at `CANDIDATE_DEPTH` 6 | runs: `synth_candidate_depth` |
-| top's own cells (synthesized) | 12,000 | 16,959 | sign-off `size` |
+| top's own cells (synthesized) | 12,000 | 16,961 | sign-off `size`, release |
 | coverage | 90 % of lines and branches | partition 100 % and 100 %, top 100 % and 99.7 % | sign-off `coverage` |
 
 Timing of the top reads the partition by its Liberty views, as sign-off does; flat timing links both
@@ -81,7 +93,8 @@ the end. `.ci/run` installs what it needs and calls it.
 rebuilds both levels to GDS with their hand-off views (`make handoff`), runs `signoff run` on the partition and then on
 the top, and then the project's own checks: scan shift through every chain, the four-state simulation,
 flat timing and flat clock, utilization, idle power, TopMetal2 spacing, the strict antenna deck and the
-correlation. It takes about three hours at 4 threads and lists every verdict. No own clock-path slew
+correlation. It takes about three and a half hours at 4 threads (the release: 122 minutes of stages and
+81 of checks) and lists every verdict. No own clock-path slew
 check is part of it, since no SDC limits slew on clock paths alone; the top's design-wide 0.75 ns limit
 is held by sign-off's electrical check.
 
