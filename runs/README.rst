@@ -31,7 +31,7 @@ show the final layouts of this pass (``partition_supply_short_final`` and ``top_
 
 
 The rows ``*_release_1_0_*`` are the release build, from a clean clone at commit 533c289 (record
-``release_1_0``). The partition's rows repeat ``partition_supply_short_final`` and the second pass's
-earlier partition figures. The top's layout is the third top build's, with the clock balanced on the
+``release_1_0``). The partition's rows repeat the second pass's (``partition_band_clock_place`` and
+``partition_fanout_split_*``). The top's layout is the third top build's, with the clock balanced on the
 extracted wires in each ECO round (record ``closure_clock``), and its final row carries that balance.
 The router's DRC count of 2 on ``partition_release_1_0_final`` is the same two shorts at the count macro.
