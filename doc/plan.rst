@@ -256,6 +256,13 @@ the rest. The partition pins are placed ahead of the top's registers by the part
 latency, which the partition's view writer records, and the ``axi_aclk`` tree is delayed at its root to
 the mean arrival of the ``clk`` registers.
 
+These estimates use the kit's wire resistance, which reads the top's long clock wires slow, so once
+extracted the top's registers came out about 0.3 ns ahead of the partitions'. Each ECO round therefore
+balances the top's tree again on the extracted wires before any repair: early leaves get buffers at
+their driver, and the top's ``clk`` registers are centred on the partitions' registers by buffers in the
+delay chain at their root, with ``axi_aclk`` following the ``clk`` mean. In the release the flat ``clk``
+skew is 0.513 ns at the slow corner.
+
 Floorplan
 ---------
 
