@@ -188,8 +188,9 @@ column is filled where the outcome is known, and otherwise names the test or run
        trunk and each band gets its own root, so that no clock net goes round a stack
      - flat clock check (``make flat-clock``), the clock net report after global routing and extraction
      - fixed inside the partition: no clock net crosses a stack, registers spread 0.361 ns on the final
-       layout. Flat ``clk`` skew is 0.922 ns on the second full pass, since the partitions arrive 0.35 to
-       0.46 ns after the top's registers (still open, listed)
+       layout. Flat ``clk`` skew was 0.922 ns on the second full pass, since the partitions arrived 0.35
+       to 0.46 ns after the top's registers. With the top's tree balanced again on the extracted wires it
+       is 0.513 ns (slow) and 0.265 ns (fast) in Release 1.0: fixed
    * - 2
      - The early SRAM clock against the skew limit. A macro clocked 0.5 ns early and a 0.6 ns spread of
        flops put 1.1 ns between a macro and a flop that exchange data, so a skew limit read over every
@@ -200,7 +201,7 @@ column is filled where the outcome is known, and otherwise names the test or run
        their own clock arrival (plan, section Skew and the SRAM lead)
      - flat clock check, the flow's clock reports (SRAM lead), sign-off setup and hold at both corners
      - handled. The flat clock check prints the span with the SRAM pins and judges each SRAM's lead;
-       on the second full pass all 18 lead by 0.311 to 0.405 ns
+       in Release 1.0 all 18 lead by 0.311 to 0.406 ns
    * - 3
      - Port delays against a late clock. The constraints count port delays from the top's mean register
        clock arrival, 3.324 ns after the ``clk`` pin at the slow corner. An SoC that balances its tree
@@ -209,7 +210,8 @@ column is filled where the outcome is known, and otherwise names the test or run
      - the integration notes give the latency at both clock pins for each corner, state that the port
        budgets count from the registers' mean arrival, and ask the SoC to balance to that latency
      - integration notes (section Clock latency), sign-off clocks check (port registers near the mean)
-     - stated in the integration notes with the first full pass's latencies, not yet taken again
+     - stated in the integration notes, with the latencies of the third top build, whose layout
+       Release 1.0 repeats (4.057 ns at ``clk`` at the slow corner)
    * - 4
      - A close command into an idle partition. With every root gate closed, a close command that did not
        wake the gate would never be taken, and the block would never drain
@@ -234,8 +236,9 @@ column is filled where the outcome is known, and otherwise names the test or run
      - the response registers are cleared by the port directly (commit "AXI response valids cleared at
        the reset port")
      - a bench assertion: both valids low at every ``axi_aclk`` edge while ``axi_aresetn`` is low
-     - fixed, and the assertion passes in every run. Sign-off's reset crossing check now reads the four
-       response registers as a synchronizer's first stage (still open, listed)
+     - fixed, and the assertion passes in every run. Sign-off's reset crossing check read the four
+       response registers as a synchronizer's first stage; they now have a crossing entry of their own
+       with the reason, and the check passes in Release 1.0
    * - 7a
      - The plan said that the spacing queue holds at most the one shot just pushed. Just after a start it
        can hold two, since the second shot can be pushed before the first shot's token arrives
