@@ -35,3 +35,8 @@ The rows ``*_release_1_0_*`` are the release build, from a clean clone at commit
 ``partition_fanout_split_*``). The top's layout is the third top build's, with the clock balanced on the
 extracted wires in each ECO round (record ``closure_clock``), and its final row carries that balance.
 The router's DRC count of 2 on ``partition_release_1_0_final`` is the same two shorts at the count macro.
+
+``lpd_top_final.png`` now shows the release's top (``top_release_1_0_final``), and ``lpd_top_small.png``
+is the same picture scaled to 1,000 pixels wide for the README (``convert -resize 1000x``). The
+release's partition picture is byte for byte ``lpd_partition_final.png``.
+

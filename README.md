@@ -8,7 +8,7 @@ them out as events, two a cycle, while it counts pairs at the other spacings per
 that the hop sequencer can avoid spacings that other lidars use. The top `lpd_top` holds four copies of
 the hardened partition `lpd_partition`, one a lane.
 
-![Routed top level](runs/lpd_top_final.png)
+![Routed top level, Release 1.0](runs/lpd_top_small.png)
 
 Release 1.0
 -----------
