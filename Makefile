@@ -182,8 +182,10 @@ abstract-partition: $(if $(filter 6_final,$(VIEW_SOURCE)),final-partition,cts-pa
 	@$(STAGE) --name abstract-partition --stamp $(PARTITION_DIR)/stamps/abstract --log $(PARTITION_DIR)/logs/6_abstract.log \
 	  --input $(PARTITION_DIR)/$(VIEW_SOURCE).odb $(if $(filter 6_final,$(VIEW_SOURCE)),$(addprefix --input $(PARTITION_DIR)/6_final,.spef _slow.spef _fast.spef)) \
 	  --input $(PARTITION_SDC) --input flow/scripts/abstract.tcl \
-	  --input flow/scripts/abstract.sh $(addprefix --input ,$(COMMON_TCL)) $(addprefix --output ,$(ABSTRACT_FILES)) \
-	  -- env $(PARTITION_ENV) LPD_TIMING_VIEWS=1 VIEW_SOURCE=$(VIEW_SOURCE) OPENROAD="$(OPENROAD)" sh flow/scripts/abstract.sh
+	  --input flow/scripts/abstract.sh --input flow/scripts/lef_antenna.py --input flow/scripts/lib_check_margins.py $(addprefix --input ,$(COMMON_TCL)) \
+	  $(addprefix --output ,$(ABSTRACT_FILES)) \
+	  -- env $(PARTITION_ENV) LPD_TIMING_VIEWS=1 VIEW_SOURCE=$(VIEW_SOURCE) OPENROAD="$(OPENROAD)" PYTHON_EXE=$(PYTHON_EXE) \
+	  CELL_LEFS="$(KIT_DIR)/lef/sg13g2_stdcell.lef $(call sram_lef,$(PARTITION_MACROS))" sh flow/scripts/abstract.sh
 
 # TOP
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/lpd_top/config.mk WORK_HOME=$(CURDIR)/$(TOP_DIR)/orfs PARTITION_DIR=$(CURDIR)/$(PARTITION_DIR)

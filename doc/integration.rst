@@ -323,8 +323,11 @@ These items stand in ``signoff/pending`` with the figures of the third top build
   -0.124 ns in the functional mode, the only failing endpoint of 32,406. It is a half-cycle input path
   across the die, through a scan multiplexer that the functional mode holds on its data input. The top's
   timing through the partition's views gives it at least +0.083 ns, since the views' setup arcs carry no
-  derate on the 2.3 ns clock path inside the partition. The fix under trial starts each partition chain
-  on a top flop beside its ``scan_in`` pin.
+  derate on the 2.3 ns clock path inside the partition. The flow's views now add that derate to their
+  checks, which shows the path at the top as well (record ``release_1_0``).
+- The kit's antenna deck on the top's GDS: two gates inside partition 2, on top nets, over the tolerated
+  ratio. The partition's LEF now gives the gate area behind each pin, which brought the worst ratio from
+  279 to 222.4 on a trial build, still over the tolerated 220.
 - Correlation at the top: 81.8 % of endpoints within 5 % of the period at global routing (target 95 %),
   with no endpoint failing after extraction. The partition reaches 95.4 %. The kit's wire resistance,
   which the technology set-up may only tighten, is up to seven times the extraction's on Metal2 and

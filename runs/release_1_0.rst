@@ -83,12 +83,26 @@ checks, which read the GDS, found none.
 After the release
 -----------------
 
-Two fixes were tried on a copy of this build and are not in Release 1.0:
+Three changes were tried on a copy of this build, the partition's layout kept and the top rebuilt. None
+is in Release 1.0.
 
-- each partition chain starts on a top flop beside its ``scan_in`` pin, so ``scan_in`` no longer crosses
-  the die in half a cycle;
-- the partition's LEF carries the gate and diffusion area behind each pin.
+- Chain heads: each partition chain started on a top flop beside its ``scan_in`` pin. Flat timing then
+  passed at both corners in both modes (setup +0.232 ns slow, hold +0.040 ns fast), but sign-off's
+  ``equiv`` and ``rtl`` checks failed, since the partitions' ``scan_in`` pins were then driven by
+  functional flops and no longer by the ports, as in the RTL (``8 of 1336 macro inputs differ``). The
+  change was dropped and is not committed.
+- Check margins in the partition's views (committed after the release, ``flow/scripts/abstract.tcl`` and
+  ``lib_check_margins.py``): each input's setup and hold checks take the slack that the SDC's derates
+  cost its worst path inside, up to 0.298 ns at the slow corner. On the rebuilt top the top's own timing
+  read ``scan_in[6]`` at -0.090 ns against -0.124 ns flat, where the release's views read +0.083 ns.
+  Sign-off of that top fails its slack check on this path (-0.093 ns) and its slew check on three pins
+  (0.943 ns at ``g_window[0].u_window/window_spacing[114]`` D against 0.75 ns), which were not
+  diagnosed.
+- Gate and diffusion area on the partition's LEF pins (committed after the release,
+  ``flow/scripts/lef_antenna.py``): the top's router then inserted diodes on more nets, and the worst
+  ratio of the kit's deck fell from 279 to 222.4, still two gates over the tolerated 220 (now in
+  partition 3). The partition's own wire behind each pin is not in the LEF yet.
 
-With the first alone, flat timing passed at both corners in both modes (setup +0.232 ns slow, hold
-+0.040 ns fast) and the flat ``clk`` skew was 0.407 ns at the slow corner. The next release builds both
-from a clean checkout.
+So the ``scan_in`` paths into the east partitions need a change of structure. Moving those ports over
+their partitions, or a false path in the functional mode with a proof that every load of ``scan_in`` is
+a scan input held off by ``scan_enable``, are the candidates; neither was tried.

@@ -40,6 +40,23 @@ write_timing_model -library_name $::env(DESIGN)_$corner $abstract/$::env(DESIGN)
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $abstract/$::env(DESIGN).lef
 
+  # PIN LOADS
+  # The LEF writer leaves out the gate and diffusion area behind each pin, so the top's antenna repair
+  # could not see the partition's gates; two on top nets failed the kit's antenna deck. abstract.sh adds
+  # them to the LEF from this table (flow/scripts/lef_antenna.py).
+  set pin_loads [open $abstract/pin_loads.tsv w]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      puts $pin_loads [join [list [$bterm getName] [$bterm getIoType] [[[$iterm getInst] getMaster] getName] \
+        [[$iterm getMTerm] getName] [[$iterm getMTerm] getIoType]] "\t"]
+    }
+  }
+  close $pin_loads
+
   # CLOCK SUMMARY
   # The view gives only the earliest and latest path behind the clock pin, and the earliest is an SRAM's
   # early clock. The top aligns its own registers with the mean of the registers here.
@@ -60,3 +77,45 @@ if {$corner eq "slow"} {
   puts $summary [format "latency_max_ns %.4f" [tcl::mathfunc::max {*}$latencies]]
   close $summary
 }
+
+# DERATES ON THE CHECKS
+# write_timing_model leaves the SDC's derates out, and the top derates the views' delay arcs but not
+# their checks. An input's setup and hold checks then read optimistic against flat timing, by about
+# 0.12 ns where 2.3 ns of clock path lie behind the pin (scan_in[6] failed flat by 0.124 ns while the top
+# read +0.083 ns). Each input's checks take the slack that the derates cost its worst path here;
+# abstract.sh adds them to the view (flow/scripts/lib_check_margins.py).
+proc worst_slacks {ports} {
+  set slacks [dict create]
+  foreach port $ports {
+    # A path end lives only until the next search, so each slack is read at once
+    set pair {}
+    foreach delay {max min} {
+      set paths [find_timing_paths -from $port -path_delay $delay]
+      lappend pair [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : ""}]
+    }
+    dict set slacks [get_full_name $port] $pair
+  }
+  return $slacks
+}
+
+set inputs [all_inputs -no_clocks]
+set derated [worst_slacks $inputs]
+foreach kind {cell_delay net_delay} {
+  set_timing_derate -early 1.0 -$kind
+  set_timing_derate -late 1.0 -$kind
+}
+set plain [worst_slacks $inputs]
+set margins [open $abstract/$::env(DESIGN)_${corner}_margins.tsv w]
+set largest 0.0
+dict for {port slacks} $derated {
+  set margin {}
+  foreach with $slacks without [dict get $plain $port] {
+    lappend margin [expr {$with eq "" || $without eq "" ? 0.0 : max(0.0, $without - $with)}]
+  }
+  if {[lindex $margin 0] > 0.0 || [lindex $margin 1] > 0.0} {
+    puts $margins [format "%s %.5f %.5f" $port {*}$margin]
+    set largest [expr {max($largest, [lindex $margin 0], [lindex $margin 1])}]
+  }
+}
+close $margins
+puts [format "check margins for the derates, %s corner: largest %.3f ns" $corner $largest]

@@ -31,8 +31,10 @@ failure stands in `signoff/pending` with its cause:
 - the top's correlation of global routing with extraction, 81.8 % against 95 %, with the kit's wire
   resistance, which the technology set-up may only tighten.
 
-Fixes for the first two are committed after the release and tried on a copy of its build (record
-`runs/release_1_0.rst`); they are not in Release 1.0. The table gives each target against the figure of
+After the release, the partition's views take the derates into their checks and its LEF gives the gate
+area behind each pin. Tried on a copy of the release build, the first makes the top's own timing and
+sign-off read the `scan_in[6]` path as failing too, and the second lowers the worst antenna ratio without
+clearing it (record `runs/release_1_0.rst`). Neither is in Release 1.0. The table gives each target against the figure of
 the release build unless it names another run.
 
 | target | specification | measured | run |
