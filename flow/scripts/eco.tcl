@@ -34,6 +34,11 @@ repair_timing -hold -hold_margin $hold_margin
 set_dont_use $delay_cells
 read_sdc $::env(SDC)
 
+# A trial top's last round ended with a 1 mm net on a small buffer at 0.94 ns of slew against 0.75 ns,
+# with none left after the first repair_design. Slew and capacitance are repaired again after both
+# timing repairs.
+repair_design -slew_margin 40 -cap_margin 20
+
 dict for {inst state} $placed {
   if {[lindex $state 2] eq "PLACED" && [lindex $state 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
