@@ -61,8 +61,14 @@ pin (section Clock latency). Every minimum delay is zero. The constraints drive 
      - Metal3
      - ``axi_aclk``
      - input and output 6.4 ns
-   * - ``scan_in[9:0]``, ``scan_out[9:0]``, ``scan_enable``, ``test_mode``
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``, ``scan_in[9:8]``, ``scan_out[9:8]``, ``scan_enable``,
+       ``test_mode``
      - west
+     - Metal3
+     - ``clk``
+     - 3.571 ns (half a period)
+   * - ``scan_in[7:4]``, ``scan_out[7:4]``
+     - east
      - Metal3
      - ``clk``
      - 3.571 ns (half a period)

@@ -144,27 +144,27 @@ Top ports
      - in
      - 11
      - both
-     - west
+     - west, east
      - one bit a chain
    * - ``scan_out``
      - out
      - 11
      - both
-     - west
+     - west, east
      - one bit a chain
 
 Scan chains by bit of ``scan_in`` and ``scan_out``:
 
-=====  =========================  ============
-bits   chain                      clock
-=====  =========================  ============
-0, 1   partition 0, chains 0, 1   ``clk``
-2, 3   partition 1, chains 0, 1   ``clk``
-4, 5   partition 2, chains 0, 1   ``clk``
-6, 7   partition 3, chains 0, 1   ``clk``
-8, 9   top, chains 0, 1           ``clk``
-10     top register file          ``axi_aclk``
-=====  =========================  ============
+=====  =========================  ============  =====
+bits   chain                      clock         edge
+=====  =========================  ============  =====
+0, 1   partition 0, chains 0, 1   ``clk``       west
+2, 3   partition 1, chains 0, 1   ``clk``       west
+4, 5   partition 2, chains 0, 1   ``clk``       east
+6, 7   partition 3, chains 0, 1   ``clk``       east
+8, 9   top, chains 0, 1           ``clk``       west
+10     top register file          ``axi_aclk``  west
+=====  =========================  ============  =====
 
 ``axi_awprot``, ``axi_arprot`` and ``axi_wstrb`` are not used. Every write is a full-word write.
 
@@ -198,6 +198,9 @@ Up to two event words leave each cycle. ``event_valid[1]`` is high only while ``
 When ``event_ready`` is high at an edge, every valid word is taken. When it is low, the words and their
 valid bits hold. Events of one partition leave in the order of the photons that made them. The order
 between partitions is free, and a word of one partition may go in either half.
+
+When no other event is in the block and ``event_ready`` is high, an event is taken at the 11th edge after
+the edge at which its photon was taken, in every lane. The specification allows 12 cycles.
 
 ===========  =========  =============================================================
 bits         field      meaning

@@ -279,7 +279,10 @@ is 2:1, so its height follows from the width of the partition row, and the strip
 left, more than the 430 um that the floorplan script asks for at least. The register file sits at the
 west end beside the AXI pins, the merge in the middle under the event pins, and the hop sequencer with
 both top SRAMs at the east end beside the laser pins. The window broadcast and summary registers sit
-above each partition's north pins.
+above each partition's north pins. The scan pins of partitions 2 and 3 stand on the east edge just above
+the partitions, and the other scan and test pins on the west edge. A scan input is timed at half a period
+in ``func``, and the wire from the west edge to the first flop of a chain in partition 3 took 3.5 ns at
+the slow corner, which missed that budget by 0.124 ns.
 
 Inside a partition, from south to north:
 
@@ -345,6 +348,12 @@ Metal5 straps over the whole area that also cross the SRAMs' Metal4 supply pins,
 which are the partition's supply pins. The top adds TopMetal2 straps across the die, joined to the
 partitions' TopMetal1 by a macro grid. TopMetal2 lines wider than 5 um keep 5 um apart wherever they run
 side by side for over 50 um.
+
+Every input of a partition has an antenna diode just inside its pin, and every SRAM input one in front of
+its pin. The top's wire on a partition input joins the gates inside only through the Metal4 pin, and a
+diode that the top placed outside the pin was joined once only through Metal5, which left a gate inside
+at an antenna ratio of 222.4 in the kit's stricter deck. The top puts a diode beside each of its gates
+that a partition output drives.
 
 The static IR drop limit of 3% per rail is split between the levels, since their drops add: 1.5% of the
 supply inside each partition and 1.5% at the top.

@@ -65,30 +65,30 @@ puts "nets led round a macro stack: $around"
 
 source flow/scripts/sram_diodes.tcl
 
-# DIODES AT THE PINS
-# The top's wire on a pin joins this block's gates, and the kit's stricter antenna deck found two of them
-# over the tolerated ratio where the top's own diode beside the pin was joined only through Metal5. Each
-# input gets a diode just inside its pin here, on the short wire that the block routes itself, and the
-# abstract's LEF gives the top its diffusion area.
-set core [$block getCoreArea]
-set pin_diodes 0
+# DIODES AT THE INPUTS
+# The top's wire on a pin joins this block's gates only through the Metal4 pin, and the kit's stricter
+# antenna deck found two of them over the tolerated ratio where the top's diode outside the pin was joined
+# only through Metal5. Each gate on an input's net gets a diode beside it, and the abstract's LEF gives the
+# top its diffusion area. Diodes at the pins instead crowded the column's head and overflowed global routing.
+set input_diodes 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial]} {
     continue
   }
-  lassign [$bterm getFirstPinLocation] found x y
-  if {!$found} {
-    error "pin [$bterm getName] is not placed"
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    incr input_diodes
+    set diode [odb::dbInst_create $block $diode_master input_diode_$input_diodes]
+    [$diode findITerm A] connect $net
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
   }
-  set y [expr {$y > ([$core yMin] + [$core yMax]) / 2 ? [$core yMax] - round(3.78 * $dbu) : [$core yMin]}]
-  incr pin_diodes
-  set diode [odb::dbInst_create $block $diode_master pin_diode_$pin_diodes]
-  [$diode findITerm A] connect $net
-  $diode setLocation $x $y
-  $diode setPlacementStatus PLACED
 }
-puts "diodes at the pins: $pin_diodes"
+puts "diodes at the inputs' gates: $input_diodes"
 
 global_connect
 detailed_placement
