@@ -236,6 +236,8 @@ module lpd_tb;
   endtask
 
   // EVENT SINK
+  localparam int PIPELINE_LATENCY = 11;     // photon taken to event taken, without contention
+
   typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM} ready_mode_e;
   ready_mode_e event_mode;
   int event_percent;
@@ -243,6 +245,8 @@ module lpd_tb;
   int events_taken;
   int latency_max;
   bit latency_on;
+  bit latency_exact;                        // isolated pairs, each taken exactly PIPELINE_LATENCY cycles after its photon
+  int latency_samples[4];
   bit [1:0] last_event_valid;
   bit [127:0] last_event_data;
   bit last_event_held;
@@ -675,6 +679,12 @@ module lpd_tb;
     if (model.take_event(word, accept_cycle) && latency_on && accept_cycle >= 0) begin
       int latency = cycle - accept_cycle;
       if (latency > latency_max) latency_max = latency;
+      if (latency_exact) begin
+        latency_samples[word[50:49]]++;
+        if (latency != PIPELINE_LATENCY)
+          fail($sformatf("lane %0d: event %016h taken %0d cycles after its photon (cycle %0d), expected %0d",
+                         word[50:49], word, latency, accept_cycle, PIPELINE_LATENCY));
+      end
     end
   endfunction
 
@@ -1220,6 +1230,7 @@ module lpd_tb;
     enable_block();
     wait_cycles(40);
     latency_on = 1;
+    latency_exact = 1;
     for (int i = 0; i < 40; i++) begin
       int lane = i % 4;
       bit [7:0] x = 8'($urandom_range(255));
@@ -1232,6 +1243,9 @@ module lpd_tb;
     end
     wait_events_out();
     latency_on = 0;
+    latency_exact = 0;
+    for (int lane = 0; lane < 4; lane++)
+      if (latency_samples[lane] != 10) fail($sformatf("lane %0d: %0d isolated pairs timed, expected 10", lane, latency_samples[lane]));
 
     // the event is offered while event_ready is low
     for (int i = 0; i < 8; i++) begin
@@ -2612,6 +2626,8 @@ module lpd_tb;
     accepted_photons = 0;
     latency_max = 0;
     latency_on = 0;
+    latency_exact = 0;
+    latency_samples = '{default: 0};
     last_event_held = 0;
     last_b_stalled = 0;
     last_r_stalled = 0;
