@@ -349,12 +349,8 @@ which are the partition's supply pins. The top adds TopMetal2 straps across the 
 partitions' TopMetal1 by a macro grid. TopMetal2 lines wider than 5 um keep 5 um apart wherever they run
 side by side for over 50 um.
 
-Every gate on a partition input's net has an antenna diode beside it, and every SRAM input one in front
-of its pin. The top's wire on a partition input joins the gates inside only through the Metal4 pin, and a
-diode that the top placed outside the pin was joined once only through Metal5, which left a gate inside
-at an antenna ratio of 222.4 in the kit's stricter deck. Diodes just inside the pins crowded the head of
-the column, and global routing overflowed. The top puts a diode beside each of its gates that a partition
-output drives.
+Every SRAM input has an antenna diode in front of its pin. The top puts a diode just outside each
+partition input pin and beside each of its gates that a partition output drives.
 
 The static IR drop limit of 3% per rail is split between the levels, since their drops add: 1.5% of the
 supply inside each partition and 1.5% at the top.

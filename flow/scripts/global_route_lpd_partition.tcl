@@ -64,32 +64,6 @@ foreach net [$block getNets] {
 puts "nets led round a macro stack: $around"
 
 source flow/scripts/sram_diodes.tcl
-
-# DIODES AT THE INPUTS
-# The top's wire on a pin joins this block's gates only through the Metal4 pin, and the kit's stricter
-# antenna deck found two of them over the tolerated ratio where the top's diode outside the pin was joined
-# only through Metal5. Each gate on an input's net gets a diode beside it, and the abstract's LEF gives the
-# top its diffusion area. Diodes at the pins instead crowded the column's head and overflowed global routing.
-set input_diodes 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial]} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
-      continue
-    }
-    lassign [$iterm getAvgXY] found x y
-    incr input_diodes
-    set diode [odb::dbInst_create $block $diode_master input_diode_$input_diodes]
-    [$diode findITerm A] connect $net
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
-  }
-}
-puts "diodes at the inputs' gates: $input_diodes"
-
 global_connect
 detailed_placement
 check_placement -verbose

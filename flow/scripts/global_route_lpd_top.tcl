@@ -1,8 +1,9 @@
-# DIODES AT THE GATES THAT PARTITIONS DRIVE
-# A partition's driver reaches the top's wire only through its Metal4 pin, so a gate on such a net has no
-# diffusion on the lower metal around it. Each of these gates gets a diode beside it. The partition's
-# inputs have their own diodes just inside their pins.
+# DIODES AT THE PARTITION PINS
+# The partition's abstract carries no antenna values, so a top net that crosses its edge can break the
+# antenna rule in the GDS while check_antennas passes. Each partition input gets a diode just outside its
+# pin, and each gate input that a partition output drives gets one beside that gate.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set offset [expr {round(3.0 * $dbu)}]
 set diodes 0
 
 proc place_diode {net x y} {
@@ -18,15 +19,26 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "lpd_partition"} {
     continue
   }
+  set box [$inst getBBox]
+  set middle [expr {([$box yMin] + [$box yMax]) / 2}]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || ![$iterm isOutputSignal]} {
+    if {$net eq "NULL" || [$net isSpecial]} {
       continue
     }
-    foreach sink [$net getITerms] {
-      if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
-        lassign [$sink getAvgXY] found x y
-        place_diode $net $x $y
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      error "partition pin [$inst getName]/[[$iterm getMTerm] getName] has no shape"
+    }
+    if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      set y [expr {$y > $middle ? [$box yMax] + $offset : [$box yMin] - $offset - round(3.78 * $dbu)}]
+      place_diode $net $x $y
+    } elseif {[$iterm isOutputSignal]} {
+      foreach sink [$net getITerms] {
+        if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
+          lassign [$sink getAvgXY] found x y
+          place_diode $net $x $y
+        }
       }
     }
   }
