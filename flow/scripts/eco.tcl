@@ -36,7 +36,9 @@ read_sdc $::env(SDC)
 
 # A trial top's last round ended with a 1 mm net on a small buffer at 0.94 ns of slew against 0.75 ns,
 # with none left after the first repair_design. Slew and capacitance are repaired again after both
-# timing repairs.
+# timing repairs, on placement estimates, since the global routes of the nets that hold repair just
+# split are not built yet (RSZ-0074 on a trial partition).
+estimate_parasitics -placement
 repair_design -slew_margin 40 -cap_margin 20
 
 dict for {inst state} $placed {
