@@ -50,6 +50,23 @@ What stays open
 - ``rtl/lpd_top_sequencer.sv:218`` (cond_then) stays uncovered. We believe it cannot be reached, since a
   shot can only be closed by the next shot's token or by a close command, which is sent only while
   stopping, but no bench assertion shows it, so it has no coverage exclusion.
-- The other survivors were reasoned about and not shown: top 19 (partition 3's clock inverted) only moves
-  lane 3's latency from 11 to 10 cycles, within the specified 12; top 29, 96 and 106 and partition 7, 91
-  and 107 need a state that cannot arise in time or is cleared by the clock that runs during reset.
+- The other survivors were reasoned about and not shown: top 29, 96 and 106 and partition 7, 91 and 107
+  need a state that cannot arise in time or is cleared by the clock that runs during reset.
+
+Exact latency in every lane
+---------------------------
+
+Top mutant 19 inverts the clock at partition 3's root gate, which in a zero-delay simulation moves lane 3's
+latency from 11 to 10 cycles, within the specified 12. The interface note now states that an isolated
+pair's event is taken at the 11th edge after its photon in every lane, and ``latency`` checks exactly that
+for each of the 10 pairs of every lane. On the mutant it fails as it should::
+
+    ERROR cycle 617: lane 3: event 000600be80098188 taken 10 cycles after its photon (cycle 607), expected 11
+
+``signoff run --only design,bench,coverage,mutants`` on both levels with this bench (folders of their own,
+2 threads) gave::
+
+    top:       27 of 30 caught (all), 17 of 20 caught (control); survivors 22, 24, 29, 94, 96, 106
+    partition: 28 of 30 caught (all), 16 of 20 caught (control); survivors 7, 31, 91, 101, 102, 107
+
+Top branches stay at 340 of 341, with the sequencer branch at line 218 uncovered.
