@@ -45,6 +45,19 @@ foreach inst [$block getInsts] {
 }
 puts "diodes at partition pins: $diodes"
 
+# NO METAL5 ABOVE THE PARTITIONS' NORTH PINS
+# The router joined two of these diodes to their pin's Metal4 wire only by a Metal5 jumper, so the kit's
+# stricter antenna deck still counted the gates inside the partition against that Metal4 wire without the
+# diode (ratios up to 251.4). Global routing gets no Metal5 in a band just above each partition, so each
+# diode joins on Metal4 or below.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "lpd_partition"} {
+    set box [$inst getBBox]
+    set_global_routing_region_adjustment [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu) + 30.0}]] -layer Metal5 -adjustment 1.0
+  }
+}
+
 source flow/scripts/sram_diodes.tcl
 global_connect
 detailed_placement
