@@ -36,7 +36,12 @@ The rows ``*_release_1_0_*`` are the release build, from a clean clone at commit
 extracted wires in each ECO round (record ``closure_clock``), and its final row carries that balance.
 The router's DRC count of 2 on ``partition_release_1_0_final`` is the same two shorts at the count macro.
 
-``lpd_top_final.png`` now shows the release's top (``top_release_1_0_final``), and ``lpd_top_small.png``
-is the same picture scaled to 1,000 pixels wide for the README (``convert -resize 1000x``). The
-release's partition picture is byte for byte ``lpd_partition_final.png``.
+The rows ``*_release_1_1_*`` are Release 1.1 (record ``release_1_1``). Its partition is byte for byte the
+one of Release 1.0, so the partition's rows repeat those of ``*_release_1_0_*``. The top has the east
+partitions' scan pins on the east edge, the partition views with the derates on their checks, the ECO's
+second slew repair and no Metal5 in global routing just above the partitions.
+
+``lpd_top_final.png`` now shows the top of Release 1.1 (``top_release_1_1_final``), and
+``lpd_top_small.png`` is the same picture scaled to 1,000 pixels wide for the README (``convert -resize
+1000x``). The partition picture of both releases is byte for byte ``lpd_partition_final.png``.
 

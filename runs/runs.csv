@@ -64,3 +64,13 @@ top_release_1_0_cts,lpd_top,cts,-0.344,-0.419,0.100,,not run,462411,27187
 top_release_1_0_grt,lpd_top,grt,0.124,0.000,0.101,0,not run,478726,29630
 top_release_1_0_route,lpd_top,route,-0.056,-0.056,-0.026,,0,478753,29635
 top_release_1_0_final,lpd_top,final,0.083,0.000,0.054,,0,485160,29954
+partition_release_1_1_place,lpd_partition,place,0.711,0.000,-0.183,,not run,341401,22244
+partition_release_1_1_cts,lpd_partition,cts,0.508,0.000,0.096,,not run,363653,23444
+partition_release_1_1_grt,lpd_partition,grt,0.296,0.000,0.100,0,not run,374053,24930
+partition_release_1_1_route,lpd_partition,route,0.350,0.000,-0.023,,6,374091,24937
+partition_release_1_1_final,lpd_partition,final,0.487,0.000,0.050,,2,375216,25019
+top_release_1_1_place,lpd_top,place,0.818,0.000,-0.629,,not run,428950,25381
+top_release_1_1_cts,lpd_top,cts,0.530,0.000,0.100,,not run,461756,27179
+top_release_1_1_grt,lpd_top,grt,0.165,0.000,0.100,0,not run,478671,29648
+top_release_1_1_route,lpd_top,route,0.239,0.000,-0.104,,0,478748,29662
+top_release_1_1_final,lpd_top,final,0.399,0.000,0.051,,0,483839,29886

@@ -20,16 +20,16 @@ lpd_top,bench_cycles,4761
 lpd_top,bench_events_per_cycle,1.9967
 lpd_top,bench_latency_cycles,11
 lpd_top,bench_photons_per_cycle,3.9967
-lpd_top,cell_area_um2,485160
+lpd_top,cell_area_um2,483839
 lpd_top,core_area_um2,8.49145e+06
 lpd_top,die_area_um2,8.5857e+06
 lpd_top,excepted_endpoints,3422
 lpd_top,exceptions,10
-lpd_top,hold_slack_ns,0.05411
-lpd_top,max_delays_ns,76.8807
+lpd_top,hold_slack_ns,0.051296
+lpd_top,max_delays_ns,76.7727
 lpd_top,period_ns,7.142
-lpd_top,power_mw,143.945
-lpd_top,setup_slack_ns,0.082791
+lpd_top,power_mw,143.626
+lpd_top,setup_slack_ns,0.397129
 lpd_top,synth_cells,18713
 lpd_top,timed_endpoints,17790
-lpd_top,wire_length_um,2.88161e+06
+lpd_top,wire_length_um,2.9165e+06

@@ -8,58 +8,52 @@ them out as events, two a cycle, while it counts pairs at the other spacings per
 that the hop sequencer can avoid spacings that other lidars use. The top `lpd_top` holds four copies of
 the hardened partition `lpd_partition`, one a lane.
 
-![Routed top level, Release 1.0](runs/lpd_top_small.png)
+![Routed top level, Release 1.1](runs/lpd_top_small.png)
 
-Release 1.0
+Release 1.1
 -----------
 
-Release 1.0 is built from commit `533c289`: one `make signoff` from a clean clone with an empty `build/`,
-whose sign-off steps read the pending list of commit `e3a15ad` (no stage input differs, record
-`runs/release_1_0.rst`). `signoff run` gives **SIGNOFF PASS** on the partition (29 checks, the kit's extra
-DRC rules included) and on the top (30 checks), and `signoff run --release` gives SIGNOFF PASS on both
-levels as well. The kit's extra DRC rules also pass on the top's GDS (862 rules, no marker; record
-`runs/top_drc_extra_rules.rst`).
+Release 1.1 is built from commit `4028a11` in a clean clone whose `build/` started empty, at 4 threads. The
+build was resumed on later commits, and each resume reran only the stages whose inputs had changed
+(record `runs/release_1_1.rst`). `signoff run` gives **SIGNOFF PASS** on the partition (29 checks, the
+kit's extra DRC rules included) and on the top (30 checks), and `signoff run --release` gives SIGNOFF
+PASS on both levels as well.
 
-The release is **not signed off as a whole**. Of the project's own checks, 11 pass and 3 fail, and each
-failure stands in `signoff/pending` with its cause:
+Of the project's own checks, 13 pass and 1 fails. The top's correlation of global routing with
+extraction, 89.8 % against 95 %, stands in `signoff/pending` with its cause: the technology set-up may
+only tighten the kit's wire resistance, which is up to seven times the extraction's on Metal2, so the
+top's long wires read slow at global routing. The release is therefore **not signed off as a whole**.
 
-- flat timing: one functional-mode path, `scan_in[6]` into a partition 3 chain, at -0.124 ns at the slow
-  corner, which the top's timing through the partition's views reads as met, since the views carry no
-  derate on their checks;
-- the kit's antenna deck on the top's GDS: two gates inside partition 2 on top nets, over the ratio the
-  project tolerates, since the partition's LEF gives no gate area behind its pins;
-- the top's correlation of global routing with extraction, 81.8 % against 95 %, with the kit's wire
-  resistance, which the technology set-up may only tighten.
-
-After the release, the partition's views take the derates into their checks and its LEF gives the gate
-area behind each pin. Tried on a copy of the release build, the first makes the top's own timing and
-sign-off read the `scan_in[6]` path as failing too, and the second lowers the worst antenna ratio without
-clearing it (record `runs/release_1_0.rst`). Neither is in Release 1.0. The table gives each target against the figure of
-the release build unless it names another run.
+Against Release 1.0, the east partitions' scan pins moved to the east edge, which clears the flat timing
+miss, the partition's views carry the derates on their checks, slew is repaired again after each ECO's
+timing repairs, and the top keeps Metal5 out of the global routes just above the partitions' north
+pins, which clears the strict antenna deck. The table gives each target against the figure of Release
+1.1 unless it names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | photons a cycle, sustained | 3.98 at least | 3.9967 | bench `test=workload` |
 | events a cycle, sustained | 1.98 at least | 1.9967 | bench `test=workload` |
-| photon-to-event latency | 12 cycles at most | 11 cycles | bench `test=latency` |
-| setup and hold, partition, extracted | met in every mode and corner | +0.490 ns setup (slow), +0.051 ns hold (fast) | sign-off, release |
-| setup and hold, top, through the partition's views | met in every mode and corner | +0.083 ns setup (slow), +0.054 ns hold (fast); an estimate, through the views | sign-off, release |
-| flat timing across the hierarchy | met | setup -0.124 ns at `scan_in[6]` (func, slow), hold +0.051 ns (fast); shift mode met | `make flat-timing` (miss), release |
-| insertion delay, flat | 5.1 ns at most | clk 4.201 ns (4.411 ns derated), axi_aclk 4.190 ns (slow) | `make flat-clock`, release |
-| skew, flat | 0.6 ns at most | clk 0.513 ns, axi_aclk 0.422 ns (slow); 0.265 and 0.166 ns (fast) | `make flat-clock`, release |
-| SRAM clock lead | 0.3 to 0.5 ns | 0.311 to 0.406 ns, all 18 macros (slow) | `make flat-clock`, release |
-| IR drop | 1.5 % a level | partition 0.045 %, top 0.248 % | sign-off `ir`, release |
-| idle power | 15 % of full load at most | 11.40 % | `make power-idle`, release |
-| utilization | 52 % a partition, within 1 point | 52.25 % | `make util-partition`, release |
-| partition outline | 3:2 | 999.84 x 1,493.10 um die (1.493), 1,492,861 um2 | `make util-partition`, release |
-| top outline | 2:1, channels 30 um at most | 4,144.80 x 2,071.44 um die (2.001), 8,585,705 um2; channels 30.00 um | `make util-top`, release |
-| correlation, global route against extraction | 95 % within 5 % of the period, no new failure | partition 95.4 %, none; top 81.8 %, none | `make correlation-partition`, `correlation-top` (miss), release |
-| DRC, LVS | clean | clean at both levels; the kit's extra rules clean on both | sign-off `drc`, `lvs`; `make drc-extra-top` |
-| antennas | the kit's rules | sign-off clean (the partition's inputs not checked at the top); the kit's own deck on the top's GDS finds 2 gates over the tolerated ratio | sign-off `antenna`; `make antenna-strict` (miss) |
-| TopMetal2 wide-line spacing | 5 um where over 5 um wide for 50 um | no TopMetal2 line over 5 um wide | `make tm2-spacing`, release |
+| photon-to-event latency | 12 cycles at most | 11 cycles, exactly 11 for isolated pairs in every lane | bench `test=latency` |
+| setup and hold, partition, extracted | met in every mode and corner | +0.490 ns setup (slow), +0.051 ns hold (fast) | sign-off, Release 1.1 |
+| setup and hold, top, through the partition's views | met in every mode and corner | +0.397 ns setup (slow), +0.051 ns hold (fast); an estimate, through the views | sign-off, Release 1.1 |
+| flat timing across the hierarchy | met | setup +0.271 ns (func, slow), hold +0.051 ns (fast); shift mode met | `make flat-timing`, Release 1.1 |
+| insertion delay, flat | 5.1 ns at most | clk 4.209 ns (4.420 ns derated), axi_aclk 4.059 ns (slow) | `make flat-clock`, Release 1.1 |
+| skew, flat | 0.6 ns at most | clk 0.514 ns, axi_aclk 0.302 ns (slow); 0.249 and 0.184 ns (fast) | `make flat-clock`, Release 1.1 |
+| SRAM clock lead | 0.3 to 0.5 ns | 0.311 to 0.462 ns, all 18 macros (slow) | `make flat-clock`, Release 1.1 |
+| IR drop | 1.5 % a level | partition 0.045 %, top 0.260 % | sign-off `ir`, Release 1.1 |
+| idle power | 15 % of full load at most | 11.36 % | `make power-idle`, Release 1.1 |
+| utilization | 52 % a partition, within 1 point | 52.25 % | `make util-partition`, Release 1.1 |
+| partition outline | 3:2 | 999.84 x 1,493.10 um die (1.493), 1,492,861 um2 | `make util-partition`, Release 1.1 |
+| top outline | 2:1, channels 30 um at most | 4,144.80 x 2,071.44 um die (2.001), 8,585,705 um2; channels 30.00 um | `make util-top`, Release 1.1 |
+| correlation, global route against extraction | 95 % within 5 % of the period, no new failure | partition 95.4 %, none; top 89.8 %, none | `make correlation-partition`, `correlation-top` (miss), Release 1.1 |
+| DRC, LVS | clean | clean at both levels; the kit's extra rules clean on the partition | sign-off `drc`, `lvs` |
+| antennas | the kit's rules | sign-off clean; the kit's own deck on the top's GDS: worst metal ratio 200.4, within the tolerated 220 | sign-off `antenna`; `make antenna-strict`, Release 1.1 |
+| TopMetal2 wide-line spacing | 5 um where over 5 um wide for 50 um | no TopMetal2 line over 5 um wide | `make tm2-spacing`, Release 1.1 |
 | partition cells (synthesized) | 16,000 | 16,177 at `CANDIDATE_DEPTH` 6 | runs: `synth_candidate_depth` |
-| top's own cells (synthesized) | 12,000 | 16,961 | sign-off `size`, release |
-| coverage | 90 % of lines and branches | partition 100 % and 100 %, top 100 % and 99.7 % | sign-off `coverage` |
+| top's own cells (synthesized) | 12,000 | 16,961 | sign-off `size`, Release 1.1 |
+| coverage | 90 % of lines and branches | partition 100 % and 100 %, top 100 % and 99.7 % | sign-off `coverage`, Release 1.1 |
+| mutants | 85 % of all, 70 % of control | partition 93.3 % and 80 %, top 90 % and 85 % | sign-off `mutants`, Release 1.1 |
 
 Timing of the top reads the partition by its Liberty views, as sign-off does; flat timing links both
 netlists with their own extraction. Sign-off extracts with the kit's nominal rules and reads the slow
@@ -95,7 +89,7 @@ the end. `.ci/run` installs what it needs and calls it.
 rebuilds both levels to GDS with their hand-off views (`make handoff`), runs `signoff run` on the partition and then on
 the top, and then the project's own checks: scan shift through every chain, the four-state simulation,
 flat timing and flat clock, utilization, idle power, TopMetal2 spacing, the strict antenna deck and the
-correlation. It takes about three and a half hours at 4 threads (the release: 122 minutes of stages and
+correlation. It takes about three and a half hours at 4 threads (Release 1.0: 122 minutes of stages and
 81 of checks) and lists every verdict. No own clock-path slew
 check is part of it, since no SDC limits slew on clock paths alone; the top's design-wide 0.75 ns limit
 is held by sign-off's electrical check.
