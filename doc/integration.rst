@@ -322,22 +322,17 @@ the corner, the partition's once for each of its four instances, as ``make flat-
 Open items
 ----------
 
-These items stand in ``signoff/pending`` with the figures of the third top build (flow of commit
-533c289). Until they are closed the block is not signed off.
+This item stands in ``signoff/pending`` with the figure of Release 1.1 (built from commit 4028a11). Until
+it is closed the block is not signed off.
 
-- Flat timing at the slow corner: ``scan_in[6]`` reaches the first flop of a partition 3 chain at
-  -0.124 ns in the functional mode, the only failing endpoint of 32,406. It is a half-cycle input path
-  across the die, through a scan multiplexer that the functional mode holds on its data input. The top's
-  timing through the partition's views gives it at least +0.083 ns, since the views' setup arcs carry no
-  derate on the 2.3 ns clock path inside the partition. The flow's views now add that derate to their
-  checks, which shows the path at the top as well (record ``release_1_0``).
-- The kit's antenna deck on the top's GDS: two gates inside partition 2, on top nets, over the tolerated
-  ratio. The partition's LEF now gives the gate area behind each pin, which brought the worst ratio from
-  279 to 222.4 on a trial build, still over the tolerated 220.
-- Correlation at the top: 81.8 % of endpoints within 5 % of the period at global routing (target 95 %),
+- Correlation at the top: 89.8 % of endpoints within 5 % of the period at global routing (target 95 %),
   with no endpoint failing after extraction. The partition reaches 95.4 %. The kit's wire resistance,
   which the technology set-up may only tighten, is up to seven times the extraction's on Metal2 and
   makes the top's long wires read slow before routing.
+
+The flat timing miss on ``scan_in[6]`` and the antenna miss inside the partitions of Release 1.0 are
+closed in Release 1.1. The east partitions' scan pins now stand on the east edge, and the top keeps Metal5
+out of its global routes just above the partitions' north pins (record ``release_1_1``).
 
 Platform for the next SG13G2 block
 ----------------------------------

@@ -40,3 +40,8 @@ partition's first flop within half a period. On this run it was repaired at glob
 routing (``u_partition3/scan_in[0]`` +0.515 ns at the slow corner on the routed estimate), but starting
 each chain on a top flop beside its ``scan_in`` pin, as the chain already ends, would make it as robust.
 That is not in the build.
+
+Release 1.0 then missed flat timing on ``scan_in[6]`` by 0.124 ns. Starting the chains on top flops failed
+sign-off's ``equiv`` and ``rtl`` checks, since the partitions' ``scan_in`` pins would no longer be driven
+by the ports as in the RTL. In Release 1.1 the scan pins of partitions 2 and 3 stand on the east edge
+instead, and the worst ``scan_in`` path of flat timing is +0.695 ns (record ``release_1_1``).
