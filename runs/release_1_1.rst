@@ -129,5 +129,5 @@ The router's own DRC report of the partition still lists two shorts of one net t
 count macro's top edge, as in Release 1.0. Sign-off's routing and LVS checks, which read the GDS, found
 none.
 
-The kit's extra DRC rules were not run on this top's GDS (``make drc-extra-top``, about 35 minutes). The
-partition's sign-off runs them.
+``make drc-extra-top`` ran the kit's extra DRC rules on this top's GDS: 862 rules, no marker, 2,052 s
+(record ``top_drc_extra_rules``). The partition's sign-off runs them on the partition.

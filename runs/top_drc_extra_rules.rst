@@ -12,6 +12,7 @@ top GDS                                     flow                rules    markers
 ==========================================  ==================  =======  =======  ========
 first full pass                             first full pass     862      0        6,341 s
 third top build (``6_final.gds``)           commit 533c289      862      0        2,091 s
+Release 1.1 (``6_final.gds``)               commit 4028a11      862      0        2,052 s
 ==========================================  ==================  =======  =======  ========
 
 The tool's own lines on the third top build::
@@ -27,3 +28,9 @@ in sign-off.
 The release 1.0 build (record ``release_1_0``) wrote the same top layout: KLayout's layout comparison
 (``LayoutDiff``) found its ``6_final.gds`` identical to the third top build's, and its database and
 netlist are byte for byte the same. The result above therefore stands for the release's top GDS.
+
+On the top of Release 1.1 (record ``release_1_1``) the run ended with::
+
+    PASS  drc          3 of 3 items passed, 2052 s
+
+and its deck item ``ran 862 KLayout rules``, again with no marker.

@@ -17,7 +17,8 @@ Release 1.1 is built from commit `4028a11` in a clean clone whose `build/` start
 build was resumed on later commits, and each resume reran only the stages whose inputs had changed
 (record `runs/release_1_1.rst`). `signoff run` gives **SIGNOFF PASS** on the partition (29 checks, the
 kit's extra DRC rules included) and on the top (30 checks), and `signoff run --release` gives SIGNOFF
-PASS on both levels as well.
+PASS on both levels as well. The kit's extra DRC rules also pass on the top's GDS (862 rules, no marker;
+record `runs/top_drc_extra_rules.rst`).
 
 Of the project's own checks, 13 pass and 1 fails. The top's correlation of global routing with
 extraction, 89.8 % against 95 %, stands in `signoff/pending` with its cause: the technology set-up may
@@ -47,7 +48,7 @@ pins, which clears the strict antenna deck. The table gives each target against 
 | partition outline | 3:2 | 999.84 x 1,493.10 um die (1.493), 1,492,861 um2 | `make util-partition`, Release 1.1 |
 | top outline | 2:1, channels 30 um at most | 4,144.80 x 2,071.44 um die (2.001), 8,585,705 um2; channels 30.00 um | `make util-top`, Release 1.1 |
 | correlation, global route against extraction | 95 % within 5 % of the period, no new failure | partition 95.4 %, none; top 89.8 %, none | `make correlation-partition`, `correlation-top` (miss), Release 1.1 |
-| DRC, LVS | clean | clean at both levels; the kit's extra rules clean on the partition | sign-off `drc`, `lvs` |
+| DRC, LVS | clean | clean at both levels; the kit's extra rules clean on both | sign-off `drc`, `lvs`; `make drc-extra-top` |
 | antennas | the kit's rules | sign-off clean; the kit's own deck on the top's GDS: worst metal ratio 200.4, within the tolerated 220 | sign-off `antenna`; `make antenna-strict`, Release 1.1 |
 | TopMetal2 wide-line spacing | 5 um where over 5 um wide for 50 um | no TopMetal2 line over 5 um wide | `make tm2-spacing`, Release 1.1 |
 | partition cells (synthesized) | 16,000 | 16,177 at `CANDIDATE_DEPTH` 6 | runs: `synth_candidate_depth` |
