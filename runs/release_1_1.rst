@@ -1,24 +1,27 @@
 Release 1.1
 ===========
 
-Release 1.1 closes the flat timing miss of Release 1.0 and the top's slew miss found after it. It is built
-from commit 4028a11 at 4 threads (``NUM_CORES`` 4) in a clean clone whose ``build/`` started empty at
-commit e41c2b7. The build was resumed three times on later commits, and each time ``make signoff`` reran
-only the stages whose inputs had changed:
+Release 1.1 closes the flat timing and strict antenna misses of Release 1.0 and the top's slew miss
+found after it. It is built from commit 4028a11 at 4 threads (``NUM_CORES`` 4) in a clean clone whose
+``build/`` started empty at commit e41c2b7. The build was resumed three times on later commits, and each
+time ``make signoff`` reran only the stages whose inputs had changed:
 
 - At e41c2b7 the partition's global routing overflowed (516) with a diode just inside each input pin.
-- At 8ff3b3d it overflowed again (575) with the diodes beside the input gates. Both overflows sat in the
-  thin strip above the count macro. The partition diodes were taken out again (24dfd96), so the
-  partition's stages reran from global routing on the flow of Release 1.0.
-- At d8d711c the ECO's second slew repair runs on placement estimates, since on a trial partition it
-  stopped with RSZ-0074. That build ran to its end (``12 passed, 2 failed``, table below).
+- At 2fdcaa2 it overflowed again (575) with the diodes beside the input gates. Both overflows sat in the
+  thin strip above the count macro.
+- At 24dfd96 the partition diodes were taken out again, so the partition's stages reran from global
+  routing on the flow of Release 1.0. While its routing ran, the clone was moved to d8d711c, whose ECO
+  runs the second slew repair on placement estimates, since on a trial partition it had stopped with
+  RSZ-0074. No stage had yet read the changed script. That build ran to its end (``12 passed, 2
+  failed``, table below).
 - At 4028a11 the top's global routing leaves Metal5 out of a band above each partition, and the top reran
   from global routing. The partition's stages did not rerun.
 
 The partition's final database is byte for byte the one of Release 1.0, since none of its stage inputs
-differs from that flow, and both ECO rounds of the new script left it unchanged. Counting each stage once in the build that was kept, the stages took 61 minutes for the partition and
-53 for the top, and the checks of the last ``make signoff`` took 38 minutes. ``signoff run --release``
-ran on each level in folders of its own.
+differs from that flow, and both ECO rounds of the new script left it unchanged. Counting each stage
+once in the build that was kept, the stages took 61 minutes for the partition and 53 for the top, and
+the checks of the last ``make signoff`` took 38 minutes. ``signoff run --release`` ran on each level in
+folders of its own.
 
 Changes
 -------
