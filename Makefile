@@ -58,7 +58,7 @@ tech:
 	@$(STAGE) --name tech --stamp $(TECH_DIR)/stamps/tech --log $(TECH_DIR)/generate.log \
 	  --input flow/tech/generate.py --input flow/tech/margins.tsv --input flow/tech/layer_rc_fit.tsv \
 	  --input $(KIT_DIR)/lef/sg13g2_tech.lef --input $(KIT_DIR)/lef/sg13g2_stdcell.lef \
-	  --input $(STDCELL_SLOW_LIB) --input $(KIT_DIR)/setRC.tcl --input $(KIT_DIR)/config.mk \
+	  --input $(STDCELL_SLOW_LIB) --input $(KIT_DIR)/config.mk \
 	  $(addprefix --output ,$(TECH_FILES)) \
 	  -- $(PYTHON_EXE) flow/tech/generate.py $(TECH_DIR)
 

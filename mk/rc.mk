@@ -13,7 +13,7 @@ rc-fit:
 	  -- env $(PARTITION_ENV) RC_FIT_DIR=$(RC_FIT_DIR) $(OPENROAD) flow/tech/rc_fit.tcl
 	@$(STAGE) --name rc-fit --stamp $(RC_FIT_DIR)/stamps/fit --log $(RC_FIT_DIR)/fit.log \
 	  --input $(RC_FIT_DIR)/net_rc.csv --input flow/tech/rc_fit.py --input flow/tech/generate.py \
-	  --input $(KIT_DIR)/lef/sg13g2_tech.lef --input $(KIT_DIR)/setRC.tcl \
+	  --input $(KIT_DIR)/lef/sg13g2_tech.lef \
 	  --output $(RC_FIT_DIR)/layer_rc_fit.tsv --output $(RC_FIT_DIR)/fit.txt \
 	  -- $(PYTHON_EXE) flow/tech/rc_fit.py $(RC_FIT_DIR)/net_rc.csv $(RC_FIT_DIR)/layer_rc_fit.tsv $(RC_FIT_DIR)/fit.txt
 	cp $(RC_FIT_DIR)/layer_rc_fit.tsv flow/tech/layer_rc_fit.tsv
