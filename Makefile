@@ -230,7 +230,7 @@ place-top: pdn-top
 cts-top: place-top
 	@$(STAGE) --name cts-top --stamp $(TOP_DIR)/stamps/cts --log $(TOP_DIR)/logs/4_cts.log \
 	  --input $(TOP_DIR)/3_place.odb --input $(TOP_SDC) --input flow/scripts/cts_top.tcl --input flow/scripts/cts_far_sinks.tcl --input flow/scripts/clock_procs.tcl \
-	  --input flow/scripts/clock_top_procs.tcl \
+	  --input flow/scripts/clock_top_procs.tcl --input flow/scripts/clock_balance_top.tcl --input flow/scripts/report_clock_top.tcl \
 	  --input flow/scripts/report_stage.tcl $(addprefix --input ,$(COMMON_TCL)) $(addprefix --input ,$(ABSTRACT_FILES)) \
 	  --output $(TOP_DIR)/4_cts.odb \
 	  -- env $(TOP_ENV) $(OPENROAD) flow/scripts/cts_top.tcl

@@ -20,8 +20,16 @@ signoff-run-partition:
 signoff-run-top:
 	$(SIGNOFF) run signoff/lpd_top.toml $(SIGNOFF_RECORD)
 
+# A release builds and checks exactly one commit: the tree must be clean at the start and still at the
+# same commit, clean, after the last check. The commit is written beside the verdicts. Only the figures
+# that signoff run --record appends to runs/signoff.csv may change.
+signoff_commit = { git rev-parse HEAD 2>/dev/null && test -z "$$(git status --porcelain -- . ':!runs/signoff.csv' 2>/dev/null)"; }
+
 signoff:
 	@mkdir -p $(CHECKS_OUT)
+	@$(signoff_commit) > $(CHECKS_OUT)/signoff.commit || \
+	  { echo "FAIL signoff: the checkout is not one clean commit"; git status --short | head; exit 1; }
+	@echo "signoff: building and checking commit $$(cat $(CHECKS_OUT)/signoff.commit)"
 	@$(MAKE) --no-print-directory signoff-build || { echo "FAIL signoff-build"; exit 1; }
 	@passed=0; failed=0; verdicts=""; \
 	for step in $(SIGNOFF_RUN_STEPS) $(SIGNOFF_OWN_STEPS); do \
@@ -37,4 +45,9 @@ signoff:
 	done; \
 	printf "$$verdicts"; \
 	echo "$$passed passed, $$failed failed"; \
+	if ! now=$$($(signoff_commit)) || [ "$$now" != "$$(cat $(CHECKS_OUT)/signoff.commit)" ]; then \
+	    echo "FAIL signoff: the checkout moved or changed during the run (started at $$(cat $(CHECKS_OUT)/signoff.commit))"; \
+	    exit 1; \
+	fi; \
+	echo "signoff: built and checked commit $$(cat $(CHECKS_OUT)/signoff.commit)"; \
 	test $$failed -eq 0

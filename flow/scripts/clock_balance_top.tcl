@@ -1,10 +1,9 @@
-# CLOCK BALANCE ON THE EXTRACTED WIRES (top)
-# The top's tree is balanced at CTS on wires estimated with the kit's resistance, up to seven times the
-# extraction's on Metal2. In the second full pass the top's registers came out 0.33 ns earlier than the
-# estimate once extracted, while the partitions' registers, behind a trunk of strong buffers and their
-# own extracted tree, came out where estimated, and the flat clk skew was 0.922 ns at the slow corner
-# against 0.6 ns. This step reads the arrivals on the routed database's extraction, sourced by the ECO
-# stage before any repair, and
+# CLOCK BALANCE (top)
+# The tree stage sources this on a trial global route, and the ECO stage again on the routed database's
+# extraction before any repair. In the second full pass, with the tree balanced on placement estimates
+# alone, the top's registers came out 0.33 ns earlier than estimated once extracted, while the
+# partitions' registers, behind a trunk of strong buffers and their own extracted tree, came out where
+# estimated, and the flat clk skew was 0.922 ns at the slow corner against 0.6 ns. This step
 #   1. delays the registers of each leaf that arrive more than early_limit before their clock's mean, by
 #      buffers of the leaf driver's own cell at the driver's output (other loads of the leaf stay);
 #   2. moves the top's clk registers to the middle of the partitions' registers, by clock buffers in the
@@ -13,8 +12,8 @@
 #      the two domains are timed with both trees.
 # A partition's registers arrive at its clock pin's arrival plus the view's latency, whose minimum and
 # maximum the view writer records in the clock summary. A new net has no parasitics until the next
-# extraction; each is a few microns long, except a leaf's wire, which its registers then read a few tens of
-# picoseconds early. The ECO's next round reads them extracted and balances again within the tolerances.
+# route or extraction; each is a few microns long, except a leaf's wire, which its registers then read a
+# few tens of picoseconds early. The next round reads them routed and balances again within the tolerances.
 source flow/scripts/clock_procs.tcl
 source flow/scripts/clock_top_procs.tcl
 set wires_after_change {}

@@ -442,6 +442,27 @@ repair_timing -hold -hold_margin $hold_margin
 set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
+
+# BALANCE ON A TRIAL GLOBAL ROUTE
+# The steps above read placement estimates, whose clock wire value is fitted to the partition's short
+# leaf nets and reads the top's long tree nets slow. In Release 1.2 the ECO's balance on the extracted
+# wires then added 2 buffers at the clk root and 5 at the axi_aclk root, and moved the register file's
+# capture 0.3 ns after global routing had been estimated. The same balance runs here on a trial global
+# route with the stage's own layer adjustments, so that global routing and its repairs see the tree as it
+# will stay. It comes after the repairs, since a repair on the global-route estimate after a netlist
+# change stops with EST-0104. The trial route is dropped, as the global-route stage routes again.
+set_global_routing_layer_adjustment Metal2 0.6
+set_global_routing_layer_adjustment Metal3 0.45
+set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal5 0.1
+pin_access
+global_route -congestion_iterations 50
+estimate_parasitics -global_routing
+set result 4_cts
+source flow/scripts/clock_balance_top.tcl
+detailed_placement
+check_placement -verbose
+
 global_connect
 
 # REPORTS
