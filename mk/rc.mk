@@ -8,7 +8,7 @@ RC_FIT_DIR = build/rc_fit
 
 rc-fit:
 	@$(STAGE) --name rc-fit-nets --stamp $(RC_FIT_DIR)/stamps/nets --log $(RC_FIT_DIR)/nets.log \
-	  --input $(PARTITION_DIR)/6_final.odb --input $(PARTITION_DIR)/6_final.spef --input $(PARTITION_SDC) \
+	  --input $(PARTITION_DIR)/6_final.odb --input $(PARTITION_DIR)/6_final_slow.spef --input $(PARTITION_SDC) \
 	  --input flow/tech/rc_fit.tcl $(addprefix --input ,$(COMMON_TCL)) --output $(RC_FIT_DIR)/net_rc.csv \
 	  -- env $(PARTITION_ENV) RC_FIT_DIR=$(RC_FIT_DIR) $(OPENROAD) flow/tech/rc_fit.tcl
 	@$(STAGE) --name rc-fit --stamp $(RC_FIT_DIR)/stamps/fit --log $(RC_FIT_DIR)/fit.log \

@@ -9,17 +9,19 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
 # EXTRACTED PARASITICS
-# The SPEF comes from the final stage's OpenRCX run with the kit's rules. It is read rather than extracted
+# The SPEF comes from the final stage's OpenRCX run with the kit's rules, at the slow corner with its
+# capacitance 12 % up, as sign-off reads it for setup. The stage estimates stand in for that extraction,
+# and the nominal one left every wire's capacitance 12 % low against it. It is read rather than extracted
 # again, because extraction changes the routed wires in memory, and their lengths are read below.
 sta::redirect_string_begin
-set spef_failed [catch {read_spef $build/6_final.spef} spef_error]
+set spef_failed [catch {read_spef $build/6_final_slow.spef} spef_error]
 set spef_messages [sta::redirect_string_end]
 puts -nonewline $spef_messages
 if {$spef_failed} {
   error $spef_error
 }
 if {[regexp -line {^.*STA-16\d\d.*$} $spef_messages line]} {
-  error "6_final.spef does not match 6_final.odb: $line"
+  error "6_final_slow.spef does not match 6_final.odb: $line"
 }
 
 # LAYERS
@@ -89,5 +91,5 @@ if {$unguided > $written / 100} {
   error "6_final.odb keeps no global routing guides for $unguided nets"
 }
 if {$written == 0 || $unannotated > 0} {
-  error "6_final.spef does not cover the routed nets of 6_final.odb"
+  error "6_final_slow.spef does not cover the routed nets of 6_final.odb"
 }
