@@ -1,0 +1,81 @@
+Pin sides of the top
+====================
+
+``make pin-sides-top`` runs ``flow/check/pin_sides.tcl`` on the top's final database and holds every port
+of ``lpd_top`` to the edge and layer that the interface note (section Top ports) and the integration notes
+(sections Pins and port timing, and Supply) give it. The rules stand once in a table at the head of the
+script. A port fails when it is missing from the database, has no pin shape or an unplaced pin, has a
+shape on another layer, outside the die or more than 0.1 um from its edge, or when a supply strap does
+not reach both the west and the east edge. A port that no rule names fails as well.
+
+=============  =============  =========  =====
+rule           edge           layer      ports
+=============  =============  =========  =====
+photon         south          Metal4     104
+event          north          Metal4     131
+core_clock     north          Metal4     2
+laser          east           Metal3     19
+axi            west           Metal3     122
+test           west           Metal3     2
+scan_west      west           Metal3     14
+scan_east      east           Metal3     8
+supply         west to east   TopMetal2  2
+=============  =============  =========  =====
+
+First run
+---------
+
+The first run read ``build/lpd_top/6_final.odb`` as it stands in this checkout (die 4,144.80 x
+2,071.44 um, 404 ports). Eight of the 404 ports failed::
+
+    FAIL  scan_east: 0 of 8 ports on the east edge on Metal3
+          scan_in[4]: on the west edge, planned east (x 0.00 to 0.72, y 1558.94 to 1559.14 um)
+          ...
+          scan_out[7]: on the west edge, planned east (x 0.00 to 0.72, y 1553.90 to 1554.10 um)
+    PASS  supply: 2 of 2 ports from the west to the east edge on TopMetal2
+    PASS  no_rule: ports on no rule: 0
+    pin sides FAIL
+
+Every other rule passed with all of its ports. The database was placed before the scan pins of partitions
+2 and 3 moved to the east edge (record ``release_1_1``). Its placement log (``logs/3_place.log``) has one
+group of pins on the left edge and one on the right edge, the laser pins, and no ``scan pins on the east
+edge`` line, which the current ``flow/scripts/pins_lpd_top.tcl`` prints. In the same build's ``2_pdn.odb`` the nets of ``scan_in[4]``,
+``scan_in[7]`` and ``scan_out[5]`` reach ``u_partition2`` and ``u_partition3`` directly, so the script's
+query finds the east partitions when it places the pins. We did not rebuild the top, and the check has
+not been run on a database placed with the current script, so its verdict there is still open.
+
+Bad case
+--------
+
+``make pin-sides-bad`` writes ``build/pin_sides/pin_sides_bad.odb`` from the final top with
+``tests/cases/pin_sides_bad.tcl``, which moves ``laser_shot`` to the north edge on Metal4, draws
+``photon_valid[0]`` on Metal5 in place, removes the pin of ``event_ready``, removes the port
+``test_mode`` and adds a port ``spare_mode`` on its net. The target passes only when the check fails
+with each of these lines::
+
+    FAIL  laser: 18 of 19 ports on the east edge on Metal3
+          laser_shot: shape on Metal4, planned Metal3 (x 4044.80 to 4045.00, y 2070.72 to 2071.44 um)
+          laser_shot: on the north edge, planned east (x 4044.80 to 4045.00, y 2070.72 to 2071.44 um)
+    FAIL  photon: 103 of 104 ports on the south edge on Metal4
+          photon_valid[0]: shape on Metal5, planned Metal4 (x 875.42 to 875.62, y 0.00 to 0.72 um)
+    FAIL  event: 130 of 131 ports on the north edge on Metal4
+          event_ready: no pin shape
+    FAIL  test: 1 of 2 ports on the west edge on Metal3
+          test_mode: missing from the database
+    FAIL  no_rule: ports on no rule: 1
+          spare_mode
+    pin sides FAIL
+
+A database that cannot be read fails as ``FAIL  run: database ... not found``.
+
+Not checked
+-----------
+
+- The position along an edge: the photon lanes under their partitions, the event, clock and reset pins in
+  the middle of the north edge, and the east scan pins just above the partitions.
+- Pin spacing, tracks, overlaps and pin size, and port directions against the interface note.
+- The number and pitch of the supply straps.
+- The LEF written for the SoC, and the partition's pins, which ``make targets`` checks on the placed
+  partition.
+
+The check needs the final top, so it does not run in CI.
