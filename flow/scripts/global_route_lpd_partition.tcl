@@ -67,3 +67,40 @@ source flow/scripts/sram_diodes.tcl
 global_connect
 detailed_placement
 check_placement -verbose
+
+# METAL5 BESIDE A STRAP ON A MACRO EDGE
+# Where a Metal5 supply strap lies on a macro's north or south edge, a Metal5 wire beside it over the
+# macro can leave only through a via onto the macro's own Metal4 supply pins. On the count macro's north
+# edge the router left such a short in the routed and first ECO databases of Release 1.2. The five
+# tracks next to the strap are blocked over the macro.
+set band [expr {round(2.15 * $dbu)}]
+set touch [expr {round(0.5 * $dbu)}]
+set strap_blocks 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set macro [$inst getBBox]
+  foreach supply {VDD VSS} {
+    foreach swire [[$block findNet $supply] getSWires] {
+      foreach shape [$swire getWires] {
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ne "Metal5"} {
+          continue
+        }
+        set x1 [expr {max([$shape xMin], [$macro xMin])}]
+        set x2 [expr {min([$shape xMax], [$macro xMax])}]
+        if {$x2 <= $x1} {
+          continue
+        }
+        if {abs([$shape yMin] - [$macro yMax]) <= $touch} {
+          odb::dbObstruction_create $block [$tech findLayer Metal5] $x1 [expr {[$macro yMax] - $band}] $x2 [$shape yMin]
+          incr strap_blocks
+        } elseif {abs([$shape yMax] - [$macro yMin]) <= $touch} {
+          odb::dbObstruction_create $block [$tech findLayer Metal5] $x1 [$shape yMax] $x2 [expr {[$macro yMin] + $band}]
+          incr strap_blocks
+        }
+      }
+    }
+  }
+}
+puts "Metal5 blocked beside $strap_blocks straps on macro edges"
