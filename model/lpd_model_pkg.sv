@@ -6,7 +6,8 @@ package lpd_model_pkg;
   localparam int SPACING_QUEUE = 2;
   localparam int CANDIDATES = 6;          // CANDIDATE_DEPTH, as the plan sets it
   localparam int SETTLE = 200;            // cycles with event_ready high after which a word is surely done
-  localparam int CONTROL_SEEN = 5;        // cycles from a disable write taken to the last shot that may still fire
+  localparam int CONTROL_LATENCY = 4;     // edges from a CONTROL write taken to the core acting on it
+  localparam int CONTROL_SEEN = CONTROL_LATENCY + 1;  // to the edge that samples the last shot on laser_shot
   localparam int START_LIMIT = 10;        // cycles from an enable write taken, when drained, to the first shot
   localparam int LATENCY_LIMIT = 12;      // photon taken to event taken, without contention
   localparam bit [15:0] FLAGS_USED = 16'hF0F1;
@@ -168,7 +169,7 @@ package lpd_model_pkg;
   class lpd_model;
 
     string errors[$];
-    int grace = CONTROL_SEEN;               // tolerance for a shot after a disable, widened by runs that do not test it
+    int grace = CONTROL_SEEN;               // tolerance for a shot, or its count, around a reset
 
     // what was compared
     int checked_events;
@@ -208,6 +209,7 @@ package lpd_model_pkg;
     run_e run_state;
     bit core_in_reset;
     int stop_cycle;
+    bit stop_written;                       // stopped by a CONTROL write, which the core sees at a known cycle
     bit due_counted;
     int due_cycle;
     int drain_cycle;
@@ -312,6 +314,7 @@ package lpd_model_pkg;
         run_state = STOPPING;
         stop_cycle = cycle;
       end
+      stop_written = 0;
       if (run_state == DRAINED) load_copy();
     endfunction
 
@@ -341,6 +344,7 @@ package lpd_model_pkg;
       core_in_reset = 1;
       run_state = STOPPING;
       stop_cycle = cycle;
+      stop_written = 0;
       shot_count = 0;
       start_shot = 0;
       fired_since_start = 0;
@@ -355,9 +359,15 @@ package lpd_model_pkg;
       load_copy();
     endfunction
 
+    // After a disable write the core goes on firing and holding shots until it sees the write.
+    function bit core_running(int cycle);
+      if (run_state == RUNNING) return 1;
+      return run_state == STOPPING && stop_written && cycle <= stop_cycle + CONTROL_SEEN;
+    endfunction
+
     // A shot not fired when it came due was held, and counts once.
     function void tick(int cycle);
-      if (run_state != RUNNING || !fired_since_start || due_counted) return;
+      if (!core_running(cycle) || !fired_since_start || due_counted) return;
       if (cycle >= last_fire_cycle + shot_period() && cycle != last_fire_cycle) begin
         due_counted = 1;
         due_cycle = cycle;
@@ -366,10 +376,12 @@ package lpd_model_pkg;
       end
     endfunction
 
-    // A shot coming due while the core learns of a stop may or may not be counted.
+    // A shot coming due while the core learns of a reset may or may not be counted.
     function void note_stop(int cycle);
-      if (run_state != RUNNING || !fired_since_start || due_counted) return;
-      if (last_fire_cycle + shot_period() <= cycle + grace) held_high++;
+      int last = cycle + grace;
+      if (!core_running(cycle) || !fired_since_start || due_counted) return;
+      if (run_state == STOPPING && stop_cycle + CONTROL_SEEN < last) last = stop_cycle + CONTROL_SEEN;
+      if (last_fire_cycle + shot_period() <= last) held_high++;
     endfunction
 
     // REGISTER FILE
@@ -380,9 +392,9 @@ package lpd_model_pkg;
         response = SLVERR;
       end else if (a == CONTROL_ADDR) begin
         if (enable && !data[0] && run_state == RUNNING) begin
-          note_stop(cycle);
           run_state = STOPPING;
           stop_cycle = cycle;
+          stop_written = 1;
         end
         enable = data[0];
       end else if (a == FLAGS_ADDR) begin
@@ -701,14 +713,21 @@ package lpd_model_pkg;
       bit no_slot;
       bit known;
       bit skipped;
+      bit late = 0;
       int n;
 
       if (core_in_reset) begin
         error("laser_shot while the core is in reset");
         return;
       end
-      if (run_state == STOPPING && cycle - stop_cycle <= grace && fired_since_start && enable == 0) begin
-        // fired before the core saw enable fall
+      if (core_running(cycle)) begin
+        // running, or fired before the core saw the disable write
+      end else if (run_state == STOPPING && stop_written && fired_since_start && !enable) begin
+        late = 1;
+        error($sformatf("shot %0d fired late, %0d cycles after the disable write was taken, at most %0d",
+                        shot_count & 255, cycle - stop_cycle, CONTROL_SEEN));
+      end else if (run_state == STOPPING && cycle - stop_cycle <= grace && fired_since_start && enable == 0) begin
+        // fired before the core saw the register-file reset
       end else if (run_state != RUNNING) begin
         if (!enable) error("laser_shot while CONTROL.enable is 0");
         if (run_state == STOPPING) drain(cycle);
@@ -719,8 +738,8 @@ package lpd_model_pkg;
         int gap = cycle - last_fire_cycle;
         if (gap < shot_period()) error($sformatf("shot %0d fired %0d cycles after the previous one, SHOT_PERIOD is %0d",
                                                 shot_count & 255, gap, copy_period));
-        // A shot fired after a stop can have come due after it, and note_stop has allowed for its count.
-        if (gap > shot_period() && !due_counted && run_state != STOPPING)
+        // After a register-file reset note_stop has only allowed for the count of a shot that came due.
+        if (gap > shot_period() && !due_counted && !late && core_running(cycle))
           error($sformatf("shot %0d fired late without being held", shot_count & 255));
       end
       due_counted = 0;

@@ -54,7 +54,8 @@ This list was written for the first bench changes and brought up to date with th
   ``no_apply_at_fire`` as its reason, and the spacing queue assertion is in place (section RTL
   assertions).
 - At other bench seeds the bench had failed on two model faults, now fixed, and two checks of the model
-  got weaker with the fix (section Held events after back-pressure, last paragraphs).
+  got weaker with the fix (section Held events after back-pressure, last paragraphs). The late-shot check
+  fires again (section Late shots after a disable).
 
 Exact latency in every lane
 ---------------------------
@@ -159,3 +160,82 @@ had looked exact, and a shot that fires late after a disable is bounded only by 
 ``HELD_SHOTS``. The late-shot error can then no longer fire at all, since while running every late shot
 has come due in the model. A count write cut off by a register-file reset seeds only the written value
 in the model, not the words that it may pass; no run at seeds 1 to 30 reaches that case.
+
+Late shots after a disable
+--------------------------
+
+The model fix for seed 21 (section above) stopped the late-shot check altogether. The model now follows
+the core's view of ``CONTROL.enable``. The interface note (section Registers) gives 4 cycles for the core
+to see a CONTROL write. The sequencer's last shot is set on ``laser_shot`` at that fourth edge, and the
+bench samples it one edge later, so after a disable write taken at edge w:
+
+- A shot sampled up to edge w + 5 is a normal shot. One that came due by then without firing is marked
+  held, which raises both limits on ``HELD_SHOTS``.
+- A shot sampled after w + 5 with ``CONTROL.enable`` still 0 raises the late-shot error.
+- The error "fired late without being held" stands as before. Since every due shot is marked while the
+  core runs, it can only catch a fault in that marking.
+
+A stop by a register-file reset or a core reset keeps the old tolerance (``grace``, 12 cycles in most
+runs) and raises only the upper limit, since the interface note gives no latency for it.
+
+``make bench-late-shot-bad`` builds a copy of the RTL whose hop sequencer registers its fire condition,
+so that every shot fires one cycle late, and runs ``hop``, ``stops`` and ``backpressure`` at seed 1. It
+passes only when the bench fails with the late-shot error. ``stops`` reports it at the disable that lands
+on the last shot::
+
+    ERROR cycle 6407: shot 23 fired late, 6 cycles after the disable write was taken, at most 5
+
+With the previous model the same copy failed ``stops`` only on what followed (``HELD_SHOTS 0, expected 4
+to 4`` and ``4 expected events never arrived``), and the late shot itself was accepted.
+
+==========================================  ==============================================  ===============================
+case                                        previous model                                  this model
+==========================================  ==============================================  ===============================
+shot due up to 5 edges after the write      upper limit of HELD_SHOTS raised                marked held, both limits raised
+shot sampled 6 to 12 edges after the write  accepted, except in the sweep of ``registers``  late-shot error
+bad copy, ``stops``, seed 1                 HELD_SHOTS and lost events                      late-shot error at cycle 6407
+==========================================  ==============================================  ===============================
+
+On the RTL all twelve runs pass at bench seeds 1 to 30 (360 runs), with ``make bench-seeds
+BENCH_SEEDS="$(seq -s ' ' 1 30)"``, which builds the bench with Verilator at four jobs (section Bench
+seeds in CI). To see that the new window is reached, we built a copy of the model that prints each shot
+and each held mark inside it, in the build folder and not kept. Over the same 360 runs it marked 155 due
+shots as held inside the window (31 of them at edge w + 5) and saw 341 shots fired there (90 at w + 5),
+in ``registers`` and ``stops`` at every seed, ``backpressure`` at 8 seeds and ``resets`` at 5. No
+``HELD_SHOTS`` read of those runs failed its check.
+
+Bench seeds in CI
+-----------------
+
+Sign-off's bench check runs the default seed only. CI now also runs ``make bench-seeds``, which builds the
+bench on the RTL with Verilator from the sources that the design file names, the kit's SRAM models and a
+latch model of the clock gate cell that the recipe writes into the build folder. It runs every run that
+the design file names at each seed of ``BENCH_SEEDS``, four at a time, and fails on any run that fails,
+times out (30 s) or lacks the bench's final ``BENCH PASS``. The build gives uninitialized variables random
+values (``--x-initial unique``) and each run passes its bench seed to ``+verilator+seed`` as well, so the
+power-up values change with the seed.
+
+=====================================  ===========  ======
+where                                  bench seeds  runs
+=====================================  ===========  ======
+sign-off's bench (CI and sign-off)     1, default   12
+CI step ``bench-seeds``                2 to 201     2,400
+this record (section above)            1 to 30      360
+=====================================  ===========  ======
+
+The C++ is compiled at -O0. At -Os the bench's main initial block, one function of about 100,000 lines,
+took over three minutes to compile, and at -O0 the build takes 25 to 30 s while no run takes over 2 s.
+We timed the step on our build machine while other jobs ran (load average 9 to 18). The twelve runs of
+one seed took 4.4 to 4.9 s one after another (seeds 1 to 3), and seeds 2 to 201 took 282 s at four at a
+time, or 1.4 s a seed. With the build the step takes about 310 s, so CI goes from about 430 s to about
+740 s, inside the 15 minutes we allow ourselves against the aim of 20.
+
+``bench-seeds`` was seen to fail three ways, each with exit status 2:
+
+- On the late-shot copy above, at seed 1 (``bench-seeds: 0 passed, 3 failed``).
+- With a run name that does not exist, ``BENCH_RUNS="hop nosuch" BENCH_SEEDS=2`` (``FAIL no BENCH PASS
+  at the end seed 2 nosuch``, after the bench's ``unknown test nosuch``).
+- With ``BENCH_TIMEOUT=0.2`` on ``hop`` (``TIMEOUT after 0.2 s seed 2 hop``).
+
+Not run here: ``make ci`` as a whole, since it rebuilds flow stages, and sign-off's own bench with the new
+model. Seed 1 ran only in our build. ``bench-late-shot-bad`` is not a CI step.
