@@ -6,7 +6,7 @@ CORRELATION_DIR ?= build/correlation
 CORRELATION_TECH ?= $(TECH_DIR)
 CORRELATION_CASE = tests/cases/correlation_bad
 
-.PHONY: correlation-partition correlation-top correlation-bad
+.PHONY: correlation-partition correlation-top correlation-bad clock-shift-top
 
 # $(1) target suffix, $(2) design, $(3) build folder, $(4) stage settings, $(5) SDC, $(6) further inputs
 define correlation_stages
@@ -42,3 +42,13 @@ correlation-bad:
 	cat $(CORRELATION_DIR)/correlation_bad.log
 	grep -q "^PASS  correlation_within" $(CORRELATION_DIR)/correlation_bad.log
 	grep -q "^FAIL  correlation_new_failures: 1 of " $(CORRELATION_DIR)/correlation_bad.log
+
+# Clock arrival of the top's register groups at global routing and after extraction, which shows how far
+# the clock moved after the estimate (the ECO's balance and the routed wires)
+clock-shift-top:
+	@mkdir -p $(CORRELATION_DIR)/lpd_top
+	@for stage in grt final; do \
+	  env $(TOP_ENV) TECH=$(CORRELATION_TECH) SHIFT_STAGE=$$stage $(OPENROAD) flow/check/clock_shift.tcl \
+	    > $(CORRELATION_DIR)/lpd_top/clock_shift_$$stage.log 2>&1 || { tail $(CORRELATION_DIR)/lpd_top/clock_shift_$$stage.log; exit 1; }; \
+	done
+	@grep -h "registers:\|pins:" $(CORRELATION_DIR)/lpd_top/clock_shift_grt.log $(CORRELATION_DIR)/lpd_top/clock_shift_final.log

@@ -25,7 +25,8 @@ The rows ``partition_band_clock_*``, ``partition_fanout_split_*``, ``partition_s
 ``top_channel_rows_*`` and ``top_second_pass_*`` are the second full pass (records ``closure_clock``,
 ``closure_slew``, ``closure_setup``, ``closure_scan_out`` and ``closure_tests``). Its DRC column for
 ``partition_supply_short_final`` is the router's own count, two shorts at the count macro's edge that
-sign-off's routing and LVS checks, which read the GDS, did not find. ``lpd_partition_clock.png`` shows the
+sign-off's checks did not find. Record ``closure_drc_shorts`` shows that they are real in the routed
+database, removed by the final ECO round and stale in its report. ``lpd_partition_clock.png`` shows the
 partition's clock nets on that final layout, and ``lpd_partition_final.png`` and ``lpd_top_final.png`` now
 show the final layouts of this pass (``partition_supply_short_final`` and ``top_second_pass_final``).
 

@@ -109,20 +109,22 @@ Diagnosis
   final round's 20 um blockage at the final markers. Both runs ended with no violation and an empty
   report, and the net touched nothing.
 
-Proposed fix
-------------
+Fix
+---
 
-Neither change was tried.
+We took the second change, at the cause. Before global routing, ``global_route_lpd_partition.tcl`` now
+blocks Metal5 over a macro in the five tracks beside a supply strap that lies on the macro's north or
+south edge (within 0.5 um). In this floorplan that is one obstruction, 16.08 to 710.51 um by 1461.6 to
+1463.75 um over the count macro. The first trial with it, at 8 threads on the corrected layer RC, gave::
 
-- Judge supply shorts on the written database's geometry, not on the router's marker list. The repair
-  loop in ``flow/scripts/eco.tcl`` would then compare each signal net's wires and vias with the supply
-  special wires and the supply pins of cells and SRAMs on the same layer. Our query of this kind, run on
-  ``net8981`` alone, finds the two shapes above in 5_route.odb and 6_1_eco.odb and nothing in
-  6_final.odb.
-- Remove the dead end from the routers. A Metal5 routing obstruction over the count macro, from x 7.68 to
-  710.51 um between the gcell row boundary at 1461.6 um and the strap at 1463.75 um, costs five Metal5
-  tracks. It keeps both routers out of the strip below the strap. Moving the straps, or the macro, so
-  that no strap lies flush with an SRAM edge would also remove it.
+    Metal5 blocked beside 1 straps on macro edges
+    5_route_drc.rpt: no violation
+    ECO: supply shorts left 0
+
+That trial's partition kept 0.386 ns of setup slack after the final stage. No build without the
+obstruction was made on the same table, so its cost in timing was not measured on its own. The release
+record has the figures of the release build. The first change, judging shorts on the database's geometry, was not made, so the repair
+loop still reads the router's report.
 
 Not checked
 -----------

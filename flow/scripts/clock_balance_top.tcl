@@ -57,26 +57,42 @@ proc report_balance {when} {
   return $skew
 }
 
-# The net inside a root's chain of delay buffers: the output of the first buffer behind the clock port
-# that drives one clock buffer beside it. Buffers added there move all registers behind the root alike.
+# The net inside a root's chain of delay buffers: walking from the clock port through buffers that each
+# drive one clock buffer, the first net whose two ends stand within 20 um, else the first such net.
+# Buffers added there move all registers behind the root alike. Legalization can push a chain's buffers
+# apart once earlier rounds have added to it, which stopped a trial's second ECO round at axi_aclk.
 proc root_chain_net {port skip} {
+  set first ""
   foreach iterm [[[$::block findBTerm $port] getNet] getITerms] {
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getIoType] ne "INPUT" || [string match $skip [$inst getName]]} {
       continue
     }
-    set net [[$inst findITerm X] getNet]
-    set loads [lsearch -all -inline -not -exact [lmap load [$net getITerms] {
-      expr {[[$load getMTerm] getIoType] eq "INPUT" ? $load : ""}
-    }] ""]
-    if {[llength $loads] != 1 || [[[[lindex $loads 0] getInst] getMaster] getName] ni $::tree_buffers} {
-      continue
+    for {set depth 0} {$depth < 40} {incr depth} {
+      if {[[$inst getMaster] getName] ni $::tree_buffers} {
+        break
+      }
+      set net [[$inst findITerm X] getNet]
+      set loads [lsearch -all -inline -not -exact [lmap load [$net getITerms] {
+        expr {[[$load getMTerm] getIoType] eq "INPUT" ? $load : ""}
+      }] ""]
+      if {[llength $loads] != 1 || [[[[lindex $loads 0] getInst] getMaster] getName] ni $::tree_buffers} {
+        break
+      }
+      set next [[lindex $loads 0] getInst]
+      lassign [$inst getLocation] x0 y0
+      lassign [$next getLocation] x1 y1
+      if {abs($x1 - $x0) + abs($y1 - $y0) <= 20 * $::dbu} {
+        return $net
+      }
+      if {$first eq ""} {
+        set first $net
+      }
+      set inst $next
     }
-    lassign [$inst getLocation] x0 y0
-    lassign [[[lindex $loads 0] getInst] getLocation] x1 y1
-    if {abs($x1 - $x0) + abs($y1 - $y0) <= 20 * $::dbu} {
-      return $net
-    }
+  }
+  if {$first ne ""} {
+    return $first
   }
   error "clock balance: no chain of delay buffers at the root of $port"
 }
