@@ -256,12 +256,12 @@ the rest. The partition pins are placed ahead of the top's registers by the part
 latency, which the partition's view writer records, and the ``axi_aclk`` tree is delayed at its root to
 the mean arrival of the ``clk`` registers.
 
-These estimates use the kit's wire resistance, which reads the top's long clock wires slow, so once
-extracted the top's registers came out about 0.3 ns ahead of the partitions'. Each ECO round therefore
-balances the top's tree again on the extracted wires before any repair: early leaves get buffers at
-their driver, and the top's ``clk`` registers are centred on the partitions' registers by buffers in the
-delay chain at their root, with ``axi_aclk`` following the ``clk`` mean. In the release the flat ``clk``
-skew is 0.513 ns at the slow corner.
+These steps read placement estimates, whose clock wire value is fitted to the partition's short leaf
+nets and reads the top's long tree nets slow. The tree stage therefore ends by balancing the top's tree
+again on a trial global route, and each ECO round balances it once more on the extracted wires before
+any repair. In both, early leaves get buffers at their driver, and the top's ``clk`` registers are
+centred on the partitions' registers by buffers in the delay chain at their root, with ``axi_aclk``
+following the ``clk`` mean. The release record gives the flat ``clk`` skew at the slow corner.
 
 Floorplan
 ---------

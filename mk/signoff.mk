@@ -7,7 +7,7 @@ SIGNOFF_RECORD ?= --record
 SIGNOFF_BUILD_STEPS = handoff
 SIGNOFF_RUN_STEPS = signoff-run-partition signoff-run-top
 SIGNOFF_OWN_STEPS = scan-sim-partition scan-sim-top xprop-top flat-timing flat-clock util-partition util-top \
-	power-idle tm2-spacing antenna-strict correlation-partition correlation-top pin-sides-top integration-figures
+	power-idle tm2-spacing antenna-strict correlation-partition correlation-top clock-shift-top pin-sides-top integration-figures
 
 .PHONY: signoff signoff-build signoff-run-partition signoff-run-top
 

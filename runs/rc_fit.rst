@@ -4,11 +4,54 @@ Layer RC fit and correlation
 The technology set-up takes its per-layer resistance and capacitance from a fit to the OpenRCX
 extraction of the routed partition. ``make rc-fit`` makes the fit and rewrites
 ``flow/tech/layer_rc_fit.tsv``, which ``make tech`` turns into ``layer_rc.tcl``. ``make
-correlation-partition`` then compares the setup slack of every endpoint at global routing with the slack
-after extraction. Both read the partition's current final views and build nothing.
+correlation-partition`` and ``make correlation-top`` then compare the setup slack of every endpoint at
+global routing with the slack after extraction. Both read the current final views and build nothing.
 
-Decision
---------
+Rule
+----
+
+Each value is the fit to this block's extraction and is never below the kit's own figure, which is the
+tech LEF's value at minimum width: 0.103 ohm/sq at 0.20 um on Metal2 to Metal5, so 0.515 ohm/um, the
+LEF's area and edge capacitance at that width, and 20 ohm a via on Via1 to Via4. Up to Release 1.2 the
+floor was the larger of the LEF's value and the flow platform's ``setRC.tcl``. That file is a
+correlation result of five other designs, not a figure of the kit, and it set Metal2 at 2.535 ohm/um
+against the 0.44 ohm/um that this block's extraction reads. It is no longer read.
+``flow/tech/generate.py`` stops on a table with any value below the LEF's figure (``make tech-rc-bad``,
+which CI runs on a table with Metal2 at its fitted 0.351 ohm/um)::
+
+    generate.py: layer_rc_below_kit.tsv loosens the kit's RC on Metal2 (3.50743e-04, 1.34812e-04 below the kit's 5.15000e-04, 9.30200e-05)
+
+The fit now reads the slow corner's extraction (``6_final_slow.spef``, capacitance 12 % up), the one
+that sign-off times setup on and that the correlation compares with. A first trial with the table fitted
+to the nominal extraction left every wire 12 % light against it. On that trial's partition the ECO,
+which repairs on the slow extraction, found 32 slew violations that global routing had not seen and
+buffered the reset net of the shot-valid array, so 271 of its endpoints moved by 0.45 ns after the
+estimate and the correlation was 92.5 %. The resistance is the same in both extractions.
+
+The table in use, fitted on the partition of Release 1.2 (``build/rc_fit/fit.txt``)::
+
+    layer        length      kit R      fit R     kept R      kit C      fit C     kept C
+                  share     ohm/um     ohm/um     ohm/um      fF/um      fF/um      fF/um
+    Metal1         0.0%     0.8438        kit     0.8438     0.0688        kit     0.0688
+    Metal2        31.5%     0.5150     0.3507     0.5150     0.0930     0.1348     0.1348
+    Metal3        29.3%     0.5150     0.4342     0.5150     0.0920     0.1631     0.1631
+    Metal4        27.7%     0.5150     0.4269     0.5150     0.0918     0.2095     0.2095
+    Metal5        11.5%     0.5150     0.4334     0.5150     0.0888     0.1859     0.1859
+    TopMetal1      0.0%     0.0128        kit     0.0128     0.1108        kit     0.1108
+    TopMetal2      0.0%     0.0073        kit     0.0073     0.0901        kit     0.0901
+
+    signal fit 1.4707 ohm/um, 0.1804 fF/um (kit 0.5150 ohm/um, 0.0914 fF/um)
+    clock  fit 2.2027 ohm/um, 0.1453 fF/um (kit 0.5150 ohm/um, 0.0914 fF/um)
+
+Resistance is the kit's on every layer, since the fit lies below it (0.35 to 0.43 ohm/um against the
+guides' lengths). Capacitance is the fit on Metal2 to Metal5. The wire values of ``set_wire_rc``, used
+for placement estimates, are the fit, whose resistance includes the vias. The method below is unchanged.
+The correlation that counts is that of the rebuild with this table, in the release record. The
+sections below were written under the earlier floor, where "kit" means the larger of the tech LEF's
+and the platform's value, and fitted the nominal extraction.
+
+Fit against guide lengths
+-------------------------
 
 The layer values are fitted against the global router's lengths on each layer, not the routed lengths.
 The estimate at global routing multiplies the layer RC by the guides' lengths, and on Metal2 the guides
