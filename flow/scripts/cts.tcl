@@ -265,7 +265,15 @@ proc sram_chain {tree_net sram_net stages name cell location} {
   return $chain
 }
 
-foreach inst [lsort -unique [lmap pair $sram_clocks {[lindex $pair 0] getInst}]] {
+# SRAMs in order of name: object handles carry memory addresses, and sorting by them changed the order,
+# and the tree, from one run to the next.
+set by_name {}
+foreach pair $sram_clocks {
+  set inst [[lindex $pair 0] getInst]
+  dict set by_name [$inst getName] $inst
+}
+foreach sram_name [lsort [dict keys $by_name]] {
+  set inst [dict get $by_name $sram_name]
   set pins {}
   set sta_pins {}
   foreach pair $sram_clocks {

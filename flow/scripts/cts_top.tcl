@@ -398,7 +398,12 @@ foreach pair $sram_pins {
   # Where even the SRAM's own gate is too late for the window, the read registers move later instead:
   # each leaf that drives only read registers gets one clock buffer more.
   if {[mean_arrival $read_registers] - $sram_clock < 0.3} {
-    foreach net [lsort -unique [lmap iterm $read_registers {$iterm getNet}]] {
+    # Nets in order of name, not of their handles, whose memory addresses change from run to run
+    set leaf_nets {}
+    foreach iterm $read_registers {
+      dict set leaf_nets [[$iterm getNet] getName] [$iterm getNet]
+    }
+    foreach net [lmap name [lsort [dict keys $leaf_nets]] {dict get $leaf_nets $name}] {
       set loads [lindex [tree_below $net] 1]
       if {[llength [lsearch -all -inline -not -exact [lmap iterm $loads {expr {$iterm in $read_registers}}] 1]] == 0} {
         chain $net $loads 1 "[string map {/ _ \\ {} [ _ ] _} [$net getName]]_late" [[[lindex $loads 0] getInst] getLocation]
