@@ -280,3 +280,78 @@ column is filled where the outcome is known, and otherwise names the test or run
      - flat timing at the fast corner (``make flat-timing``)
      - first full pass: the worst boundary path kept +0.122 ns. Flat timing of the second pass stopped on
        its annotation check (listed), so it was not read again
+
+Review of Release 1.2
+---------------------
+
+A reading of Release 1.2, its records and its reports found the cases below. Cases 1 to 3 concern the
+design and its flow, cases 4 to 8 the checks and the records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 24 20 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - outcome
+   * - 1
+     - The layer RC table's floor was the larger of the tech LEF's value and the flow platform's
+       correlated set, which is no figure of the kit. Metal2 then read 2.535 ohm/um against 0.44 ohm/um
+       extracted, and the top's long wires read up to 0.4 ns slow at global routing
+     - serious
+     - each value is the fit to this block's extraction at the slow corner, never below the tech LEF's
+       figure at minimum width; the set-up refuses a table below the LEF
+     - ``make tech-rc-bad`` in CI; ``make correlation-partition``, ``correlation-top``
+     - trial build: partition 98.7 %, top 99.8 %, no new failure (record ``closure_correlation_top``);
+       the release record gives the figures that count
+   * - 2
+     - The top's tree was balanced on placement estimates, and the ECO's balance on the extracted wires
+       moved the register file's capture by 0.3 ns after global routing had been estimated
+     - minor
+     - the tree stage ends with the same balance on a trial global route
+     - ``make clock-shift-top``; the ECO log's buffer counts at each root
+     - trial build: the capture moves by +0.03 ns, and the ECO adds 1 and 2 buffers at the roots, against
+       2 and 5
+   * - 3
+     - A Metal5 supply strap lies on the count macro's north edge, so a Metal5 wire beside it over the
+       macro can only drop onto the macro's own VSS pins. The router did so in the routed and first ECO
+       databases, and its final report kept two stale markers
+     - minor
+     - Metal5 is blocked over a macro in the five tracks beside a strap on its edge, before global routing
+     - the partition's routed and final DRC reports; sign-off ``routing``, ``lvs``
+     - trial build: no violation in any of the partition's router reports (record ``closure_drc_shorts``)
+   * - 4
+     - The late-shot check of the reference model could no longer fire after a model fix
+     - minor
+     - the model follows the core's view of ``CONTROL.enable`` with the interface note's latency
+     - ``make bench-late-shot-bad`` on a sequencer that fires one cycle late
+     - the ``stops`` run fails on the bad copy with the late-shot error and passes on the RTL
+   * - 5
+     - No own check held the final top's ports to their edges
+     - minor
+     - ``make pin-sides-top`` in ``make signoff``, from the interface note's port table
+     - ``make pin-sides-bad`` on a copy with five pin faults
+     - passes on Release 1.2's top and fails on the bad copy (record ``closure_pins``)
+   * - 6
+     - CI ran the bench at its default seed alone, while two model faults showed only at other seeds
+     - minor
+     - ``make bench-seeds`` in CI, every run at seeds 2 to 201
+     - CI
+     - 2,400 runs pass (record ``closure_tests``)
+   * - 7
+     - The integration notes took their figures from several older builds
+     - minor
+     - ``make integration-figures`` reads every figure from one build, and the notes are taken from the
+       release build
+     - ``make signoff`` runs it last
+     - the notes name the build of Release 1.3
+   * - 8
+     - Release 1.2's clone was moved between commits while its stages ran
+     - minor
+     - ``make signoff`` refuses a checkout that is not one clean commit and checks at the end that it has
+       not moved
+     - shown failing on a run whose step changed a file
+     - Release 1.3 names the one commit it built and checked

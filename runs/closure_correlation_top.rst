@@ -1,10 +1,12 @@
 Closure: top correlation
 ========================
 
-The top's correlation of global routing with extraction is 89.8 % of 8,894 endpoints within 0.357 ns in
-Release 1.1, against 95 %, with no endpoint that met its margin failing after extraction. The partition
-reaches 95.4 %. We made three more attempts at the top on the build of Release 1.1. None came closer,
-so the item stays in ``signoff/pending`` with the figure of Release 1.1.
+The top's correlation of global routing with extraction was 89.8 % of 8,894 endpoints within 0.357 ns in
+Releases 1.1 and 1.2, against 95 %, with no endpoint that met its margin failing after extraction. The
+partition reached 95.4 %. Three attempts at the top on the build of Release 1.1 came no closer. The
+fourth, which took the kit's own wire resistance in place of the platform's and balanced the top's tree
+on a trial global route, reached 99.8 % on a trial build and closed the item (section Fourth attempt,
+and the release record for the figures that count).
 
 Diagnosis
 ---------
@@ -80,8 +82,8 @@ The runs are ``top_correlation_b_*`` and ``top_correlation_c_*`` in ``runs.csv``
 more setup slack at the final stage. They were not taken, since the flow changes were made for the
 correlation and missed it. Their flat clock, sign-off and DRC checks were not run.
 
-What limits it
---------------
+What limited it
+---------------
 
 The requirements ask for the technology set-up to only remove or tighten, so no layer may take less
 resistance than the kit gives it. On the top's long wires that leaves the estimate up to 0.4 ns slow on
@@ -92,3 +94,66 @@ first full pass and is no longer allowed (record ``rc_fit``).
 Not done: routing the top's long nets on TopMetal1, whose kit and extracted resistance agree. TopMetal1
 carries the top's power straps over the strip and is the partitions' supply over the partitions, so it
 would need a new grid.
+
+Fourth attempt
+--------------
+
+The floor of the layer RC table was the larger of the tech LEF's figure and the flow platform's
+``setRC.tcl``, which is a correlation result of other designs and no figure of the kit. With the LEF's
+own figure as the floor (record ``rc_fit``), Metal2 to Metal5 take 0.515 ohm/um, against 2.535 to
+0.631 ohm/um before and 0.35 to 0.43 ohm/um fitted. That removes the first cause. For the second, the
+tree stage now ends with the ECO's clock balance on a trial global route (``cts_top.tcl``), so the tree
+that global routing estimates is already balanced on routed wires. The balance runs after the tree
+stage's repairs, because a repair on the global-route estimate after a netlist change stops with
+EST-0104.
+
+Two trial builds were made, each at 8 threads from an empty ``build/``:
+
+- With the table fitted to the nominal extraction, the partition fell to 92.5 %. Its ECO, which repairs
+  on the slow extraction with capacitance 12 % up, found 32 slew violations that global routing had not
+  seen and buffered the reset net of the shot-valid array, so 271 endpoints there moved by about
+  +0.45 ns. The top of that trial stopped in its second ECO round, where the balance did not find the
+  ``axi_aclk`` root chain (below).
+- With the table fitted to the slow extraction, both levels passed. This is the flow of Release 1.3.
+
+==========================================  ============  ============  ==============
+item                                        Release 1.2   trial,        trial,
+                                                          nominal fit   slow fit
+==========================================  ============  ============  ==============
+partition, endpoints within 0.357 ns        95.4 %        92.5 %        98.7 %
+top, endpoints within 0.357 ns              89.8 %        not reached   99.8 % of 8,894
+new failures after extraction, both levels  0             0 (partition) 0
+top setup WNS at global routing             0.165 ns      --            0.203 ns
+top setup WNS, final (flow's report)        0.399 ns      --            0.148 ns
+==========================================  ============  ============  ==============
+
+The top's correlation session reads 11,057 endpoints of which 8,894 have a setup check, as before.
+
+The clock balance, before and after. In Release 1.2 the ECO's first round added 2 buffers at the
+``clk`` root and 5 at the ``axi_aclk`` root, and 16 at early leaves. In the slow-fit trial the tree stage
+added 2 at the ``axi_aclk`` root and 56 at early leaves on its trial route, and the ECO's first round then
+added 1 at the ``clk`` root, 2 at the ``axi_aclk`` root and 20 at early leaves, and its second round none
+at the roots. ``make clock-shift-top`` gives each register group's mean clock arrival at global
+routing and after extraction (slow corner)::
+
+    Release 1.2        grt      final    shift
+    clk registers      4.094    4.004    -0.090 ns
+    axi_aclk registers 3.762    4.053    +0.291 ns
+    partition pins     1.829    1.813    -0.016 ns
+
+    slow-fit trial     grt      final    shift
+    clk registers      4.025    3.996    -0.029 ns
+    axi_aclk registers 3.995    4.029    +0.034 ns
+    partition pins     1.783    1.819    +0.036 ns
+
+The register file's capture, which had moved by +0.29 ns after global routing, now moves by +0.03 ns.
+The global-route estimate still reads the top's tree slower than the routed wires: before the ECO's
+balance the extracted ``axi_aclk`` registers stood 0.22 ns earlier than estimated, and the balance, which
+centres the top's registers on the partitions' registers, brings them back to about where the estimate
+had put them.
+
+The nominal-fit trial's second ECO round stopped with ``clock balance: no chain of delay buffers at the
+root of axi_aclk``. The balance looked for the root chain only at the first buffer behind the port and
+asked that its one load stand within 20 um, and legalization had moved the buffers that earlier rounds
+added further apart. It now walks the chain and takes the first pair within 20 um, or else the first
+pair. The slow-fit trial ran with that change.

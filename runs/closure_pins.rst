@@ -22,27 +22,35 @@ scan_east      east           Metal3     8
 supply         west to east   TopMetal2  2
 =============  =============  =========  =====
 
-First run
----------
+Runs
+----
 
-The first run read ``build/lpd_top/6_final.odb`` as it stands in this checkout (die 4,144.80 x
-2,071.44 um, 404 ports). Eight of the 404 ports failed::
+The first run read a development database of the top that had been placed before the scan pins of
+partitions 2 and 3 moved to the east edge (record ``release_1_1``). It failed on exactly those eight
+ports, as it should::
 
     FAIL  scan_east: 0 of 8 ports on the east edge on Metal3
           scan_in[4]: on the west edge, planned east (x 0.00 to 0.72, y 1558.94 to 1559.14 um)
           ...
-          scan_out[7]: on the west edge, planned east (x 0.00 to 0.72, y 1553.90 to 1554.10 um)
-    PASS  supply: 2 of 2 ports from the west to the east edge on TopMetal2
-    PASS  no_rule: ports on no rule: 0
     pin sides FAIL
 
-Every other rule passed with all of its ports. The database was placed before the scan pins of partitions
-2 and 3 moved to the east edge (record ``release_1_1``). Its placement log (``logs/3_place.log``) has one
-group of pins on the left edge and one on the right edge, the laser pins, and no ``scan pins on the east
-edge`` line, which the current ``flow/scripts/pins_lpd_top.tcl`` prints. In the same build's ``2_pdn.odb`` the nets of ``scan_in[4]``,
-``scan_in[7]`` and ``scan_out[5]`` reach ``u_partition2`` and ``u_partition3`` directly, so the script's
-query finds the east partitions when it places the pins. We did not rebuild the top, and the check has
-not been run on a database placed with the current script, so its verdict there is still open.
+On the final top of Release 1.2 (``PIN_SIDES_TOP_ODB`` pointed at that build's ``6_final.odb``) every
+rule passed::
+
+    /var/cache/.../build/lpd_top/6_final.odb: die 4144.80 x 2071.44 um, 404 ports
+    PASS  photon: 104 of 104 ports on the south edge on Metal4
+    PASS  event: 131 of 131 ports on the north edge on Metal4
+    PASS  core_clock: 2 of 2 ports on the north edge on Metal4
+    PASS  laser: 19 of 19 ports on the east edge on Metal3
+    PASS  axi: 122 of 122 ports on the west edge on Metal3
+    PASS  test: 2 of 2 ports on the west edge on Metal3
+    PASS  scan_west: 14 of 14 ports on the west edge on Metal3
+    PASS  scan_east: 8 of 8 ports on the east edge on Metal3
+    PASS  supply: 2 of 2 ports from the west to the east edge on TopMetal2
+    PASS  no_rule: ports on no rule: 0
+    pin sides PASS
+
+``make signoff`` runs the check on the top that it builds. The release record gives its verdict there.
 
 Bad case
 --------

@@ -81,3 +81,9 @@ top_correlation_c_cts,lpd_top,cts,0.513,0.000,-0.136,,not run,463111,27238
 top_correlation_c_grt,lpd_top,grt,0.387,0.000,0.097,0,not run,477984,29580
 top_correlation_c_route,lpd_top,route,0.579,0.000,-0.026,,0,478027,29588
 top_correlation_c_final,lpd_top,final,0.650,0.000,0.051,,0,482883,29803
+partition_lef_rc_nominal_grt,lpd_partition,grt,0.432,0.000,0.093,,not run,373414,24856
+partition_lef_rc_nominal_final,lpd_partition,final,0.281,0.000,0.051,,,373650,24872
+partition_lef_rc_slow_grt,lpd_partition,grt,0.363,0.000,0.101,0,not run,373754,24904
+partition_lef_rc_slow_final,lpd_partition,final,0.386,0.000,0.052,,0,374287,24944
+top_lef_rc_slow_grt,lpd_top,grt,0.203,0.000,0.100,0,not run,476521,29440
+top_lef_rc_slow_final,lpd_top,final,0.148,0.000,0.055,,0,479243,29570

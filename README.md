@@ -86,10 +86,11 @@ Test
     make ci
 
 runs the checks that CI runs: the lock, the technology set-up's refusal of a layer RC table below the
-kit's, the bench on both levels with coverage and mutants, the partition flow through global placement
-with its checks, the supply overlap check on a bad grid, the early sign-off checks on both levels and the
-floorplan target check with its bad case. It prints `N passed, N failed` at
-the end. `.ci/run` installs what it needs and calls it.
+tech LEF's figures, the bench on both levels with coverage and mutants, every bench run on the RTL at
+seeds 2 to 201 (`make bench-seeds`; sign-off's bench runs the default seed 1), the partition flow through
+global placement with its checks, the supply overlap check on a bad grid, the early sign-off checks on
+both levels and the floorplan target check with its bad case. It prints `N passed, N failed` at the end.
+`.ci/run` installs what it needs and calls it.
 
     make signoff
 
