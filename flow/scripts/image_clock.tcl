@@ -1,7 +1,7 @@
 read_db [file normalize $::env(BUILD)/6_final.odb]
 
 # CLOCK PICTURE
-# Clock nets only, over the macros, so that the trunks in the column and the trees of each band show.
+# Clock nets only, over the macros, so that the trunks and the trees of each band show.
 set options {-display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Nets/Signal false}
   -display_option {Nets/Clock true} -display_option {Layers/TopMetal1 false}
   -display_option {Layers/TopMetal2 false}}
