@@ -305,16 +305,15 @@ design and its flow, cases 4 to 8 the checks and the records.
      - each value is the fit to this block's extraction at the slow corner, never below the tech LEF's
        figure at minimum width; the set-up refuses a table below the LEF
      - ``make tech-rc-bad`` in CI; ``make correlation-partition``, ``correlation-top``
-     - trial build: partition 98.7 %, top 99.8 %, no new failure (record ``closure_correlation_top``);
-       the release record gives the figures that count
+     - Release 1.3: partition 98.8 %, top 99.8 %, no new failure (record ``release_1_3``)
    * - 2
      - The top's tree was balanced on placement estimates, and the ECO's balance on the extracted wires
        moved the register file's capture by 0.3 ns after global routing had been estimated
      - minor
      - the tree stage ends with the same balance on a trial global route
      - ``make clock-shift-top``; the ECO log's buffer counts at each root
-     - trial build: the capture moves by +0.03 ns, and the ECO adds 1 and 2 buffers at the roots, against
-       2 and 5
+     - Release 1.3: the register file's capture moves by +0.018 ns, against +0.291 ns, and the ECO adds 1
+       and 2 buffers at the roots, against 2 and 5
    * - 3
      - A Metal5 supply strap lies on the count macro's north edge, so a Metal5 wire beside it over the
        macro can only drop onto the macro's own VSS pins. The router did so in the routed and first ECO
@@ -322,7 +321,7 @@ design and its flow, cases 4 to 8 the checks and the records.
      - minor
      - Metal5 is blocked over a macro in the five tracks beside a strap on its edge, before global routing
      - the partition's routed and final DRC reports; sign-off ``routing``, ``lvs``
-     - trial build: no violation in any of the partition's router reports (record ``closure_drc_shorts``)
+     - Release 1.3: no violation in any of the partition's router reports (record ``closure_drc_shorts``)
    * - 4
      - The late-shot check of the reference model could no longer fire after a model fix
      - minor
@@ -334,7 +333,7 @@ design and its flow, cases 4 to 8 the checks and the records.
      - minor
      - ``make pin-sides-top`` in ``make signoff``, from the interface note's port table
      - ``make pin-sides-bad`` on a copy with five pin faults
-     - passes on Release 1.2's top and fails on the bad copy (record ``closure_pins``)
+     - passes on the tops of Releases 1.2 and 1.3 and fails on the bad copy (record ``closure_pins``)
    * - 6
      - CI ran the bench at its default seed alone, while two model faults showed only at other seeds
      - minor
@@ -347,7 +346,7 @@ design and its flow, cases 4 to 8 the checks and the records.
      - ``make integration-figures`` reads every figure from one build, and the notes are taken from the
        release build
      - ``make signoff`` runs it last
-     - the notes name the build of Release 1.3
+     - the notes take every figure from the build of Release 1.3, 195 figures, none missing
    * - 8
      - Release 1.2's clone was moved between commits while its stages ran
      - minor

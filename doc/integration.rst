@@ -1,19 +1,17 @@
 Integration notes
 =================
 
-Canary-LPD reaches the SoC as one hard macro, ``lpd_top``, with its four partitions inside. On the second
-full pass its die is 4,144.80 x 2,071.44 um (8,585,705 um2). The ports and registers are specified in the
-interface note and the function in the plan. Each figure below names the pass or build that it comes
-from. The timing between the clock domains, the clock latencies and the scan chain lengths were taken
-again on the third top build, flow of commit 533c289. The port delays are set by the constraints and are
-the same in that build's sign-off. The pin layers and the figures of the Liberty views are those of the
-first full pass and were not taken again.
+Canary-LPD reaches the SoC as one hard macro, ``lpd_top``, with its four partitions inside. Its die is
+4,144.80 x 2,071.44 um (8,585,705 um2). The ports and registers are specified in the interface note and
+the function in the plan. Every figure below is that of Release 1.3, the build of commit 2281836 that
+``make signoff`` made from an empty ``build/``, as ``make integration-figures`` read it from that build,
+unless the text names another source.
 
 Pins and port timing
 --------------------
 
 Signal pins sit on Metal4 on the north and south edges and on Metal3 on the east and west edges (the
-top's LEF of the first full pass). The LEF obstructs every layer from Metal1 to TopMetal2 over the whole
+top's hand-off LEF: 133 pins north, 104 south, 27 east and 138 west). The LEF obstructs every layer from Metal1 to TopMetal2 over the whole
 block, so SoC wiring goes round it.
 
 Every port delay in the table is the time spent outside the block. A maximum input delay is the latest
@@ -110,20 +108,19 @@ clock          functional    scan shift   pin    domain
 
 Both clocks must come from one source and be edge-aligned at the block's pins, with every other ``clk``
 edge an ``axi_aclk`` edge. The block has no synchronizer between them and times every path between the
-domains with the two pins aligned, so any skew between the pins comes straight out of those paths. On the
-third top build, flow of commit 533c289, the tightest of them were two hold paths at the fast corner. We
-timed them with OpenSTA on sign-off's set-up of each corner in the functional mode, with the paths reported
-from each clock to the other:
+domains with the two pins aligned, so any skew between the pins comes straight out of those paths. The
+tightest of them are two hold paths at the fast corner, timed by OpenSTA in the functional mode on the
+top's final database with the flow's extraction of that corner and the partition's views of that corner:
 
-- ``axi_aclk`` to ``clk``, +0.114 ns, from the register file to the core-domain copy of the settings
-  (``u_regfile/tolerance[11]`` to ``u_control/tolerance[11]``). ``clk`` must therefore not reach its pin
-  more than 0.114 ns after ``axi_aclk``, beyond the 0.05 ns hold uncertainty already counted.
-- ``clk`` to ``axi_aclk``, +0.251 ns, from the window bridge's reply to the AXI read data
-  (``u_bridge/reply_data[29]`` to ``u_regfile/axi_rdata[29]``). ``axi_aclk`` must not reach its pin more
-  than 0.251 ns after ``clk``.
+- ``axi_aclk`` to ``clk``, +0.112 ns, from the register file to the core-domain copy of the settings
+  (``u_regfile/spacing[77]`` to ``u_control/spacing[77]``). ``clk`` must therefore not reach its pin
+  more than 0.112 ns after ``axi_aclk``, beyond the 0.05 ns hold uncertainty already counted.
+- ``clk`` to ``axi_aclk``, +0.139 ns, from the window bridge's reply to the AXI read data
+  (``u_bridge/reply_data[20]`` to ``u_regfile/axi_rdata[20]``). ``axi_aclk`` must not reach its pin more
+  than 0.139 ns after ``clk``.
 
-At the slow corner the tightest setup paths between the domains kept 2.343 ns from ``axi_aclk`` to
-``clk`` (``u_regfile/request_address[14]`` to ``u_bridge/schedule_data[26]``) and 1.845 ns from ``clk`` to
+At the slow corner the tightest setup paths between the domains keep 2.356 ns from ``axi_aclk`` to
+``clk`` (``u_regfile/request_address[13]`` to ``u_bridge/access_data[27]``) and 2.589 ns from ``clk`` to
 ``axi_aclk`` (``u_reset/pair_core_live`` of the toggle pairs' reset to ``u_regfile/axi_rresp[1]``). These
 paths lie in the top's own logic, so they do not rest on the partition's views.
 
@@ -139,26 +136,25 @@ counts from:
 ======================  ========  ============
 corner                  ``clk``   ``axi_aclk``
 ======================  ========  ============
-slow, 1.08 V, 125 C     4.057 ns  4.081 ns
-typical, 1.20 V, 25 C   2.504 ns  2.496 ns
-fast, 1.32 V, -40 C     1.658 ns  1.648 ns
+slow, 1.08 V, 125 C     3.972 ns  4.013 ns
+typical, 1.20 V, 25 C   2.449 ns  2.478 ns
+fast, 1.32 V, -40 C     1.618 ns  1.643 ns
 ======================  ========  ============
 
-These are figures of the third top build, flow of commit 533c289, in the functional mode, measured with
-OpenSTA on sign-off's set-up of each corner. The SoC must balance its clock tree as if each clock pin were
+These are figures in the functional mode, measured with OpenSTA on the top's final database with the
+flow's extraction and the partition's views of each corner. The SoC must balance its clock tree as if each clock pin were
 a sink with this insertion delay, so that the SoC registers that exchange data with the block are clocked
 together with the block's registers. The port budgets then hold as written.
 
 A tree balanced to the pin itself leaves the block's registers one latency late. The block delivers an
 event word within 7.142 - 3.6 = 3.542 ns of its registers' edge, so at the slow corner the word may reach
-the pin 7.60 ns after the pin's edge. That is 0.46 ns after the next edge, and nothing is left of the
-3.6 ns that the SoC was given. Each input must then also be held about 4.1 ns longer after the pin's edge.
-The Liberty views count from the pin and carry the latency in their arcs. The slow view of the first full
-pass gives 3.84 ns from ``clk`` to ``event_valid[0]`` at 1 fF and asks for ``photon_data[0]`` to be held
-1.77 ns after the pin's edge, so an SoC that times with the views sees the latency without further
-figures. No views were written from the third top build, so these two view figures were not taken again.
-On the third top build, flat clock timing put the mean of the top's ``clk`` registers at 3.863 ns at the
-slow corner. That mean is taken midway between the early and the late arrival and carries no derate.
+the pin 7.51 ns after the pin's edge. That is 0.37 ns after the next edge, and nothing is left of the
+3.6 ns that the SoC was given. Each input must then also be held about 4.0 ns longer after the pin's edge.
+The Liberty views count from the pin and carry the latency in their arcs. The top's slow view gives
+4.25 ns from ``clk`` to ``event_valid[0]`` at 1 fF and asks for ``photon_data[0]`` to be held 2.51 ns
+after the pin's edge, so an SoC that times with the views sees the latency without further figures.
+Flat clock timing puts the mean of the top's ``clk`` registers at 3.782 ns at the slow corner. That mean
+is taken midway between the early and the late arrival and carries no derate.
 
 Resets
 ------
@@ -197,16 +193,17 @@ Supply
 
 The block's supply pins are its TopMetal2 straps. They run east to west across the whole die, 4.0 um wide,
 with VSS straps at 15.56 um plus multiples of 60 um from the south edge and VDD straps 30 um above
-each, 34 VSS and 33 VDD straps in all (power grid script and LEF of the first full pass). TopMetal2 is
+each, 35 VSS and 34 VDD straps in all. TopMetal2 is
 the kit's top layer and the LEF obstructs it over the block, so the SoC grid joins the straps at the
 block's west and east edges, where each one ends. The straps are narrower than 5 um, so the kit's
 TopMetal2 wide-line spacing (TM2.bR) comes into play only where the SoC joins them with wider shapes.
 
 The specification's 3% static drop per rail is taken whole inside the block, 1.5% in each partition and
 1.5% in the top, counted from the TopMetal2 straps. The SoC's own drop up to the straps adds to it and must
-be budgeted at the SoC level. Sign-off of the first full pass measured 0.072% in the partition and
-0.048% in the top at the workload's power. At full load the project's own power check gave 168.83 mW in
-standard cells and 101.53 mW in the SRAMs at the typical corner (``make power-idle``).
+be budgeted at the SoC level. Sign-off measured 0.041 % in the partition and 0.280 % in the top (VDD; VSS
+0.037 % and 0.114 %) at the workload's power. At full load the project's own power check gave 173.12 mW
+in standard cells and 101.53 mW in the SRAMs at the typical corner, and 11.14 % of that standard-cell
+power when idle (``make power-idle``).
 
 Scan
 ----
@@ -214,9 +211,8 @@ Scan
 Scan is full, with eleven chains, each on one clock. In shift both clocks run at 25 MHz, edge-aligned,
 with ``test_mode`` and ``scan_enable`` high. ``test_mode`` opens every clock gate and bypasses the reset
 synchronizers, and it must stay high for the whole test. In functional operation both ports must be
-low. The chain lengths below are those that the
-project's scan shift simulation traced and measured on the third top build, flow of commit 533c289, where
-all eleven chains shifted with no wrong bit. Each partition chain ends on one top flop beside its
+low. The chain lengths below are those that the project's scan shift simulation traced and measured,
+where all eleven chains shifted with no wrong bit. Each partition chain ends on one top flop beside its
 ``scan_out`` pin, so chains 0 to 7 hold the partition's 1,372 flops and that one.
 
 The chains, by bit of ``scan_in`` and ``scan_out``:
@@ -322,17 +318,8 @@ the corner, the partition's once for each of its four instances, as ``make flat-
 Open items
 ----------
 
-This item stands in ``signoff/pending`` with the figure of Release 1.1 (built from commit 4028a11). Until
-it is closed the block is not signed off.
-
-- Correlation at the top: 89.8 % of endpoints within 5 % of the period at global routing (target 95 %),
-  with no endpoint failing after extraction. The partition reaches 95.4 %. The kit's wire resistance,
-  which the technology set-up may only tighten, is up to seven times the extraction's on Metal2 and
-  makes the top's long wires read slow before routing.
-
-The flat timing miss on ``scan_in[6]`` and the antenna miss inside the partitions of Release 1.0 are
-closed in Release 1.1. The east partitions' scan pins now stand on the east edge, and the top keeps Metal5
-out of its global routes just above the partitions' north pins (record ``release_1_1``).
+Nothing stands in ``signoff/pending`` in Release 1.3. The kit's extra DRC rules (``make drc-extra-top``)
+were last run on the GDS of Release 1.1 and not on this one.
 
 Platform for the next SG13G2 block
 ----------------------------------
@@ -350,20 +337,22 @@ kit's layer values (CI checks this on a bad table).
   is not on the don't-use list (``buf_2``, ``buf_4``, ``buf_8``, ``inv_2``, ``inv_4``, ``inv_8``) and the
   two clock gates. The gates stay on the don't-use list, since only the clock gate wrapper places them.
 - Layer RC table (``flow/tech/layer_rc_fit.tsv``). Resistance and capacitance per um of each routing
-  layer were fitted by least squares to the OpenRCX extraction of the routed partition with the kit's
-  rules, against the global router's guide lengths (``make rc-fit``, run record ``rc_fit``). The fit was
-  made on the partition's final layout built with the kit's values before the first full pass. Each wire
-  now keeps the larger of its fitted and its kit value, so resistance is the kit's on every layer and
-  capacitance is fitted only on Metal4 (0.184 against 0.166 fF/um) and Metal5 (0.151 against
-  0.089 fF/um). The first full pass was built with the fitted values alone. On the second full pass,
-  built on this table, the partition correlated at 95.4 % and the top at 79.0 % (run record
-  ``closure_setup``), and the third top build's top at 81.8 %.
+  layer were fitted by least squares to the OpenRCX extraction of the routed partition of Release 1.2 at
+  the slow corner (capacitance 12 % up, as sign-off reads it for setup), against the global router's
+  guide lengths (``make rc-fit``, run record ``rc_fit``). Each value is the fit and never below the tech
+  LEF's figure at minimum width. Resistance is therefore the LEF's 0.515 ohm/um on Metal2 to Metal5,
+  above the fitted 0.35 to 0.43 ohm/um, and capacitance is the fit: 0.135, 0.163, 0.209 and
+  0.186 fF/um on Metal2 to Metal5. Metal1, TopMetal1 and TopMetal2 carry no fitted length and take the
+  LEF's figures, and the vias take the LEF's cut resistance. ``set_wire_rc`` takes the fit per um of all
+  layers, vias included: 1.471 ohm/um and 0.180 fF/um for signal nets, 2.203 ohm/um and 0.145 fF/um
+  for clock nets. The platform's ``setRC.tcl`` is not read. Release 1.3 was built on this table, and its
+  global routing correlated with extraction at 98.8 % (partition) and 99.8 % (top) of endpoints within 5 %
+  of the period.
 - Stage margins (``flow/tech/margins.tsv``). The setup slack that every endpoint must show at the end of
   a stage, at the slow corner with the constraints' uncertainty and derates: 0.00 ns after placement,
   0.15 ns after the tree, 0.08 ns after global routing and 0.00 ns after routing. Each was set when the
   flow was written, from what the later stages still change (the reason column of the table), and not
-  fitted to a run. The first full pass tests them. Global routing against extraction put 96.6 %
-  (partition) and 97.7 % (top) of endpoints within 5 % of the period, and one top endpoint passed the
-  0.08 ns margin and failed after extraction. The placement margin was -0.36 ns on the first full pass.
-  It is 0.00 ns now that placement repairs setup. On the second full pass no endpoint that met its
-  margin at global routing failed after extraction, at either level.
+  fitted to a run. In Release 1.3 the global-route estimate kept 0.363 ns (partition) and 0.083 ns (top)
+  of setup slack, above the 0.08 ns margin, and no endpoint that met the margin at global routing failed
+  after extraction, at either level. On the first full pass one top endpoint had. The placement margin
+  was -0.36 ns then and is 0.00 ns now that placement repairs setup.

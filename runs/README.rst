@@ -57,3 +57,11 @@ Release 1.2 (record ``release_1_2``) built every database byte for byte as Relea
 so it has no rows of its own, and the pictures stand for it. The records ``closure_mutant_proofs`` and the
 later sections of ``closure_tests`` cover the formal miters, the RTL assertions, the held-event check and
 the model faults found at other bench seeds.
+
+The rows ``partition_lef_rc_*`` and ``top_lef_rc_*`` are the trial builds of the fourth correlation attempt
+(record ``closure_correlation_top``), and ``*_release_1_3_*`` are Release 1.3 (record ``release_1_3``).
+From Release 1.3 on, ``lpd_partition_final.png`` and ``lpd_top_final.png`` are the final stage's pictures
+of that build (``reports/6_final.png``), and ``lpd_partition_clock.png`` and ``lpd_top_clock.png`` its
+clock nets (``flow/scripts/image_clock.tcl``, as ``make image-clock-partition`` and ``make
+image-clock-top`` run it). ``lpd_top_small.png`` is ``lpd_top_final.png`` scaled to 1,000 pixels wide by
+ImageMagick (``convert -resize 1000x``).

@@ -5,8 +5,8 @@ The top's correlation of global routing with extraction was 89.8 % of 8,894 endp
 Releases 1.1 and 1.2, against 95 %, with no endpoint that met its margin failing after extraction. The
 partition reached 95.4 %. Three attempts at the top on the build of Release 1.1 came no closer. The
 fourth, which took the kit's own wire resistance in place of the platform's and balanced the top's tree
-on a trial global route, reached 99.8 % on a trial build and closed the item (section Fourth attempt,
-and the release record for the figures that count).
+on a trial global route, reached 99.8 % on a trial build and 99.8 % again in Release 1.3, which closes
+the item (section Fourth attempt, and record ``release_1_3`` for the figures that count).
 
 Diagnosis
 ---------

@@ -50,7 +50,8 @@ rule passed::
     PASS  no_rule: ports on no rule: 0
     pin sides PASS
 
-``make signoff`` runs the check on the top that it builds. The release record gives its verdict there.
+``make signoff`` runs the check on the top that it builds. On Release 1.3 every rule passed with the
+same counts (record ``release_1_3``).
 
 Bad case
 --------

@@ -46,7 +46,9 @@ The table in use, fitted on the partition of Release 1.2 (``build/rc_fit/fit.txt
 Resistance is the kit's on every layer, since the fit lies below it (0.35 to 0.43 ohm/um against the
 guides' lengths). Capacitance is the fit on Metal2 to Metal5. The wire values of ``set_wire_rc``, used
 for placement estimates, are the fit, whose resistance includes the vias. The method below is unchanged.
-The correlation that counts is that of the rebuild with this table, in the release record. The
+The correlation that counts is that of the rebuild with this table. Release 1.3, built on it from an
+empty ``build/``, put 98.8 % of the partition's 6,252 endpoints and 99.8 % of the top's 8,894 within
+0.357 ns, with no new failure (record ``release_1_3``). The
 sections below were written under the earlier floor, where "kit" means the larger of the tech LEF's
 and the platform's value, and fitted the nominal extraction.
 

@@ -87,3 +87,7 @@ partition_lef_rc_slow_grt,lpd_partition,grt,0.363,0.000,0.101,0,not run,373754,2
 partition_lef_rc_slow_final,lpd_partition,final,0.386,0.000,0.052,,0,374287,24944
 top_lef_rc_slow_grt,lpd_top,grt,0.203,0.000,0.100,0,not run,476521,29440
 top_lef_rc_slow_final,lpd_top,final,0.148,0.000,0.055,,0,479243,29570
+partition_release_1_3_grt,lpd_partition,grt,0.363,0.000,0.101,0,not run,373754,24904
+partition_release_1_3_final,lpd_partition,final,0.383,0.000,0.055,,0,374273,24944
+top_release_1_3_grt,lpd_top,grt,0.083,0.000,0.101,0,not run,476572,29435
+top_release_1_3_final,lpd_top,final,0.231,0.000,0.062,,0,479883,29585

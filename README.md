@@ -8,56 +8,55 @@ them out as events, two a cycle, while it counts pairs at the other spacings per
 that the hop sequencer can avoid spacings that other lidars use. The top `lpd_top` holds four copies of
 the hardened partition `lpd_partition`, one a lane.
 
-![Routed top level, Release 1.2](runs/lpd_top_small.png)
+![Routed top level, Release 1.3](runs/lpd_top_small.png)
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 is one `make signoff` at 4 threads in a clean clone whose `build/` started empty (record
-`runs/release_1_2.rst`). Its checks ran on the sources of commit `e9dba47`, and the databases it
-built are byte for byte those of Release 1.1 wherever they were compared, so the layout and the figures below are those of Release
-1.1. `signoff run` gives **SIGNOFF PASS** on the partition (29 checks) and on the top (30 checks), and
-`signoff run --release` gives SIGNOFF PASS on both levels as well. The kit's extra DRC rules pass on the
-top's GDS (862 rules, no marker, Release 1.1; record `runs/top_drc_extra_rules.rst`).
+Release 1.3 is one `make signoff` at 8 threads from an empty `build/` in a clean clone of commit
+`2281836`, which the run checked at its start and after its last check (record `runs/release_1_3.rst`).
+`signoff run` gives **SIGNOFF PASS** on the partition (29 checks) and on the top (30 checks), and
+`signoff run --release` gives SIGNOFF PASS on both levels as well. `make signoff` ends with 17 passed
+and 0 failed: the two sign-off runs and all 15 of the project's own checks, among them the correlation of
+global routing with extraction (partition 98.8 %, top 99.8 %, no new
+failure). Nothing stands in `signoff/pending`. The design is **signed off as a whole**.
 
-Of the project's own checks, 13 pass and 1 fails. The top's correlation of global routing with
-extraction, 89.8 % against 95 %, stands in `signoff/pending` with its cause: the technology set-up may
-only tighten the kit's wire resistance, which is up to seven times the extraction's on Metal2, so the
-top's long wires read slow at global routing, and the clock balance on the extracted wires moves the top's
-registers after it. Three more attempts (resistance-aware layer assignment, the clock on Metal4 and
-Metal5, the clock balanced on a trial global route) did no better (record
-`runs/closure_correlation_top.rst`). The release is therefore **not signed off as a whole**.
-
-Against Release 1.1, the RTL asserts each clock gate's rules and two other internal properties in every
-bench run, the bench checks that held events leave without a gap after back-pressure, the reference
-model's faults found at other bench seeds are fixed, and `make mutant-proofs` holds the formal miters of
-the surviving mutants. The table gives each target against the figure of Release 1.2 unless it names
-another run.
+Against Release 1.2, the technology set-up takes the kit's own wire resistance from the tech LEF in place
+of the flow platform's correlated values, with capacitance fitted to this block's slow-corner
+extraction, and the top's tree is balanced on a trial global route before global routing (records
+`runs/rc_fit.rst` and `runs/closure_correlation_top.rst`). The partition no longer routes Metal5 beside
+the supply strap on the count macro's edge, where the router had shorted a net to the macro's VSS pins
+before the last ECO round (record `runs/closure_drc_shorts.rst`). `make signoff` also holds the top's pins
+to their edges and writes every figure of the integration notes from its own build, and CI runs the
+bench at 200 more seeds. A second build of the same commit gave the same databases byte for byte. The
+kit's extra DRC rules were last run on Release 1.1's GDS, not on this one. The table gives each target
+against the figure of Release 1.3 unless it names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | photons a cycle, sustained | 3.98 at least | 3.9967 | bench `test=workload` |
 | events a cycle, sustained | 1.98 at least | 1.9967 | bench `test=workload` |
 | photon-to-event latency | 12 cycles at most | 11 cycles, exactly 11 for isolated pairs in every lane | bench `test=latency` |
-| setup and hold, partition, extracted | met in every mode and corner | +0.490 ns setup (slow), +0.051 ns hold (fast) | sign-off, Release 1.1 and 1.2 |
-| setup and hold, top, through the partition's views | met in every mode and corner | +0.397 ns setup (slow), +0.051 ns hold (fast); an estimate, through the views | sign-off, Release 1.1 and 1.2 |
-| flat timing across the hierarchy | met | setup +0.271 ns (func, slow), hold +0.051 ns (fast); shift mode met | `make flat-timing`, Release 1.1 and 1.2 |
-| insertion delay, flat | 5.1 ns at most | clk 4.209 ns (4.420 ns derated), axi_aclk 4.059 ns (slow) | `make flat-clock`, Release 1.1 and 1.2 |
-| skew, flat | 0.6 ns at most | clk 0.514 ns, axi_aclk 0.302 ns (slow); 0.249 and 0.184 ns (fast) | `make flat-clock`, Release 1.1 and 1.2 |
-| SRAM clock lead | 0.3 to 0.5 ns | 0.311 to 0.462 ns, all 18 macros (slow) | `make flat-clock`, Release 1.1 and 1.2 |
-| IR drop | 1.5 % a level | partition 0.045 %, top 0.260 % | sign-off `ir`, Release 1.1 and 1.2 |
-| idle power | 15 % of full load at most | 11.36 % | `make power-idle`, Release 1.1 and 1.2 |
-| utilization | 52 % a partition, within 1 point | 52.25 % | `make util-partition`, Release 1.1 and 1.2 |
-| partition outline | 3:2 | 999.84 x 1,493.10 um die (1.493), 1,492,861 um2 | `make util-partition`, Release 1.1 and 1.2 |
-| top outline | 2:1, channels 30 um at most | 4,144.80 x 2,071.44 um die (2.001), 8,585,705 um2; channels 30.00 um | `make util-top`, Release 1.1 and 1.2 |
-| correlation, global route against extraction | 95 % within 5 % of the period, no new failure | partition 95.4 %, none; top 89.8 %, none | `make correlation-partition`, `correlation-top` (miss), Release 1.1 and 1.2 |
-| DRC, LVS | clean | clean at both levels; the kit's extra rules clean on both | sign-off `drc`, `lvs`; `make drc-extra-top` |
-| antennas | the kit's rules | sign-off clean; the kit's own deck on the top's GDS: worst metal ratio 200.4, within the tolerated 220 | sign-off `antenna`; `make antenna-strict`, Release 1.1 and 1.2 |
-| TopMetal2 wide-line spacing | 5 um where over 5 um wide for 50 um | no TopMetal2 line over 5 um wide | `make tm2-spacing`, Release 1.1 and 1.2 |
-| partition cells (synthesized) | 16,000 | 16,177 at `CANDIDATE_DEPTH` 6 | runs: `synth_candidate_depth` |
-| top's own cells (synthesized) | 12,000 | 16,961 | sign-off `size`, Release 1.1 and 1.2 |
-| coverage | 90 % of lines and branches | partition 100 % and 100 %, top 100 % and 100 % | sign-off `coverage`, Release 1.2 |
-| mutants | 85 % of all, 70 % of control | partition 93.3 % and 85 %, top 90 % and 85 % | sign-off `mutants`, Release 1.2 |
+| setup and hold, partition, extracted | met in every mode and corner | setup +0.383 ns (slow), +1.845 ns (fast); hold +0.168 ns (slow), +0.055 ns (fast) | sign-off `slack` |
+| setup and hold, top, through the partition's views | met in every mode and corner | setup +0.231 ns (slow), +2.198 ns (fast); hold +0.224 ns (slow), +0.060 ns (fast); an estimate, through the views | sign-off `slack` |
+| flat timing across the hierarchy | met | setup +0.231 ns (func, slow), hold +0.055 ns (fast); shift mode met | `make flat-timing` |
+| insertion delay, flat | 5.1 ns at most | clk 4.157 ns (4.365 ns derated), axi_aclk 4.233 ns (slow) | `make flat-clock` |
+| skew, flat | 0.6 ns at most | clk 0.488 ns, axi_aclk 0.519 ns (slow); 0.232 and 0.202 ns (fast) | `make flat-clock` |
+| SRAM clock lead | 0.3 to 0.5 ns | 0.303 to 0.433 ns, all 18 macros (slow) | `make flat-clock` |
+| IR drop | 1.5 % a level | partition 0.041 %, top 0.280 % | sign-off `ir` |
+| idle power | 15 % of full load at most | 11.14 % | `make power-idle` |
+| utilization | 52 % a partition, within 1 point | 52.19 % | `make util-partition` |
+| partition outline | 3:2 | 999.84 x 1,493.10 um die (1.493), 1,492,861 um2 | `make util-partition` |
+| top outline | 2:1, channels 30 um at most | 4,144.80 x 2,071.44 um die (2.001), 8,585,705 um2; channels 30.00 um | `make util-top` |
+| correlation, global route against extraction | 95 % within 5 % of the period, no new failure | partition 98.8 %, none; top 99.8 %, none | `make correlation-partition`, `correlation-top` |
+| pin sides | photons south, events north, laser east, AXI west | all 404 ports on their edge and layer | `make pin-sides-top` |
+| DRC, LVS | clean | clean at both levels; the kit's extra rules clean on Release 1.1's GDS | sign-off `drc`, `lvs`; `make drc-extra-top` (Release 1.1) |
+| antennas | the kit's rules | sign-off clean; the kit's own deck on the top's GDS: no metal ratio over 200 | sign-off `antenna`; `make antenna-strict` |
+| TopMetal2 wide-line spacing | 5 um where over 5 um wide for 50 um | no TopMetal2 line over 5 um wide | `make tm2-spacing` |
+| partition cells (synthesized) | 16,000 | 16,177 at `CANDIDATE_DEPTH` 6 | sign-off `size` |
+| top's own cells (synthesized) | 12,000 | 16,961 | sign-off `size` |
+| coverage | 90 % of lines and branches | partition 100 % and 100 %, top 100 % and 100 % | sign-off `coverage` |
+| mutants | 85 % of all, 70 % of control | partition 93.3 % and 85 %, top 90 % and 85 % | sign-off `mutants` |
 
 Timing of the top reads the partition by its Liberty views, as sign-off does; flat timing links both
 netlists with their own extraction. Sign-off extracts with the kit's nominal rules and reads the slow
@@ -97,8 +96,9 @@ both levels and the floorplan target check with its bad case. It prints `N passe
 rebuilds both levels to GDS with their hand-off views (`make handoff`), runs `signoff run` on the partition and then on
 the top, and then the project's own checks: scan shift through every chain, the four-state simulation,
 flat timing and flat clock, utilization, idle power, TopMetal2 spacing, the strict antenna deck and the
-correlation. It takes about two and three quarter hours at 4 threads (Release 1.2: 119 minutes of stages
-and 39 of checks) and lists every verdict. No own clock-path slew
+correlation, the top's clock shift after global routing, the pin sides and the integration figures. It
+refuses a checkout that is not one clean commit and names the commit it built. It takes about two hours
+at 8 threads (`make signoff NUM_CORES=8`; Release 1.3: 75 minutes of stages and 44 of checks) and lists every verdict. No own clock-path slew
 check is part of it, since no SDC limits slew on clock paths alone; the top's design-wide 0.75 ns limit
 is held by sign-off's electrical check.
 
@@ -115,7 +115,13 @@ Build
 | `make handoff` | hand-off views of both levels in `build/handoff/` (GDS, LEF, netlist, Liberty and SPEF for each corner, SDC for each mode) and the technology set-up in `build/handoff/platform/`, then a read-back of the top's views by OpenROAD and OpenSTA |
 | `make handoff-readback-bad` | the read-back on four copies of the top's views with one fault each, all of which must fail |
 | `make rc-fit` | the layer RC fit to OpenRCX extraction (`flow/tech/layer_rc_fit.tsv`) |
-| `make tech-rc-bad` | the technology set-up on a layer RC table below the kit's, which it must refuse |
+| `make tech-rc-bad` | the technology set-up on a layer RC table below the tech LEF's figures, which it must refuse |
+| `make bench-seeds` | every bench run on the RTL at seeds 2 to 201 (`BENCH_SEEDS`), in CI |
+| `make bench-late-shot-bad` | the bench on a copy of the RTL whose sequencer fires one cycle late, which must fail |
+| `make pin-sides-top`, `make pin-sides-bad` | the top's ports against their edges and layers, and the check on a copy with five pin faults |
+| `make clock-shift-top` | mean clock arrival of the top's register groups at global routing and after extraction |
+| `make integration-figures` | every figure of the integration notes, read from one build (`FIGURES_BUILD`) |
+| `make image-clock-top` | picture of the top's clock nets on its final layout |
 | `make image-clock-partition` | picture of the partition's clock nets on its final layout |
 | `make signoff-partition`, `make signoff-top` | `signoff run` on each level |
 | `make mutant-proofs` | formal miters of the surviving mutants (`build/proofs/`), outside CI; it fails while any miter ends in a counterexample or no verdict |
@@ -131,7 +137,7 @@ Layout
 | `rtl/` | SystemVerilog, one module a file |
 | `model/`, `tb/` | reference model and self-checking bench |
 | `flow/` | technology set-up, ORFS configuration, own Tcl stages, constraints by mode |
-| `signoff/` | sign-off configuration, locked limits, pending list |
+| `signoff/` | sign-off configuration and locked limits; a pending list when an item is open |
 | `doc/` | plan (the specification), interface, design review, integration notes |
 | `runs/` | table and records of the runs |
 | `tests/cases/` | inputs written for the project's own checks |
