@@ -354,3 +354,96 @@ design and its flow, cases 4 to 8 the checks and the records.
        not moved
      - shown failing on a run whose step changed a file
      - Release 1.3 names the one commit it built and checked
+
+Round on functional change 1
+----------------------------
+
+Functional change 1 (revision 2) changes the hop sequencer's fallback and the ``ID`` value, and is carried
+out as an ECO on the top of Release 1.3. Cases 1 to 3 came from a first reading of the change. Cases 4 to
+10 came from one reader who had no part in the text, with the requirements, the change, the plan, the
+interface note, the sequencer's RTL and sign-off's help on frozen designs and equivalence. The outcome
+column names the test or run that will show it, since the ECO is not built yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 24 20 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - outcome
+   * - 1
+     - Sign-off takes at most twelve bench runs and the design file holds twelve, so a new run for the
+       fallback would fail the design check
+     - serious
+     - the fallback cases go into the ``hop`` run: every enabled slot over ``THRESHOLD`` with slot 0
+       disabled, and an entry with no enabled slot, ``no_slot`` checked in both
+     - ``hop`` on the frozen RTL (must fail) and on the ECO's copy (must pass)
+     - open, with the ECO
+   * - 2
+     - The own checks read the frozen top, and the four-state simulation expects 0x4C50_4401, so on the
+       ECO top either it fails or no own check runs
+     - serious
+     - the ``eco/`` patch carries every test that reads the changed behaviour, and the own checks run
+       again on the ECO top
+     - ``make signoff`` on the ECO top
+     - open, with the ECO
+   * - 3
+     - ``no_slot`` can stay set while the fired spacing sees no foreign pairs, since its held total is
+       never taken again while it fires at every shot
+     - minor
+     - no logic change; the plan and the interface note say what ``no_slot`` means and why it stays set
+     - the ``hop`` run checks ``no_slot`` in that case
+     - text written; the run is open, with the ECO
+   * - 4
+     - The first text said that only an entry with no enabled slot fires slot 0's spacing, which an entry
+       whose slot 0 alone is enabled contradicts
+     - minor
+     - an entry with no enabled slot fires the spacing index in slot 0; the FLAGS text speaks of spacings
+     - the ``hop`` run's entry with no enabled slot
+     - text corrected
+   * - 5
+     - The first text said that a disabled slot's spacing fires only from an entry that enables none, which
+       an enabled slot naming the same spacing contradicts
+     - minor
+     - a disabled slot is taken only as slot 0 of an entry that enables none; a spacing is out of use when
+       no enabled slot of an entry in use names it
+     - reading
+     - text corrected
+   * - 6
+     - The first example of a stale held total could not be reached from a start, since every total is
+       zero then, and used "over" where the rule is "at or above"
+     - minor
+     - the example starts from an entry rewritten while the block runs and uses the rule's terms, with the
+       two-shot lag before B fires
+     - the ``hop`` run
+     - text corrected
+   * - 7
+     - The FLAGS note called spacings jammed and clean, which neither document defines, and said that
+       ``no_slot`` does not mean that a jammed spacing fired
+     - minor
+     - the note is given in held totals and ``THRESHOLD``
+     - reading
+     - text corrected
+   * - 8
+     - The ``ID`` text did not say which bits hold the identifier and which the revision
+     - minor
+     - bits 31 to 8 hold 0x4C5044 and bits 7 to 0 the revision
+     - the four-state simulation's ID check in the ``eco/`` patch
+     - text corrected
+   * - 9
+     - The plan gave both ``ID`` values and the revision 1 rule twice, although it leaves register values
+       to the interface note
+     - minor
+     - the rule stands in the plan and the values in the interface note, each once
+     - reading
+     - text corrected
+   * - 10
+     - Until the ECO lands, the register table's value holds for no top that the checkout builds, and a
+       bench written from it fails on the frozen top
+     - minor
+     - the interface note gives both revisions' values and says that Release 1.3 hands off revision 1
+     - the ECO's sign-off
+     - open, with the ECO

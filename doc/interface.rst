@@ -264,8 +264,8 @@ Registers
    * - 0x0000
      - ``ID``
      - RO
-     - 0x4C50_4401
-     - block identifier and version
+     - 0x4C50_4402
+     - bits 31 to 8 block identifier (0x4C5044), bits 7 to 0 revision
    * - 0x0004
      - ``CONTROL``
      - RW
@@ -332,11 +332,21 @@ set in the cycle of a write that clears it stays set.
 =========  ===================  ==========================================================
 bits       name                 set when
 =========  ===================  ==========================================================
-0          ``no_slot``          no slot of a schedule entry qualified, so slot 0 was taken
+0          ``no_slot``          no enabled slot of a schedule entry qualified; the spacing of
+                                the first enabled slot fired, or slot 0's if none is enabled
 7 to 4     ``token_dropped``    partition p (bit 4+p) dropped a token on an empty spacing queue
 11 to 8    reserved             read zero
 15 to 12   ``queue_flushed``    partition p (bit 12+p) closed queued shots that had no token
 =========  ===================  ==========================================================
+
+``ID`` reads 0x4C50_4402 in revision 2 and 0x4C50_4401 in revision 1, which Release 1.3 hands off. The
+two differ in the fallback of the hop sequencer alone (plan, section Hop sequencer).
+
+``no_slot`` is set at a shot whose entry has no enabled slot with a held total below ``THRESHOLD``. With
+an enabled slot in the entry, the spacing fired then is that of the first enabled slot, and its held total
+is at or above ``THRESHOLD``. That total is not taken again while the spacing fires at every shot, so
+``no_slot`` can stay set however few foreign pairs that spacing would now see (plan, section Hop
+sequencer). Revision 1 fires the spacing in slot 0 in both cases.
 
 The register file and the core-domain copy hold exactly what was written. The copy is taken whole, so a
 read of a register can differ from the copy in use until the next load.

@@ -83,9 +83,23 @@ value. A spacing is thus judged by the latest shot in which it was foreign, sinc
 foreign pairs at its own spacing. Held totals are cleared by a core reset and when the block starts.
 
 A schedule entry holds eight slots. The sequencer reads entry e for shot n, takes the first enabled slot
-(lowest j) whose spacing has a held total below ``THRESHOLD``, and fires that spacing. If no slot
-qualifies, it fires the spacing of slot 0, enabled or not, and sets ``no_slot``. The entry pointer starts
-at 0 when the block starts and wraps after ``SCHEDULE_LENGTH`` entries.
+(lowest j) whose spacing has a held total below ``THRESHOLD``, and fires that slot's spacing. If no enabled
+slot qualifies, it fires the spacing of the first enabled slot and sets ``no_slot``. An entry with no
+enabled slot fires the spacing index in slot 0 (bits 2 to 0 of the entry) and sets ``no_slot`` too. A
+disabled slot is therefore taken only as slot 0 of an entry that enables none, and software takes a spacing
+out of use by naming it in no enabled slot of the entries in use. The entry pointer starts at 0 when the
+block starts and wraps after ``SCHEDULE_LENGTH`` entries.
+
+A spacing that fires at every shot is never foreign, so its held total is never taken again until the
+block starts again. For example, with ``SCHEDULE_LENGTH`` 1, entry 0 may be rewritten while the block runs
+to enable only slots 1 and 2, with spacings A and B whose held totals are both at or above ``THRESHOLD``.
+A then fires at every shot and keeps its total. ``no_slot`` is set at every shot for as long as B's held
+total stays at or above ``THRESHOLD``, however few foreign pairs A would now see. Once a shot's sum for B
+falls below ``THRESHOLD``, B fires from the second shot after it.
+
+This is revision 2 of the block, carried out as a functional ECO on the released top. Revision 1 fires the
+spacing in slot 0 whenever no enabled slot qualifies, enabled or not, and differs otherwise only in its
+``ID`` (interface note, section Registers). Release 1.3 hands off revision 1.
 
 Shot n is fired only once shot n-2 has been closed by every partition and applied to the held totals, so
 every partition has at most two open shots. Shot n-1 cannot be closed before shot n fires, because its
