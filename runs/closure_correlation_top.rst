@@ -122,7 +122,7 @@ item                                        Release 1.2   trial,        trial,
 ==========================================  ============  ============  ==============
 partition, endpoints within 0.357 ns        95.4 %        92.5 %        98.7 %
 top, endpoints within 0.357 ns              89.8 %        not reached   99.8 % of 8,894
-new failures after extraction, both levels  0             0 (partition) 0
+new failures after extraction, both levels  0             0, partition  0
 top setup WNS at global routing             0.165 ns      --            0.203 ns
 top setup WNS, final (flow's report)        0.399 ns      --            0.148 ns
 ==========================================  ============  ============  ==============

@@ -20,6 +20,9 @@ Release 1.3 is one `make signoff` at 8 threads from an empty `build/` in a clean
 and 0 failed: the two sign-off runs and all 15 of the project's own checks, among them the correlation of
 global routing with extraction (partition 98.8 %, top 99.8 %, no new
 failure). Nothing stands in `signoff/pending`. The design is **signed off as a whole**.
+Release 1.3 is revision 1 of the block. The plan and the interface note already describe revision 2
+(functional change 1: the sequencer's fallback to the first enabled slot and `ID` 0x4C50_4402), which
+has been specified and reviewed but not yet built, and they say how revision 1 differs.
 
 Against Release 1.2, the technology set-up takes the kit's own wire resistance from the tech LEF in place
 of the flow platform's correlated values, with capacitance fitted to this block's slow-corner
