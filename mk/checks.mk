@@ -61,7 +61,7 @@ ci-synth-top:
 	$(MAKE) --no-print-directory synth-top VIEW_SOURCE=4_cts
 
 # Each step runs to its end, so that one failure does not hide the next
-CI_STEPS ?= lock tech-rc-bad bench-partition bench-top bench-seeds ci-place supply-overlap-bad early-partition targets targets-bad ci-synth-top early-top
+CI_STEPS ?= lock tech-rc-bad bench-partition bench-top bench-seeds bench-eco bench-seeds-eco ci-place supply-overlap-bad early-partition targets targets-bad ci-synth-top early-top ci-eco-cones
 
 ci:
 	@mkdir -p $(CHECKS_OUT)

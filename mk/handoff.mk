@@ -29,20 +29,23 @@ handoff-partition: abstract-partition
 	  $(foreach corner,slow typ fast,$(ABSTRACT_DIR)/lpd_partition_$(corner).lib)
 
 # The top is timed on the partition's abstract views, as it was built. Each corner gets a session of its
-# own, since with several loaded the fast view gets the slow clock-to-output.
+# own, since with several loaded the fast view gets the slow clock-to-output. The top that is handed off
+# is revision 2, made by the ECO.
+HANDOFF_TOP_DIR ?= $(ECO_TOP_DIR)
+HANDOFF_TOP_TARGET ?= eco-top
 handoff-top: HANDOFF_DESIGN = lpd_top
-handoff-top: HANDOFF_BUILD = $(TOP_DIR)
+handoff-top: HANDOFF_BUILD = $(HANDOFF_TOP_DIR)
 handoff-top: HANDOFF_LAYOUT = lef v
-handoff-top: HANDOFF_ENV = $(TOP_ENV) \
+handoff-top: HANDOFF_ENV = $(subst BUILD=$(TOP_DIR),BUILD=$(HANDOFF_TOP_DIR),$(TOP_ENV)) \
 	TYP_LIBS="$(STDCELL_TYP_LIB) $(call sram_typ_lib,$(TOP_MACROS)) $(ABSTRACT_DIR)/lpd_partition_typ.lib"
 handoff-top: HANDOFF_LIBS = $(STDCELL_SLOW_LIB) $(STDCELL_TYP_LIB) $(STDCELL_FAST_LIB) \
 	$(foreach corner,slow typ fast,$(call sram_$(corner)_lib,$(TOP_MACROS))) $(ABSTRACT_FILES)
-handoff-top: final-top
+handoff-top: $(HANDOFF_TOP_TARGET)
 	$(handoff_recipe)
 	@for corner in slow typ fast; do \
 	  $(STAGE) --name handoff-$$corner-lpd_top --stamp $(HANDOFF_DIR)/stamps/lpd_top_$$corner \
 	    --log $(HANDOFF_DIR)/logs/lpd_top_$$corner.log \
-	    --input $(TOP_DIR)/6_final.odb $(addprefix --input $(TOP_DIR)/6_final,.spef _slow.spef _fast.spef) \
+	    --input $(HANDOFF_BUILD)/6_final.odb $(addprefix --input $(HANDOFF_BUILD)/6_final,.spef _slow.spef _fast.spef) \
 	    --input $(TOP_SDC) --input $(SIGNOFF_SDC_TCL) --input flow/scripts/handoff_views.tcl $(addprefix --input ,$(HANDOFF_LIBS)) \
 	    --output $(HANDOFF_VIEWS)/lpd_top_$$corner.lib \
 	    -- env $(HANDOFF_ENV) LPD_TIMING_VIEWS=1 CORNER=$$corner VIEWS=$(HANDOFF_VIEWS) $(OPENROAD) flow/scripts/handoff_views.tcl \

@@ -4,10 +4,14 @@
 # and the summary lists each verdict. It takes hours and stays out of CI.
 SIGNOFF_RECORD ?= --record
 
-SIGNOFF_BUILD_STEPS = handoff
-SIGNOFF_RUN_STEPS = signoff-run-partition signoff-run-top
+# The frozen top and the ECO's top are both signed off. The own checks read the ECO's top, which is the
+# one handed off, except correlation: the ECO has no estimate stage, so the frozen build's stands for it.
+SIGNOFF_BUILD_STEPS = handoff eco-view
+SIGNOFF_RUN_STEPS = signoff-run-partition signoff-run-top signoff-run-eco
 SIGNOFF_OWN_STEPS = scan-sim-partition scan-sim-top xprop-top flat-timing flat-clock util-partition util-top \
-	power-idle tm2-spacing antenna-strict correlation-partition correlation-top clock-shift-top pin-sides-top integration-figures
+	power-idle tm2-spacing antenna-strict pin-sides-top integration-figures
+SIGNOFF_FROZEN_STEPS = correlation-partition correlation-top clock-shift-top
+SIGNOFF_ECO_VARS = TOP_DIR=$(ECO_TOP_DIR) XPROP_TB=$(ECO_SRC)/tests/xprop/xprop_tb.sv FIGURES_BUILD=$(ECO_VIEW)
 
 .PHONY: signoff signoff-build signoff-run-partition signoff-run-top
 
@@ -32,9 +36,10 @@ signoff:
 	@echo "signoff: building and checking commit $$(cat $(CHECKS_OUT)/signoff.commit)"
 	@$(MAKE) --no-print-directory signoff-build || { echo "FAIL signoff-build"; exit 1; }
 	@passed=0; failed=0; verdicts=""; \
-	for step in $(SIGNOFF_RUN_STEPS) $(SIGNOFF_OWN_STEPS); do \
+	for step in $(SIGNOFF_RUN_STEPS) $(SIGNOFF_OWN_STEPS) $(SIGNOFF_FROZEN_STEPS); do \
 	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step > $(CHECKS_OUT)/signoff.$$step.log 2>&1; then \
+	    case " $(SIGNOFF_OWN_STEPS) " in *" $$step "*) vars="$(SIGNOFF_ECO_VARS)";; *) vars="";; esac; \
+	    if $(MAKE) --no-print-directory $$step $$vars > $(CHECKS_OUT)/signoff.$$step.log 2>&1; then \
 	        verdict=PASS; passed=$$((passed + 1)); \
 	    else \
 	        verdict=FAIL; failed=$$((failed + 1)); \

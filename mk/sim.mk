@@ -79,8 +79,9 @@ scan-sim-bad: $(SIM_CELLS)
 # FOUR-STATE RESET
 # xprop-top runs on the same netlists as the scan check, so scan_out is seen as stitched. xprop-top-synth
 # runs on the synthesized netlists. Arguments: name, top netlist, partition netlist.
+XPROP_TB ?= tests/xprop/xprop_tb.sv
 xprop_run = rm -f $(SIM_DIR)/$(1).log; for netlist in $(2) $(3); do test -f $$netlist || { echo "no netlist $$netlist"; exit 1; }; done; \
-	  $(IVERILOG) -o $(SIM_DIR)/$(1).vvp tests/xprop/xprop_tb.sv $(2) $(3) \
+	  $(IVERILOG) -o $(SIM_DIR)/$(1).vvp $(XPROP_TB) $(2) $(3) \
 	  $(SIM_CELLS) $(SIM_TOP_SRAMS) && $(VVP) $(SIM_DIR)/$(1).vvp > $(SIM_DIR)/$(1).log 2>&1; \
 	  status=$$?; cat $(SIM_DIR)/$(1).log; exit $$status
 

@@ -1,0 +1,328 @@
+set ::clock_tree_built 1
+set source $::env(ECO_FROM)
+set result $::env(ECO_TO)
+set stage_input $source.odb
+source flow/scripts/open.tcl
+set db [ord::get_db]
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+# The start database's own extraction for each corner. New nets have none until the next round.
+read_spef -corner slow $build/${source}_slow.spef
+read_spef -corner fast $build/${source}_fast.spef
+read_sdc $::env(SDC)
+
+# ECO CELLS
+# Cells added by an earlier round may still be repaired in this one.
+set added {}
+if {[file exists $build/${source}_cells.txt]} {
+  foreach name [split [string trim [read [open $build/${source}_cells.txt]]] "\n"] {
+    lappend added [$block findInst $name]
+  }
+}
+
+# START STATE
+# Every cell of the start database is locked in legalization, so that only the cells that this stage
+# adds are placed.
+remove_fillers
+set placed [dict create]
+set earlier [dict create]
+foreach inst $added {
+  dict set earlier $inst 1
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $earlier $inst]} {
+    dict set placed $inst [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  }
+}
+set touched [dict create]
+global_route -start_incremental
+
+# CONE EDITS
+# The first round copies the fan-in cone of every changed register from the new revision's netlist and
+# joins it to the registers, ports and macros that the cone reads. The register's old cone is swept where
+# nothing else reads it.
+set removed 0
+source $::env(ECO_CONES)
+if {$::env(ECO_ROUND) == 1} {
+  set nets [dict create]
+  foreach {key name} $eco_nets {
+    dict set nets $key [odb::dbNet_create $block $name]
+  }
+  # Each register, port or macro output that a cone reads drives it through a buffer of its own, placed
+  # at the driver. The start net so gains one short branch, and every net of the cone can be repaired.
+  set positions [dict create]
+  set leaf_count 0
+  foreach {key leaf} $eco_leaves {
+    lassign $leaf kind name pin
+    if {$kind eq "pin"} {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL" || [[$inst findITerm $pin] getNet] eq "NULL"} {
+        error "ECO: cone input $name/$pin is not in the start database"
+      }
+      set net [[$inst findITerm $pin] getNet]
+      set driver $inst
+    } else {
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL"} {
+        error "ECO: cone input port $name is not in the start database"
+      }
+      # A port's own buffer drives the logic behind it.
+      set net [$bterm getNet]
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+          set driver [$iterm getInst]
+          set net [[$driver findITerm X] getNet]
+        }
+      }
+      if {$driver eq "NULL"} {
+        error "ECO: cone input port $name has no port buffer"
+      }
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] ${eco_prefix}input$leaf_count]
+    set output [odb::dbNet_create $block ${eco_prefix}input${leaf_count}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    dict set positions $buffer [$driver getLocation]
+    lappend added $buffer
+    dict set nets $key $output
+    incr leaf_count
+  }
+  foreach key $eco_constants {
+    set value [string index $key end]
+    set master [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+    set tie [odb::dbInst_create $block [$db findMaster $master] ${eco_prefix}tie$value]
+    set net [odb::dbNet_create $block ${eco_prefix}const$value]
+    [$tie findITerm [expr {$value ? "L_HI" : "L_LO"}]] connect $net
+    lappend added $tie
+    dict set nets $key $net
+  }
+
+  foreach cell $eco_cells {
+    lassign $cell name master pins
+    set unit [file dirname $name]
+    set leaf [file tail $name]
+    set inst_name [expr {$unit eq "." ? "$eco_prefix$leaf" : "$unit/$eco_prefix$leaf"}]
+    set inst [odb::dbInst_create $block [$db findMaster $master] $inst_name]
+    foreach {pin key} $pins {
+      [$inst findITerm $pin] connect [dict get $nets $key]
+    }
+    lappend added $inst
+  }
+
+  set orphans {}
+  foreach endpoint $eco_endpoints {
+    lassign $endpoint name pin key
+    set iterm [[$block findInst $name] findITerm $pin]
+    lappend orphans [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [dict get $nets $key]
+  }
+
+  # SWEEP
+  # A net that nothing reads any more loses its driver, and the driver's inputs are looked at in turn.
+  # Registers, macros and the clock tree are never swept.
+  set boundary {^(sg13g2_(s?dfrbpq?|sdfbbp|dlh|dll|s?lgcp)\w*|RM_\w+|lpd_partition)$}
+  set swept [dict create]
+  while {[llength $orphans] > 0} {
+    set net [lindex $orphans end]
+    set orphans [lrange $orphans 0 end-1]
+    if {[dict exists $swept $net] || [$net isSpecial] || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver NULL
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 0} {
+      dict set touched $net 1
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK" || ($driver ne "NULL" && [regexp $boundary [[$driver getMaster] getName]])} {
+      continue
+    }
+    if {$driver ne "NULL"} {
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend orphans [$iterm getNet]
+        }
+      }
+      dict unset placed $driver
+      odb::dbInst_destroy $driver
+      incr removed
+    }
+    dict unset touched $net
+    dict set swept $net 1
+    odb::dbNet_destroy $net
+  }
+  puts "ECO: [llength $added] cells copied from the new netlist, $removed cells swept"
+
+  # PLACEMENT
+  # Each new cell of a cone starts at the mean of the cells it connects to, found outward from the
+  # registers and input buffers in repeated passes, and legalization then puts it into the nearest
+  # free sites.
+  set cone_cells [lrange $added $leaf_count end]
+  for {set pass 0} {$pass < 40} {incr pass} {
+    foreach inst $cone_cells {
+      set xs {}
+      set ys {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {$neighbour eq $inst} {
+            continue
+          }
+          if {[dict exists $placed $neighbour]} {
+            lassign [$neighbour getLocation] x y
+          } elseif {[dict exists $positions $neighbour]} {
+            lassign [dict get $positions $neighbour] x y
+          } else {
+            continue
+          }
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+      if {[llength $xs] > 0} {
+        dict set positions $inst [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+          [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+      }
+    }
+  }
+  foreach inst $added {
+    if {![dict exists $positions $inst]} {
+      error "ECO: no place found for [$inst getName]"
+    }
+    $inst setLocation {*}[dict get $positions $inst]
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+}
+
+# TIMING REPAIR
+# Only what this stage added may change. Start cells and their nets are kept, except the changed
+# registers, so that hold repair can put delay cells before their data pins; the check below stops the
+# stage if one of them was resized.
+set_dont_touch [get_cells *]
+set_dont_touch [get_nets *]
+set repairable [dict create]
+foreach inst $added {
+  dict set repairable $inst 1
+}
+foreach endpoint $eco_endpoints {
+  dict set repairable [$block findInst [lindex $endpoint 0]] 1
+}
+foreach inst [dict keys $repairable] {
+  unset_dont_touch [get_cells [$inst getName]]
+}
+foreach inst [dict keys $repairable] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set inside 1
+    foreach other [$net getITerms] {
+      if {![dict exists $repairable [$other getInst]]} {
+        set inside 0
+      }
+    }
+    if {$inside && [llength [$net getBTerms]] == 0} {
+      unset_dont_touch [get_nets [$net getName]]
+    }
+  }
+}
+# The first round's new nets have no extraction yet, so that round repairs on placement estimates.
+if {$::env(ECO_ROUND) == 1} {
+  estimate_parasitics -placement
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+repair_design -slew_margin 40 -cap_margin 20
+repair_timing -setup -setup_margin $::setup_margin(route)
+unset_case_analysis [get_ports {scan_enable test_mode}]
+set delay_cells [get_lib_cells */sg13g2_dlygate*]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 0.05
+set_dont_use $delay_cells
+read_sdc $::env(SDC)
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+dict for {inst state} $placed {
+  if {[lindex $state 2] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+dict for {inst state} $placed {
+  if {[lindex $state 2] eq "PLACED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# ROUTING
+# Each net on a pin of a new cell, and each net that lost a load, is routed again.
+set new_cells 0
+set cells_file [open $build/${result}_cells.txt w]
+foreach inst $added {
+  puts $cells_file [$inst getName]
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $placed $inst]} {
+    if {[lrange [dict get $placed $inst] 0 1] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      error "ECO: start cell [$inst getName] was moved or resized"
+    }
+    continue
+  }
+  incr new_cells
+  if {[lsearch -exact $added $inst] < 0} {
+    puts $cells_file [$inst getName]
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched $net 1
+    }
+  }
+}
+foreach net [dict keys $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+close $cells_file
+puts "ECO: $new_cells cells added, $removed cells removed, [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $reports/${result}_congestion.rpt
+detailed_route -output_drc $reports/${result}_drc.rpt -verbose 1
+
+# ANTENNAS
+# Diodes go on the violating nets, which may be nets that timing repair had to keep.
+unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+for {set round 1} {$round <= 3 && [check_antennas -report_file $reports/${result}_eco_antennas.rpt] > 0} {incr round} {
+  repair_antennas -ratio_margin 10
+  detailed_route -output_drc $reports/${result}_drc.rpt -verbose 1
+}
+
+# FILL
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+check_antennas -report_file $reports/${result}_antennas.rpt
+
+# VIEWS
+write_db $build/$result.odb
+write_def $build/$result.def
+write_verilog -remove_cells $fill_cells $build/$result.v
