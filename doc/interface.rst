@@ -339,8 +339,9 @@ bits       name                 set when
 15 to 12   ``queue_flushed``    partition p (bit 12+p) closed queued shots that had no token
 =========  ===================  ==========================================================
 
-``ID`` reads 0x4C50_4402 in revision 2 and 0x4C50_4401 in revision 1, which Release 1.3 hands off. The
-two differ in the fallback of the hop sequencer alone (plan, section Hop sequencer).
+``ID`` reads 0x4C50_4402 in revision 2, which Release 1.4 hands off, and 0x4C50_4401 in revision 1, which
+Release 1.3 handed off. The two differ in the fallback of the hop sequencer alone (plan, section Hop
+sequencer).
 
 ``no_slot`` is set at a shot whose entry has no enabled slot with a held total below ``THRESHOLD``. With
 an enabled slot in the entry, the spacing fired then is that of the first enabled slot, and its held total

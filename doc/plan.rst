@@ -99,7 +99,8 @@ falls below ``THRESHOLD``, B fires from the second shot after it.
 
 This is revision 2 of the block, carried out as a functional ECO on the released top. Revision 1 fires the
 spacing in slot 0 whenever no enabled slot qualifies, enabled or not, and differs otherwise only in its
-``ID`` (interface note, section Registers). Release 1.3 hands off revision 1.
+``ID`` (interface note, section Registers). Release 1.3 handed off revision 1, and Release 1.4 hands off
+revision 2 (section Revision 2 by ECO).
 
 Shot n is fired only once shot n-2 has been closed by every partition and applied to the held totals, so
 every partition has at most two open shots. Shot n-1 cannot be closed before shot n fires, because its
@@ -353,6 +354,44 @@ The RTL is frozen from the first full pass on. As sign-off's coverage check coun
 reaches 100% of the partition's lines and branches, and 100% of the top's lines and 99.4% of its branches
 (339 of 341). From here an RTL change
 needs a reason from a report, a review or a failing test, and its commit names it.
+
+Revision 2 by ECO
+~~~~~~~~~~~~~~~~~
+
+Revision 2 (section Hop sequencer) is built as a functional ECO on the top of Release 1.3. The frozen
+RTL, scripts and flow settings stay as they are, so ``make`` still builds revision 1's databases, and the
+partition is not touched. The change is carried out in these steps:
+
+- ``eco/revision2.patch`` holds every change to the RTL, the reference model, the bench (the fallback
+  phases of the ``hop`` run) and the four-state test. ``make eco-copy`` applies it to a copy of the
+  sources in ``build/eco/src``, and ``make synth-eco`` synthesizes the copy with the frozen top's settings.
+  That netlist is the reference against which sign-off's equivalence check judges the ECO.
+- ``eco/revision2_registers.txt`` names the registers whose next state changes, taken from the patch's RTL
+  difference: every register that the slot choice feeds (``push_index``, ``open_first``, which synthesis
+  keeps as ``applied_index``, ``open_second``, ``laser_index`` and ``laser_spacing``) and bits 1 and 0 of
+  ``axi_rdata``. A register left out would keep revision 1's next state and fail the equivalence check.
+- The ECO stage (``flow/scripts/eco_function.tcl``) starts from the frozen top's final database. It copies
+  each listed register's fan-in cone from the reference netlist, since register names match between the
+  two netlists while gate names do not. Each register, port or macro output that a cone reads drives it
+  through a buffer of its own placed at the driver, so that a start net gains one short branch and every
+  net of the cone can be repaired. The old cones are swept where nothing else reads them.
+- New cells start at the mean place of the registers that they feed and are legalized into free sites
+  with every start cell locked. Timing is repaired only on new cells and their nets. Every net on a new
+  cell, and every net that lost a load, is routed again, and the fill is put back.
+- A second round repairs on the first round's extraction, as the frozen flow does, and the result is
+  extracted and streamed to GDS like the frozen top.
+
+The ECO's sign-off configuration (``signoff/lpd_top_eco.toml``) includes the same locked limits. Its
+``[frozen]`` table starts from the frozen top's final database and keeps the ports, pins, pin order,
+outline, clock tree and placement. Its goals hold the change to what it needs, with no start cell moved
+or resized. The release record gives the figures.
+
+No start cell was moved, and the top has no spare cells, so a metal-only change was not possible. The
+cone copy replaces whole register cones, because synthesis merged the slot choice (``chosen``) into the
+logic around it and left no net to patch at. The change itself is small: the fallback is a pick of the
+first of eight enable bits and a 3-bit select, about 40 gates, and the ``ID`` value changes two constant
+inputs of the read multiplexer. A derivative that expects such changes should place spare cells after
+global placement and keep the nets at which a change is likely as named nets through synthesis.
 
 Power grid and layers
 ---------------------

@@ -9,14 +9,20 @@ odb = "build/eco/lpd_top/6_final.odb"
 gds = "build/eco/lpd_top/6_final.gds"
 
 # FROZEN DESIGN
-# The netlist and its base layers change with the logic, so they are not kept.
+# The netlist and its base layers change with the logic, so they are not kept. The only start cells that
+# leave are the gates and repair buffers of the replaced cones, all in the sequencer and the register
+# file; registers keep their names and places.
 [frozen]
 start = "build/lpd_top/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = []
-reason = "revision 2 replaces the fan-in cones of the registers that the slot choice and the ID value feed; every other cell, the clock tree and the pins stay where the frozen top has them"
+except = ["u_sequencer._*", "u_sequencer.place*", "u_sequencer.wire*", "u_regfile._*", "u_regfile.hold*", "u_regfile.place*", "u_regfile.wire*"]
+reason = "revision 2 replaces the fan-in cones of the registers that the slot choice and the ID value feed; the old cones' gates and repair buffers, in the sequencer and the register file alone, are removed, and every other cell, the clock tree and the pins stay where the frozen top has them"
 
 # ECO TARGETS
+# The copied cones hold 819 cells with one buffer for each of their 278 inputs, 1,097 in all; the rest is
+# repair, 182 cells in the trial build. The old cones held 470 cells. Nets routed again are the new ones,
+# the start nets that gain a branch and those that the router moves beside them, 3,263 after the trial's
+# first round.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -24,3 +30,15 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 1500
+
+[[goal]]
+figure = "cells_removed"
+max = 500
+
+[[goal]]
+figure = "nets_rerouted"
+max = 4500

@@ -30,13 +30,30 @@ set earlier [dict create]
 foreach inst $added {
   dict set earlier $inst 1
 }
+set start_state [dict create]
 foreach inst [$block getInsts] {
+  set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  dict set start_state $inst $state
   if {![dict exists $earlier $inst]} {
-    dict set placed $inst [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+    dict set placed $inst $state
   }
 }
 set touched [dict create]
 global_route -start_incremental
+
+proc legalize_new_cells {} {
+  dict for {inst state} $::placed {
+    if {[lindex $state 2] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  dict for {inst state} $::placed {
+    if {[lindex $state 2] eq "PLACED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
 
 # CONE EDITS
 # The first round copies the fan-in cone of every changed register from the new revision's netlist and
@@ -154,6 +171,7 @@ if {$::env(ECO_ROUND) == 1} {
         }
       }
       dict unset placed $driver
+      dict unset start_state $driver
       odb::dbInst_destroy $driver
       incr removed
     }
@@ -164,48 +182,61 @@ if {$::env(ECO_ROUND) == 1} {
   puts "ECO: [llength $added] cells copied from the new netlist, $removed cells swept"
 
   # PLACEMENT
-  # Each new cell of a cone starts at the mean of the cells it connects to, found outward from the
-  # registers and input buffers in repeated passes, and legalization then puts it into the nearest
-  # free sites.
-  set cone_cells [lrange $added $leaf_count end]
-  for {set pass 0} {$pass < 40} {incr pass} {
-    foreach inst $cone_cells {
-      set xs {}
-      set ys {}
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} {
+  # A cone's cells start at the mean place of the registers that they feed, so that each cone stays by
+  # its registers and only the buffered inputs run far.
+  set cone [dict create]
+  foreach inst [lrange $added $leaf_count end] {
+    dict set cone $inst {}
+  }
+  foreach endpoint $eco_endpoints {
+    set location [[$block findInst [lindex $endpoint 0]] getLocation]
+    set work [list [dict get $nets [lindex $endpoint 2]]]
+    set visited [dict create]
+    while {[llength $work] > 0} {
+      set net [lindex $work end]
+      set work [lrange $work 0 end-1]
+      if {[dict exists $visited $net]} {
+        continue
+      }
+      dict set visited $net 1
+      foreach iterm [$net getITerms] {
+        set driver [$iterm getInst]
+        if {![$iterm isOutputSignal] || ![dict exists $cone $driver]} {
           continue
         }
-        foreach other [$net getITerms] {
-          set neighbour [$other getInst]
-          if {$neighbour eq $inst} {
-            continue
+        dict lappend cone $driver $location
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend work [$input getNet]
           }
-          if {[dict exists $placed $neighbour]} {
-            lassign [$neighbour getLocation] x y
-          } elseif {[dict exists $positions $neighbour]} {
-            lassign [dict get $positions $neighbour] x y
-          } else {
-            continue
-          }
-          lappend xs $x
-          lappend ys $y
         }
-      }
-      if {[llength $xs] > 0} {
-        dict set positions $inst [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-          [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
       }
     }
   }
-  foreach inst $added {
-    if {![dict exists $positions $inst]} {
-      error "ECO: no place found for [$inst getName]"
+  dict for {inst locations} $cone {
+    if {[llength $locations] == 0} {
+      error "ECO: [$inst getName] feeds no changed register"
     }
+    set xs [lmap location $locations {lindex $location 0}]
+    set ys [lmap location $locations {lindex $location 1}]
+    dict set positions $inst [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+  }
+  foreach inst $added {
     $inst setLocation {*}[dict get $positions $inst]
     $inst setPlacementStatus PLACED
   }
+
+  # Legalized from there, the cones sat in dense clusters by their registers, and detailed routing still
+  # had over 1,200 violations after five iterations. Global placement of the new cells alone, with every
+  # start cell locked, spreads them into the free sites around.
+  dict for {inst state} $placed {
+    if {[lindex $state 2] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  global_placement -skip_initial_place -density 0.75
+  legalize_new_cells
   global_connect
 }
 
@@ -215,6 +246,11 @@ if {$::env(ECO_ROUND) == 1} {
 # stage if one of them was resized.
 set_dont_touch [get_cells *]
 set_dont_touch [get_nets *]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    unset_dont_touch [get_nets [$net getName]]
+  }
+}
 set repairable [dict create]
 foreach inst $added {
   dict set repairable $inst 1
@@ -242,14 +278,22 @@ foreach inst [dict keys $repairable] {
     }
   }
 }
-# The first round's new nets have no extraction yet, so that round repairs on placement estimates.
+# The first round's new nets have no extraction yet, so that round repairs on placement estimates, in an
+# incremental routing session of its own. Repairs after legalization in the same session as the edits
+# stopped global routing with a crash in updateDirtyRoutes, twice.
 if {$::env(ECO_ROUND) == 1} {
+  global_route -end_incremental
   estimate_parasitics -placement
+  global_route -start_incremental
 }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 repair_design -slew_margin 40 -cap_margin 20
-repair_timing -setup -setup_margin $::setup_margin(route)
+# Placement estimates read the new cones' long inputs lighter than extraction did on a trial, so the
+# first round repairs to a margin of 0.5 ns. The second round, on extraction, keeps 0.15 ns for the nets
+# that it routes again. The cones had 1.7 ns to spare in revision 1.
+set eco_margin [expr {$::env(ECO_ROUND) == 1 ? 0.5 : 0.15}]
+repair_timing -setup -setup_margin $eco_margin
 unset_case_analysis [get_ports {scan_enable test_mode}]
 set delay_cells [get_lib_cells */sg13g2_dlygate*]
 unset_dont_use $delay_cells
@@ -259,31 +303,25 @@ read_sdc $::env(SDC)
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-dict for {inst state} $placed {
-  if {[lindex $state 2] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-dict for {inst state} $placed {
-  if {[lindex $state 2] eq "PLACED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
+legalize_new_cells
 
 # ROUTING
-# Each net on a pin of a new cell, and each net that lost a load, is routed again.
+# Each net on a pin of a cell that is new, resized or moved in this round, and each net that lost a load,
+# is routed again.
 set new_cells 0
 set cells_file [open $build/${result}_cells.txt w]
 foreach inst $added {
   puts $cells_file [$inst getName]
 }
 foreach inst [$block getInsts] {
-  if {[dict exists $placed $inst]} {
-    if {[lrange [dict get $placed $inst] 0 1] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  if {[dict exists $start_state $inst]} {
+    set same [expr {[lrange [dict get $start_state $inst] 0 1] eq [list [[$inst getMaster] getName] [$inst getLocation]]}]
+    if {!$same && [dict exists $placed $inst]} {
       error "ECO: start cell [$inst getName] was moved or resized"
     }
-    continue
+    if {$same} {
+      continue
+    }
   }
   incr new_cells
   if {[lsearch -exact $added $inst] < 0} {

@@ -20,9 +20,7 @@ Release 1.3 is one `make signoff` at 8 threads from an empty `build/` in a clean
 and 0 failed: the two sign-off runs and all 15 of the project's own checks, among them the correlation of
 global routing with extraction (partition 98.8 %, top 99.8 %, no new
 failure). Nothing stands in `signoff/pending`. The design is **signed off as a whole**.
-Release 1.3 is revision 1 of the block. The plan and the interface note already describe revision 2
-(functional change 1: the sequencer's fallback to the first enabled slot and `ID` 0x4C50_4402), which
-has been specified and reviewed but not yet built, and they say how revision 1 differs.
+Release 1.3 is revision 1 of the block. Revision 2 is described in the next section.
 
 Against Release 1.2, the technology set-up takes the kit's own wire resistance from the tech LEF in place
 of the flow platform's correlated values, with capacitance fitted to this block's slow-corner
@@ -65,6 +63,18 @@ Timing of the top reads the partition by its Liberty views, as sign-off does; fl
 netlists with their own extraction. Sign-off extracts with the kit's nominal rules and reads the slow
 corner with capacitance 12 % up and the fast corner 12 % down, and the flow does the same.
 
+Revision 2 by ECO
+-----------------
+
+Revision 2 (functional change 1) fires the first enabled slot of a schedule entry when no enabled slot
+qualifies, where revision 1 fired slot 0 whether enabled or not, and its `ID` reads 0x4C50_4402. It is
+made as a functional ECO on Release 1.3's top (plan, section Revision 2 by ECO). The frozen RTL and
+scripts are unchanged, and `make` still builds revision 1's databases. `eco/revision2.patch` carries the
+RTL, model, bench and four-state test changes, and `make eco-top` copies the changed registers' cones
+from the patched copy's netlist into the frozen top's final database. The partition is untouched.
+
+@ECO_STATUS@
+
 RTL freeze
 ----------
 
@@ -89,19 +99,24 @@ Test
 
 runs the checks that CI runs: the lock, the technology set-up's refusal of a layer RC table below the
 tech LEF's figures, the bench on both levels with coverage and mutants, every bench run on the RTL at
-seeds 2 to 201 (`make bench-seeds`; sign-off's bench runs the default seed 1), the partition flow through
-global placement with its checks, the supply overlap check on a bad grid, the early sign-off checks on
-both levels and the floorplan target check with its bad case. It prints `N passed, N failed` at the end.
-`.ci/run` installs what it needs and calls it.
+seeds 2 to 201 (`make bench-seeds`; sign-off's bench runs the default seed 1), the same bench checks on
+revision 2's patched copy (`make bench-eco`) with every run at seeds 2 to 51 (`make bench-seeds-eco`),
+the partition flow through global placement with its checks, the supply overlap check on a bad grid, the
+early sign-off checks on both levels, the floorplan target check with its bad case, and the ECO's cone
+extraction on a register list with a wrong name (`make ci-eco-cones`). It prints `N passed, N failed` at
+the end. `.ci/run` installs what it needs and calls it.
 
     make signoff
 
-rebuilds both levels to GDS with their hand-off views (`make handoff`), runs `signoff run` on the partition and then on
-the top, and then the project's own checks: scan shift through every chain, the four-state simulation,
-flat timing and flat clock, utilization, idle power, TopMetal2 spacing, the strict antenna deck and the
-correlation, the top's clock shift after global routing, the pin sides and the integration figures. It
-refuses a checkout that is not one clean commit and names the commit it built. It takes about two hours
-at 8 threads (`make signoff NUM_CORES=8`; Release 1.3: 75 minutes of stages and 44 of checks) and lists every verdict. No own clock-path slew
+rebuilds both levels of revision 1 to GDS, applies the ECO for revision 2 and builds the hand-off views of
+the partition and of revision 2's top (`make handoff`). It then runs `signoff run` on the partition, on
+revision 1's top and on revision 2's top (`signoff/lpd_top_eco.toml`), and the project's own checks on
+revision 2's top: scan shift through every chain, the four-state simulation, flat timing and flat clock,
+utilization, idle power, TopMetal2 spacing, the strict antenna deck, the pin sides and the integration
+figures. The correlation and the top's clock shift after global routing read revision 1's build, since
+the ECO has no estimate stage. It refuses a checkout that is not one clean commit and names the commit
+it built. Release 1.3 took 75 minutes of stages and 44 of checks at 8 threads (`make signoff
+NUM_CORES=8`); the ECO adds about @ECO_MINUTES@ minutes of stages and a third sign-off run. It lists every verdict. No own clock-path slew
 check is part of it, since no SDC limits slew on clock paths alone; the top's design-wide 0.75 ns limit
 is held by sign-off's electrical check.
 
@@ -126,7 +141,11 @@ Build
 | `make integration-figures` | every figure of the integration notes, read from one build (`FIGURES_BUILD`) |
 | `make image-clock-top` | picture of the top's clock nets on its final layout |
 | `make image-clock-partition` | picture of the partition's clock nets on its final layout |
-| `make signoff-partition`, `make signoff-top` | `signoff run` on each level |
+| `make eco-copy`, `make synth-eco` | revision 2's patched copy of the sources (`build/eco/src`) and its reference netlist |
+| `make eco-top` | the ECO on the frozen top's final database: two rounds, extraction, GDS (`build/eco/lpd_top/`) |
+| `make bench-eco`, `make bench-seeds-eco` | the bench checks on the patched copy, and every run at seeds 2 to 51 |
+| `make eco-cones-bad` | the cone extraction on a register list with a name the netlist lacks, which must stop |
+| `make signoff-partition`, `make signoff-top`, `make signoff-run-eco` | `signoff run` on each level, and on revision 2's top |
 | `make mutant-proofs` | formal miters of the surviving mutants (`build/proofs/`), outside CI; it fails while any miter ends in a counterexample or no verdict |
 
 Every stage writes its database under `build/<level>/` and reruns only when the content of its inputs
@@ -140,6 +159,7 @@ Layout
 | `rtl/` | SystemVerilog, one module a file |
 | `model/`, `tb/` | reference model and self-checking bench |
 | `flow/` | technology set-up, ORFS configuration, own Tcl stages, constraints by mode |
+| `eco/` | revision 2's patch and the registers it changes |
 | `signoff/` | sign-off configuration and locked limits; a pending list when an item is open |
 | `doc/` | plan (the specification), interface, design review, integration notes |
 | `runs/` | table and records of the runs |
