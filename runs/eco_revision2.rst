@@ -65,6 +65,94 @@ All trials copied the same 819 cells and swept the same 470 cells of the old con
 
    The edits and the first legalization now end one incremental routing session, and the repairs run in
    a second one.
+6. The same placement with the split sessions. Legalization moved no cell over 43 um, so each cone sat
+   in a dense cluster by its registers, and detailed routing still had 1,245 violations after its fifth
+   iteration (10,569 after the first), at about seven minutes an iteration. We stopped it.
+7. Global placement of the new cells alone (``global_placement -skip_initial_place -density 0.75``),
+   with every start cell locked, from the places of trial 5. Before repair the estimate gave -1.169 ns,
+   and after it +0.283 ns at an endpoint that the ECO does not touch (a merge queue register, which
+   estimates read worse than extraction). Detailed routing went from 8,068 violations to none in 17
+   iterations, and the first round took 46 minutes. Its extraction gave -0.453 ns, and the second
+   round's repair +0.142 ns.
+8. The second round routed every net of the first round's cells again (1,557 nets), as the stage
+   then marked every cell that was not a start cell as new. It now routes only the nets of cells that
+   are new, resized or moved in that round (328 nets), and keeps a margin of 0.15 ns.
+
+Result of the committed stage
+-----------------------------
+
+``make eco-top NUM_CORES=8`` on the Release 1.3 build, with the stage as committed here (trial 8), took
+46 minutes for the first round and 75 for the second, almost all of it detailed routing. The first
+round's routing went from 8,068 violations to none in 17 iterations, and the second round's from 8,120
+in 21 iterations, although it routed only 328 nets again. The GDS and picture followed in a minute.
+
+``signoff run signoff/lpd_top_eco.toml --record`` on that build gives SIGNOFF FAIL with 29 checks passed
+and two failed::
+
+    FAIL  electrical   9 of 19 items passed, 78 s
+            fail slew/func/slow_1p08V_125C: 14 pins over; worst u_reset/eco1__13_/A 1.954 ns (at most 0.75), u_reset/eco1__08_/Y 1.953 ns (at most 0.75)
+            fail fanout/func/slow_1p08V_125C: 3 pins over; worst u_sequencer/below[0]$_DFFE_PN0P_/Q 9 (at most 8), u_sequencer/below[6]$_DFFE_PN0P_/Q 9 (at most 8)
+    FAIL  slack        38 of 39 items passed, 80 s
+            fail setup/func/slow_1p08V_125C: -0.30185 ns (at least 0), u_sequencer/entry[1]$_DFFE_PP_/Q to u_sequencer/laser_spacing[9]$_DFFE_PN0P_/D; 10 of 7573 endpoints miss, by 1.491 ns in all
+    PASS  equiv        6 of 6 items passed, 77 s
+    PASS  frozen       7 of 7 items passed, 141 s
+            note: placement: frozen.except allows 470 changes
+    PASS  goals        10 of 10 items passed, 0 s
+    SIGNOFF FAIL lpd_top-eco (not signed off): 29 passed; failed: slack, electrical; not applicable: rebuilt, faults, record
+
+The equivalence check proves the ECO's netlist equal to the reference netlist of revision 2, and the
+bench, gate-level runs, DRC and LVS pass on it. The frozen check gives these figures, within the goals:
+
+=================  =======  ====
+figure             ECO      goal
+=================  =======  ====
+cells added        1,279    at most 1,500
+cells removed      470      at most 500
+cells resized      0        0
+cells moved        0        0
+nets rerouted      3,988    at most 4,500
+=================  =======  ====
+
+Before and after, both from sign-off's own figures (frozen top: the Release 1.3 run):
+
+================================  ===============  ===============
+figure                            revision 1       revision 2 (ECO)
+================================  ===============  ===============
+setup slack, func, slow           +0.231 ns        -0.302 ns
+setup slack, func, fast           +2.198 ns        +2.205 ns
+hold slack, func, slow            +0.224 ns        +0.276 ns
+hold slack, func, fast            +0.060 ns        +0.073 ns
+power, workload                   142.73 mW        142.77 mW
+cell area                         479,883 um2      489,558 um2
+placed cells                      29,585           30,443
+wire length                       2,867,204 um     2,974,617 um
+clock skew (sign-off's figure)    0.519 ns         0.527 ns
+IR drop                           0.280 %          0.282 %
+================================  ===============  ===============
+
+The own checks on the ECO's top (the steps of ``make signoff`` with the ECO's folders, run one by one
+on this build): ``scan-sim-top``, ``xprop-top`` (``ID read 0x4c504402``), ``flat-clock``, ``util-top``,
+``power-idle`` and ``tm2-spacing`` pass; ``flat-timing`` fails on the same ten registers (setup
+-0.302 ns, func, slow; hold and shift met). @OWN_REST@ ``make handoff`` built the ECO top's views, and
+their read-back passed. The patched four-state test fails on revision 1's synthesized netlist (``FAIL
+ID read 0x4c504401 response 00, expected 0x4c504402 OKAY``) and passes on revision 2's.
+
+The picture of the ECO's final layout is ``lpd_top_eco_final.png`` (``make eco-top``, ``image-eco``).
+
+Both misses come from the ECO's placement, and both stand in ``signoff/pending``:
+
+- The ten ``laser_spacing`` registers are fed by the copied spacing select. Global placement spread its
+  last gates along the 1 mm from the spacing registers to the laser port register, with a gate about
+  every 100 to 300 um, and the second round's repair, timed at +0.142 ns on the first round's
+  extraction, did not hold after the nets were routed again.
+- The copied reset terms (``u_reset/eco1_*``) feed registers at both ends of the strip, so they were
+  placed 1.3 mm apart on one input buffer's net. Three start registers that already drove eight loads
+  drive a ninth, their input buffer, and repair cannot touch a start net.
+
+Next steps, not tried: keep the input buffers at their drivers through global placement (they moved up
+to 85 um with the cones); give start nets at the fanout limit their buffer in place of one of the
+swept loads; place the spacing select by the laser port register and let one buffered net run the
+distance; and bring the routing time down, since two rounds took two hours.
 
 Not done
 --------

@@ -91,3 +91,8 @@ partition_release_1_3_grt,lpd_partition,grt,0.363,0.000,0.101,0,not run,373754,2
 partition_release_1_3_final,lpd_partition,final,0.383,0.000,0.055,,0,374273,24944
 top_release_1_3_grt,lpd_top,grt,0.083,0.000,0.101,0,not run,476572,29435
 top_release_1_3_final,lpd_top,final,0.231,0.000,0.062,,0,479883,29585
+top_eco_trial3_round2_start,lpd_top,eco,-5.154,,,,,,
+top_eco_trial4_round1,lpd_top,eco,-2.445,,,,,,
+top_eco_trial4_round2_repair,lpd_top,eco,-0.533,,,,,,
+top_eco_trial7_round1,lpd_top,eco,-0.453,,0.074,,0,,
+top_eco_final,lpd_top,final,-0.302,-1.491,0.073,,0,489558,30443

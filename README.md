@@ -19,7 +19,7 @@ Release 1.3 is one `make signoff` at 8 threads from an empty `build/` in a clean
 `signoff run --release` gives SIGNOFF PASS on both levels as well. `make signoff` ends with 17 passed
 and 0 failed: the two sign-off runs and all 15 of the project's own checks, among them the correlation of
 global routing with extraction (partition 98.8 %, top 99.8 %, no new
-failure). Nothing stands in `signoff/pending`. The design is **signed off as a whole**.
+failure). Nothing stood in `signoff/pending` at that release. The design is **signed off as a whole**.
 Release 1.3 is revision 1 of the block. Revision 2 is described in the next section.
 
 Against Release 1.2, the technology set-up takes the kit's own wire resistance from the tech LEF in place
@@ -73,7 +73,20 @@ scripts are unchanged, and `make` still builds revision 1's databases. `eco/revi
 RTL, model, bench and four-state test changes, and `make eco-top` copies the changed registers' cones
 from the patched copy's netlist into the frozen top's final database. The partition is untouched.
 
-@ECO_STATUS@
+Revision 2 is **not signed off**, and there is no Release 1.4 yet. We built the ECO on the Release 1.3
+build, not in a `make signoff` from a clean checkout (record `runs/eco_revision2.rst`). `signoff run
+signoff/lpd_top_eco.toml` passes 29 checks, among them equivalence with the patched RTL's netlist, the
+`[frozen]` check (no start cell moved or resized, 1,279 cells added, 470 removed, 3,988 nets routed
+again, all within the ECO's goals), the bench on both netlists, DRC and LVS. Two checks fail, and both
+stand in `signoff/pending`:
+
+- setup slack -0.302 ns at the slow corner on ten `laser_spacing` registers, which the copied spacing
+  select feeds (revision 1: +0.231 ns);
+- slew over 0.75 ns on 14 pins of a copied reset term (worst 1.954 ns), and fanout 9 against 8 on three
+  start registers that gained an input buffer.
+
+The own checks on the ECO's top pass except flat timing, which fails on the same ten registers. The
+table above is Release 1.3's, revision 1.
 
 RTL freeze
 ----------
@@ -116,7 +129,7 @@ utilization, idle power, TopMetal2 spacing, the strict antenna deck, the pin sid
 figures. The correlation and the top's clock shift after global routing read revision 1's build, since
 the ECO has no estimate stage. It refuses a checkout that is not one clean commit and names the commit
 it built. Release 1.3 took 75 minutes of stages and 44 of checks at 8 threads (`make signoff
-NUM_CORES=8`); the ECO adds about @ECO_MINUTES@ minutes of stages and a third sign-off run. It lists every verdict. No own clock-path slew
+NUM_CORES=8`); the ECO took two hours of stages on the Release 1.3 build, and adds a third sign-off run. It lists every verdict. No own clock-path slew
 check is part of it, since no SDC limits slew on clock paths alone; the top's design-wide 0.75 ns limit
 is held by sign-off's electrical check.
 
