@@ -98,7 +98,8 @@ bench-seeds-eco: eco-copy
 signoff-run-eco:
 	$(SIGNOFF) run signoff/lpd_top_eco.toml $(SIGNOFF_RECORD)
 
-# A build folder as the own checks expect it, with the ECO's top in place of the frozen one
+# A build folder as the own checks expect it, with the ECO's top and its sign-off run in place of the
+# frozen top's
 ECO_VIEW = $(ECO_DIR)/view
 
 .PHONY: eco-view
@@ -107,9 +108,12 @@ eco-view:
 	@rm -rf $(ECO_VIEW)
 	@mkdir -p $(ECO_VIEW)
 	@for entry in build/*; do \
-	  case $${entry##*/} in lpd_top|eco) ;; *) ln -s $(CURDIR)/$$entry $(ECO_VIEW)/ ;; esac; \
+	  case $${entry##*/} in lpd_top|eco|signoff) ;; *) ln -s $(CURDIR)/$$entry $(ECO_VIEW)/ ;; esac; \
 	done
 	@ln -s $(CURDIR)/$(ECO_TOP_DIR) $(ECO_VIEW)/lpd_top
+	@mkdir -p $(ECO_VIEW)/signoff
+	@ln -s $(CURDIR)/build/signoff/lpd_partition $(ECO_VIEW)/signoff/lpd_partition
+	@ln -s $(CURDIR)/build/signoff/lpd_top-eco $(ECO_VIEW)/signoff/lpd_top
 	@ls $(ECO_VIEW)
 
 # The cone extraction must stop on a register list with a name that the netlist does not hold. CI runs it

@@ -2,6 +2,7 @@
 # Every figure of the integration notes, read from one build folder. Nothing is rebuilt. FIGURES_BUILD may
 # name the build folder of another clone, for example that of a release.
 FIGURES_BUILD ?= build
+FIGURES_CORRELATION_BUILD ?= $(FIGURES_BUILD)
 FIGURES_DIR ?= build/integration_figures
 FIGURES_SDC ?= $(TOP_SDC)
 FIGURES_SHIFT_SDC ?= flow/sdc/lpd_top.shift.sdc
@@ -29,7 +30,8 @@ integration-figures:
 	  echo $$? > $(FIGURES_DIR)/$$step.status; \
 	done
 	@$(PYTHON_EXE) flow/check/integration_figures.py --build $(FIGURES_BUILD) --sessions $(FIGURES_DIR) \
-	  --sdc $(FIGURES_SDC) --shift-sdc $(FIGURES_SHIFT_SDC) > $(FIGURES_DIR)/figures.txt 2>&1; \
+	  --sdc $(FIGURES_SDC) --shift-sdc $(FIGURES_SHIFT_SDC) --correlation-build $(FIGURES_CORRELATION_BUILD) \
+	  > $(FIGURES_DIR)/figures.txt 2>&1; \
 	  status=$$?; cat $(FIGURES_DIR)/figures.txt; exit $$status
 
 # The target must fail on a copy of the build folder, made of links, that lacks the top's fast-corner SPEF

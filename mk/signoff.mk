@@ -11,7 +11,8 @@ SIGNOFF_RUN_STEPS = signoff-run-partition signoff-run-top signoff-run-eco
 SIGNOFF_OWN_STEPS = scan-sim-partition scan-sim-top xprop-top flat-timing flat-clock util-partition util-top \
 	power-idle tm2-spacing antenna-strict pin-sides-top integration-figures
 SIGNOFF_FROZEN_STEPS = correlation-partition correlation-top clock-shift-top
-SIGNOFF_ECO_VARS = TOP_DIR=$(ECO_TOP_DIR) XPROP_TB=$(ECO_SRC)/tests/xprop/xprop_tb.sv FIGURES_BUILD=$(ECO_VIEW)
+SIGNOFF_ECO_VARS = TOP_DIR=$(ECO_TOP_DIR) XPROP_TB=$(ECO_SRC)/tests/xprop/xprop_tb.sv FIGURES_BUILD=$(ECO_VIEW) \
+	FIGURES_CORRELATION_BUILD=build
 
 .PHONY: signoff signoff-build signoff-run-partition signoff-run-top
 

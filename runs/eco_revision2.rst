@@ -133,7 +133,7 @@ IR drop                           0.280 %          0.282 %
 The own checks on the ECO's top (the steps of ``make signoff`` with the ECO's folders, run one by one
 on this build): ``scan-sim-top``, ``xprop-top`` (``ID read 0x4c504402``), ``flat-clock``, ``util-top``,
 ``power-idle`` and ``tm2-spacing`` pass; ``flat-timing`` fails on the same ten registers (setup
--0.302 ns, func, slow; hold and shift met). @OWN_REST@ ``make handoff`` built the ECO top's views, and
+-0.302 ns, func, slow; hold and shift met). ``antenna-strict`` (no metal ratio over 200), ``pin-sides-top`` and ``integration-figures`` (195 figures, among them the ECO's sign-off verdict and revision 1's correlation) pass as well. The integration figures first missed five figures, since they looked for the top's sign-off report and correlation beside the ECO's database; they now read the ECO's sign-off run through ``make eco-view`` and the frozen build's correlation (``FIGURES_CORRELATION_BUILD``). ``make handoff`` built the ECO top's views, and
 their read-back passed. The patched four-state test fails on revision 1's synthesized netlist (``FAIL
 ID read 0x4c504401 response 00, expected 0x4c504402 OKAY``) and passes on revision 2's.
 

@@ -450,7 +450,9 @@ def signoff_figures(path, level, database):
         report = json.load(handle)
     with open(database, "rb") as handle:
         digest = hashlib.sha256(handle.read()).hexdigest()
-    if report["inputs"].get(f"build/{level}/6_final.odb") != digest:
+    # The ECO's top is signed off from its own folder, build/eco/lpd_top.
+    runs = [name for name, value in report["inputs"].items() if name.endswith(f"{level}/6_final.odb") and value == digest]
+    if not runs:
         raise ValueError(f"{path} was not run on {database}")
     figures = report["figures"]
     pairs = [(f"signoff_{level}", f"{report['verdict']}, release {str(report['release']).lower()},"
@@ -576,6 +578,7 @@ def main():
     parser.add_argument("--sessions", required=True)
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--shift-sdc", required=True)
+    parser.add_argument("--correlation-build", help="build folder whose correlation is read; default --build")
     arguments = parser.parse_args()
     build = arguments.build
     figures = Figures(build)
@@ -674,11 +677,13 @@ def main():
                  lambda: cell_list_figures(os.path.join(tech, "clock_cells.txt"), "clock_cells"))
 
     figures.heading("CORRELATION")
+    # An ECO has no estimate stage, so the correlation of the build that it started from stands for it.
+    correlation_build = arguments.correlation_build or build
     for level, target in (("lpd_partition", "partition"), ("lpd_top", "top")):
-        report = first_existing(os.path.join(build, "correlation", level, "correlation.txt"),
-                                os.path.join(build, f"checks/signoff.correlation-{target}.log"))
+        report = first_existing(os.path.join(correlation_build, "correlation", level, "correlation.txt"),
+                                os.path.join(correlation_build, f"checks/signoff.correlation-{target}.log"))
         figures.read([f"correlation_{level}"], report, lambda: correlation_figures(report, level),
-                     after=[os.path.join(build, level, "6_final.odb")])
+                     after=[os.path.join(correlation_build, level, "6_final.odb")])
 
     # A session that did not finish fails even when its figures came out
     for step, session in sessions.items():
