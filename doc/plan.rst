@@ -388,9 +388,9 @@ or resized. The release record gives the figures.
 
 No start cell was moved, and the top has no spare cells, so a metal-only change was not possible. The
 cone copy replaces whole register cones, because synthesis merged the slot choice (``chosen``) into the
-logic around it and left no net to patch at. The change itself is small: the fallback is a pick of the
-first of eight enable bits and a 3-bit select, about 40 gates, and the ``ID`` value changes two constant
-inputs of the read multiplexer. A derivative that expects such changes should place spare cells after
+logic around it and left no net to patch at. The change itself is small. By our estimate, not a
+synthesis, the fallback is a pick of the first of eight enable bits and a 3-bit select, about 40 gates,
+and the ``ID`` value changes two constant inputs of the read multiplexer. A derivative that expects such changes should place spare cells after
 global placement and keep the nets at which a change is likely as named nets through synthesis.
 
 Power grid and layers

@@ -65,3 +65,7 @@ of that build (``reports/6_final.png``), and ``lpd_partition_clock.png`` and ``l
 clock nets (``flow/scripts/image_clock.tcl``, as ``make image-clock-partition`` and ``make
 image-clock-top`` run it). ``lpd_top_small.png`` is ``lpd_top_final.png`` scaled to 1,000 pixels wide by
 ImageMagick (``convert -resize 1000x``).
+
+The rows ``top_eco_*`` are the ECO for revision 2 on the Release 1.3 build (record ``eco_revision2``).
+Stage ``eco`` rows read a round's extraction, or the slack that its repair left, as the record says.
+``lpd_top_eco_final.png`` is that ECO's final picture, scaled to 1,000 pixels wide the same way.
