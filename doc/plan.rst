@@ -370,14 +370,22 @@ partition is not touched. The change is carried out in these steps:
   difference: every register that the slot choice feeds (``push_index``, ``open_first``, which synthesis
   keeps as ``applied_index``, ``open_second``, ``laser_index`` and ``laser_spacing``) and bits 1 and 0 of
   ``axi_rdata``. A register left out would keep revision 1's next state and fail the equivalence check.
-- The ECO stage (``flow/scripts/eco_function.tcl``) starts from the frozen top's final database. It copies
-  each listed register's fan-in cone from the reference netlist, since register names match between the
-  two netlists while gate names do not. Each register, port or macro output that a cone reads drives it
-  through a buffer of its own placed at the driver, so that a start net gains one short branch and every
-  net of the cone can be repaired. The old cones are swept where nothing else reads them.
-- New cells start at the mean place of the registers that they feed and are legalized into free sites
-  with every start cell locked. Timing is repaired only on new cells and their nets. Every net on a new
-  cell, and every net that lost a load, is routed again, and the fill is put back.
+- ``flow/scripts/eco_cones.py`` finds the logic that differs. Register names match between the reference
+  netlist and the frozen top's netlist, while gate names do not, so the two are compared by function. Both
+  are simulated on one set of random patterns at the inputs of the listed registers' cones, and a net of
+  a new cone whose patterns equal those of a start net is proposed as a cut. z3 proves each proposal on
+  the two cones, and a net that it refutes or leaves undecided is copied. The copied cells are the cones
+  from the registers back to the proved cuts, registers, ports and macros.
+- The ECO stage (``flow/scripts/eco_function.tcl``) starts from the frozen top's final database and copies
+  those cells. Each start net that a cone reads drives it through a buffer of its own placed at the
+  driver, so that a start net gains one short branch and every net of the cone can be repaired. A start
+  net that this buffer takes over the library's fanout limit of 8 hands the buffer and one old load to a
+  further buffer. The old cones are swept where nothing else reads them.
+- New cells start at the mean place of the registers that they feed. An input buffer more than 200 um
+  from the cells it drives gets a second buffer at their mean place. Global placement then spreads the
+  cones' cells into free sites, with every start cell and every buffer held, and all are legalized.
+  Timing is repaired only on new cells and their nets. Every net on a new cell, and every net that lost
+  a load, is routed again, and the fill is put back.
 - A second round repairs on the first round's extraction, as the frozen flow does, and the result is
   extracted and streamed to GDS like the frozen top.
 
@@ -387,11 +395,13 @@ outline, clock tree and placement. Its goals hold the change to what it needs, w
 or resized. The release record gives the figures.
 
 No start cell was moved, and the top has no spare cells, so a metal-only change was not possible. The
-cone copy replaces whole register cones, because synthesis merged the slot choice (``chosen``) into the
-logic around it and left no net to patch at. The change itself is small. By our estimate, not a
-synthesis, the fallback is a pick of the first of eight enable bits and a 3-bit select, about 40 gates,
-and the ``ID`` value changes two constant inputs of the read multiplexer. A derivative that expects such changes should place spare cells after
-global placement and keep the nets at which a change is likely as named nets through synthesis.
+functional cut keeps about half of each old cone, but the copy still holds the spacing multiplexer
+(eight spacings of 15 bits), because its select is the slot choice (``chosen``) that the change alters,
+and synthesis merged that choice into the logic around it. By our estimate, not a synthesis, the fallback
+itself is a pick of the first of eight enable bits and a 3-bit select, about 40 gates, and the ``ID``
+value changes two constant inputs of the read multiplexer. A derivative that expects such changes should
+place spare cells after global placement and keep the nets at which a change is likely, such as the slot
+choice, as named nets through synthesis.
 
 Power grid and layers
 ---------------------

@@ -46,23 +46,31 @@ eco-cones: synth-eco
 # The start is the frozen top's final database with its extraction, copied so that the rounds below
 # read and write one folder.
 eco-top: eco-cones final-top
+	@$(STAGE) --name eco-cut --stamp $(ECO_TOP_DIR)/stamps/cut --log $(ECO_TOP_DIR)/logs/6_0_cut.log \
+	  --input $(ECO_TOP_DIR)/eco_flat.json --input $(TOP_DIR)/6_final.v --input eco/revision2_registers.txt \
+	  --input flow/scripts/eco_cones.py $(addprefix --input ,$(ECO_LIBS)) \
+	  --output $(ECO_TOP_DIR)/eco_start.json --output $(ECO_TOP_DIR)/eco_cut.tcl \
+	  -- sh -c 'yosys -q -p "$(foreach lib,$(ECO_LIBS),read_liberty -lib $(lib);) read_verilog $(TOP_DIR)/6_final.v; \
+	  hierarchy -top lpd_top; write_json $(ECO_TOP_DIR)/eco_start.json" \
+	  && $(PYTHON_EXE) flow/scripts/eco_cones.py --netlist $(ECO_TOP_DIR)/eco_flat.json --registers eco/revision2_registers.txt \
+	  --start $(ECO_TOP_DIR)/eco_start.json --liberty $(STDCELL_SLOW_LIB) --prefix eco1_ --out $(ECO_TOP_DIR)/eco_cut.tcl'
 	@$(STAGE) --name eco-start --stamp $(ECO_TOP_DIR)/stamps/start --log $(ECO_TOP_DIR)/logs/6_0_start.log \
 	  $(addprefix --input $(TOP_DIR)/6_final,.odb _slow.spef _fast.spef) $(addprefix --output $(ECO_TOP_DIR)/6_0_frozen,.odb _slow.spef _fast.spef) \
 	  -- sh -c 'for file in .odb _slow.spef _fast.spef; do cp $(TOP_DIR)/6_final$$file $(ECO_TOP_DIR)/6_0_frozen$$file; done'
 	@$(STAGE) --name eco-function --stamp $(ECO_TOP_DIR)/stamps/eco --log $(ECO_TOP_DIR)/logs/6_1_eco.log \
-	  $(addprefix --input $(ECO_TOP_DIR)/6_0_frozen,.odb _slow.spef _fast.spef) --input $(ECO_TOP_DIR)/eco_cones.tcl --input $(TOP_SDC) \
+	  $(addprefix --input $(ECO_TOP_DIR)/6_0_frozen,.odb _slow.spef _fast.spef) --input $(ECO_TOP_DIR)/eco_cut.tcl --input $(TOP_SDC) \
 	  --input flow/scripts/eco_function.tcl $(addprefix --input ,$(COMMON_TCL) $(ABSTRACT_FILES)) \
 	  $(addprefix --output $(ECO_TOP_DIR)/6_1_eco.,odb def v) --output $(ECO_TOP_DIR)/6_1_eco_cells.txt \
-	  -- env $(ECO_ENV) ECO_FROM=6_0_frozen ECO_TO=6_1_eco ECO_ROUND=1 ECO_CONES=$(ECO_TOP_DIR)/eco_cones.tcl $(OPENROAD) flow/scripts/eco_function.tcl
+	  -- env $(ECO_ENV) ECO_FROM=6_0_frozen ECO_TO=6_1_eco ECO_ROUND=1 ECO_CONES=$(ECO_TOP_DIR)/eco_cut.tcl $(OPENROAD) flow/scripts/eco_function.tcl
 	@$(STAGE) --name extract-eco-function --stamp $(ECO_TOP_DIR)/stamps/extract_eco --log $(ECO_TOP_DIR)/logs/6_1_extract.log \
 	  --input $(ECO_TOP_DIR)/6_1_eco.odb --input $(TOP_SDC) $(addprefix --input ,$(EXTRACT_TCL) $(COMMON_TCL) $(ABSTRACT_FILES)) \
 	  $(addprefix --output $(ECO_TOP_DIR)/6_1_eco,.spef _slow.spef _fast.spef) \
 	  -- env $(ECO_ENV) EXTRACT=6_1_eco RCX_RULES=$(KIT_DIR)/rcx_patterns.rules $(OPENROAD) flow/scripts/extract.tcl
 	@$(STAGE) --name eco-function-final --stamp $(ECO_TOP_DIR)/stamps/eco_final --log $(ECO_TOP_DIR)/logs/6_2_eco.log \
-	  $(addprefix --input $(ECO_TOP_DIR)/6_1_eco,.odb _slow.spef _fast.spef _cells.txt) --input $(ECO_TOP_DIR)/eco_cones.tcl --input $(TOP_SDC) \
+	  $(addprefix --input $(ECO_TOP_DIR)/6_1_eco,.odb _slow.spef _fast.spef _cells.txt) --input $(ECO_TOP_DIR)/eco_cut.tcl --input $(TOP_SDC) \
 	  --input flow/scripts/eco_function.tcl $(addprefix --input ,$(COMMON_TCL) $(ABSTRACT_FILES)) \
 	  $(addprefix --output $(ECO_TOP_DIR)/6_final.,odb def v) \
-	  -- env $(ECO_ENV) ECO_FROM=6_1_eco ECO_TO=6_final ECO_ROUND=2 ECO_CONES=$(ECO_TOP_DIR)/eco_cones.tcl $(OPENROAD) flow/scripts/eco_function.tcl
+	  -- env $(ECO_ENV) ECO_FROM=6_1_eco ECO_TO=6_final ECO_ROUND=2 ECO_CONES=$(ECO_TOP_DIR)/eco_cut.tcl $(OPENROAD) flow/scripts/eco_function.tcl
 	@$(STAGE) --name extract-eco-final --stamp $(ECO_TOP_DIR)/stamps/extract_final --log $(ECO_TOP_DIR)/logs/6_extract.log \
 	  --input $(ECO_TOP_DIR)/6_final.odb --input $(TOP_SDC) $(addprefix --input ,$(EXTRACT_TCL) $(COMMON_TCL) $(ABSTRACT_FILES)) \
 	  $(addprefix --output $(ECO_TOP_DIR)/6_final,.spef _slow.spef _fast.spef) \

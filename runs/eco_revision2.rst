@@ -29,10 +29,31 @@ database`` until the script wrote them so. The RTL name ``open_first`` is not in
 synthesis keeps that register as ``applied_index``. ``make eco-cones-bad`` shows the script stopping on
 that name, and CI runs it.
 
+Functional cut
+--------------
+
+Whole cones copy more than the change needs: trials 1 to 8 below copied all 819 cells, among them the
+copied reset terms (``u_reset/eco1_*``) that broke the slew limit. Since gate names differ between the
+netlists, ``eco_cones.py`` now compares them by function (``make eco-top``, stage ``eco-cut``). The frozen
+top's final netlist (``6_final.v``) and the reference netlist are simulated on 65,536 random patterns at
+the 278 inputs of the full cones, in 64 segments in which each register word sets its bits with a
+probability drawn from 1/256 to 255/256. A cone net whose patterns equal a start net's is proposed as a
+cut, and z3 proves or refutes each proposal on the two cones::
+
+    eco_cones.py: 4805 start net bits simulated, 533 of 1097 cone nets matched by patterns, 516 proved equal, 17 refuted, 0 undecided; 0 registers unchanged
+    eco_cones.py: 29 registers, 522 cells, 522 nets, 293 leaves, 0 constants
+
+The 17 refuted proposals show that patterns alone would have cut wrongly. A first draw with one
+probability for all inputs in a segment proposed the data inputs of 9 of the 15 ``laser_spacing``
+registers as unchanged, since a shot timer at zero and random slot enables never met in one pattern; z3
+refutes the old against the new data input of ``laser_spacing[0]``. The copy that remains is mostly the
+spacing multiplexer, whose select is the changed slot choice (120 of its inputs are ``u_control/spacing``
+bits). No ``u_reset`` cell is copied any more.
+
 Trials
 ------
 
-All trials copied the same 819 cells and swept the same 470 cells of the old cones.
+Trials 1 to 8 copied the same 819 cells and swept the same 470 cells of the old cones.
 
 1. The sweep crashed (signal 11) on a net that it had already destroyed, reached a second time through
    another input. It now keeps the nets it has swept.
@@ -76,12 +97,50 @@ All trials copied the same 819 cells and swept the same 470 cells of the old con
    round's repair +0.142 ns.
 8. The second round routed every net of the first round's cells again (1,557 nets), as the stage
    then marked every cell that was not a start cell as new. It now routes only the nets of cells that
-   are new, resized or moved in that round (328 nets), and keeps a margin of 0.15 ns.
+   are new, resized or moved in that round (328 nets), and keeps a margin of 0.15 ns. Its result,
+   which the next section gives, missed setup by 0.302 ns and broke the slew and fanout limits.
 
-Result of the committed stage
------------------------------
+The next trials ran on a rebuild of Release 1.3 from its commit, at 8 threads for the frozen stages, with
+the functional cut (522 cells copied, 293 inputs, 434 old cells swept). Three start nets went over the
+fanout limit with their input buffer (``below[0]``, ``below[6]``, ``entry[20]``), and each now hands the
+buffer and its old load with the most setup slack to a second buffer; in all three that load was a scan
+data input. Both rounds now repair to a setup margin of 0.5 ns.
 
-``make eco-top NUM_CORES=8`` on the Release 1.3 build, with the stage as committed here (trial 8), took
+9. The cut with the placement of trial 8, at 6 threads. Before repair the changed registers read
+   -17.201 ns on placement estimates, and after it -5.885 ns with 418 buffers inserted: the spacing
+   multiplexer sat by the laser port register while its 120 inputs came from the spacing copy 1 mm
+   west, each through one small buffer. We stopped it before routing.
+10. Each input buffer more than 200 um from the cells it drives gets a second buffer at their mean
+    place (240 of 293), and global placement kept every buffer where it was put, at 8 threads. Before
+    repair the changed registers read better than the block's worst slack of +0.283 ns, which sits on a
+    merge queue register that estimates read worse than extraction. But the second buffers of the
+    spacing inputs stood locked on a few points, and legalization around them moved a cell 289 um.
+    Detailed routing went from 9,489 violations to one in 10 iterations, held one for eight more, and
+    took 36 minutes; three antenna rounds followed, each with a routing pass of its own (39, 3 and 1
+    nets). We stopped it after the first round, in favour of trial 11.
+11. The second buffers placed by global placement with the cone's cells, only the input buffers and
+    the fanout buffers locked, at 6 threads beside trial 10. Before repair the changed registers read
+    -1.386 ns at ``laser_spacing[9]``, after it +0.441 ns (46 cells resized and 66 buffers inserted by
+    the slew and fanout repair, 90 resized, 13 buffers inserted and 31 pin swaps by the setup repair).
+    Legalization moved no cell over 26 um, detailed routing went from 8,142 violations to none in five
+    iterations (10 minutes), and two antenna rounds (16 nets with 33 diodes, then 1 net with 2) left
+    no violation. The round added 1,138 cells and took 31 minutes. Its extraction, though, read
+    -1.138 ns at ``laser_spacing[9]``, and the second round's repair reached only -0.776 ns. The
+    report of that path shows why. Global placement had drawn the second buffers of the spacing
+    inputs back toward their drivers, one to 2,398 um against its driver's 2,400, and the multiplexer
+    chain with them. Its last six gates stood at x 2,614, 2,881, 2,997, 3,137, 3,382 and 3,654 um on the
+    way to the register at 3,747 um, and an ``sg13g2_nand3_1`` drove 0.047 pF with a slew of 0.705 ns
+    and a delay of 0.825 ns. The second round was cut off before routing.
+12. Trial 10 with the buffers legalized before global placement, so that none is pushed far. The
+    cones' cells then found the sites by their registers taken and spread further: global placement
+    lengthened the block's wire by 3.3%, the changed registers read -17.698 ns before repair and
+    -5.886 ns after it, and the last legalization still moved a cell 291 um. We stopped it.
+13. Trial 10 again, with the stage as committed.
+
+Result of the record ECO
+------------------------
+
+``make eco-top NUM_CORES=8`` on the Release 1.3 build, with the stage of trial 8, took
 46 minutes for the first round and 75 for the second, almost all of it detailed routing. The first
 round's routing went from 8,068 violations to none in 17 iterations, and the second round's from 8,120
 in 21 iterations, although it routed only 328 nets again. The GDS and picture followed in a minute.

@@ -181,12 +181,66 @@ if {$::env(ECO_ROUND) == 1} {
   }
   puts "ECO: [llength $added] cells copied from the new netlist, $removed cells swept"
 
+  # FANOUT
+  # A start net over the library's fanout limit of 8 with its input buffer hands that buffer and its old
+  # load with the most setup slack to a second buffer. The start cells are never resized, so the start
+  # net's driver could not take the ninth load.
+  set max_fanout 8
+  set buffers [lrange $added 0 [expr {$leaf_count - 1}]]
+  set handed 0
+  foreach buffer $buffers {
+    set net [[$buffer findITerm A] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] <= $max_fanout} {
+      continue
+    }
+    set moved NULL
+    set best_slack -1e30
+    foreach iterm $loads {
+      if {![dict exists $placed [$iterm getInst]]} {
+        continue
+      }
+      set slack [get_property [get_pins [$iterm getName]] slack_max]
+      if {$slack eq "" || $slack eq "INF"} {
+        set slack 1e30
+      }
+      if {$slack > $best_slack} {
+        set best_slack $slack
+        set moved $iterm
+      }
+    }
+    if {$moved eq "NULL"} {
+      error "ECO: [$net getName] has [llength $loads] loads and none of a start cell"
+    }
+    set hand [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] ${eco_prefix}fanout$handed]
+    set hand_net [odb::dbNet_create $block ${eco_prefix}fanout${handed}_net]
+    [$hand findITerm A] connect $net
+    [$hand findITerm X] connect $hand_net
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $hand_net
+    $moved disconnect
+    $moved connect $hand_net
+    dict set positions $hand [dict get $positions $buffer]
+    lappend added $hand
+    lappend buffers $hand
+    dict set touched $net 1
+    incr handed
+    puts "ECO: [$net getName] had [llength $loads] loads, [[$moved getInst] getName] moved behind [$hand getName]"
+  }
+
   # PLACEMENT
   # A cone's cells start at the mean place of the registers that they feed, so that each cone stays by
   # its registers and only the buffered inputs run far.
   set cone [dict create]
-  foreach inst [lrange $added $leaf_count end] {
-    dict set cone $inst {}
+  foreach inst $added {
+    if {[lsearch -exact $buffers $inst] < 0} {
+      dict set cone $inst {}
+    }
   }
   foreach endpoint $eco_endpoints {
     set location [[$block findInst [lindex $endpoint 0]] getLocation]
@@ -222,20 +276,71 @@ if {$::env(ECO_ROUND) == 1} {
     dict set positions $inst [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
       [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
   }
+  # An input buffer far from the cells that it drives gets a second buffer by those cells. Without it,
+  # global placement drew the cone's gates toward the distant drivers, and a chain of small gates spread
+  # over the 1 mm from the spacing registers to the laser port register.
+  set far_distance [expr {200 * [$block getDbUnitsPerMicron]}]
+  set far_count 0
+  foreach buffer [lrange $buffers 0 [expr {$leaf_count - 1}]] {
+    set output [[$buffer findITerm X] getNet]
+    set loads {}
+    set xs {}
+    set ys {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal] && [dict exists $cone [$iterm getInst]]} {
+        lappend loads $iterm
+        lassign [dict get $positions [$iterm getInst]] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    lassign [dict get $positions $buffer] buffer_x buffer_y
+    if {abs($x - $buffer_x) + abs($y - $buffer_y) <= $far_distance} {
+      continue
+    }
+    set far [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] ${eco_prefix}far$far_count]
+    set far_net [odb::dbNet_create $block ${eco_prefix}far${far_count}_net]
+    [$far findITerm A] connect $output
+    [$far findITerm X] connect $far_net
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    dict set positions $far [list $x $y]
+    lappend added $far
+    lappend buffers $far
+    incr far_count
+  }
+  puts "ECO: $far_count input buffers got a second buffer by their loads"
+
   foreach inst $added {
     $inst setLocation {*}[dict get $positions $inst]
     $inst setPlacementStatus PLACED
   }
 
   # Legalized from there, the cones sat in dense clusters by their registers, and detailed routing still
-  # had over 1,200 violations after five iterations. Global placement of the new cells alone, with every
-  # start cell locked, spreads them into the free sites around.
+  # had over 1,200 violations after five iterations. Global placement of the cones' cells alone, with
+  # every start cell locked, spreads them into the free sites around. The buffers stay where they were
+  # put until legalization: with the second buffers free, global placement drew them back toward the
+  # distant drivers and the multiplexer chain with them, and with the buffers legalized first, the
+  # cones' cells found no room by them and spread further.
   dict for {inst state} $placed {
     if {[lindex $state 2] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
   }
+  foreach buffer $buffers {
+    $buffer setPlacementStatus LOCKED
+  }
   global_placement -skip_initial_place -density 0.75
+  foreach buffer $buffers {
+    $buffer setPlacementStatus PLACED
+  }
   legalize_new_cells
   global_connect
 }
@@ -286,14 +391,29 @@ if {$::env(ECO_ROUND) == 1} {
   estimate_parasitics -placement
   global_route -start_incremental
 }
+# The block's worst slack sits at start paths that placement estimates read worse than extraction, so
+# the changed registers are reported apart.
+proc report_endpoint_slack {} {
+  set worst 1e30
+  set worst_name ""
+  foreach endpoint $::eco_endpoints {
+    set name [lindex $endpoint 0]/[lindex $endpoint 1]
+    set slack [get_property [get_pins $name] slack_max]
+    if {$slack ne "INF" && $slack < $worst} {
+      set worst $slack
+      set worst_name $name
+    }
+  }
+  puts "ECO: worst setup slack of the changed registers [format %.3f $worst] at $worst_name"
+}
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+report_endpoint_slack
 repair_design -slew_margin 40 -cap_margin 20
-# Placement estimates read the new cones' long inputs lighter than extraction did on a trial, so the
-# first round repairs to a margin of 0.5 ns. The second round, on extraction, keeps 0.15 ns for the nets
-# that it routes again. The cones had 1.7 ns to spare in revision 1.
-set eco_margin [expr {$::env(ECO_ROUND) == 1 ? 0.5 : 0.15}]
-repair_timing -setup -setup_margin $eco_margin
+# Both rounds repair to a margin of 0.5 ns. Placement estimates read the new cones' long inputs lighter
+# than extraction did, and on a trial the second round's repair to 0.15 ns on extraction came out at
+# -0.302 ns once its nets were routed again. The cones had 1.7 ns to spare in revision 1.
+repair_timing -setup -setup_margin 0.5
 unset_case_analysis [get_ports {scan_enable test_mode}]
 set delay_cells [get_lib_cells */sg13g2_dlygate*]
 unset_dont_use $delay_cells
@@ -302,6 +422,7 @@ set_dont_use $delay_cells
 read_sdc $::env(SDC)
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+report_endpoint_slack
 
 legalize_new_cells
 
@@ -342,7 +463,11 @@ foreach net [dict keys $touched] {
 close $cells_file
 puts "ECO: $new_cells cells added, $removed cells removed, [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/${result}_congestion.rpt
-detailed_route -output_drc $reports/${result}_drc.rpt -verbose 1
+# Detailed routing runs its first passes over the whole block even for a few nets, so a round that
+# changed nothing skips it.
+if {[dict size $touched] > 0} {
+  detailed_route -output_drc $reports/${result}_drc.rpt -verbose 1
+}
 
 # ANTENNAS
 # Diodes go on the violating nets, which may be nets that timing repair had to keep.

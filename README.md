@@ -101,8 +101,8 @@ Tools
 
 The project needs the installed `signoff` command (its sign-off), OpenROAD and OpenROAD-flow-scripts
 (`$FLOW_HOME`), Yosys with `read_slang`, Verilator 5, Icarus Verilog (the own scan, four-state and power
-simulations), KLayout, SymbiYosys with ABC (`make mutant-proofs` only), and the IHP SG13G2 kit in
-`$PDK_ROOT`.
+simulations), KLayout, SymbiYosys with ABC (`make mutant-proofs` only), z3 (the ECO's cut proofs), and the IHP SG13G2
+kit in `$PDK_ROOT`.
 Only `SIGNOFF PASS` from `signoff run` counts as signed off.
 
 Test
