@@ -135,7 +135,11 @@ data input. Both rounds now repair to a setup margin of 0.5 ns.
     cones' cells then found the sites by their registers taken and spread further: global placement
     lengthened the block's wire by 3.3%, the changed registers read -17.698 ns before repair and
     -5.886 ns after it, and the last legalization still moved a cell 291 um. We stopped it.
-13. Trial 10 again, with the stage as committed.
+13. Trial 10 again at 8 threads, with the stage as committed, whose second round now repairs setup
+    only where the first round's extraction misses, and slew and load to a margin of 10% in place of
+    40% and 20%, since every change there costs another routing pass. The first round reproduced
+    trial 10 exactly (1,156 cells, the same 289 um move, the same routing). Before repair the changed
+    registers read +0.902 ns on placement estimates, and after it +0.535 ns.
 
 Result of the record ECO
 ------------------------

@@ -405,15 +405,25 @@ proc report_endpoint_slack {} {
     }
   }
   puts "ECO: worst setup slack of the changed registers [format %.3f $worst] at $worst_name"
+  return $worst
 }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-report_endpoint_slack
-repair_design -slew_margin 40 -cap_margin 20
+set start_slack [report_endpoint_slack]
+# On extraction, the second round keeps a smaller slew and load margin, for the same reason.
+if {$::env(ECO_ROUND) == 1} {
+  repair_design -slew_margin 40 -cap_margin 20
+} else {
+  repair_design -slew_margin 10 -cap_margin 10
+}
 # Both rounds repair to a margin of 0.5 ns. Placement estimates read the new cones' long inputs lighter
 # than extraction did, and on a trial the second round's repair to 0.15 ns on extraction came out at
-# -0.302 ns once its nets were routed again. The cones had 1.7 ns to spare in revision 1.
-repair_timing -setup -setup_margin 0.5
+# -0.302 ns once its nets were routed again. The cones had 1.7 ns to spare in revision 1. The second
+# round repairs setup only where the first round's extraction misses, since each change costs another
+# routing pass of about half an hour.
+if {$::env(ECO_ROUND) == 1 || $start_slack < 0} {
+  repair_timing -setup -setup_margin 0.5
+}
 unset_case_analysis [get_ports {scan_enable test_mode}]
 set delay_cells [get_lib_cells */sg13g2_dlygate*]
 unset_dont_use $delay_cells
