@@ -3,8 +3,8 @@ ECO: revision 2 on the released top
 
 Revision 2 (fallback to the first enabled slot, ``ID`` 0x4C50_4402) is made by ``make eco-top`` on the
 final database of Release 1.3's top, as the plan describes (section Revision 2 by ECO). We developed the
-stage on the Release 1.3 build itself, at 8 threads. These are the trials that decided its form. The
-figures of the final stage are those of Release 1.4 (record ``release_1_4``).
+stage on the Release 1.3 build itself, and later on a rebuild of that release from its commit. These
+are the trials that decided its form. There is no Release 1.4 yet.
 
 Cone copy
 ---------
@@ -139,7 +139,15 @@ data input. Both rounds now repair to a setup margin of 0.5 ns.
     only where the first round's extraction misses, and slew and load to a margin of 10% in place of
     40% and 20%, since every change there costs another routing pass. The first round reproduced
     trial 10 exactly (1,156 cells, the same 289 um move, the same routing). Before repair the changed
-    registers read +0.902 ns on placement estimates, and after it +0.535 ns.
+    registers read +0.902 ns on placement estimates, and after it +0.535 ns. Detailed routing and three
+    antenna rounds (39, 3 and 1 nets) ended with no violation after 119 minutes, and the stage then
+    stopped before writing its database::
+
+        Error: eco_function.tcl, 495 invalid command name "build/eco/lpd_top/reports/6_1_eco_eco_antennas.rpt]"
+
+    We had changed the second round's part of the script while this round ran, and OpenROAD reads its
+    script as it goes, so the loop at line 495 was read from the new text at the old offset. No figure
+    of this trial goes further. A running stage's script must not be edited.
 
 Result of the record ECO
 ------------------------
@@ -212,15 +220,28 @@ Both misses come from the ECO's placement, and both stand in ``signoff/pending``
   placed 1.3 mm apart on one input buffer's net. Three start registers that already drove eight loads
   drive a ninth, their input buffer, and repair cannot touch a start net.
 
-Next steps, not tried: keep the input buffers at their drivers through global placement (they moved up
-to 85 um with the cones); give start nets at the fanout limit their buffer in place of one of the
-swept loads; place the spacing select by the laser port register and let one buffered net run the
-distance; and bring the routing time down, since two rounds took two hours.
+Trials 9 to 13 above took up the fixes for both misses: input buffers held at their drivers, start nets
+at the fanout limit relieved by a further buffer, the multiplexer kept by the laser port register with
+one buffered net for each far input, and no reset term copied.
 
+State and next steps
+--------------------
+
+No build of the committed stage has reached its second round, so the ECO top of trial 8 above, with its
+two misses, is still the latest complete one, and its rows stay in ``signoff/pending``. The first round
+of the committed stage is trial 10 and trial 13: on placement estimates the changed registers meet
+setup with +0.535 ns, and the routing ends clean, but its extraction has not been read. The round takes
+about two hours, 36 minutes of it in detailed routing with a long tail on one dense spot and the rest in
+three antenna rounds, each a routing pass of its own. That is too long for a release run of a few hours,
+so the next work is the routing time: diodes on the global routes before detailed routing, as the frozen
+flow places them, and room around the second buffers of the spacing inputs, which stand on a few points.
+
+Not done
+--------
 Not done
 --------
 
 - The frozen flow's clock balance (``clock_balance_top.tcl``) is not run, since the ``[frozen]`` table
   keeps the clock tree and the change adds no register.
-- We did not try to cut the copied cones at nets that are equal in both netlists by function. A formal
-  comparison of that kind would shrink the change, but no tool of the flow computes it.
+- The functional cut matches a cone net only to a start net of the same polarity. A net equal to the
+  complement of a start net is copied, although an inverter would serve.

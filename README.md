@@ -91,8 +91,10 @@ table above is Release 1.3's, revision 1.
 Since that build, the ECO stage copies only the logic that differs: a cone ends at each start net that z3
 proves equal to a net of the reference netlist, so 522 cells are copied in place of 819 and no reset term
 is among them. Far inputs get a second buffer by the cells they drive, and start nets at the fanout limit
-hand a load to a further buffer. The figures above are those of the earlier stage; the record gives the
-trials of the new one on a rebuild of Release 1.3.
+hand a load to a further buffer. No build of the new stage has reached its second round yet, so the
+figures above, of the earlier stage, are still the latest. The record gives the new stage's trials on a
+rebuild of Release 1.3: its first round meets setup on placement estimates and routes clean, but takes
+about two hours.
 
 RTL freeze
 ----------
