@@ -7,6 +7,14 @@ set db [ord::get_db]
 set_propagated_clock [all_clocks]
 
 # PARASITICS
+# Nets routed into the finished block detour more than the flow's own nets, for which the signal wire
+# RC was fitted. On the first round of a trial, the extracted wire load of the 1,156 nets driven by new
+# cells was 1.30 times their placement estimate in sum (median 1.36), so the estimates of this stage use
+# 1.3 times the fitted resistance and capacitance per micron.
+set wire_factor 1.3
+regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} [read [open $::env(TECH)/layer_rc.tcl]] -> wire_r wire_c
+set_wire_rc -signal -resistance [expr {$wire_r * $wire_factor}] -capacitance [expr {$wire_c * $wire_factor}]
+
 # The start database's own extraction for each corner. New nets have none until the next round.
 read_spef -corner slow $build/${source}_slow.spef
 read_spef -corner fast $build/${source}_fast.spef
@@ -386,11 +394,22 @@ foreach inst [dict keys $repairable] {
 # The first round's new nets have no extraction yet, so that round repairs on placement estimates, in an
 # incremental routing session of its own. Repairs after legalization in the same session as the edits
 # stopped global routing with a crash in updateDirtyRoutes, twice.
-if {$::env(ECO_ROUND) == 1} {
-  global_route -end_incremental
-  estimate_parasitics -placement
-  global_route -start_incremental
+# The second round keeps the extraction on every net that it does not change, and estimates the nets
+# that it changes from placement too. On a routed design repair_timing would read those from the
+# global routes, and the first round's guides of a start net that gained a buffer do not reach all its
+# pins, which stopped a trial with RSZ-0074.
+global_route -end_incremental
+estimate_parasitics -placement
+if {$::env(ECO_ROUND) == 2} {
+  read_spef -corner slow $build/${source}_slow.spef
+  read_spef -corner fast $build/${source}_fast.spef
+  est::set_parasitics_src placement
+  rename design_is_routed design_is_routed_checked
+  proc design_is_routed {args} {
+    return 0
+  }
 }
+global_route -start_incremental
 # The block's worst slack sits at start paths that placement estimates read worse than extraction, so
 # the changed registers are reported apart.
 proc report_endpoint_slack {} {
@@ -433,6 +452,10 @@ read_sdc $::env(SDC)
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_endpoint_slack
+if {$::env(ECO_ROUND) == 2} {
+  rename design_is_routed {}
+  rename design_is_routed_checked design_is_routed
+}
 
 legalize_new_cells
 
