@@ -383,11 +383,14 @@ partition is not touched. The change is carried out in these steps:
   further buffer. The old cones are swept where nothing else reads them.
 - New cells start at the mean place of the registers that they feed. An input buffer more than 200 um
   from the cells it drives gets a second buffer at their mean place. Global placement then spreads the
-  cones' cells into free sites, with every start cell and every buffer held, and all are legalized.
-  Timing is repaired only on new cells and their nets. Every net on a new cell, and every net that lost
-  a load, is routed again, and the fill is put back.
-- A second round repairs on the first round's extraction, as the frozen flow does, and the result is
-  extracted and streamed to GDS like the frozen top.
+  cones' cells into free sites at a density of 0.6, with every start cell and every buffer held and a
+  free site kept on either side of each new cell, and all are legalized. Timing is repaired only on new
+  cells and their nets, on placement estimates with 1.3 times the fitted wire RC, since nets routed into
+  the finished block detour more than the flow's own. Every net on a new cell, and every net that lost a
+  load, is routed again, and the fill is put back.
+- A second round repairs on the first round's extraction, as the frozen flow does. It estimates only the
+  nets that it changes, and it routes again only if it changed a cell. The result is extracted and
+  streamed to GDS like the frozen top.
 
 The ECO's sign-off configuration (``signoff/lpd_top_eco.toml``) includes the same locked limits. Its
 ``[frozen]`` table starts from the frozen top's final database and keeps the ports, pins, pin order,

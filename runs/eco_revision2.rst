@@ -141,16 +141,105 @@ data input. Both rounds now repair to a setup margin of 0.5 ns.
     trial 10 exactly (1,156 cells, the same 289 um move, the same routing). Before repair the changed
     registers read +0.902 ns on placement estimates, and after it +0.535 ns. Detailed routing and three
     antenna rounds (39, 3 and 1 nets) ended with no violation after 119 minutes, and the stage then
-    stopped before writing its database::
+    stopped::
 
         Error: eco_function.tcl, 495 invalid command name "build/eco/lpd_top/reports/6_1_eco_eco_antennas.rpt]"
 
     We had changed the second round's part of the script while this round ran, and OpenROAD reads its
-    script as it goes, so the loop at line 495 was read from the new text at the old offset. No figure
-    of this trial goes further. A running stage's script must not be edited.
+    script as it goes, so the end of the script was read from the new text at the old offset. A
+    running stage's script must not be edited. The database, DEF and netlist had been written four
+    seconds after the last antenna check, before the error, so we ran the rest of the ECO on a copy of
+    that build. Its extraction read -0.422 ns at ``laser_index[1]``, with 58 endpoints
+    under the 0.5 ns margin, against +0.535 ns on placement estimates. The path from ``below[5]``
+    shows where the estimate was light: the input buffer ``eco1_input87`` (``sg13g2_buf_2``) drives
+    0.140 pF with a slew of 0.451 ns, and the select fan-out tree of the spacing multiplexer has three
+    more nets over 0.12 pF. Over the 1,156 nets driven by new cells, the extracted wire load was 1.30
+    times the placement estimate in sum (median 1.36, upper quartile 1.53). The flow's wire RC was
+    fitted to the flow's own routing, and nets routed later into the finished block take detours.
 
-Result of the record ECO
-------------------------
+    The second round then stopped in its first setup repair::
+
+        [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_sequencer/_1039_/Y' and net 'u_sequencer/_0521_' at grid (3236400, 1875600): found route to 1 pins, expected 3
+
+    On a routed design ``repair_timing`` sets the parasitics source to detailed routing and builds the
+    trees of the nets it buffers from their global routes, and the first round's guides of this start
+    net, which gained an input buffer, do not reach all of its pins. The second round now reads the
+    extraction for every net, estimates the nets it changes from placement, and keeps repair_timing
+    on that source. It then resized 15 cells and inserted none, its estimates read +0.514 ns, and it
+    routed 58 nets again. Detailed routing went from 2,221 violations to none in 120 minutes, at 6
+    threads beside two other trials, most of it in single-threaded passes over a few dozen violations
+    by the laser port register. The final extraction reads +0.222 ns of setup slack at the slow corner
+    and +0.046 ns of hold slack at the fast corner. The next section gives its sign-off.
+14. Diodes on the global routes before detailed routing, as the frozen flow places them
+    (``repair_antennas -iterations 5 -ratio_margin 30`` after the incremental global route), on trial
+    13's stage. Global routing found 22 antenna violations and ``repair_antennas`` placed 35 diodes,
+    warning that it should run one iteration only when the routing source is detailed routing; the
+    legalization of the diodes moved two cells. Detailed routing then stopped in its first iteration::
+
+        [ERROR DRT-1231] Pin u_regfile/_2185_/A1 does not have access point
+
+    The antenna rounds stay after detailed routing.
+Sign-off of trial 13
+--------------------
+
+``signoff run signoff/lpd_top_eco.toml`` on the copy of trial 13's build (at 05:10, with the pending rows
+of trial 8 still in place) passes 26 checks, among them equivalence, the bench and gate-level runs, DRC,
+routing, antennas, IR drop and coverage. Its failures are of the set-up, not of the layout::
+
+    FAIL  electrical   19 of 20 items passed, 119 s
+            fail pending/*: nothing fails under the pending row lpd_top-eco:electrical: remove the row
+    FAIL  slack        39 of 40 items passed, 120 s
+            fail pending/*: nothing fails under the pending row lpd_top-eco:slack: remove the row
+    FAIL  frozen       6 of 7 items passed, 215 s
+            fail listed: 1 frozen.except names that match no change: u_regfile.hold*
+    ERROR lvs          12 of 13 items passed, 849 s
+            error inside/lpd_partition: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail lpd_partition: no run of its own has judged this GDS; see 'signoff help levels'
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for lpd_top-eco: run once with --record, and commit it
+
+The copy of the build had no partition sign-off run beside it, which ``lvs`` and ``levels`` read, and
+``make signoff`` runs the partition's first. The cut no longer removes a hold buffer of the register
+file, so that name left the ``[frozen]`` except list, and the three pending rows of trial 8 were removed.
+With both changes, ``--only frozen,slack,electrical`` passes all three on the same build. The frozen
+check's figures are within the goals:
+
+=================  =======  ==============
+figure             ECO      goal
+=================  =======  ==============
+cells added        1,156    at most 1,500
+cells removed      434      at most 500
+cells resized      0        0
+cells moved        0        0
+nets rerouted      2,712    at most 4,500
+=================  =======  ==============
+
+Before and after, from sign-off's figures (revision 1: the frozen top's run on the rebuild of Release
+1.3, which gives the same figures as the release):
+
+================================  ===============  ===============
+figure                            revision 1       revision 2
+================================  ===============  ===============
+setup slack, func, slow           +0.231 ns        +0.222 ns
+setup slack, func, fast           +2.198 ns        +2.214 ns
+hold slack, func, slow            +0.224 ns        +0.179 ns
+hold slack, func, fast            +0.060 ns        +0.043 ns
+cell area                         479,883 um2      488,304 um2
+placed cells                      29,585           30,377
+wire length                       2,867,204 um     3,068,210 um
+clock skew (sign-off's figure)    0.519 ns         0.521 ns
+IR drop                           0.280 %          0.281 %
+================================  ===============  ===============
+
+The power figure of this run (20.2 mW) leaves out the partitions, whose power sign-off takes from the
+partition's own run, missing in the copy. The own checks of ``make signoff`` on the ECO's top, with the
+ECO's folders (``SIGNOFF_ECO_VARS``): ``scan-sim-top`` (11 chains), ``xprop-top``, ``flat-timing``,
+``flat-clock``, ``util-top``, ``power-idle`` (11.16 % of full load) and ``tm2-spacing`` pass.
+``antenna-strict``, ``pin-sides-top`` and ``integration-figures`` were not run on it.
+
+Result of the record ECO (trial 8)
+----------------------------------
 
 ``make eco-top NUM_CORES=8`` on the Release 1.3 build, with the stage of trial 8, took
 46 minutes for the first round and 75 for the second, almost all of it detailed routing. The first

@@ -15,14 +15,15 @@ gds = "build/eco/lpd_top/6_final.gds"
 [frozen]
 start = "build/lpd_top/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_sequencer._*", "u_sequencer.place*", "u_sequencer.wire*", "u_regfile._*", "u_regfile.hold*", "u_regfile.place*", "u_regfile.wire*"]
+except = ["u_sequencer._*", "u_sequencer.place*", "u_sequencer.wire*", "u_regfile._*", "u_regfile.place*", "u_regfile.wire*"]
 reason = "revision 2 replaces the fan-in cones of the registers that the slot choice and the ID value feed; the old cones' gates and repair buffers, in the sequencer and the register file alone, are removed, and every other cell, the clock tree and the pins stay where the frozen top has them"
 
 # ECO TARGETS
-# The copied cones hold 819 cells with one buffer for each of their 278 inputs, 1,097 in all; the rest is
-# repair, 182 cells in the trial build. The old cones held 470 cells. Nets routed again are the new ones,
-# the start nets that gain a branch and those that the router moves beside them, 3,263 after the trial's
-# first round.
+# The functional cut copies 522 cells and gives each of their 293 inputs a buffer. 240 far inputs get a
+# second buffer and three start nets at the fanout limit a further one, 1,058 cells in all. Repair added
+# 98 more in trial 13 of the ECO record, whose second round only resized cells (1,156 in all). The old
+# cones held 434 cells. Nets routed again are the new ones, the start nets that gain a branch and those
+# that the router moves beside them, 2,712 in trial 13.
 [[goal]]
 figure = "cells_moved"
 max = 0

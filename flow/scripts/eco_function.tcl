@@ -336,7 +336,10 @@ if {$::env(ECO_ROUND) == 1} {
   # every start cell locked, spreads them into the free sites around. The buffers stay where they were
   # put until legalization: with the second buffers free, global placement drew them back toward the
   # distant drivers and the multiplexer chain with them, and with the buffers legalized first, the
-  # cones' cells found no room by them and spread further.
+  # cones' cells found no room by them and spread further. Each new cell keeps a free site on either
+  # side, and the target density is 0.6: at 0.75 without padding the spacing multiplexer filled the
+  # rows by the laser port register to 0.85 of their area, and detailed routing spent most of an hour
+  # on a few dozen violations there.
   dict for {inst state} $placed {
     if {[lindex $state 2] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
@@ -345,7 +348,12 @@ if {$::env(ECO_ROUND) == 1} {
   foreach buffer $buffers {
     $buffer setPlacementStatus LOCKED
   }
-  global_placement -skip_initial_place -density 0.75
+  set padded {}
+  foreach inst $added {
+    lappend padded [$inst getName]
+  }
+  set_placement_padding -instances [get_cells $padded] -left 1 -right 1
+  global_placement -skip_initial_place -density 0.6
   foreach buffer $buffers {
     $buffer setPlacementStatus PLACED
   }
@@ -513,6 +521,11 @@ for {set round 1} {$round <= 3 && [check_antennas -report_file $reports/${result
 }
 
 # FILL
+# The buffers that stood locked through global placement may sit without their padding, and fill may
+# take the gaps, so the padding ends here.
+if {[info exists padded]} {
+  set_placement_padding -instances [get_cells $padded] -left 0 -right 0
+}
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
