@@ -179,6 +179,28 @@ data input. Both rounds now repair to a setup margin of 0.5 ns.
         [ERROR DRT-1231] Pin u_regfile/_2185_/A1 does not have access point
 
     The antenna rounds stay after detailed routing.
+15. Trial 13's stage with the wire estimates of this stage at 1.3 times the fitted resistance and
+    capacitance per micron, the ratio that trial 13's extraction gave, at 8 threads. Before repair the
+    changed registers read +0.125 ns (trial 13: +0.902 ns), and after it +0.517 ns. The repair did more
+    on the longer estimates (126 buffers and 152 cells resized for slew and fanout, against 96 and 60),
+    1,185 cells were added, and the spacing multiplexer's rows grew denser. Detailed routing and the
+    first antenna round (41 nets, 75 diodes) were still in their single-threaded passes after three
+    hours, and we stopped it.
+16. Trial 15 with a free site kept on either side of every new cell and a global placement density of
+    0.6 in place of 0.75, at 6 threads. Trial 13's first round had filled the four rows of 40 um bins
+    by the laser port register (x 3,640 to 3,760 um, y 1,600 to 1,680 um) to 0.80 to 0.85 of their area
+    with about 500 new cells, while the bins just north of them stood at 0.3. The first legalization now
+    moved no cell over 35 um, the second 382 um. The changed registers read -0.268 ns before repair and
+    +0.522 ns after it, with 1,187 cells added. Detailed routing went from 9,650 violations to none in
+    13 iterations, and two antenna rounds (23 nets with 37 diodes, then 2 with 2) left none, in 88
+    minutes for the round. The stage then stopped at the fill::
+
+        [WARNING DPL-0011] Padding check failed (8).
+        [ERROR DPL-0033] detailed placement checks failed.
+
+    Five second buffers, which stood locked through global placement, and three cone cells sat
+    without their free sites. The padding now ends before the fill, and trial 16 runs again at 8
+    threads.
 Sign-off of trial 13
 --------------------
 
@@ -235,8 +257,9 @@ IR drop                           0.280 %          0.281 %
 The power figure of this run (20.2 mW) leaves out the partitions, whose power sign-off takes from the
 partition's own run, missing in the copy. The own checks of ``make signoff`` on the ECO's top, with the
 ECO's folders (``SIGNOFF_ECO_VARS``): ``scan-sim-top`` (11 chains), ``xprop-top``, ``flat-timing``,
-``flat-clock``, ``util-top``, ``power-idle`` (11.16 % of full load) and ``tm2-spacing`` pass.
-``antenna-strict``, ``pin-sides-top`` and ``integration-figures`` were not run on it.
+``flat-clock``, ``util-top``, ``power-idle`` (11.16 % of full load), ``tm2-spacing``, ``antenna-strict``
+(no metal ratio over 200) and ``pin-sides-top`` pass. ``integration-figures`` was not run on it, since
+it reads the ECO's sign-off run from its own folder, and the partition's own checks were not run again.
 
 Result of the record ECO (trial 8)
 ----------------------------------
@@ -316,17 +339,14 @@ one buffered net for each far input, and no reset term copied.
 State and next steps
 --------------------
 
-No build of the committed stage has reached its second round, so the ECO top of trial 8 above, with its
-two misses, is still the latest complete one, and its rows stay in ``signoff/pending``. The first round
-of the committed stage is trial 10 and trial 13: on placement estimates the changed registers meet
-setup with +0.535 ns, and the routing ends clean, but its extraction has not been read. The round takes
-about two hours, 36 minutes of it in detailed routing with a long tail on one dense spot and the rest in
-three antenna rounds, each a routing pass of its own. That is too long for a release run of a few hours,
-so the next work is the routing time: diodes on the global routes before detailed routing, as the frozen
-flow places them, and room around the second buffers of the spacing inputs, which stand on a few points.
+Trial 13, completed in a copy of its build, is the latest complete ECO top, and it meets every limit
+that sign-off measured on it. Its stage took 119 minutes for the first round and 120 for the second,
+at 8 and 6 threads beside other runs, nearly all of it in detailed routing's single-threaded passes by
+the laser port register. With the frozen build's 75 minutes and over an hour of checks, a release run
+would take about six hours. Trial 16's placement routes the first round in 88 minutes, and it is the
+committed stage. The next work is trial 16 through both rounds and sign-off, and then Release 1.4 from
+a clean clone at the start of a session.
 
-Not done
---------
 Not done
 --------
 

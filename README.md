@@ -83,7 +83,8 @@ start cell moved or resized, 1,156 cells added, 434 removed and 2,712 nets route
 ECO's goals. LVS of the partition inside and the levels check read the partition's own sign-off run,
 which the copy lacked, and the record check failed since `runs/signoff.csv` has no row for the ECO yet. The three
 pending rows of the earlier ECO build were removed with that run. The own checks run on it (scan
-shift, four-state simulation, flat timing and clock, utilization, idle power, TopMetal2 spacing) pass.
+shift, four-state simulation, flat timing and clock, utilization, idle power, TopMetal2 spacing, strict
+antenna deck, pin sides) pass.
 
 The ECO stage copies only the logic that differs: a cone ends at each start net that z3 proves equal to
 a net of the reference netlist, so 522 cells are copied and no reset term is among them. Far inputs get
