@@ -260,6 +260,8 @@ ECO's folders (``SIGNOFF_ECO_VARS``): ``scan-sim-top`` (11 chains), ``xprop-top`
 ``flat-clock``, ``util-top``, ``power-idle`` (11.16 % of full load), ``tm2-spacing``, ``antenna-strict``
 (no metal ratio over 200) and ``pin-sides-top`` pass. ``integration-figures`` was not run on it, since
 it reads the ECO's sign-off run from its own folder, and the partition's own checks were not run again.
+The picture of its final layout is ``lpd_top_eco_final.png``. The new cells and rerouted nets lie in the
+strip north of the partitions, most of them between the spacing registers and the laser port register.
 
 Result of the record ECO (trial 8)
 ----------------------------------
@@ -320,7 +322,8 @@ on this build): ``scan-sim-top``, ``xprop-top`` (``ID read 0x4c504402``), ``flat
 their read-back passed. The patched four-state test fails on revision 1's synthesized netlist (``FAIL
 ID read 0x4c504401 response 00, expected 0x4c504402 OKAY``) and passes on revision 2's.
 
-The picture of the ECO's final layout is ``lpd_top_eco_final.png`` (``make eco-top``, ``image-eco``).
+The picture of this ECO's final layout was ``lpd_top_eco_final.png`` (``make eco-top``, ``image-eco``), which
+now shows trial 13.
 
 Both misses come from the ECO's placement, and both stand in ``signoff/pending``:
 
