@@ -260,8 +260,7 @@ ECO's folders (``SIGNOFF_ECO_VARS``): ``scan-sim-top`` (11 chains), ``xprop-top`
 ``flat-clock``, ``util-top``, ``power-idle`` (11.16 % of full load), ``tm2-spacing``, ``antenna-strict``
 (no metal ratio over 200) and ``pin-sides-top`` pass. ``integration-figures`` was not run on it, since
 it reads the ECO's sign-off run from its own folder, and the partition's own checks were not run again.
-The picture of its final layout is ``lpd_top_eco_final.png``. The new cells and rerouted nets lie in the
-strip north of the partitions, most of them between the spacing registers and the laser port register.
+The picture of its final layout is ``lpd_top_eco_final.png``.
 
 Result of the record ECO (trial 8)
 ----------------------------------
