@@ -68,5 +68,5 @@ ImageMagick (``convert -resize 1000x``).
 
 The rows ``top_eco_*`` are the ECO for revision 2 on the Release 1.3 build (record ``eco_revision2``).
 Stage ``eco`` rows read a round's extraction, or the slack that its repair left, as the record says.
-``lpd_top_eco_final.png`` is the final picture of trial 13, the latest complete ECO, scaled to 1,000 pixels wide
+``lpd_top_eco_final.png`` is the final picture of trial 17, the committed ECO stage, scaled to 1,000 pixels wide
 the same way.

@@ -199,8 +199,13 @@ data input. Both rounds now repair to a setup margin of 0.5 ns.
         [ERROR DPL-0033] detailed placement checks failed.
 
     Five second buffers, which stood locked through global placement, and three cone cells sat
-    without their free sites. The padding now ends before the fill, and trial 16 runs again at 8
-    threads.
+    without their free sites. The padding now ends before the fill.
+17. Trial 16 again at 8 threads, with the stage as committed. The first round repeated trial 16's
+    placement, repair and routing exactly (28 routing iterations, the same antenna rounds) and took
+    68 minutes. Its extraction reads +0.189 ns at ``laser_spacing[13]`` for the changed registers and
+    the block, and +0.053 ns of hold slack, so the second round found nothing to repair, changed no
+    cell and skipped routing (1.2 minutes). Extraction, GDS and picture took another minute. The
+    whole ECO thus ran in 72 minutes, against about four hours for trial 13.
 Sign-off of trial 13
 --------------------
 
@@ -260,7 +265,55 @@ ECO's folders (``SIGNOFF_ECO_VARS``): ``scan-sim-top`` (11 chains), ``xprop-top`
 ``flat-clock``, ``util-top``, ``power-idle`` (11.16 % of full load), ``tm2-spacing``, ``antenna-strict``
 (no metal ratio over 200) and ``pin-sides-top`` pass. ``integration-figures`` was not run on it, since
 it reads the ECO's sign-off run from its own folder, and the partition's own checks were not run again.
-The picture of its final layout is ``lpd_top_eco_final.png``.
+
+Sign-off of trial 17
+--------------------
+
+Trial 17 is the committed stage. ``signoff run signoff/lpd_top_eco.toml`` on the copy of its build, with
+the committed configuration and no pending list, passes 29 checks and fails three, for the same reasons
+of set-up as trial 13's run::
+
+    PASS  electrical   19 of 19 items passed, 101 s
+    PASS  equiv        6 of 6 items passed, 104 s
+    PASS  slack        39 of 39 items passed, 104 s
+    PASS  frozen       7 of 7 items passed, 189 s
+    ERROR lvs          12 of 13 items passed, 689 s
+            error inside/lpd_partition: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+    PASS  drc          3 of 3 items passed, 2254 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail lpd_partition: no run of its own has judged this GDS; see 'signoff help levels'
+    PASS  goals        10 of 10 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for lpd_top-eco: run once with --record, and commit it
+
+=================  =======  ==============
+figure             ECO      goal
+=================  =======  ==============
+cells added        1,187    at most 1,500
+cells removed      434      at most 500
+cells resized      0        0
+cells moved        0        0
+nets rerouted      2,706    at most 4,500
+=================  =======  ==============
+
+================================  ===============  ===============
+figure                            revision 1       revision 2
+================================  ===============  ===============
+setup slack, func, slow           +0.231 ns        +0.189 ns
+setup slack, func, fast           +2.198 ns        +2.218 ns
+hold slack, func, slow            +0.224 ns        +0.183 ns
+hold slack, func, fast            +0.060 ns        +0.053 ns
+cell area                         479,883 um2      489,492 um2
+placed cells                      29,585           30,377
+wire length                       2,867,204 um     3,076,282 um
+clock skew (sign-off's figure)    0.519 ns         0.521 ns
+IR drop                           0.280 %          0.286 %
+================================  ===============  ===============
+
+The own checks on its top, run as for trial 13, pass: ``scan-sim-top``, ``xprop-top``, ``flat-timing``,
+``flat-clock``, ``util-top``, ``power-idle``, ``tm2-spacing``, ``antenna-strict`` and ``pin-sides-top``.
+``integration-figures`` and the partition's checks were not run. The picture of its final layout is
+``lpd_top_eco_final.png``.
 
 Result of the record ECO (trial 8)
 ----------------------------------
@@ -322,7 +375,7 @@ their read-back passed. The patched four-state test fails on revision 1's synthe
 ID read 0x4c504401 response 00, expected 0x4c504402 OKAY``) and passes on revision 2's.
 
 The picture of this ECO's final layout was ``lpd_top_eco_final.png`` (``make eco-top``, ``image-eco``), which
-now shows trial 13.
+now shows trial 17.
 
 Both misses come from the ECO's placement, and both stand in ``signoff/pending``:
 
@@ -341,13 +394,13 @@ one buffered net for each far input, and no reset term copied.
 State and next steps
 --------------------
 
-Trial 13, completed in a copy of its build, is the latest complete ECO top, and it meets every limit
-that sign-off measured on it. Its stage took 119 minutes for the first round and 120 for the second,
-at 8 and 6 threads beside other runs, nearly all of it in detailed routing's single-threaded passes by
-the laser port register. With the frozen build's 75 minutes and over an hour of checks, a release run
-would take about six hours. Trial 16's placement routes the first round in 88 minutes, and it is the
-committed stage. The next work is trial 16 through both rounds and sign-off, and then Release 1.4 from
-a clean clone at the start of a session.
+Trial 17, the committed stage, is the latest complete ECO top. It meets every limit that sign-off
+measured on it, and its own checks pass. Its stage took 72 minutes, since the first round's extraction
+met timing and the second round changed nothing, against about four hours for trial 13. Neither build
+is a release: both ran on a rebuild of Release 1.3, in copies of that build without the partition's
+sign-off run, and no ``--record`` run has written the ECO's row in ``runs/signoff.csv``. With the frozen
+build's 75 minutes and over an hour of checks, a release run should take about three and a half hours.
+Release 1.4 is the next work, from a clean clone at the start of a session.
 
 Not done
 --------

@@ -98,3 +98,4 @@ top_eco_trial7_round1,lpd_top,eco,-0.453,,0.074,,0,,
 top_eco_final,lpd_top,final,-0.302,-1.491,0.073,,0,489558,30443
 top_eco_trial13_round1,lpd_top,eco,-0.422,,0.050,,0,,
 top_eco_trial13_final,lpd_top,final,0.222,0.000,0.043,,0,488304,30377
+top_eco_trial17_final,lpd_top,final,0.189,0.000,0.053,,0,489492,30377

@@ -21,9 +21,9 @@ reason = "revision 2 replaces the fan-in cones of the registers that the slot ch
 # ECO TARGETS
 # The functional cut copies 522 cells and gives each of their 293 inputs a buffer. 240 far inputs get a
 # second buffer and three start nets at the fanout limit a further one, 1,058 cells in all. Repair added
-# 98 more in trial 13 of the ECO record, whose second round only resized cells (1,156 in all). The old
+# 129 more in trial 17 of the ECO record, whose second round changed nothing (1,187 in all). The old
 # cones held 434 cells. Nets routed again are the new ones, the start nets that gain a branch and those
-# that the router moves beside them, 2,712 in trial 13.
+# that the router moves beside them, 2,706 in trial 17.
 [[goal]]
 figure = "cells_moved"
 max = 0

@@ -74,25 +74,24 @@ RTL, model, bench and four-state test changes, and `make eco-top` copies the cha
 from the patched copy's netlist into the frozen top's final database. The partition is untouched.
 
 Revision 2 is **not signed off**, and there is no Release 1.4 yet: no `make signoff` from a clean
-checkout has built it. The latest complete ECO top is trial 13 of the record (`runs/eco_revision2.rst`),
-built on a rebuild of Release 1.3 and finished in a copy of that build. `signoff run
-signoff/lpd_top_eco.toml` on it passes every check of the layout and the function: setup +0.222 ns and
-hold +0.043 ns over all corners (revision 1: +0.231 and +0.060 ns), the electrical limits, equivalence
-with the patched RTL's netlist, the bench and gate-level runs, DRC and the `[frozen]` check, with no
-start cell moved or resized, 1,156 cells added, 434 removed and 2,712 nets routed again, all within the
-ECO's goals. LVS of the partition inside and the levels check read the partition's own sign-off run,
-which the copy lacked, and the record check failed since `runs/signoff.csv` has no row for the ECO yet. The three
-pending rows of the earlier ECO build were removed with that run. The own checks run on it (scan
-shift, four-state simulation, flat timing and clock, utilization, idle power, TopMetal2 spacing, strict
-antenna deck, pin sides) pass.
+checkout has built it. The latest complete ECO top is trial 17 of the record (`runs/eco_revision2.rst`),
+made by the committed stage on a rebuild of Release 1.3 in 72 minutes. `signoff run
+signoff/lpd_top_eco.toml` on it passes 29 checks: setup +0.189 ns and hold +0.053 ns over all corners
+(revision 1: +0.231 and +0.060 ns), the electrical limits, equivalence with the patched RTL's netlist,
+the bench and gate-level runs, DRC and the `[frozen]` check, with no start cell moved or resized, 1,187
+cells added, 434 removed and 2,706 nets routed again, all within the ECO's goals. Three checks could not
+pass in that copy of the build: LVS of the partition inside and the levels check read the partition's
+own sign-off run, which the copy lacked, and the record check finds no row for the ECO in
+`runs/signoff.csv` until a `--record` run writes one. Nothing stands in `signoff/pending`. The own checks
+run on it (scan shift, four-state simulation, flat timing and clock, utilization, idle power, TopMetal2
+spacing, strict antenna deck, pin sides) pass.
 
 The ECO stage copies only the logic that differs: a cone ends at each start net that z3 proves equal to
 a net of the reference netlist, so 522 cells are copied and no reset term is among them. Far inputs get
 a second buffer by the cells they drive, and start nets at the fanout limit hand a load to a further
-buffer. The stage takes three to four hours, most of it in detailed routing of the finished block, which
-is too long for a release run in one session. The committed stage keeps a free site beside each new
-cell, places at a lower density and estimates wire load at 1.3 times the fitted figure, and no build
-of it has reached sign-off yet. The table above is Release 1.3's, revision 1.
+buffer. New cells keep a free site on either side and are placed at a density of 0.6, and their wire
+load is estimated at 1.3 times the flow's fitted figure, since nets routed into the finished block
+detour more. The table above is Release 1.3's, revision 1.
 
 RTL freeze
 ----------
@@ -135,7 +134,7 @@ utilization, idle power, TopMetal2 spacing, the strict antenna deck, the pin sid
 figures. The correlation and the top's clock shift after global routing read revision 1's build, since
 the ECO has no estimate stage. It refuses a checkout that is not one clean commit and names the commit
 it built. Release 1.3 took 75 minutes of stages and 44 of checks at 8 threads (`make signoff
-NUM_CORES=8`); the ECO has taken three to four hours of stages in its trials, and adds a third sign-off run. It lists every verdict. No own clock-path slew
+NUM_CORES=8`); the ECO took 72 minutes of stages in its last trial, and adds a third sign-off run. It lists every verdict. No own clock-path slew
 check is part of it, since no SDC limits slew on clock paths alone; the top's design-wide 0.75 ns limit
 is held by sign-off's electrical check.
 
