@@ -179,8 +179,8 @@ data input. Both rounds now repair to a setup margin of 0.5 ns.
         [ERROR DRT-1231] Pin u_regfile/_2185_/A1 does not have access point
 
     The antenna rounds stay after detailed routing.
-15. Trial 13's stage with the wire estimates of this stage at 1.3 times the fitted resistance and
-    capacitance per micron, the ratio that trial 13's extraction gave, at 8 threads. Before repair the
+15. Trial 13's stage with wire estimates at 1.3 times the fitted resistance and capacitance per
+    micron, the ratio that trial 13's extraction gave, at 8 threads. Before repair the
     changed registers read +0.125 ns (trial 13: +0.902 ns), and after it +0.517 ns. The repair did more
     on the longer estimates (126 buffers and 152 cells resized for slew and fanout, against 96 and 60),
     1,185 cells were added, and the spacing multiplexer's rows grew denser. Detailed routing and the
@@ -206,10 +206,11 @@ data input. Both rounds now repair to a setup margin of 0.5 ns.
     the block, and +0.053 ns of hold slack, so the second round found nothing to repair, changed no
     cell and skipped routing (1.2 minutes). Extraction, GDS and picture took another minute. The
     whole ECO thus ran in 72 minutes, against about four hours for trial 13.
+
 Sign-off of trial 13
 --------------------
 
-``signoff run signoff/lpd_top_eco.toml`` on the copy of trial 13's build (at 05:10, with the pending rows
+``signoff run signoff/lpd_top_eco.toml`` on the copy of trial 13's build (with the pending rows
 of trial 8 still in place) passes 26 checks, among them equivalence, the bench and gate-level runs, DRC,
 routing, antennas, IR drop and coverage. Its failures are of the set-up, not of the layout::
 
