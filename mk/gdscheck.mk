@@ -77,14 +77,19 @@ antenna-strict-cases:
 
 # THE KIT'S EXTRA DRC RULES ON THE TOP
 # The signed-off configuration leaves the kit's extra rules out at the top, as the release does over
-# 10,000 cells. This target runs sign-off's DRC check once with them, from a copy of the configuration
-# in which only that setting is turned on, in a folder of its own. On the first pass's top it took 6,341 s.
-# It stays out of make signoff and out of CI.
+# 10,000 cells. This target runs sign-off's DRC check once with them, in a folder of its own, from copies
+# of the top's configuration and of its common part in which only that setting is turned on. The top that
+# is handed off is the ECO's; DRC_EXTRA_CONFIG=signoff/lpd_top.toml takes the frozen one. On the first
+# pass's top it took 6,341 s, on Release 1.1's 2,052 s. It stays out of make signoff and out of CI.
 DRC_EXTRA_DIR ?= build/drc_extra
+DRC_EXTRA_CONFIG ?= signoff/lpd_top_eco.toml
 .PHONY: drc-extra-top
 drc-extra-top:
 	@mkdir -p $(DRC_EXTRA_DIR)
-	@sed 's/^extra_rules = false$$/extra_rules = true/' signoff/lpd_top.toml > $(DRC_EXTRA_DIR)/lpd_top.toml
-	@test "$$(diff signoff/lpd_top.toml $(DRC_EXTRA_DIR)/lpd_top.toml | grep -c '^[<>]')" -eq 2 \
-	  || { echo "drc-extra-top: the configuration's extra_rules line was not found"; exit 1; }
-	$(SIGNOFF) run $(DRC_EXTRA_DIR)/lpd_top.toml --only drc --out $(DRC_EXTRA_DIR)/run
+	@sed 's/^extra_rules = false$$/extra_rules = true/' signoff/lpd_top.common.toml > $(DRC_EXTRA_DIR)/lpd_top.common.toml
+	@test "$$(diff signoff/lpd_top.common.toml $(DRC_EXTRA_DIR)/lpd_top.common.toml | grep -c '^[<>]')" -eq 2 \
+	  || { echo "drc-extra-top: the common configuration's extra_rules line was not found"; exit 1; }
+	@sed 's|"signoff/lpd_top.common.toml"|"$(DRC_EXTRA_DIR)/lpd_top.common.toml"|' $(DRC_EXTRA_CONFIG) > $(DRC_EXTRA_DIR)/config.toml
+	@test "$$(diff $(DRC_EXTRA_CONFIG) $(DRC_EXTRA_DIR)/config.toml | grep -c '^[<>]')" -eq 2 \
+	  || { echo "drc-extra-top: the include of the common configuration was not found in $(DRC_EXTRA_CONFIG)"; exit 1; }
+	$(SIGNOFF) run $(DRC_EXTRA_DIR)/config.toml --only drc --out $(DRC_EXTRA_DIR)/run
