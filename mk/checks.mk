@@ -60,26 +60,40 @@ targets-bad:
 ci-synth-top:
 	$(MAKE) --no-print-directory synth-top VIEW_SOURCE=4_cts
 
-# Each step runs to its end, so that one failure does not hide the next
-CI_STEPS ?= lock tech-rc-bad bench-partition bench-top bench-seeds bench-eco bench-seeds-eco ci-place supply-overlap-bad early-partition targets targets-bad ci-synth-top early-top ci-eco-cones
-
+# CI runs its steps in two lanes side by side, since one after the other they took 1,320 to 1,410 s against
+# the 20-minute aim: the benches on the RTL, and the flow with the ECO's checks. Every step that reads the
+# ECO's patched copy rebuilds it, so all of them stand in the flow lane. Within a lane each step runs to its
+# end, so that one failure does not hide the next. A lane that leaves a step without a verdict fails.
+CI_LANE_BENCH ?= lock tech-rc-bad bench-partition bench-top bench-seeds
+CI_LANE_FLOW ?= ci-place supply-overlap-bad early-partition targets targets-bad ci-synth-top early-top ci-eco-cones \
+	bench-eco bench-seeds-eco
+CI_STEPS = $(CI_LANE_BENCH) $(CI_LANE_FLOW)
 ci:
 	@mkdir -p $(CHECKS_OUT)
-	@passed=0; failed=0; begin=$$(date +%s); \
-	for step in $(CI_STEPS); do \
+	@rm -f $(CHECKS_OUT)/ci.lane-*
+	@begin=$$(date +%s); \
+	lane() { name=$$1; shift; : > $(CHECKS_OUT)/ci.lane-$$name.txt; : > $(CHECKS_OUT)/ci.lane-$$name.verdicts; \
+	  for step in "$$@"; do \
 	    start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$step > $(CHECKS_OUT)/ci.$$step.log 2>&1; then \
-	        verdict=PASS; passed=$$((passed + 1)); lines=6; \
+	        verdict=PASS; lines=6; \
 	    else \
-	        verdict=FAIL; failed=$$((failed + 1)); lines=40; \
+	        verdict=FAIL; lines=40; \
 	    fi; \
-	    tail -n $$lines $(CHECKS_OUT)/ci.$$step.log; \
-	    echo "$$verdict $$step ($$(( $$(date +%s) - start )) s, log $(CHECKS_OUT)/ci.$$step.log)"; \
-	    echo; \
-	done; \
+	    { tail -n $$lines $(CHECKS_OUT)/ci.$$step.log; \
+	      echo "$$verdict $$step ($$(( $$(date +%s) - start )) s, $$name lane, log $(CHECKS_OUT)/ci.$$step.log)"; echo; \
+	    } >> $(CHECKS_OUT)/ci.lane-$$name.txt; \
+	    echo "$$verdict $$step" >> $(CHECKS_OUT)/ci.lane-$$name.verdicts; \
+	  done; }; \
+	lane bench $(CI_LANE_BENCH) & lane flow $(CI_LANE_FLOW) & wait; \
+	cat $(CHECKS_OUT)/ci.lane-bench.txt $(CHECKS_OUT)/ci.lane-flow.txt; \
 	echo "ci took $$(( $$(date +%s) - begin )) s"; \
+	passed=$$(cat $(CHECKS_OUT)/ci.lane-*.verdicts | grep -c '^PASS '); \
+	failed=$$(cat $(CHECKS_OUT)/ci.lane-*.verdicts | grep -c '^FAIL '); \
+	missing=$$(( $(words $(CI_STEPS)) - passed - failed )); \
+	if [ $$missing -ne 0 ]; then echo "FAIL ci: $$missing of $(words $(CI_STEPS)) steps left no verdict"; fi; \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	test $$failed -eq 0 && test $$missing -eq 0
 
 # The supply overlap check of the power grid stage must fail on the partition's grid with a VSS patch on
 # a VDD via stack

@@ -121,8 +121,10 @@ seeds 2 to 201 (`make bench-seeds`; sign-off's bench runs the default seed 1), t
 revision 2's patched copy (`make bench-eco`) with every run at seeds 2 to 51 (`make bench-seeds-eco`),
 the partition flow through global placement with its checks, the supply overlap check on a bad grid, the
 early sign-off checks on both levels, the floorplan target check with its bad case, and the ECO's cone
-extraction on a register list with a wrong name (`make ci-eco-cones`). It prints `N passed, N failed` at
-the end. `.ci/run` installs what it needs and calls it.
+extraction on a register list with a wrong name (`make ci-eco-cones`). The benches on the RTL run in one
+lane and the flow with the ECO's checks in a second lane beside it, since one after the other they took
+1,320 to 1,410 s against the 20-minute aim. It prints `N passed, N failed` at the end, and fails on a
+step that left no verdict. `.ci/run` installs what it needs and calls it.
 
     make signoff
 
