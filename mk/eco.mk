@@ -135,3 +135,13 @@ eco-cones-bad: eco-cones
 	  --prefix eco1_ --out $(CHECKS_OUT)/eco_cones_bad.tcl > $(CHECKS_OUT)/eco_cones_bad.log 2>&1
 	@cat $(CHECKS_OUT)/eco_cones_bad.log
 	grep -q "no register matches u_sequencer/open_first\*" $(CHECKS_OUT)/eco_cones_bad.log
+
+# LAYERS THE ECO CHANGED
+# Compares the top cell of the frozen top's GDS with the ECO's: an instance found in only one changes every
+# layer its master draws, a routing shape its own layer. A report for the record, outside make signoff. It
+# stops when both layouts are the same (seen with the frozen GDS given twice).
+eco-layers:
+	@mkdir -p $(ECO_TOP_DIR)/reports
+	$(PYTHON_EXE) flow/scripts/gds_layer_diff.py --before $(TOP_DIR)/6_final.gds --after $(ECO_TOP_DIR)/6_final.gds \
+	  --top lpd_top --lyp $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp > $(ECO_TOP_DIR)/reports/layers.txt
+	@cat $(ECO_TOP_DIR)/reports/layers.txt
