@@ -9,12 +9,16 @@ SIGNOFF_RECORD ?= --record
 SIGNOFF_BUILD_STEPS = handoff eco-view
 SIGNOFF_RUN_STEPS = signoff-run-partition signoff-run-top signoff-run-eco
 SIGNOFF_OWN_STEPS = scan-sim-partition scan-sim-top xprop-top flat-timing flat-clock util-partition util-top \
-	power-idle tm2-spacing antenna-strict pin-sides-top integration-figures
+	power-idle tm2-spacing antenna-strict pin-sides-top
 SIGNOFF_FROZEN_STEPS = correlation-partition correlation-top clock-shift-top
+# The integration figures read what every step above wrote, so they come last. In Release 1.4 they ran
+# before the correlation, through an ECO view linked before the scan simulations had written build/sim,
+# and six figures were missing.
+SIGNOFF_LAST_STEPS = integration-figures-eco
 SIGNOFF_ECO_VARS = TOP_DIR=$(ECO_TOP_DIR) XPROP_TB=$(ECO_SRC)/tests/xprop/xprop_tb.sv FIGURES_BUILD=$(ECO_VIEW) \
 	FIGURES_CORRELATION_BUILD=build
 
-.PHONY: signoff signoff-build signoff-run-partition signoff-run-top
+.PHONY: signoff signoff-build signoff-run-partition signoff-run-top integration-figures-eco
 
 signoff-build:
 	$(MAKE) --no-print-directory $(SIGNOFF_BUILD_STEPS)
@@ -24,6 +28,12 @@ signoff-run-partition:
 
 signoff-run-top:
 	$(SIGNOFF) run signoff/lpd_top.toml $(SIGNOFF_RECORD)
+
+# The ECO's view of the build links each folder of build/ as it stands, so it is linked again here, after
+# the own checks and the correlation have written theirs.
+integration-figures-eco:
+	$(MAKE) --no-print-directory eco-view
+	$(MAKE) --no-print-directory integration-figures $(SIGNOFF_ECO_VARS)
 
 # A release builds and checks exactly one commit: the tree must be clean at the start and still at the
 # same commit, clean, after the last check. The commit is written beside the verdicts. Only the figures
@@ -37,7 +47,7 @@ signoff:
 	@echo "signoff: building and checking commit $$(cat $(CHECKS_OUT)/signoff.commit)"
 	@$(MAKE) --no-print-directory signoff-build || { echo "FAIL signoff-build"; exit 1; }
 	@passed=0; failed=0; verdicts=""; \
-	for step in $(SIGNOFF_RUN_STEPS) $(SIGNOFF_OWN_STEPS) $(SIGNOFF_FROZEN_STEPS); do \
+	for step in $(SIGNOFF_RUN_STEPS) $(SIGNOFF_OWN_STEPS) $(SIGNOFF_FROZEN_STEPS) $(SIGNOFF_LAST_STEPS); do \
 	    start=$$(date +%s); \
 	    case " $(SIGNOFF_OWN_STEPS) " in *" $$step "*) vars="$(SIGNOFF_ECO_VARS)";; *) vars="";; esac; \
 	    if $(MAKE) --no-print-directory $$step $$vars > $(CHECKS_OUT)/signoff.$$step.log 2>&1; then \
