@@ -3,9 +3,13 @@ Integration notes
 
 Canary-LPD reaches the SoC as one hard macro, ``lpd_top``, with its four partitions inside. Its die is
 4,144.80 x 2,071.44 um (8,585,705 um2). The ports and registers are specified in the interface note and
-the function in the plan. Every figure below is that of Release 1.3, the build of commit 2281836 that
-``make signoff`` made from an empty ``build/``, as ``make integration-figures`` read it from that build,
-unless the text names another source.
+the function in the plan. They describe revision 2, the top that Release 1.4 hands off, made by
+functional ECO 1 on revision 1's top. Every figure below is that of Release 1.4, the build of commit
+6929e39 that ``make signoff`` made from an empty ``build/``, as ``make integration-figures-eco`` read it
+from that build, unless the text names another source. In that release run the figures step failed
+with six figures missing, because it ran before the correlation and through a view of the build made
+before the scan simulations; the fixed target read all 195 from the same build afterwards (record
+``release_1_4``).
 
 Pins and port timing
 --------------------
@@ -112,17 +116,19 @@ domains with the two pins aligned, so any skew between the pins comes straight o
 tightest of them are two hold paths at the fast corner, timed by OpenSTA in the functional mode on the
 top's final database with the flow's extraction of that corner and the partition's views of that corner:
 
-- ``axi_aclk`` to ``clk``, +0.112 ns, from the register file to the core-domain copy of the settings
-  (``u_regfile/spacing[77]`` to ``u_control/spacing[77]``). ``clk`` must therefore not reach its pin
-  more than 0.112 ns after ``axi_aclk``, beyond the 0.05 ns hold uncertainty already counted.
-- ``clk`` to ``axi_aclk``, +0.139 ns, from the window bridge's reply to the AXI read data
-  (``u_bridge/reply_data[20]`` to ``u_regfile/axi_rdata[20]``). ``axi_aclk`` must not reach its pin more
-  than 0.139 ns after ``clk``.
+- ``axi_aclk`` to ``clk``, +0.103 ns, from the register file to the core-domain copy of the settings
+  (``u_regfile/shot_period[0]`` to ``u_control/period_last[0]``). ``clk`` must therefore not reach its
+  pin more than 0.103 ns after ``axi_aclk``, beyond the 0.05 ns hold uncertainty already counted.
+- ``clk`` to ``axi_aclk``, +0.136 ns, from the window bridge's reply to the AXI read data
+  (``u_bridge/reply_data[26]`` to ``u_regfile/axi_rdata[26]``). ``axi_aclk`` must not reach its pin more
+  than 0.136 ns after ``clk``.
 
-At the slow corner the tightest setup paths between the domains keep 2.356 ns from ``axi_aclk`` to
-``clk`` (``u_regfile/request_address[13]`` to ``u_bridge/access_data[27]``) and 2.589 ns from ``clk`` to
-``axi_aclk`` (``u_reset/pair_core_live`` of the toggle pairs' reset to ``u_regfile/axi_rresp[1]``). These
-paths lie in the top's own logic, so they do not rest on the partition's views.
+At the slow corner the tightest setup paths between the domains keep 2.349 ns from ``axi_aclk`` to
+``clk`` (``u_regfile/request_address[13]`` to ``u_bridge/access_data[27]``) and 2.149 ns from ``clk`` to
+``axi_aclk`` (``u_reset/pair_core_live`` of the toggle pairs' reset to ``u_regfile/axi_rdata[0]``, a
+register whose cone the ECO replaced for the new ``ID``). These paths lie in the top's own logic, so they
+do not rest on the partition's views. In revision 1 the four figures were +0.112, +0.139, 2.356 and
+2.589 ns.
 
 Clock latency
 ~~~~~~~~~~~~~
@@ -136,9 +142,9 @@ counts from:
 ======================  ========  ============
 corner                  ``clk``   ``axi_aclk``
 ======================  ========  ============
-slow, 1.08 V, 125 C     3.972 ns  4.013 ns
-typical, 1.20 V, 25 C   2.449 ns  2.478 ns
-fast, 1.32 V, -40 C     1.618 ns  1.643 ns
+slow, 1.08 V, 125 C     3.981 ns  4.015 ns
+typical, 1.20 V, 25 C   2.455 ns  2.479 ns
+fast, 1.32 V, -40 C     1.621 ns  1.643 ns
 ======================  ========  ============
 
 These are figures in the functional mode, measured with OpenSTA on the top's final database with the
@@ -148,12 +154,12 @@ together with the block's registers. The port budgets then hold as written.
 
 A tree balanced to the pin itself leaves the block's registers one latency late. The block delivers an
 event word within 7.142 - 3.6 = 3.542 ns of its registers' edge, so at the slow corner the word may reach
-the pin 7.51 ns after the pin's edge. That is 0.37 ns after the next edge, and nothing is left of the
+the pin 7.52 ns after the pin's edge. That is 0.38 ns after the next edge, and nothing is left of the
 3.6 ns that the SoC was given. Each input must then also be held about 4.0 ns longer after the pin's edge.
 The Liberty views count from the pin and carry the latency in their arcs. The top's slow view gives
 4.25 ns from ``clk`` to ``event_valid[0]`` at 1 fF and asks for ``photon_data[0]`` to be held 2.51 ns
 after the pin's edge, so an SoC that times with the views sees the latency without further figures.
-Flat clock timing puts the mean of the top's ``clk`` registers at 3.782 ns at the slow corner. That mean
+Flat clock timing puts the mean of the top's ``clk`` registers at 3.792 ns at the slow corner. That mean
 is taken midway between the early and the late arrival and carries no derate.
 
 Resets
@@ -200,9 +206,9 @@ TopMetal2 wide-line spacing (TM2.bR) comes into play only where the SoC joins th
 
 The specification's 3% static drop per rail is taken whole inside the block, 1.5% in each partition and
 1.5% in the top, counted from the TopMetal2 straps. The SoC's own drop up to the straps adds to it and must
-be budgeted at the SoC level. Sign-off measured 0.041 % in the partition and 0.280 % in the top (VDD; VSS
-0.037 % and 0.114 %) at the workload's power. At full load the project's own power check gave 173.12 mW
-in standard cells and 101.53 mW in the SRAMs at the typical corner, and 11.14 % of that standard-cell
+be budgeted at the SoC level. Sign-off measured 0.041 % in the partition and 0.286 % in the top (VDD; VSS
+0.037 % and 0.114 %) at the workload's power. At full load the project's own power check gave 173.18 mW
+in standard cells and 101.53 mW in the SRAMs at the typical corner, and 11.16 % of that standard-cell
 power when idle (``make power-idle``).
 
 Scan
@@ -318,8 +324,11 @@ the corner, the partition's once for each of its four instances, as ``make flat-
 Open items
 ----------
 
-Nothing stands in ``signoff/pending`` in Release 1.3. The kit's extra DRC rules (``make drc-extra-top``)
-were last run on the GDS of Release 1.1 and not on this one.
+In Release 1.4 every ``signoff run`` gives SIGNOFF PASS, with and without ``--release``, on the
+partition and on both revisions of the top, and every own check passes on revision 2's top. One row
+stands in ``signoff/pending``: the integration figures step of the release run failed on its own step
+order, and passed on the same build only after the fix, outside that run. The kit's extra DRC rules (``make drc-extra-top``)
+last ran to the end on the GDS of Release 1.1, not on revision 2's.
 
 Platform for the next SG13G2 block
 ----------------------------------

@@ -70,3 +70,7 @@ The rows ``top_eco_*`` are the ECO for revision 2 on the Release 1.3 build (reco
 Stage ``eco`` rows read a round's extraction, or the slack that its repair left, as the record says.
 ``lpd_top_eco_final.png`` is the final picture of trial 17, the committed ECO stage, scaled to 1,000 pixels wide
 the same way.
+
+The row ``top_release_1_4_eco_final`` is Release 1.4 (record ``release_1_4``), revision 2's final top.
+Its database is byte for byte that of ``top_eco_trial17_final``, and revision 1's databases of that
+build are byte for byte Release 1.3's, so the release has no other rows and the pictures stand for it.

@@ -4,7 +4,8 @@ ECO: revision 2 on the released top
 Revision 2 (fallback to the first enabled slot, ``ID`` 0x4C50_4402) is made by ``make eco-top`` on the
 final database of Release 1.3's top, as the plan describes (section Revision 2 by ECO). We developed the
 stage on the Release 1.3 build itself, and later on a rebuild of that release from its commit. These
-are the trials that decided its form. There is no Release 1.4 yet.
+are the trials that decided its form. Release 1.4 (record ``release_1_4``) built trial 17's database
+again, byte for byte, from a clean clone.
 
 Cone copy
 ---------
@@ -392,16 +393,13 @@ Trials 9 to 13 above took up the fixes for both misses: input buffers held at th
 at the fanout limit relieved by a further buffer, the multiplexer kept by the laser port register with
 one buffered net for each far input, and no reset term copied.
 
-State and next steps
---------------------
+State
+-----
 
-Trial 17, the committed stage, is the latest complete ECO top. It meets every limit that sign-off
-measured on it, and its own checks pass. Its stage took 72 minutes, since the first round's extraction
-met timing and the second round changed nothing, against about four hours for trial 13. Neither build
-is a release: both ran on a rebuild of Release 1.3, in copies of that build without the partition's
-sign-off run, and no ``--record`` run has written the ECO's row in ``runs/signoff.csv``. With the frozen
-build's 75 minutes and over an hour of checks, a release run should take about three and a half hours.
-Release 1.4 is the next work, from a clean clone at the start of a session.
+Trial 17, the committed stage, became Release 1.4: ``make signoff`` of commit 6929e39 built its final
+top database again byte for byte, in 70 minutes of ECO stages, and every sign-off run passed there, with
+and without ``--release`` (record ``release_1_4``). The release run took 173 minutes of stages and 84
+of checks, against the three and a half hours in all that this record had expected.
 
 Not done
 --------

@@ -99,3 +99,4 @@ top_eco_final,lpd_top,final,-0.302,-1.491,0.073,,0,489558,30443
 top_eco_trial13_round1,lpd_top,eco,-0.422,,0.050,,0,,
 top_eco_trial13_final,lpd_top,final,0.222,0.000,0.043,,0,488304,30377
 top_eco_trial17_final,lpd_top,final,0.189,0.000,0.053,,0,489492,30377
+top_release_1_4_eco_final,lpd_top,final,0.189,0.000,0.053,,0,489492,30377

@@ -1,0 +1,189 @@
+Release 1.4
+===========
+
+Release 1.4 is revision 2 of the block: functional ECO 1 (fallback slot and ``ID`` 0x4C50_4402) on the
+top of Release 1.3, with the partition untouched. It is one ``make signoff`` at 8 threads
+(``NUM_CORES`` 8) in a clean clone of commit 6929e39, from an empty ``build/`` to its last check.
+``make signoff`` checked that the checkout was that one clean commit when it started and again after
+its last check (``signoff: built and checked commit 6929e394f5f2b748ed67ecd69f372cfccb30700b``). It
+rebuilt revision 1 (Release 1.3), applied the ECO to revision 1's final top database, wrote the hand-off
+views of the partition and of revision 2's top, ran ``signoff run`` on the partition, on revision 1's
+top and on revision 2's top, and then the project's own checks on revision 2's top. ``signoff run
+--release`` then ran on each of the three configurations in folders of its own
+(``build/signoff_release/NAME``).
+
+Times, at 8 threads, from the stage log lines: the partition's stages took 40 minutes, the top's 60, the
+ECO's 70 (66 of them in the first round's stage, ``eco-function``), and the hand-off views 1 minute. The
+build ran from 08:47 to 11:40. The three sign-off runs took 747, 794 and 916 s. The partition's
+stages ran alongside a CI trial and a DRC run of another build, so they are slower than Release 1.3's
+28 minutes.
+
+The same databases
+------------------
+
+Revision 1's final databases of this build are byte for byte those of the rebuild of Release 1.3 on
+which the ECO trials ran (``md5sum`` of ``lpd_partition/6_final.odb`` and ``lpd_top/6_final.odb``), and
+revision 2's final top database is byte for byte that of ECO trial 17 (record ``eco_revision2``),
+``a784854eace2e1d61b60c3cfcea06a83``. The final pictures are therefore those of that record and of
+Release 1.3: ``lpd_top_eco_final.png`` is this build's ``eco/lpd_top/reports/6_final.png`` scaled to
+1,000 pixels wide, with no pixel different, and ``lpd_top_final.png`` and ``lpd_partition_final.png``
+are byte for byte this build's revision 1 pictures.
+
+Verdicts
+--------
+
+==============================================  ==========================================================
+step                                            verdict
+==============================================  ==========================================================
+``signoff run`` partition                       SIGNOFF PASS, 29 passed
+``signoff run`` top, revision 1                 SIGNOFF PASS, 30 passed
+``signoff run`` top, revision 2 (ECO)           SIGNOFF PASS, 31 passed
+``signoff run --release`` partition             SIGNOFF PASS, 30 passed
+``signoff run --release`` top, revision 1       SIGNOFF PASS, 31 passed
+``signoff run --release`` top, revision 2       SIGNOFF PASS, 32 passed
+scan shift, partition and revision 2's top      PASS, 11 chains at the top
+four-state simulation, revision 2's top         PASS, ``ID`` reads 0x4C50_4402
+flat timing, revision 2                         PASS, both modes and corners
+flat clock, revision 2                          PASS, both corners
+utilization, partition and revision 2's top     PASS
+idle power, revision 2                          PASS, 11.16 % of full load
+TopMetal2 spacing, revision 2                   PASS
+strict antenna deck, revision 2's top           PASS, 2 gates at 200.1, tolerated up to 220
+pin sides, revision 2's top                     PASS, 404 ports on their edges and layers
+integration figures, revision 2's top           FAIL, 6 of 195 figures missing (see below)
+correlation, partition (revision 1's build)     PASS, 98.8 %, no new failure
+correlation, top (revision 1's build)           PASS, 99.8 %, no new failure
+clock shift, top (revision 1's build)           PASS (a report)
+``make signoff``                                17 passed, 1 failed
+==============================================  ==========================================================
+
+The correlation and the clock shift read revision 1's build, since the ECO has no estimate stage: its
+rounds start from routed databases. They are revision 1's figures, and stand for revision 2 in that
+sense only.
+
+The failed step
+---------------
+
+``integration-figures`` ran on revision 2's top through ``build/eco/view``, a folder of links to the
+build with the ECO's top and sign-off run in place of revision 1's. Six of its 195 figures were
+missing (``build/checks/signoff.integration-figures.log``)::
+
+    scan_chains              MISSING: cannot read build/eco/view/sim/scan_top.chains
+    scan_longest_shift       MISSING: cannot read build/eco/view/sim/scan_top.chains
+    scan_shift_top           MISSING: cannot read build/eco/view/sim/scan_top.log
+    scan_partition_chains    MISSING: cannot read build/eco/view/sim/scan_partition.chains
+    correlation_lpd_partition  MISSING: cannot read build/correlation/lpd_partition/correlation.txt or ...
+    correlation_lpd_top      MISSING: cannot read build/correlation/lpd_top/correlation.txt or ...
+    FAIL  integration figures: 6 missing (...), 178 printed
+
+Both causes lie in ``make signoff``'s order, not in the layout. The view is linked at the end of the
+build, before the scan simulations write ``build/sim``, so it has no link to that folder. The figures
+step stood among the own checks, ahead of the correlation, whose reports it reads. Commit a7b4297 (after
+this release) links the view again in a step of its own, ``integration-figures-eco``, and runs it after
+every other check. That step, run on this build after the release run, printed all 195 figures with
+none missing (``PASS  integration figures: 195 printed, none missing``, 58 s). The figures in the
+integration notes are from that read. A ``make signoff`` of the fixed commit has not run, so the step
+stands in ``signoff/pending``.
+
+The frozen check
+----------------
+
+Sign-off's ``frozen`` check on revision 2 (7 of 7 items passed) starts from revision 1's final top
+database and keeps the ports, pins, pin order, outline, clock tree and placement. Its figures and the
+ECO's goals (``signoff/lpd_top_eco.toml``, 10 of 10 goal items passed):
+
+==================  ==========  =====  ===========================================================
+figure              revision 2  goal   what the goal allows for (the configuration's comment)
+==================  ==========  =====  ===========================================================
+cells added         1,187       1,500  522 copied cells, 536 input, far and fanout buffers, repair
+cells removed       434         500    the old cones' 434 cells
+cells resized       0           0      no start cell is resized
+cells moved         0           0      no start cell moves
+nets rerouted       2,706       4,500  new nets, start nets that gain a branch, nets moved beside
+==================  ==========  =====  ===========================================================
+
+``note: placement: frozen.except allows 434 changes``: the except list matches the old cones' cells in
+the sequencer and the register file, which are the removed cells.
+
+Layers
+------
+
+``make eco-layers`` (added after this commit, ``flow/scripts/gds_layer_diff.py``) compared the top cell
+of revision 1's GDS with revision 2's, both of this build. 19 of the 38 drawn layers changed, and none
+above Metal5:
+
+=====================================  ============================================================
+layers                                 what changed on them
+=====================================  ============================================================
+Activ, GatPoly, Cont, pSD, NWell,      1,183 logic cells added and 430 removed, 39 antenna diodes
+Metal1, prBoundary                     added (no GatPoly), 4,149 fill cells added and 4,004 removed
+Via1 to Via4, Metal2 to Metal5         routing: 10,467 / 10,243 / 4,846 / 3,953 shapes added and
+                                       5,597 / 4,018 / 1,926 / 1,574 removed on Metal2 to Metal5,
+                                       18,415 vias added and 8,038 removed
+TEXT, Recog.diode                      the 39 diodes
+TopVia1, TopMetal1, TopVia2,           unchanged
+TopMetal2, SRAM, the pins and labels
+of Metal2 to TopMetal2
+=====================================  ============================================================
+
+Counted by master and placement, 1,183 cells are new against sign-off's 1,187 added by name: four new
+cells stand where a removed cell of the same master stood. The ECO changes the base layers, so it is
+not metal-only. The top has no spare cells, and the copied cones hold the spacing multiplexer, since
+its select is the slot choice that the change alters (plan, section Revision 2 by ECO). By our
+estimate, not by a synthesis, the fallback alone is about 40 gates and the ``ID`` value two constant
+inputs. With spare gates of those kinds placed near the sequencer, and the slot choice kept as a named
+net, a metal-only change would have been possible in principle; this was not tried.
+
+Revision 1 and revision 2
+-------------------------
+
+Sign-off's figures of this build, revision 1 and revision 2 side by side. Setup and hold are the worst
+of every mode, read at the slow and the fast corner. The top's slack reads the partition through its
+views, as sign-off does, and the flat rows link both netlists with their own extraction.
+
+=============================================  ======================  ======================
+item                                           revision 1              revision 2
+=============================================  ======================  ======================
+top setup, slow / fast (through the views)     +0.231 ns / +2.198 ns   +0.189 ns / +2.218 ns
+top hold, slow / fast (through the views)      +0.224 ns / +0.060 ns   +0.183 ns / +0.053 ns
+flat setup, func, slow / fast                  +0.231 ns / +2.202 ns   +0.189 ns / +2.219 ns
+flat hold, func, slow / fast                   +0.168 ns / +0.055 ns   +0.168 ns / +0.055 ns
+flat setup, shift, slow                        --                      +2.860 ns
+flat ``clk`` skew, slow / fast                 0.488 / 0.232 ns        0.495 / 0.235 ns
+flat ``axi_aclk`` skew, slow / fast            0.519 / 0.202 ns        0.521 / 0.204 ns
+flat ``clk`` insertion, slow (derated)         4.157 (4.365) ns        4.183 (4.392) ns
+SRAM clock lead, 18 macros, slow               0.303 to 0.433 ns       0.303 to 0.433 ns
+IR drop, top (VDD)                             0.280 %                 0.286 %
+workload power, top (typical)                  142.73 mW               142.78 mW
+idle power                                     11.14 %                 11.16 %
+top cells / cell area                          29,585 / 479,883 um2    30,377 / 489,492 um2
+top utilization (sign-off)                     77.65 %                 77.77 %
+top wire length / vias                         2,867,204 um / 201,793  3,076,282 um / 212,170
+router violations, top final                   0                       0
+strict antenna deck, worst metal ratio         none over 200           200.1 (2 gates)
+=============================================  ======================  ======================
+
+The sign-off rows of revision 1 are this build's sign-off of revision 1, and each equals Release 1.3's
+where that record gives it (record ``release_1_3``). The flat rows and idle power of revision 1 are
+Release 1.3's, since this build ran the own checks on revision 2 only. A dash is a figure that the
+record did not give. The partition is the same in both revisions: setup +0.383 ns (slow) and
++1.845 ns (fast), hold +0.168 ns (slow) and +0.055 ns (fast), IR drop 0.041 %.
+
+The worst setup path of revision 2 in flat timing, +0.189 ns, ends at ``u_sequencer/laser_spacing[13]``
+(from ``u_sequencer/below[7]``), one of the registers whose cones the ECO replaced
+(``eco/revision2_registers.txt``).
+
+What was not done
+-----------------
+
+- ``make drc-extra-top`` (sign-off's DRC with the kit's extra rules) has no verdict on revision 2. A
+  run on trial 17's GDS, which has the same database, was stopped after two hours at 33 GB of memory so
+  that the release run kept its memory. A run on this build's GDS, started at 12:46 once the top's
+  sign-off runs had passed, had not ended when this record landed. The last complete run is Release
+  1.1's, clean.
+- ``make mutant-proofs`` was not run again. The frozen RTL is unchanged since Release 1.2. The target
+  has no variant for the patched copy, so no miter was run on revision 2's surviving mutants.
+- Only the default bench seed runs under sign-off. Seeds 2 to 201 on revision 1's RTL and 2 to 51 on
+  revision 2's patched copy run in CI, on the RTL, not on the netlists.
+- The own checks ran on revision 2's top only. Revision 1's own check figures are those of Release 1.3,
+  whose databases this build repeated.

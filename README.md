@@ -8,30 +8,44 @@ them out as events, two a cycle, while it counts pairs at the other spacings per
 that the hop sequencer can avoid spacings that other lidars use. The top `lpd_top` holds four copies of
 the hardened partition `lpd_partition`, one a lane.
 
-![Routed top level, Release 1.3](runs/lpd_top_small.png)
+![Routed top level, revision 2, Release 1.4](runs/lpd_top_eco_final.png)
 
-Release 1.3
+Release 1.4
 -----------
 
-Release 1.3 is one `make signoff` at 8 threads from an empty `build/` in a clean clone of commit
-`2281836`, which the run checked at its start and after its last check (record `runs/release_1_3.rst`).
-`signoff run` gives **SIGNOFF PASS** on the partition (29 checks) and on the top (30 checks), and
-`signoff run --release` gives SIGNOFF PASS on both levels as well. `make signoff` ends with 17 passed
-and 0 failed: the two sign-off runs and all 15 of the project's own checks, among them the correlation of
-global routing with extraction (partition 98.8 %, top 99.8 %, no new
-failure). Nothing stood in `signoff/pending` at that release. The design is **signed off as a whole**.
-Release 1.3 is revision 1 of the block. Revision 2 is described in the next section.
+Release 1.4 is revision 2 of the block, made by functional ECO 1 on the top of Release 1.3, with the
+partition untouched. It is one `make signoff` at 8 threads from an empty `build/` in a clean clone of
+commit `6929e39`, which the run checked at its start and after its last check (record
+`runs/release_1_4.rst`). The build took about 173 minutes and the checks 84.
 
-Against Release 1.2, the technology set-up takes the kit's own wire resistance from the tech LEF in place
-of the flow platform's correlated values, with capacitance fitted to this block's slow-corner
-extraction, and the top's tree is balanced on a trial global route before global routing (records
-`runs/rc_fit.rst` and `runs/closure_correlation_top.rst`). The partition no longer routes Metal5 beside
-the supply strap on the count macro's edge, where the router had shorted a net to the macro's VSS pins
-before the last ECO round (record `runs/closure_drc_shorts.rst`). `make signoff` also holds the top's pins
-to their edges and writes every figure of the integration notes from its own build, and CI runs the
-bench at 200 more seeds. A second build of the same commit gave the same databases byte for byte. The
-kit's extra DRC rules were last run on Release 1.1's GDS, not on this one. The table gives each target
-against the figure of Release 1.3 unless it names another run.
+- `signoff run` gives **SIGNOFF PASS** on the partition (29 checks), on revision 1's top (30) and on
+  revision 2's top (31, `signoff/lpd_top_eco.toml`). `signoff run --release` gives SIGNOFF PASS on all
+  three as well (30, 31 and 32 checks).
+- The ECO's frozen check passes with 1,187 cells added, 434 removed, none resized or moved, and 2,706
+  nets routed again, within its goals of 1,500, 500, 0, 0 and 4,500.
+- `make signoff` ended with **17 passed and 1 failed**. Every own check passes on revision 2's top
+  except the integration figures. That step missed 6 of its 195 figures, because it ran ahead of the
+  correlation and through a view of the build linked before the scan simulations wrote theirs. Commit
+  `a7b4297` fixes the step order. The fixed step, run on the same build after the release run, printed
+  all 195 figures.
+- The project's definition of signed off is one `make signoff` with SIGNOFF PASS at every level and
+  every own check passing. By that definition Release 1.4 is **not signed off as a whole** until a
+  `make signoff` of the fixed commit ends with 0 failed. The step stands in `signoff/pending`.
+- Revision 1's databases in this build are byte for byte those of Release 1.3. Revision 2's top is byte
+  for byte that of the last ECO trial.
+
+Revision 2 changes the sequencer's fallback. When no enabled slot of a schedule entry qualifies, it
+fires the first enabled slot, where revision 1 fired slot 0 whether enabled or not. Its `ID` reads
+0x4C50_4402. The ECO changed the base layers (1,183 logic cells and 39 diodes in, 430 cells out) and
+Metal1 to Metal5 with Via1 to Via4, and nothing from TopVia1 up (`make eco-layers`), so it is not
+metal-only. The top has no spare cells.
+
+Against revision 1, revision 2 loses 0.042 ns of setup at the slow corner (+0.189 ns against +0.231 ns,
+on a path into a `laser_spacing` register, whose cone the ECO replaced) and 0.007 ns of hold at the fast corner (+0.053 ns
+against +0.060 ns). It draws 0.06 mW more on the workload and adds 9,609 um2 of cells. The kit's extra
+DRC rules last ran to the end on Release 1.1's GDS; a run on revision 2's GDS had not ended when
+this landed. The table gives each target against revision 2's figure in
+Release 1.4 unless it names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -39,23 +53,23 @@ against the figure of Release 1.3 unless it names another run.
 | events a cycle, sustained | 1.98 at least | 1.9967 | bench `test=workload` |
 | photon-to-event latency | 12 cycles at most | 11 cycles, exactly 11 for isolated pairs in every lane | bench `test=latency` |
 | setup and hold, partition, extracted | met in every mode and corner | setup +0.383 ns (slow), +1.845 ns (fast); hold +0.168 ns (slow), +0.055 ns (fast) | sign-off `slack` |
-| setup and hold, top, through the partition's views | met in every mode and corner | setup +0.231 ns (slow), +2.198 ns (fast); hold +0.224 ns (slow), +0.060 ns (fast); an estimate, through the views | sign-off `slack` |
-| flat timing across the hierarchy | met | setup +0.231 ns (func, slow), hold +0.055 ns (fast); shift mode met | `make flat-timing` |
-| insertion delay, flat | 5.1 ns at most | clk 4.157 ns (4.365 ns derated), axi_aclk 4.233 ns (slow) | `make flat-clock` |
-| skew, flat | 0.6 ns at most | clk 0.488 ns, axi_aclk 0.519 ns (slow); 0.232 and 0.202 ns (fast) | `make flat-clock` |
+| setup and hold, top, through the partition's views | met in every mode and corner | setup +0.189 ns (slow), +2.218 ns (fast); hold +0.183 ns (slow), +0.053 ns (fast); an estimate, through the views | sign-off `slack` |
+| flat timing across the hierarchy | met | setup +0.189 ns (func, slow), hold +0.055 ns (fast); shift mode met | `make flat-timing` |
+| insertion delay, flat | 5.1 ns at most | clk 4.183 ns (4.392 ns derated), axi_aclk 4.236 ns (slow) | `make flat-clock` |
+| skew, flat | 0.6 ns at most | clk 0.495 ns, axi_aclk 0.521 ns (slow); 0.235 and 0.204 ns (fast) | `make flat-clock` |
 | SRAM clock lead | 0.3 to 0.5 ns | 0.303 to 0.433 ns, all 18 macros (slow) | `make flat-clock` |
-| IR drop | 1.5 % a level | partition 0.041 %, top 0.280 % | sign-off `ir` |
-| idle power | 15 % of full load at most | 11.14 % | `make power-idle` |
+| IR drop | 1.5 % a level | partition 0.041 %, top 0.286 % | sign-off `ir` |
+| idle power | 15 % of full load at most | 11.16 % | `make power-idle` |
 | utilization | 52 % a partition, within 1 point | 52.19 % | `make util-partition` |
 | partition outline | 3:2 | 999.84 x 1,493.10 um die (1.493), 1,492,861 um2 | `make util-partition` |
 | top outline | 2:1, channels 30 um at most | 4,144.80 x 2,071.44 um die (2.001), 8,585,705 um2; channels 30.00 um | `make util-top` |
-| correlation, global route against extraction | 95 % within 5 % of the period, no new failure | partition 98.8 %, none; top 99.8 %, none | `make correlation-partition`, `correlation-top` |
+| correlation, global route against extraction | 95 % within 5 % of the period, no new failure | partition 98.8 %, none; top 99.8 %, none (revision 1's build, since the ECO has no estimate stage) | `make correlation-partition`, `correlation-top` |
 | pin sides | photons south, events north, laser east, AXI west | all 404 ports on their edge and layer | `make pin-sides-top` |
-| DRC, LVS | clean | clean at both levels; the kit's extra rules clean on Release 1.1's GDS | sign-off `drc`, `lvs`; `make drc-extra-top` (Release 1.1) |
-| antennas | the kit's rules | sign-off clean; the kit's own deck on the top's GDS: no metal ratio over 200 | sign-off `antenna`; `make antenna-strict` |
+| DRC, LVS | clean | clean at both levels; the kit's extra rules clean on Release 1.1's GDS, not run to the end on revision 2's | sign-off `drc`, `lvs`; `make drc-extra-top` |
+| antennas | the kit's rules | sign-off clean; the kit's own deck on the top's GDS: two gates at a metal ratio of 200.1, within the 220 that may stand | sign-off `antenna`; `make antenna-strict` |
 | TopMetal2 wide-line spacing | 5 um where over 5 um wide for 50 um | no TopMetal2 line over 5 um wide | `make tm2-spacing` |
 | partition cells (synthesized) | 16,000 | 16,177 at `CANDIDATE_DEPTH` 6 | sign-off `size` |
-| top's own cells (synthesized) | 12,000 | 16,961 | sign-off `size` |
+| top's own cells (synthesized) | 12,000 | 17,040 (revision 1: 16,961) | sign-off `size` |
 | coverage | 90 % of lines and branches | partition 100 % and 100 %, top 100 % and 100 % | sign-off `coverage` |
 | mutants | 85 % of all, 70 % of control | partition 93.3 % and 85 %, top 90 % and 85 % | sign-off `mutants` |
 
@@ -66,32 +80,19 @@ corner with capacitance 12 % up and the fast corner 12 % down, and the flow does
 Revision 2 by ECO
 -----------------
 
-Revision 2 (functional change 1) fires the first enabled slot of a schedule entry when no enabled slot
-qualifies, where revision 1 fired slot 0 whether enabled or not, and its `ID` reads 0x4C50_4402. It is
-made as a functional ECO on Release 1.3's top (plan, section Revision 2 by ECO). The frozen RTL and
-scripts are unchanged, and `make` still builds revision 1's databases. `eco/revision2.patch` carries the
-RTL, model, bench and four-state test changes, and `make eco-top` copies the changed registers' cones
-from the patched copy's netlist into the frozen top's final database. The partition is untouched.
-
-Revision 2 is **not signed off**, and there is no Release 1.4 yet: no `make signoff` from a clean
-checkout has built it. The latest complete ECO top is trial 17 of the record (`runs/eco_revision2.rst`),
-made by the committed stage on a rebuild of Release 1.3 in 72 minutes. `signoff run
-signoff/lpd_top_eco.toml` on it passes 29 checks: setup +0.189 ns and hold +0.053 ns over all corners
-(revision 1: +0.231 and +0.060 ns), the electrical limits, equivalence with the patched RTL's netlist,
-the bench and gate-level runs, DRC and the `[frozen]` check, with no start cell moved or resized, 1,187
-cells added, 434 removed and 2,706 nets routed again, all within the ECO's goals. Three checks could not
-pass in that copy of the build: LVS of the partition inside and the levels check read the partition's
-own sign-off run, which the copy lacked, and the record check finds no row for the ECO in
-`runs/signoff.csv` until a `--record` run writes one. Nothing stands in `signoff/pending`. The own checks
-run on it (scan shift, four-state simulation, flat timing and clock, utilization, idle power, TopMetal2
-spacing, strict antenna deck, pin sides) pass.
+The ECO follows the plan, section Revision 2 by ECO. The frozen RTL and scripts are unchanged, and
+`make` still builds revision 1's databases; Release 1.3 is revision 1 (record `runs/release_1_3.rst`).
+`eco/revision2.patch` carries the RTL, model, bench and four-state test changes. `make eco-top` copies
+the changed registers' cones from the patched copy's netlist into revision 1's final top database, and
+`make handoff` writes the hand-off views of revision 2's top. The partition is untouched.
 
 The ECO stage copies only the logic that differs: a cone ends at each start net that z3 proves equal to
 a net of the reference netlist, so 522 cells are copied and no reset term is among them. Far inputs get
 a second buffer by the cells they drive, and start nets at the fanout limit hand a load to a further
 buffer. New cells keep a free site on either side and are placed at a density of 0.6, and their wire
 load is estimated at 1.3 times the flow's fitted figure, since nets routed into the finished block
-detour more. The table above is Release 1.3's, revision 1.
+detour more. In Release 1.4 the first round met timing on extraction, and the second changed no cell
+(record `runs/eco_revision2.rst`, trial 17, whose database the release repeated).
 
 RTL freeze
 ----------
@@ -135,8 +136,8 @@ revision 2's top: scan shift through every chain, the four-state simulation, fla
 utilization, idle power, TopMetal2 spacing, the strict antenna deck, the pin sides and the integration
 figures. The correlation and the top's clock shift after global routing read revision 1's build, since
 the ECO has no estimate stage. It refuses a checkout that is not one clean commit and names the commit
-it built. Release 1.3 took 75 minutes of stages and 44 of checks at 8 threads (`make signoff
-NUM_CORES=8`); the ECO took 72 minutes of stages in its last trial, and adds a third sign-off run. It lists every verdict. No own clock-path slew
+it built. Release 1.4 took 173 minutes of stages, 70 of them the ECO's, and 84 of checks at 8 threads
+(`make signoff NUM_CORES=8`). It lists every verdict, and runs the integration figures last. No own clock-path slew
 check is part of it, since no SDC limits slew on clock paths alone; the top's design-wide 0.75 ns limit
 is held by sign-off's electrical check.
 
@@ -159,11 +160,14 @@ Build
 | `make pin-sides-top`, `make pin-sides-bad` | the top's ports against their edges and layers, and the check on a copy with five pin faults |
 | `make clock-shift-top` | mean clock arrival of the top's register groups at global routing and after extraction |
 | `make integration-figures` | every figure of the integration notes, read from one build (`FIGURES_BUILD`) |
+| `make integration-figures-eco` | the same on revision 2's top, through a view of the build linked just before it (`build/eco/view`) |
 | `make image-clock-top` | picture of the top's clock nets on its final layout |
 | `make image-clock-partition` | picture of the partition's clock nets on its final layout |
 | `make eco-copy`, `make synth-eco` | revision 2's patched copy of the sources (`build/eco/src`) and its reference netlist |
 | `make eco-top` | the ECO on the frozen top's final database: two rounds, extraction, GDS (`build/eco/lpd_top/`) |
 | `make bench-eco`, `make bench-seeds-eco` | the bench checks on the patched copy, and every run at seeds 2 to 51 |
+| `make eco-layers` | the GDS layers that the ECO changed, from the top cells of revision 1's and revision 2's GDS |
+| `make drc-extra-top` | sign-off's DRC with the kit's extra rules on revision 2's top (`DRC_EXTRA_CONFIG` for another), outside `make signoff` |
 | `make eco-cones-bad` | the cone extraction on a register list with a name the netlist lacks, which must stop |
 | `make signoff-partition`, `make signoff-top`, `make signoff-run-eco` | `signoff run` on each level, and on revision 2's top |
 | `make mutant-proofs` | formal miters of the surviving mutants (`build/proofs/`), outside CI; it fails while any miter ends in a counterexample or no verdict |
