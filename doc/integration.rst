@@ -328,7 +328,7 @@ In Release 1.4 every ``signoff run`` gives SIGNOFF PASS, with and without ``--re
 partition and on both revisions of the top, and every own check passes on revision 2's top. One row
 stands in ``signoff/pending``: the integration figures step of the release run failed on its own step
 order, and passed on the same build only after the fix, outside that run. The kit's extra DRC rules (``make drc-extra-top``)
-last ran to the end on the GDS of Release 1.1, not on revision 2's.
+ran on revision 2's GDS of Release 1.4 after the release run, with no marker from 862 rules.
 
 Platform for the next SG13G2 block
 ----------------------------------

@@ -176,13 +176,18 @@ The worst setup path of revision 2 in flat timing, +0.189 ns, ends at ``u_sequen
 What was not done
 -----------------
 
-- ``make drc-extra-top`` (sign-off's DRC with the kit's extra rules) has no verdict on revision 2. A
-  run on trial 17's GDS, which has the same database, was stopped after two hours at 33 GB of memory so
-  that the release run kept its memory. A run on this build's GDS, started at 12:46 once the top's
-  sign-off runs had passed, had not ended when this record landed. The last complete run is Release
-  1.1's, clean.
-- ``make mutant-proofs`` was not run again. The frozen RTL is unchanged since Release 1.2. The target
-  has no variant for the patched copy, so no miter was run on revision 2's surviving mutants.
+- ``make drc-extra-top`` (sign-off's DRC with the kit's extra rules) is outside ``make signoff``. Its
+  steps (commit 1b0fb7b) ran by hand on this build's revision 2 GDS once the top's sign-off runs had
+  passed: ``PASS  drc  3 of 3 items passed, 2957 s``, 862 KLayout rules and no marker. A run on trial
+  17's GDS, which has the same database, had been stopped after two hours at 33 GB of memory so that the
+  release run kept its memory.
+- ``make mutant-proofs`` was not run again in full. The frozen RTL is unchanged since Release 1.2.
+  Revision 2's mutant draw leaves the same seven survivors as revision 1's, at the same lines, and only
+  two proof jobs read a file that the patch changes (``lpd_top_sequencer.sv``). Those two ran on the
+  patched copy (``tests/formal/mutant_proofs.py --rtl build/eco/src/rtl top22 top_sequencer_reset``,
+  the option added after this commit) with the results of revision 1: ``top_sequencer_reset`` proved in
+  1 s, and ``top22`` gave the same counterexample inside a core reset on ``schedule_read_data`` in
+  310 s (record ``closure_mutant_proofs``, top 22).
 - Only the default bench seed runs under sign-off. Seeds 2 to 201 on revision 1's RTL and 2 to 51 on
   revision 2's patched copy run in CI, on the RTL, not on the netlists.
 - The own checks ran on revision 2's top only. Revision 1's own check figures are those of Release 1.3,

@@ -315,8 +315,16 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=str(ROOT / "build" / "proofs"))
     parser.add_argument("--jobs", type=int, default=1)
+    parser.add_argument("--rtl", help="the RTL folder whose modules the proofs read, rtl/ unless given; "
+                        "revision 2's patched copy is build/eco/src/rtl")
     parser.add_argument("names", nargs="*")
     args = parser.parse_args()
+    global RTL
+    if args.rtl:
+        RTL = Path(args.rtl).resolve()
+        if not (RTL / "lpd_top.sv").is_file():
+            raise SystemExit(f"--rtl {args.rtl}: no lpd_top.sv there")
+    print(f"proofs read the RTL in {RTL}", flush=True)
     out = Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
     jobs = [job for job in JOBS if not args.names or job["name"] in args.names]

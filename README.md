@@ -42,9 +42,9 @@ metal-only. The top has no spare cells.
 
 Against revision 1, revision 2 loses 0.042 ns of setup at the slow corner (+0.189 ns against +0.231 ns,
 on a path into a `laser_spacing` register, whose cone the ECO replaced) and 0.007 ns of hold at the fast corner (+0.053 ns
-against +0.060 ns). It draws 0.06 mW more on the workload and adds 9,609 um2 of cells. The kit's extra
-DRC rules last ran to the end on Release 1.1's GDS; a run on revision 2's GDS had not ended when
-this landed. The table gives each target against revision 2's figure in
+against +0.060 ns). It draws 0.06 mW more on the workload and adds 9,609 um2 of cells. `make drc-extra-top` ran sign-off's DRC
+with the kit's extra rules on revision 2's GDS of this build after the release run: 862 rules, no
+marker, 2,957 s. The table gives each target against revision 2's figure in
 Release 1.4 unless it names another run.
 
 | target | specification | measured | run |
@@ -65,7 +65,7 @@ Release 1.4 unless it names another run.
 | top outline | 2:1, channels 30 um at most | 4,144.80 x 2,071.44 um die (2.001), 8,585,705 um2; channels 30.00 um | `make util-top` |
 | correlation, global route against extraction | 95 % within 5 % of the period, no new failure | partition 98.8 %, none; top 99.8 %, none (revision 1's build, since the ECO has no estimate stage) | `make correlation-partition`, `correlation-top` |
 | pin sides | photons south, events north, laser east, AXI west | all 404 ports on their edge and layer | `make pin-sides-top` |
-| DRC, LVS | clean | clean at both levels; the kit's extra rules clean on Release 1.1's GDS, not run to the end on revision 2's | sign-off `drc`, `lvs`; `make drc-extra-top` |
+| DRC, LVS | clean | clean at both levels; the kit's extra rules clean on revision 2's GDS (862 rules, after the release run) | sign-off `drc`, `lvs`; `make drc-extra-top` |
 | antennas | the kit's rules | sign-off clean; the kit's own deck on the top's GDS: two gates at a metal ratio of 200.1, within the 220 that may stand | sign-off `antenna`; `make antenna-strict` |
 | TopMetal2 wide-line spacing | 5 um where over 5 um wide for 50 um | no TopMetal2 line over 5 um wide | `make tm2-spacing` |
 | partition cells (synthesized) | 16,000 | 16,177 at `CANDIDATE_DEPTH` 6 | sign-off `size` |
@@ -124,7 +124,8 @@ the partition flow through global placement with its checks, the supply overlap 
 early sign-off checks on both levels, the floorplan target check with its bad case, and the ECO's cone
 extraction on a register list with a wrong name (`make ci-eco-cones`). The benches on the RTL run in one
 lane and the flow with the ECO's checks in a second lane beside it, since one after the other they took
-1,320 to 1,410 s against the 20-minute aim. It prints `N passed, N failed` at the end, and fails on a
+1,320 to 1,410 s against the 20-minute aim; side by side, a trial of commit 0c5a98e from a clean clone
+took 751 s. It prints `N passed, N failed` at the end, and fails on a
 step that left no verdict. `.ci/run` installs what it needs and calls it.
 
     make signoff
@@ -170,7 +171,7 @@ Build
 | `make drc-extra-top` | sign-off's DRC with the kit's extra rules on revision 2's top (`DRC_EXTRA_CONFIG` for another), outside `make signoff` |
 | `make eco-cones-bad` | the cone extraction on a register list with a name the netlist lacks, which must stop |
 | `make signoff-partition`, `make signoff-top`, `make signoff-run-eco` | `signoff run` on each level, and on revision 2's top |
-| `make mutant-proofs` | formal miters of the surviving mutants (`build/proofs/`), outside CI; it fails while any miter ends in a counterexample or no verdict |
+| `make mutant-proofs` | formal miters of the surviving mutants (`build/proofs/`), outside CI; it fails while any miter ends in a counterexample or no verdict; `tests/formal/mutant_proofs.py --rtl build/eco/src/rtl` runs them on revision 2's patched copy |
 
 Every stage writes its database under `build/<level>/` and reruns only when the content of its inputs
 changes.
