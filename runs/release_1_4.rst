@@ -190,5 +190,6 @@ What was not done
   310 s (record ``closure_mutant_proofs``, top 22).
 - Only the default bench seed runs under sign-off. Seeds 2 to 201 on revision 1's RTL and 2 to 51 on
   revision 2's patched copy run in CI, on the RTL, not on the netlists.
-- The own checks ran on revision 2's top only. Revision 1's own check figures are those of Release 1.3,
-  whose databases this build repeated.
+- The own checks ran on revision 2's top only. Revision 1's own check figures are those of Release 1.3.
+  This build's revision 1 databases equal the rebuild of Release 1.3 byte for byte, and its revision 1
+  sign-off figures equal Release 1.3's.

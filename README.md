@@ -31,8 +31,9 @@ commit `6929e39`, which the run checked at its start and after its last check (r
 - The project's definition of signed off is one `make signoff` with SIGNOFF PASS at every level and
   every own check passing. By that definition Release 1.4 is **not signed off as a whole** until a
   `make signoff` of the fixed commit ends with 0 failed. The step stands in `signoff/pending`.
-- Revision 1's databases in this build are byte for byte those of Release 1.3. Revision 2's top is byte
-  for byte that of the last ECO trial.
+- Revision 1's final databases in this build are byte for byte those of the rebuild of Release 1.3 on
+  which the ECO trials ran, and its final pictures byte for byte Release 1.3's. Revision 2's final top
+  database is byte for byte that of the last ECO trial.
 
 Revision 2 changes the sequencer's fallback. When no enabled slot of a schedule entry qualifies, it
 fires the first enabled slot, where revision 1 fired slot 0 whether enabled or not. Its `ID` reads
