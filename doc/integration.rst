@@ -5,11 +5,9 @@ Canary-LPD reaches the SoC as one hard macro, ``lpd_top``, with its four partiti
 4,144.80 x 2,071.44 um (8,585,705 um2). The ports and registers are specified in the interface note and
 the function in the plan. They describe revision 2, the top that Release 1.4 hands off, made by
 functional ECO 1 on revision 1's top. Every figure below is that of Release 1.4, the build of commit
-6929e39 that ``make signoff`` made from an empty ``build/``, as ``make integration-figures-eco`` read it
-from that build, unless the text names another source. In that release run the figures step failed
-with six figures missing, because it ran before the correlation and through a view of the build made
-before the scan simulations; the fixed target read all 195 from the same build afterwards (record
-``release_1_4``).
+34c5a7f that ``make signoff`` made from an empty ``build/``, as its step ``integration-figures-eco`` read
+it, unless the text names another source (record ``release_1_4``). Its 195 figures are the same as
+those read from the first run's build, of commit 6929e39.
 
 Pins and port timing
 --------------------
@@ -325,10 +323,10 @@ Open items
 ----------
 
 In Release 1.4 every ``signoff run`` gives SIGNOFF PASS, with and without ``--release``, on the
-partition and on both revisions of the top, and every own check passes on revision 2's top. One row
-stands in ``signoff/pending``: the integration figures step of the release run failed on its own step
-order, and passed on the same build only after the fix, outside that run. The kit's extra DRC rules (``make drc-extra-top``)
-ran on revision 2's GDS of Release 1.4 after the release run, with no marker from 862 rules.
+partition and on both revisions of the top, and every own check passes on revision 2's top, so
+``make signoff`` ended with none failed and no item is pending. The kit's extra DRC rules
+(``make drc-extra-top``) are outside ``make signoff``. They ran on revision 2's GDS of the first run of
+Release 1.4, whose geometry is the release's, with no marker from 862 rules.
 
 Platform for the next SG13G2 block
 ----------------------------------

@@ -72,6 +72,7 @@ Stage ``eco`` rows read a round's extraction, or the slack that its repair left,
 the same way.
 
 The row ``top_release_1_4_eco_final`` is Release 1.4 (record ``release_1_4``), revision 2's final top.
-Its database is byte for byte that of ``top_eco_trial17_final``, and revision 1's final databases of
-that build are byte for byte those of the rebuild of Release 1.3 that the ECO trials used, with final
-pictures byte for byte Release 1.3's, so the release has no other rows and the pictures stand for it.
+Both runs of Release 1.4 (commits 6929e39 and 34c5a7f) built the same final databases. Revision 2's is
+byte for byte that of ``top_eco_trial17_final``, and revision 1's are byte for byte those of the rebuild
+of Release 1.3 that the ECO trials used, with final pictures byte for byte Release 1.3's, so the release
+has no other rows and the pictures stand for it.

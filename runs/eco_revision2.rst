@@ -396,10 +396,12 @@ one buffered net for each far input, and no reset term copied.
 State
 -----
 
-Trial 17, the committed stage, became Release 1.4: ``make signoff`` of commit 6929e39 built its final
-top database again byte for byte, in 70 minutes of ECO stages, and every sign-off run passed there, with
-and without ``--release`` (record ``release_1_4``). The release run took 173 minutes of stages and 84
-of checks, against the three and a half hours in all that this record had expected.
+Trial 17, the committed stage, became Release 1.4 (record ``release_1_4``). Two runs of
+``make signoff``, of commits 6929e39 and 34c5a7f, each built its final top database again byte for
+byte, in 70 and 46 minutes of ECO stages, and every sign-off run passed in both, with and without
+``--release``. The first run took 173 minutes of stages and 84 of checks, the second 130 and 70,
+against the three and a half hours in all that this record had expected. The first run's stages shared
+the machine with other work.
 
 Not done
 --------

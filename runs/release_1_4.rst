@@ -3,31 +3,40 @@ Release 1.4
 
 Release 1.4 is revision 2 of the block: functional ECO 1 (fallback slot and ``ID`` 0x4C50_4402) on the
 top of Release 1.3, with the partition untouched. It is one ``make signoff`` at 8 threads
-(``NUM_CORES`` 8) in a clean clone of commit 6929e39, from an empty ``build/`` to its last check.
-``make signoff`` checked that the checkout was that one clean commit when it started and again after
-its last check (``signoff: built and checked commit 6929e394f5f2b748ed67ecd69f372cfccb30700b``). It
-rebuilt revision 1 (Release 1.3), applied the ECO to revision 1's final top database, wrote the hand-off
-views of the partition and of revision 2's top, ran ``signoff run`` on the partition, on revision 1's
-top and on revision 2's top, and then the project's own checks on revision 2's top. ``signoff run
---release`` then ran on each of the three configurations in folders of its own
-(``build/signoff_release/NAME``).
+(``NUM_CORES`` 8) in a clean clone of commit 34c5a7f, from an empty ``build/`` to its last check, and it
+ended with **18 passed and 0 failed**. ``make signoff`` checked that the checkout was that one clean
+commit when it started and again after its last check
+(``signoff: built and checked commit 34c5a7f44fb4c632024885bcc41927f9618cffe2``). It rebuilt revision 1
+(Release 1.3), applied the ECO to revision 1's final top database, wrote the hand-off views of the
+partition and of revision 2's top, ran ``signoff run`` on the partition, on revision 1's top and on
+revision 2's top, and then the project's own checks on revision 2's top, the integration figures last.
+``signoff run --release`` then ran on each of the three configurations in folders of its own
+(``build/signoff_release/NAME``), side by side, from 17:29 to 17:40.
 
-Times, at 8 threads, from the stage log lines: the partition's stages took 40 minutes, the top's 60, the
-ECO's 70 (66 of them in the first round's stage, ``eco-function``), and the hand-off views 1 minute. The
-build ran from 08:47 to 11:40. The three sign-off runs took 747, 794 and 916 s. The partition's
-stages ran alongside a CI trial and a DRC run of another build, so they are slower than Release 1.3's
-28 minutes.
+A first run of the same kind, of commit 6929e39, ended with 17 passed and 1 failed, on the order of its
+steps (section First run). The commits between the two change the integration figures' place in
+``make signoff``, add ``make eco-layers``, fix ``make drc-extra-top``, split CI into two lanes and give
+the mutant proofs' script an option, and touch no flow stage, constraint, RTL or patch. Both runs built the same databases. The commits after 34c5a7f change only
+documents and run records, and remove ``signoff/pending``.
+
+Times, at 8 threads, from the stage log lines: the partition's stages took 34 minutes, the top's 48,
+the ECO's 46 (44 of them in the first round's stage, ``eco-function``), and the hand-off views 1 minute.
+The build ran from 14:08 to 16:18 and the checks from 16:18 to 17:28. The three sign-off runs took 495,
+538 and 655 s. Nothing else ran on the machine during the build.
 
 The same databases
 ------------------
 
-Revision 1's final databases of this build are byte for byte those of the rebuild of Release 1.3 on
-which the ECO trials ran (``md5sum`` of ``lpd_partition/6_final.odb`` and ``lpd_top/6_final.odb``), and
-revision 2's final top database is byte for byte that of ECO trial 17 (record ``eco_revision2``),
-``a784854eace2e1d61b60c3cfcea06a83``. The final pictures are therefore those of that record and of
-Release 1.3: ``lpd_top_eco_final.png`` is this build's ``eco/lpd_top/reports/6_final.png`` scaled to
+The final databases of this run are byte for byte those of the first run (``md5sum`` of
+``6_final.odb``): the partition ``71453279...``, revision 1's top ``b8c12832...`` and revision 2's top
+``a784854eace2e1d61b60c3cfcea06a83``. Revision 1's are those of the rebuild of Release 1.3 on which the
+ECO trials ran, and revision 2's is that of ECO trial 17 (record ``eco_revision2``). The three final GDS
+files differ from the first run's only in the date fields of their BGNLIB and BGNSTR records, compared
+record by record (7,929,852 records in revision 2's, none other different; the same comparison of
+revision 1's top against revision 2's finds 3,837,823 records different). The final pictures are byte
+for byte the first run's. ``lpd_top_eco_final.png`` is ``eco/lpd_top/reports/6_final.png`` scaled to
 1,000 pixels wide, with no pixel different, and ``lpd_top_final.png`` and ``lpd_partition_final.png``
-are byte for byte this build's revision 1 pictures.
+are byte for byte the revision 1 pictures, which are also Release 1.3's.
 
 Verdicts
 --------
@@ -50,23 +59,25 @@ idle power, revision 2                          PASS, 11.16 % of full load
 TopMetal2 spacing, revision 2                   PASS
 strict antenna deck, revision 2's top           PASS, 2 gates at 200.1, tolerated up to 220
 pin sides, revision 2's top                     PASS, 404 ports on their edges and layers
-integration figures, revision 2's top           FAIL, 6 of 195 figures missing (see below)
 correlation, partition (revision 1's build)     PASS, 98.8 %, no new failure
 correlation, top (revision 1's build)           PASS, 99.8 %, no new failure
 clock shift, top (revision 1's build)           PASS (a report)
-``make signoff``                                17 passed, 1 failed
+integration figures, revision 2's top           PASS, 195 printed, none missing
+``make signoff``                                18 passed, 0 failed
 ==============================================  ==========================================================
 
 The correlation and the clock shift read revision 1's build, since the ECO has no estimate stage: its
 rounds start from routed databases. They are revision 1's figures, and stand for revision 2 in that
-sense only.
+sense only. Every figure below is the same in both runs, since the databases are.
 
-The failed step
----------------
+First run
+---------
 
-``integration-figures`` ran on revision 2's top through ``build/eco/view``, a folder of links to the
-build with the ECO's top and sign-off run in place of revision 1's. Six of its 195 figures were
-missing (``build/checks/signoff.integration-figures.log``)::
+The first run, of commit 6929e39 (08:47 to 11:40 for the build, at 8 threads), gave the same sign-off
+verdicts, with and without ``--release``, and every own check passed but one. ``integration-figures``
+ran on revision 2's top through ``build/eco/view``, a folder of links to the build with the ECO's top
+and sign-off run in place of revision 1's. Six of its 195 figures were missing
+(``build/checks/signoff.integration-figures.log`` of that run)::
 
     scan_chains              MISSING: cannot read build/eco/view/sim/scan_top.chains
     scan_longest_shift       MISSING: cannot read build/eco/view/sim/scan_top.chains
@@ -76,14 +87,13 @@ missing (``build/checks/signoff.integration-figures.log``)::
     correlation_lpd_top      MISSING: cannot read build/correlation/lpd_top/correlation.txt or ...
     FAIL  integration figures: 6 missing (...), 178 printed
 
-Both causes lie in ``make signoff``'s order, not in the layout. The view is linked at the end of the
-build, before the scan simulations write ``build/sim``, so it has no link to that folder. The figures
-step stood among the own checks, ahead of the correlation, whose reports it reads. Commit a7b4297 (after
-this release) links the view again in a step of its own, ``integration-figures-eco``, and runs it after
-every other check. That step, run on this build after the release run, printed all 195 figures with
-none missing (``PASS  integration figures: 195 printed, none missing``, 58 s). The figures in the
-integration notes are from that read. A ``make signoff`` of the fixed commit has not run, so the step
-stands in ``signoff/pending``.
+Both causes lay in ``make signoff``'s order, not in the layout. The view was linked at the end of the
+build, before the scan simulations wrote ``build/sim``, so it had no link to that folder. The figures
+step stood among the own checks, ahead of the correlation, whose reports it reads. Commit a7b4297 links
+the view again in a step of its own, ``integration-figures-eco``, and runs it after every other check.
+Run by hand on the first run's build, that step printed all 195 figures, and in this run it passed in
+its place (``PASS  integration figures: 195 printed, none missing``, 37 s). The partition's stages of
+the first run took 40 minutes, since a CI trial and a DRC run of another build ran beside them.
 
 The frozen check
 ----------------
@@ -108,8 +118,9 @@ the sequencer and the register file, which are the removed cells.
 Layers
 ------
 
-``make eco-layers`` (added after this commit, ``flow/scripts/gds_layer_diff.py``) compared the top cell
-of revision 1's GDS with revision 2's, both of this build. 19 of the 38 drawn layers changed, and none
+``make eco-layers`` (``flow/scripts/gds_layer_diff.py``) compared the top cell of revision 1's GDS with
+revision 2's, both of this run's build, after the release runs (35 s). It gave the same lines on the
+first run's GDS. 19 of the 38 drawn layers changed, and none
 above Metal5:
 
 =====================================  ============================================================
@@ -137,7 +148,7 @@ net, a metal-only change would have been possible in principle; this was not tri
 Revision 1 and revision 2
 -------------------------
 
-Sign-off's figures of this build, revision 1 and revision 2 side by side. Setup and hold are the worst
+Sign-off's figures of this release, revision 1 and revision 2 side by side. Setup and hold are the worst
 of every mode, read at the slow and the fast corner. The top's slack reads the partition through its
 views, as sign-off does, and the flat rows link both netlists with their own extraction.
 
@@ -163,9 +174,9 @@ router violations, top final                   0                       0
 strict antenna deck, worst metal ratio         none over 200           200.1 (2 gates)
 =============================================  ======================  ======================
 
-The sign-off rows of revision 1 are this build's sign-off of revision 1, and each equals Release 1.3's
+The sign-off rows of revision 1 are this release's sign-off of revision 1, and each equals Release 1.3's
 where that record gives it (record ``release_1_3``). The flat rows and idle power of revision 1 are
-Release 1.3's, since this build ran the own checks on revision 2 only. A dash is a figure that the
+Release 1.3's, since the release runs the own checks on revision 2 only. A dash is a figure that the
 record did not give. The partition is the same in both revisions: setup +0.383 ns (slow) and
 +1.845 ns (fast), hold +0.168 ns (slow) and +0.055 ns (fast), IR drop 0.041 %.
 
@@ -177,19 +188,20 @@ What was not done
 -----------------
 
 - ``make drc-extra-top`` (sign-off's DRC with the kit's extra rules) is outside ``make signoff``. Its
-  steps (commit 1b0fb7b) ran by hand on this build's revision 2 GDS once the top's sign-off runs had
-  passed: ``PASS  drc  3 of 3 items passed, 2957 s``, 862 KLayout rules and no marker. A run on trial
-  17's GDS, which has the same database, had been stopped after two hours at 33 GB of memory so that the
-  release run kept its memory.
+  steps (commit 1b0fb7b) ran by hand on the first run's revision 2 GDS once that run's sign-off runs had
+  passed: ``PASS  drc  3 of 3 items passed, 2957 s``, 862 KLayout rules and no marker. They were not
+  run again on this run's GDS, which differs from that one only in its date fields. A run on trial 17's
+  GDS, which has the same database, had been stopped after two hours at 33 GB of memory so that the
+  first run kept its memory.
 - ``make mutant-proofs`` was not run again in full. The frozen RTL is unchanged since Release 1.2.
   Revision 2's mutant draw leaves the same seven survivors as revision 1's, at the same lines, and only
   two proof jobs read a file that the patch changes (``lpd_top_sequencer.sv``). Those two ran on the
   patched copy (``tests/formal/mutant_proofs.py --rtl build/eco/src/rtl top22 top_sequencer_reset``,
-  the option added after this commit) with the results of revision 1: ``top_sequencer_reset`` proved in
-  1 s, and ``top22`` gave the same counterexample inside a core reset on ``schedule_read_data`` in
+  an option added after the first run's commit) with the results of revision 1:
+  ``top_sequencer_reset`` proved in 1 s, and ``top22`` gave the same counterexample inside a core reset on ``schedule_read_data`` in
   310 s (record ``closure_mutant_proofs``, top 22).
 - Only the default bench seed runs under sign-off. Seeds 2 to 201 on revision 1's RTL and 2 to 51 on
   revision 2's patched copy run in CI, on the RTL, not on the netlists.
 - The own checks ran on revision 2's top only. Revision 1's own check figures are those of Release 1.3.
-  This build's revision 1 databases equal the rebuild of Release 1.3 byte for byte, and its revision 1
+  This release's revision 1 databases equal the rebuild of Release 1.3 byte for byte, and its revision 1
   sign-off figures equal Release 1.3's.

@@ -15,25 +15,23 @@ Release 1.4
 
 Release 1.4 is revision 2 of the block, made by functional ECO 1 on the top of Release 1.3, with the
 partition untouched. It is one `make signoff` at 8 threads from an empty `build/` in a clean clone of
-commit `6929e39`, which the run checked at its start and after its last check (record
-`runs/release_1_4.rst`). The build took about 173 minutes and the checks 84.
+commit `34c5a7f`, which the run checked at its start and after its last check (record
+`runs/release_1_4.rst`). The build took 130 minutes and the checks 70. Later commits change only
+documents and run records. **Release 1.4 is signed off.**
 
 - `signoff run` gives **SIGNOFF PASS** on the partition (29 checks), on revision 1's top (30) and on
   revision 2's top (31, `signoff/lpd_top_eco.toml`). `signoff run --release` gives SIGNOFF PASS on all
   three as well (30, 31 and 32 checks).
+- `make signoff` ended with **18 passed and 0 failed**: the three sign-off runs and every own check on
+  revision 2's top, the top that is handed off.
 - The ECO's frozen check passes with 1,187 cells added, 434 removed, none resized or moved, and 2,706
   nets routed again, within its goals of 1,500, 500, 0, 0 and 4,500.
-- `make signoff` ended with **17 passed and 1 failed**. Every own check passes on revision 2's top
-  except the integration figures. That step missed 6 of its 195 figures, because it ran ahead of the
-  correlation and through a view of the build linked before the scan simulations wrote theirs. Commit
-  `a7b4297` fixes the step order. The fixed step, run on the same build after the release run, printed
-  all 195 figures.
-- The project's definition of signed off is one `make signoff` with SIGNOFF PASS at every level and
-  every own check passing. By that definition Release 1.4 is **not signed off as a whole** until a
-  `make signoff` of the fixed commit ends with 0 failed. The step stands in `signoff/pending`.
-- Revision 1's final databases in this build are byte for byte those of the rebuild of Release 1.3 on
-  which the ECO trials ran, and its final pictures byte for byte Release 1.3's. Revision 2's final top
-  database is byte for byte that of the last ECO trial.
+- A first run, of commit `6929e39`, built the same databases byte for byte and ended with 17 passed and
+  1 failed: the integration figures ran ahead of the reports they read. Commit `a7b4297` moved that step
+  to the end of `make signoff`.
+- Revision 1's final databases are byte for byte those of the rebuild of Release 1.3 on which the ECO
+  trials ran, and its final pictures byte for byte Release 1.3's. Revision 2's final top database is
+  byte for byte that of the last ECO trial.
 
 Revision 2 changes the sequencer's fallback. When no enabled slot of a schedule entry qualifies, it
 fires the first enabled slot, where revision 1 fired slot 0 whether enabled or not. Its `ID` reads
@@ -44,8 +42,8 @@ metal-only. The top has no spare cells.
 Against revision 1, revision 2 loses 0.042 ns of setup at the slow corner (+0.189 ns against +0.231 ns,
 on a path into a `laser_spacing` register, whose cone the ECO replaced) and 0.007 ns of hold at the fast corner (+0.053 ns
 against +0.060 ns). It draws 0.06 mW more on the workload and adds 9,609 um2 of cells. `make drc-extra-top` ran sign-off's DRC
-with the kit's extra rules on revision 2's GDS of this build after the release run: 862 rules, no
-marker, 2,957 s. The table gives each target against revision 2's figure in
+with the kit's extra rules on revision 2's GDS of the first run: 862 rules, no marker, 2,957 s. The
+release's GDS differs from that one only in its date fields. The table gives each target against revision 2's figure in
 Release 1.4 unless it names another run.
 
 | target | specification | measured | run |
