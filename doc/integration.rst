@@ -325,8 +325,8 @@ Open items
 In Release 1.4 every ``signoff run`` gives SIGNOFF PASS, with and without ``--release``, on the
 partition and on both revisions of the top, and every own check passes on revision 2's top, so
 ``make signoff`` ended with none failed and no item is pending. The kit's extra DRC rules
-(``make drc-extra-top``) are outside ``make signoff``. They ran on revision 2's GDS of the first run of
-Release 1.4, whose geometry is the release's, with no marker from 862 rules.
+(``make drc-extra-top``) are outside ``make signoff``. They ran on revision 2's GDS of Release 1.4 after
+its run, with no marker from 862 rules.
 
 Platform for the next SG13G2 block
 ----------------------------------

@@ -189,10 +189,12 @@ What was not done
 
 - ``make drc-extra-top`` (sign-off's DRC with the kit's extra rules) is outside ``make signoff``. Its
   steps (commit 1b0fb7b) ran by hand on the first run's revision 2 GDS once that run's sign-off runs had
-  passed: ``PASS  drc  3 of 3 items passed, 2957 s``, 862 KLayout rules and no marker. They were not
-  run again on this run's GDS, which differs from that one only in its date fields. A run on trial 17's
-  GDS, which has the same database, had been stopped after two hours at 33 GB of memory so that the
-  first run kept its memory.
+  passed: ``PASS  drc  3 of 3 items passed, 2957 s``, 862 KLayout rules and no marker. They ran again
+  by hand on this run's revision 2 GDS after the release runs and the CI trial, with nothing beside
+  them: ``PASS  drc  3 of 3 items passed, 1913 s``, 862 rules, no marker. As in sign-off's own DRC, the
+  partition and the kit's SRAM macros are black boxes there and density is not checked. A run on trial
+  17's GDS, which has the same database, had been stopped after two hours at 33 GB of memory so that
+  the first run kept its memory.
 - ``make mutant-proofs`` was not run again in full. The frozen RTL is unchanged since Release 1.2.
   Revision 2's mutant draw leaves the same seven survivors as revision 1's, at the same lines, and only
   two proof jobs read a file that the patch changes (``lpd_top_sequencer.sv``). Those two ran on the

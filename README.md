@@ -42,8 +42,8 @@ metal-only. The top has no spare cells.
 Against revision 1, revision 2 loses 0.042 ns of setup at the slow corner (+0.189 ns against +0.231 ns,
 on a path into a `laser_spacing` register, whose cone the ECO replaced) and 0.007 ns of hold at the fast corner (+0.053 ns
 against +0.060 ns). It draws 0.06 mW more on the workload and adds 9,609 um2 of cells. `make drc-extra-top` ran sign-off's DRC
-with the kit's extra rules on revision 2's GDS of the first run: 862 rules, no marker, 2,957 s. The
-release's GDS differs from that one only in its date fields. The table gives each target against revision 2's figure in
+with the kit's extra rules on revision 2's GDS of the release, outside `make signoff`: 862 rules, no
+marker, 1,913 s. The table gives each target against revision 2's figure in
 Release 1.4 unless it names another run.
 
 | target | specification | measured | run |
