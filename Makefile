@@ -22,6 +22,16 @@ endif
 TOP_DIR = build/lpd_top
 TECH_DIR = build/tech
 
+# A derivative builds from a patched copy of the sources (SOURCE_ROOT) with scripts of its own for the
+# floorplan, the bands and the spare cells, and takes the technology set-up from PLATFORM_FROM.
+SOURCE_ROOT ?=
+SOURCE_PREFIX = $(if $(SOURCE_ROOT),$(SOURCE_ROOT)/)
+PLATFORM_FROM ?=
+FLOORPLAN_PARTITION_TCL ?= flow/scripts/floorplan_partition.tcl
+BANDS_TCL ?= flow/scripts/bands.tcl
+SPARES_TCL ?=
+DERIVATIVE_ENV = $(if $(filter-out flow/scripts/bands.tcl,$(BANDS_TCL)),BANDS=$(BANDS_TCL)) $(if $(SPARES_TCL),SPARES=$(SPARES_TCL))
+
 TECH_FILES = $(TECH_DIR)/dont_use.txt $(TECH_DIR)/clock_cells.txt $(TECH_DIR)/layer_rc.tcl $(TECH_DIR)/margins.tcl
 COMMON_TCL = flow/scripts/open.tcl $(TECH_FILES)
 
@@ -42,10 +52,10 @@ ABSTRACT_FILES = $(ABSTRACT_DIR)/lpd_partition.lef $(ABSTRACT_DIR)/lpd_partition
 PARTITION_ENV = DESIGN=lpd_partition BUILD=$(PARTITION_DIR) SDC=$(PARTITION_SDC) TECH=$(TECH_DIR) MACROS="$(PARTITION_MACROS)" \
 	SLOW_LIBS="$(STDCELL_SLOW_LIB) $(call sram_slow_lib,$(PARTITION_MACROS))" \
 	FAST_LIBS="$(STDCELL_FAST_LIB) $(call sram_fast_lib,$(PARTITION_MACROS))" \
-	TYP_LIBS="$(STDCELL_TYP_LIB) $(call sram_typ_lib,$(PARTITION_MACROS))"
+	TYP_LIBS="$(STDCELL_TYP_LIB) $(call sram_typ_lib,$(PARTITION_MACROS))" $(DERIVATIVE_ENV)
 TOP_ENV = DESIGN=lpd_top BUILD=$(TOP_DIR) SDC=$(TOP_SDC) TECH=$(TECH_DIR) MACROS="$(TOP_MACROS)" \
 	SLOW_LIBS="$(STDCELL_SLOW_LIB) $(call sram_slow_lib,$(TOP_MACROS)) $(ABSTRACT_DIR)/lpd_partition_slow.lib" \
-	FAST_LIBS="$(STDCELL_FAST_LIB) $(call sram_fast_lib,$(TOP_MACROS)) $(ABSTRACT_DIR)/lpd_partition_fast.lib"
+	FAST_LIBS="$(STDCELL_FAST_LIB) $(call sram_fast_lib,$(TOP_MACROS)) $(ABSTRACT_DIR)/lpd_partition_fast.lib" $(DERIVATIVE_ENV)
 
 .PHONY: all tech synth-partition floorplan-partition scan-partition pdn-partition place-partition cts-partition grt-partition \
 	route-partition final-partition abstract-partition synth-top floorplan-top scan-top pdn-top place-top cts-top \
@@ -54,6 +64,12 @@ TOP_ENV = DESIGN=lpd_top BUILD=$(TOP_DIR) SDC=$(TOP_SDC) TECH=$(TECH_DIR) MACROS
 all: place-top
 
 # TECHNOLOGY
+ifneq ($(PLATFORM_FROM),)
+tech:
+	@$(STAGE) --name tech --stamp $(TECH_DIR)/stamps/tech --log $(TECH_DIR)/platform.log \
+	  $(foreach file,$(TECH_FILES),--input $(PLATFORM_FROM)/$(notdir $(file)) --output $(file)) \
+	  -- install -D -m 644 -t $(TECH_DIR) $(addprefix $(PLATFORM_FROM)/,$(notdir $(TECH_FILES)))
+else
 tech:
 	@$(STAGE) --name tech --stamp $(TECH_DIR)/stamps/tech --log $(TECH_DIR)/generate.log \
 	  --input flow/tech/generate.py --input flow/tech/margins.tsv --input flow/tech/layer_rc_fit.tsv \
@@ -61,23 +77,24 @@ tech:
 	  --input $(STDCELL_SLOW_LIB) --input $(KIT_DIR)/config.mk \
 	  $(addprefix --output ,$(TECH_FILES)) \
 	  -- $(PYTHON_EXE) flow/tech/generate.py $(TECH_DIR)
+endif
 
 # PARTITION
-PARTITION_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/lpd_partition/config.mk WORK_HOME=$(CURDIR)/$(PARTITION_DIR)/orfs
+PARTITION_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/lpd_partition/config.mk WORK_HOME=$(CURDIR)/$(PARTITION_DIR)/orfs$(if $(SOURCE_ROOT), LPD_ROOT=$(CURDIR)/$(SOURCE_ROOT))
 
 synth-partition: tech
 	@$(STAGE) --name synth-partition --stamp $(PARTITION_DIR)/stamps/synth --log $(PARTITION_DIR)/logs/1_synth.log \
-	  $(addprefix --input ,$(shell $(PYTHON_EXE) flow/scripts/design_files.py designs/lpd_partition.json)) \
-	  --input designs/lpd_partition.json --input flow/lpd_partition/config.mk --input flow/kit.mk \
+	  $(addprefix --input $(SOURCE_PREFIX),$(shell $(PYTHON_EXE) flow/scripts/design_files.py $(SOURCE_PREFIX)designs/lpd_partition.json)) \
+	  --input $(SOURCE_PREFIX)designs/lpd_partition.json --input flow/lpd_partition/config.mk --input flow/kit.mk \
 	  --input $(PARTITION_SDC) --input flow/scripts/synth.sh --input flow/scripts/synth_cells.py $(addprefix --input ,$(TECH_FILES)) \
 	  --env CANDIDATE_DEPTH --output $(PARTITION_DIR)/1_synth.odb \
 	  -- sh flow/scripts/synth.sh "$(PARTITION_ORFS)" lpd_partition $(PARTITION_DIR)
 
 floorplan-partition: synth-partition
 	@$(STAGE) --name floorplan-partition --stamp $(PARTITION_DIR)/stamps/floorplan --log $(PARTITION_DIR)/logs/2_floorplan.log \
-	  --input $(PARTITION_DIR)/1_synth.odb --input $(PARTITION_SDC) --input flow/scripts/floorplan_partition.tcl \
+	  --input $(PARTITION_DIR)/1_synth.odb --input $(PARTITION_SDC) --input $(FLOORPLAN_PARTITION_TCL) --input flow/scripts/partition_outline.tcl \
 	  $(addprefix --input ,$(COMMON_TCL)) --output $(PARTITION_DIR)/2_floorplan.odb \
-	  -- env $(PARTITION_ENV) $(OPENROAD) flow/scripts/floorplan_partition.tcl
+	  -- env $(PARTITION_ENV) $(OPENROAD) $(FLOORPLAN_PARTITION_TCL)
 
 scan-partition: floorplan-partition
 	@$(STAGE) --name scan-partition --stamp $(PARTITION_DIR)/stamps/scan --log $(PARTITION_DIR)/logs/2_scan.log \
@@ -94,7 +111,7 @@ pdn-partition: scan-partition
 place-partition: pdn-partition
 	@$(STAGE) --name place-partition --stamp $(PARTITION_DIR)/stamps/place --log $(PARTITION_DIR)/logs/3_place.log \
 	  --input $(PARTITION_DIR)/2_pdn.odb --input $(PARTITION_SDC) --input flow/scripts/place.tcl \
-	  --input flow/scripts/report_stage.tcl --input flow/scripts/pins_lpd_partition.tcl --input flow/scripts/scan_stitch.tcl \
+	  --input flow/scripts/report_stage.tcl --input flow/scripts/pins_lpd_partition.tcl --input flow/scripts/scan_stitch.tcl $(addprefix --input ,$(SPARES_TCL)) \
 	  $(addprefix --input ,$(COMMON_TCL)) --output $(PARTITION_DIR)/3_place.odb \
 	  -- env $(PARTITION_ENV) $(OPENROAD) flow/scripts/place.tcl
 	@$(STAGE) --name image-partition --stamp $(PARTITION_DIR)/stamps/image --log $(PARTITION_DIR)/logs/3_image.log \
@@ -104,7 +121,7 @@ place-partition: pdn-partition
 cts-partition: place-partition
 	@$(STAGE) --name cts-partition --stamp $(PARTITION_DIR)/stamps/cts --log $(PARTITION_DIR)/logs/4_cts.log \
 	  --input $(PARTITION_DIR)/3_place.odb --input $(PARTITION_SDC) --input flow/scripts/cts.tcl --input flow/scripts/cts_far_sinks.tcl \
-	  --input flow/scripts/bands.tcl --input flow/scripts/clock_procs.tcl \
+	  --input $(BANDS_TCL) --input flow/scripts/clock_procs.tcl \
 	  --input flow/scripts/report_clock.tcl --input flow/scripts/report_stage.tcl \
 	  $(addprefix --input ,$(COMMON_TCL)) --output $(PARTITION_DIR)/4_cts.odb \
 	  -- env $(PARTITION_ENV) $(OPENROAD) flow/scripts/cts.tcl
@@ -116,7 +133,7 @@ define route_stages
 grt-$(1): cts-$(1)
 	@$$(STAGE) --name grt-$(1) --stamp $(2)/stamps/grt --log $(2)/logs/5_1_grt.log \
 	  --input $(2)/4_cts.odb --input $(4) --input flow/scripts/global_route.tcl --input flow/scripts/global_route_$$(DESIGN_$(1)).tcl --input flow/scripts/sram_diodes.tcl \
-	  --input flow/scripts/report_stage.tcl --input flow/scripts/report_clock_nets.tcl --input flow/scripts/bands.tcl $$(addprefix --input ,$$(COMMON_TCL) $(5)) --output $(2)/5_1_grt.odb \
+	  --input flow/scripts/report_stage.tcl --input flow/scripts/report_clock_nets.tcl --input $$(BANDS_TCL) $$(addprefix --input ,$$(COMMON_TCL) $(5)) --output $(2)/5_1_grt.odb \
 	  -- env $(3) $$(OPENROAD) flow/scripts/global_route.tcl
 
 route-$(1): grt-$(1)
@@ -171,7 +188,7 @@ DESIGN_top = lpd_top
 ECO_TCL_partition =
 ECO_TCL_top = flow/scripts/clock_balance_top.tcl flow/scripts/clock_top_procs.tcl flow/scripts/clock_procs.tcl
 EXTRACT_TCL = flow/scripts/extract.tcl flow/scripts/report_stage.tcl flow/scripts/report_clock.tcl \
-	flow/scripts/report_clock_nets.tcl flow/scripts/bands.tcl
+	flow/scripts/report_clock_nets.tcl $(BANDS_TCL)
 
 $(eval $(call route_stages,partition,$(PARTITION_DIR),$(PARTITION_ENV),$(PARTITION_SDC),,$(call sram_lef,$(PARTITION_MACROS)),$(call sram_gds,$(PARTITION_MACROS))))
 
@@ -188,12 +205,12 @@ abstract-partition: $(if $(filter 6_final,$(VIEW_SOURCE)),final-partition,cts-pa
 	  CELL_LEFS="$(KIT_DIR)/lef/sg13g2_stdcell.lef $(call sram_lef,$(PARTITION_MACROS))" sh flow/scripts/abstract.sh
 
 # TOP
-TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/lpd_top/config.mk WORK_HOME=$(CURDIR)/$(TOP_DIR)/orfs PARTITION_DIR=$(CURDIR)/$(PARTITION_DIR)
+TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/lpd_top/config.mk WORK_HOME=$(CURDIR)/$(TOP_DIR)/orfs PARTITION_DIR=$(CURDIR)/$(PARTITION_DIR)$(if $(SOURCE_ROOT), LPD_ROOT=$(CURDIR)/$(SOURCE_ROOT))
 
 synth-top: tech abstract-partition
 	@$(STAGE) --name synth-top --stamp $(TOP_DIR)/stamps/synth --log $(TOP_DIR)/logs/1_synth.log \
-	  $(addprefix --input ,$(shell $(PYTHON_EXE) flow/scripts/design_files.py designs/lpd_top.json)) \
-	  --input designs/lpd_top.json --input flow/lpd_top/config.mk --input flow/kit.mk $(addprefix --input ,$(ABSTRACT_FILES)) \
+	  $(addprefix --input $(SOURCE_PREFIX),$(shell $(PYTHON_EXE) flow/scripts/design_files.py $(SOURCE_PREFIX)designs/lpd_top.json)) \
+	  --input $(SOURCE_PREFIX)designs/lpd_top.json --input flow/lpd_top/config.mk --input flow/kit.mk $(addprefix --input ,$(ABSTRACT_FILES)) \
 	  --input $(TOP_SDC) --input flow/scripts/synth.sh --input flow/scripts/synth_cells.py $(addprefix --input ,$(TECH_FILES)) \
 	  --output $(TOP_DIR)/1_synth.odb \
 	  -- sh flow/scripts/synth.sh "$(TOP_ORFS)" lpd_top $(TOP_DIR)
@@ -219,7 +236,7 @@ pdn-top: scan-top
 place-top: pdn-top
 	@$(STAGE) --name place-top --stamp $(TOP_DIR)/stamps/place --log $(TOP_DIR)/logs/3_place.log \
 	  --input $(TOP_DIR)/2_pdn.odb --input $(TOP_SDC) --input flow/scripts/place.tcl \
-	  --input flow/scripts/report_stage.tcl --input flow/scripts/pins_lpd_top.tcl --input flow/scripts/scan_stitch.tcl \
+	  --input flow/scripts/report_stage.tcl --input flow/scripts/pins_lpd_top.tcl --input flow/scripts/scan_stitch.tcl $(addprefix --input ,$(SPARES_TCL)) \
 	  $(addprefix --input ,$(COMMON_TCL)) $(addprefix --input ,$(ABSTRACT_FILES)) \
 	  --output $(TOP_DIR)/3_place.odb \
 	  -- env $(TOP_ENV) $(OPENROAD) flow/scripts/place.tcl

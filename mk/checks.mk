@@ -13,6 +13,9 @@ BENCH_CHECKS := lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(comma
 EARLY_PARTITION ?= build/lpd_partition/3_place.odb
 EARLY_TOP ?= build/lpd_top/1_synth.v
 
+SIGNOFF_PARTITION ?= signoff/lpd_partition.toml
+SIGNOFF_TOP ?= signoff/lpd_top.toml
+
 .PHONY: lock bench bench-partition bench-top early-partition early-top signoff-partition signoff-top targets targets-bad ci-synth-top ci \
 	supply-overlap-bad tech-rc-bad
 
@@ -22,22 +25,22 @@ lock:
 bench: bench-partition bench-top
 
 bench-partition:
-	$(SIGNOFF) run signoff/lpd_partition.toml --only $(BENCH_CHECKS) --out $(CHECKS_OUT)/lpd_partition.bench
+	$(SIGNOFF) run $(SIGNOFF_PARTITION) --only $(BENCH_CHECKS) --out $(CHECKS_OUT)/lpd_partition.bench
 
 bench-top:
-	$(SIGNOFF) run signoff/lpd_top.toml --only $(BENCH_CHECKS) --out $(CHECKS_OUT)/lpd_top.bench
+	$(SIGNOFF) run $(SIGNOFF_TOP) --only $(BENCH_CHECKS) --out $(CHECKS_OUT)/lpd_top.bench
 
 early-partition:
-	$(SIGNOFF) run signoff/lpd_partition.toml --early $(EARLY_PARTITION)
+	$(SIGNOFF) run $(SIGNOFF_PARTITION) --early $(EARLY_PARTITION)
 
 early-top:
-	$(SIGNOFF) run signoff/lpd_top.toml --early $(EARLY_TOP)
+	$(SIGNOFF) run $(SIGNOFF_TOP) --early $(EARLY_TOP)
 
 signoff-partition:
-	$(SIGNOFF) run signoff/lpd_partition.toml
+	$(SIGNOFF) run $(SIGNOFF_PARTITION)
 
 signoff-top:
-	$(SIGNOFF) run signoff/lpd_top.toml
+	$(SIGNOFF) run $(SIGNOFF_TOP)
 
 targets:
 	$(CHECK_OPENROAD) flow/check/targets.tcl

@@ -24,10 +24,10 @@ signoff-build:
 	$(MAKE) --no-print-directory $(SIGNOFF_BUILD_STEPS)
 
 signoff-run-partition:
-	$(SIGNOFF) run signoff/lpd_partition.toml $(SIGNOFF_RECORD)
+	$(SIGNOFF) run $(SIGNOFF_PARTITION) $(SIGNOFF_RECORD)
 
 signoff-run-top:
-	$(SIGNOFF) run signoff/lpd_top.toml $(SIGNOFF_RECORD)
+	$(SIGNOFF) run $(SIGNOFF_TOP) $(SIGNOFF_RECORD)
 
 # The ECO's view of the build links each folder of build/ as it stands, so it is linked again here, after
 # the own checks and the correlation have written theirs.

@@ -19,9 +19,9 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "lpd_partition"
-lef = "build/lpd_partition/abstract/lpd_partition.lef"
-gds = "build/lpd_partition/6_final.gds"
-lib = { slow = "build/lpd_partition/abstract/lpd_partition_slow.lib", typical = "build/lpd_partition/abstract/lpd_partition_typ.lib", fast = "build/lpd_partition/abstract/lpd_partition_fast.lib" }
+lef = "build/$partition/abstract/lpd_partition.lef"
+gds = "build/$partition/6_final.gds"
+lib = { slow = "build/$partition/abstract/lpd_partition_slow.lib", typical = "build/$partition/abstract/lpd_partition_typ.lib", fast = "build/$partition/abstract/lpd_partition_fast.lib" }
 
 # MODES
 

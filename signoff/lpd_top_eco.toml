@@ -3,6 +3,9 @@ name = "lpd_top-eco"
 include = ["signoff/lpd_top.limits.toml", "signoff/lpd_top.common.toml"]
 design = "build/eco/lpd_top.json"
 
+[vars]
+partition = "lpd_partition"
+
 [files]
 synth = "build/eco/lpd_top/1_synth.v"
 odb = "build/eco/lpd_top/6_final.odb"

@@ -28,3 +28,13 @@ proc band_of {y} {
   }
   return north
 }
+
+# Clock taps at the middle of each band's height, from north to south
+set band_order {north count candidate}
+proc band_taps {pin_y} {
+  set taps [dict create]
+  dict set taps north [expr {($::north_edge + $pin_y) / 2}]
+  dict set taps count [expr {([macro_edge {u_candidates/g_macro\\\[2\\\]*} yMax] + $::north_edge) / 2}]
+  dict set taps candidate [expr {([macro_edge {u_candidates/g_macro\\\[1\\\]*} yMax] + [macro_edge {u_candidates/g_macro\\\[0\\\]*} yMin]) / 2}]
+  return $taps
+}

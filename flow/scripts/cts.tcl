@@ -14,7 +14,7 @@ source flow/scripts/clock_procs.tcl
 
 # BANDS
 # Every clock net below the trunk serves one band, so that no clock net has to go round a macro stack.
-source flow/scripts/bands.tcl
+source [expr {[info exists ::env(BANDS)] ? $::env(BANDS) : "flow/scripts/bands.tcl"}]
 
 # ROOTS
 # The ungated clock serves the port registers, the reset synchronizer and the root gate, and the gated
@@ -56,17 +56,14 @@ proc clock_buffer {name cell input x y} {
   return $output
 }
 
-# Taps at the middle of each band's height, from north to south along one chain of repeaters
-set band_y [dict create]
-dict set band_y north [expr {($north_edge + $pin_y) / 2}]
-dict set band_y count [expr {([macro_edge {u_candidates/g_macro\\\[2\\\]*} yMax] + $north_edge) / 2}]
-dict set band_y candidate [expr {([macro_edge {u_candidates/g_macro\\\[1\\\]*} yMax] + [macro_edge {u_candidates/g_macro\\\[0\\\]*} yMin]) / 2}]
+# Taps along one chain of repeaters
+set band_y [band_taps $pin_y]
 proc trunk {name source top_y} {
   set taps [dict create]
   set net $source
   set y $top_y
   set repeater 0
-  foreach band {north count candidate} {
+  foreach band $::band_order {
     set target [dict get $::band_y $band]
     while {$y - $target > $::trunk_step} {
       set y [expr {$y - $::trunk_step}]

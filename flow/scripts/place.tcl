@@ -44,6 +44,11 @@ puts "read registers held at the SRAM pins: [llength $read_registers]"
 set density 0.55
 global_placement -skip_io -density $density
 
+# SPARE CELLS
+if {[info exists ::env(SPARES)]} {
+  source $::env(SPARES)
+}
+
 # PINS
 source flow/scripts/pins_$design.tcl
 

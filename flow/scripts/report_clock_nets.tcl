@@ -5,7 +5,7 @@
 # In the partition, a net with pins in two bands and not all of them in the column goes round a stack.
 set partition [expr {$design eq "lpd_partition"}]
 if {$partition} {
-  source flow/scripts/bands.tcl
+  source [expr {[info exists ::env(BANDS)] ? $::env(BANDS) : "flow/scripts/bands.tcl"}]
 }
 regexp -line {^set_wire_rc -clock -resistance \S+ -capacitance (\S+)} [read [open $::env(TECH)/layer_rc.tcl]] -> clock_c
 set clock_c [expr {$clock_c * 1e-12}]

@@ -1,0 +1,42 @@
+# DERIVATIVE AT DEPTH 4
+# The derivative is revision 2 with two candidate macros a partition. Its sources are a copy of the frozen
+# files with revision 2's patch and the derivative's patch. It builds with the same stages, called again
+# with its own sources, depth, scripts, technology set-up and folders, so that neither product
+# overwrites the other's databases or reports.
+DEPTH4_PATCH = derivative/depth4.patch
+DEPTH4_DIR = build/depth4
+DEPTH4_SRC = $(DEPTH4_DIR)/src
+DEPTH4_COPIED = rtl model tb tests/xprop tests/formal designs flow signoff
+DEPTH4_PARTITION_DIR = build/lpd_partition_depth4
+DEPTH4_TOP_DIR = build/lpd_top_depth4
+
+# The technology set-up is the one that make handoff writes for the next block, taken as it is.
+DEPTH4_PLATFORM = build/handoff/platform
+
+DEPTH4_VARS = CANDIDATE_DEPTH=4 SOURCE_ROOT=$(DEPTH4_SRC) PLATFORM_FROM=$(DEPTH4_PLATFORM) TECH_DIR=$(DEPTH4_DIR)/tech \
+	TOP_DIR=$(DEPTH4_TOP_DIR) CHECKS_OUT=build/checks_depth4 SIM_DIR=build/sim_depth4 PROOFS_DIR=build/proofs_depth4 \
+	BENCH_DIR=build/bench_seeds_depth4 BENCH_JSON=$(DEPTH4_DIR)/lpd_top.json HANDOFF_DIR=build/handoff_depth4 \
+	FLOORPLAN_PARTITION_TCL=flow/scripts/floorplan_partition_depth4.tcl BANDS_TCL=flow/scripts/bands_depth4.tcl \
+	SPARES_TCL=flow/scripts/spares.tcl \
+	EARLY_PARTITION=$(DEPTH4_PARTITION_DIR)/3_place.odb EARLY_TOP=$(DEPTH4_TOP_DIR)/1_synth.v \
+	SIGNOFF_PARTITION=signoff/lpd_partition_depth4.toml SIGNOFF_TOP=signoff/lpd_top_depth4.toml
+
+.PHONY: depth4-copy
+
+# The copy is made afresh each time; the stages judge it by content.
+depth4-copy:
+	@rm -rf $(DEPTH4_SRC)
+	@mkdir -p $(DEPTH4_SRC)/build $(DEPTH4_SRC)/tests
+	@cp -r $(filter-out tests/%,$(DEPTH4_COPIED)) $(DEPTH4_SRC)/
+	@cp -r $(filter tests/%,$(DEPTH4_COPIED)) $(DEPTH4_SRC)/tests/
+	@ln -s $(CURDIR)/$(DEPTH4_DIR)/tech $(DEPTH4_SRC)/build/tech
+	@patch -s -p1 -d $(DEPTH4_SRC) < $(ECO_PATCH)
+	@patch -s -p1 -d $(DEPTH4_SRC) < $(DEPTH4_PATCH)
+	@for design in lpd_partition lpd_top; do \
+	  $(PYTHON_EXE) flow/scripts/eco_design.py designs/$$design.json $(DEPTH4_SRC) $(DEPTH4_DIR)/$$design.json || exit 1; \
+	done
+	@echo "depth4-copy: $(ECO_PATCH) and $(DEPTH4_PATCH) applied to $(DEPTH4_SRC)"
+
+# Any target of the project for the derivative: make depth4-place-partition, make depth4-final-top, and so on.
+depth4-%: depth4-copy handoff-platform
+	@$(MAKE) --no-print-directory $* $(DEPTH4_VARS)
