@@ -66,6 +66,7 @@ all: place-top
 # TECHNOLOGY
 ifneq ($(PLATFORM_FROM),)
 tech:
+	@$(MAKE) --no-print-directory handoff-platform PLATFORM_FROM= TECH_DIR=build/tech HANDOFF_DIR=build/handoff
 	@$(STAGE) --name tech --stamp $(TECH_DIR)/stamps/tech --log $(TECH_DIR)/platform.log \
 	  $(foreach file,$(TECH_FILES),--input $(PLATFORM_FROM)/$(notdir $(file)) --output $(file)) \
 	  -- install -D -m 644 -t $(TECH_DIR) $(addprefix $(PLATFORM_FROM)/,$(notdir $(TECH_FILES)))

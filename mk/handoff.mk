@@ -5,9 +5,14 @@ SIGNOFF_SDC_TCL = /opt/signoff/sdc.tcl
 
 .PHONY: handoff handoff-partition handoff-top handoff-platform handoff-readback handoff-readback-bad
 
-# The top's views are read back last, as chip integration will first read them
+# The top's views are read back last, as chip integration will first read them. The released block's
+# hand-off also writes the derivative's, in build/handoff_depth4, unless HANDOFF_DERIVATIVE is 0.
+HANDOFF_DERIVATIVE ?= 1
 handoff: handoff-partition handoff-top handoff-platform
 	@$(READBACK) $(HANDOFF_DIR)/lpd_top $(HANDOFF_DIR)/readback
+ifeq ($(SOURCE_ROOT)$(HANDOFF_DERIVATIVE),1)
+	@$(MAKE) --no-print-directory depth4-handoff
+endif
 
 # The partition hands off the LEF and Liberty views that the top was built and signed off on. CI writes
 # them from the clock-tree database (ci-synth-top), so they are taken only when all three corners came

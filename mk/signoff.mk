@@ -6,6 +6,7 @@ SIGNOFF_RECORD ?= --record
 
 # The frozen top and the ECO's top are both signed off. The own checks read the ECO's top, which is the
 # one handed off, except correlation: the ECO has no estimate stage, so the frozen build's stands for it.
+ifeq ($(SOURCE_ROOT),)
 SIGNOFF_BUILD_STEPS = handoff eco-view
 SIGNOFF_RUN_STEPS = signoff-run-partition signoff-run-top signoff-run-eco
 SIGNOFF_OWN_STEPS = scan-sim-partition scan-sim-top xprop-top flat-timing flat-clock util-partition util-top \
@@ -17,8 +18,20 @@ SIGNOFF_FROZEN_STEPS = correlation-partition correlation-top clock-shift-top
 SIGNOFF_LAST_STEPS = integration-figures-eco
 SIGNOFF_ECO_VARS = TOP_DIR=$(ECO_TOP_DIR) XPROP_TB=$(ECO_SRC)/tests/xprop/xprop_tb.sv FIGURES_BUILD=$(ECO_VIEW) \
 	FIGURES_CORRELATION_BUILD=build
+else
+# The derivative is built whole, so every own check, the correlation included, reads its own top.
+SIGNOFF_BUILD_STEPS = handoff
+SIGNOFF_RUN_STEPS = signoff-run-partition signoff-run-top
+SIGNOFF_OWN_STEPS = scan-sim-partition scan-sim-top xprop-top flat-timing flat-clock util-partition util-top \
+	power-idle tm2-spacing antenna-strict pin-sides-top correlation-partition correlation-top clock-shift-top
+SIGNOFF_FROZEN_STEPS =
+SIGNOFF_LAST_STEPS = integration-figures-view
+SIGNOFF_ECO_VARS =
+endif
+SIGNOFF_STEPS = $(SIGNOFF_RUN_STEPS) $(SIGNOFF_OWN_STEPS) $(SIGNOFF_FROZEN_STEPS) $(SIGNOFF_LAST_STEPS)
 
-.PHONY: signoff signoff-build signoff-run-partition signoff-run-top integration-figures-eco
+.PHONY: signoff signoff-build signoff-checks signoff-depth6 signoff-depth4 signoff-run-partition signoff-run-top \
+	integration-figures-eco integration-figures-view
 
 signoff-build:
 	$(MAKE) --no-print-directory $(SIGNOFF_BUILD_STEPS)
@@ -35,19 +48,15 @@ integration-figures-eco:
 	$(MAKE) --no-print-directory eco-view
 	$(MAKE) --no-print-directory integration-figures $(SIGNOFF_ECO_VARS)
 
-# A release builds and checks exactly one commit: the tree must be clean at the start and still at the
-# same commit, clean, after the last check. The commit is written beside the verdicts. Only the figures
-# that signoff run --record appends to runs/signoff.csv may change.
-signoff_commit = { git rev-parse HEAD 2>/dev/null && test -z "$$(git status --porcelain -- . ':!runs/signoff.csv' 2>/dev/null)"; }
+integration-figures-view:
+	$(MAKE) --no-print-directory depth4-view
+	$(MAKE) --no-print-directory integration-figures
 
-signoff:
+# Every check of one product runs to its end. Its verdicts go to $(CHECKS_OUT)/signoff.verdicts.
+signoff-checks:
 	@mkdir -p $(CHECKS_OUT)
-	@$(signoff_commit) > $(CHECKS_OUT)/signoff.commit || \
-	  { echo "FAIL signoff: the checkout is not one clean commit"; git status --short | head; exit 1; }
-	@echo "signoff: building and checking commit $$(cat $(CHECKS_OUT)/signoff.commit)"
-	@$(MAKE) --no-print-directory signoff-build || { echo "FAIL signoff-build"; exit 1; }
-	@passed=0; failed=0; verdicts=""; \
-	for step in $(SIGNOFF_RUN_STEPS) $(SIGNOFF_OWN_STEPS) $(SIGNOFF_FROZEN_STEPS) $(SIGNOFF_LAST_STEPS); do \
+	@passed=0; failed=0; : > $(CHECKS_OUT)/signoff.verdicts; \
+	for step in $(SIGNOFF_STEPS); do \
 	    start=$$(date +%s); \
 	    case " $(SIGNOFF_OWN_STEPS) " in *" $$step "*) vars="$(SIGNOFF_ECO_VARS)";; *) vars="";; esac; \
 	    if $(MAKE) --no-print-directory $$step $$vars > $(CHECKS_OUT)/signoff.$$step.log 2>&1; then \
@@ -57,9 +66,59 @@ signoff:
 	    fi; \
 	    tail -n 8 $(CHECKS_OUT)/signoff.$$step.log; \
 	    line="$$verdict $$step ($$(( $$(date +%s) - start )) s, log $(CHECKS_OUT)/signoff.$$step.log)"; \
-	    echo "$$line"; echo; verdicts="$$verdicts$$line\n"; \
+	    echo "$$line"; echo; echo "$$line" >> $(CHECKS_OUT)/signoff.verdicts; \
 	done; \
-	printf "$$verdicts"; \
+	cat $(CHECKS_OUT)/signoff.verdicts; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Each product on its own, for work: the released block at depth 6 and the derivative at depth 4
+signoff-depth6:
+	$(MAKE) --no-print-directory signoff-build
+	$(MAKE) --no-print-directory signoff-checks
+
+signoff-depth4:
+	$(MAKE) --no-print-directory depth4-signoff-build
+	$(MAKE) --no-print-directory depth4-signoff-checks
+
+# A release builds and checks exactly one commit: the tree must be clean at the start and still at the
+# same commit, clean, after the last check. The commit is written beside the verdicts. Only the figures
+# that signoff run --record appends to runs/signoff.csv may change.
+signoff_commit = { git rev-parse HEAD 2>/dev/null && test -z "$$(git status --porcelain -- . ':!runs/signoff.csv' 2>/dev/null)"; }
+
+# Both products are built side by side, the released block at NUM_CORES threads and the derivative at its
+# own count, and then checked side by side. The technology set-up that the derivative takes is written
+# first, since both builds would otherwise write it at once.
+DEPTH4_CHECKS_OUT = build/checks_depth4
+
+signoff:
+	@mkdir -p $(CHECKS_OUT) $(DEPTH4_CHECKS_OUT)
+	@$(signoff_commit) > $(CHECKS_OUT)/signoff.commit || \
+	  { echo "FAIL signoff: the checkout is not one clean commit"; git status --short | head; exit 1; }
+	@echo "signoff: building and checking commit $$(cat $(CHECKS_OUT)/signoff.commit)"
+	@$(MAKE) --no-print-directory handoff-platform || { echo "FAIL signoff: technology set-up"; exit 1; }
+	@begin=$$(date +%s); \
+	{ $(MAKE) --no-print-directory signoff-build HANDOFF_DERIVATIVE=0 > $(CHECKS_OUT)/signoff.build.log 2>&1; \
+	  echo $$? > $(CHECKS_OUT)/signoff.build.status; } & \
+	{ $(MAKE) --no-print-directory depth4-signoff-build > $(DEPTH4_CHECKS_OUT)/signoff.build.log 2>&1; \
+	  echo $$? > $(DEPTH4_CHECKS_OUT)/signoff.build.status; } & \
+	wait; \
+	echo "signoff: builds took $$(( $$(date +%s) - begin )) s"; \
+	for out in $(CHECKS_OUT) $(DEPTH4_CHECKS_OUT); do \
+	  test "$$(cat $$out/signoff.build.status)" = 0 || { tail -n 30 $$out/signoff.build.log; echo "FAIL signoff: build, see $$out/signoff.build.log"; exit 1; }; \
+	done
+	@begin=$$(date +%s); \
+	$(MAKE) --no-print-directory signoff-checks > $(CHECKS_OUT)/signoff.checks.log 2>&1 & \
+	$(MAKE) --no-print-directory depth4-signoff-checks > $(DEPTH4_CHECKS_OUT)/signoff.checks.log 2>&1 & \
+	wait; \
+	echo "signoff: checks took $$(( $$(date +%s) - begin )) s"; \
+	passed=0; failed=0; \
+	for product in "depth 6:$(CHECKS_OUT)" "depth 4:$(DEPTH4_CHECKS_OUT)"; do \
+	  out=$${product#*:}; echo "$${product%%:*} ($$out/signoff.verdicts)"; \
+	  if [ -s $$out/signoff.verdicts ]; then cat $$out/signoff.verdicts; else echo "FAIL no verdicts, see $$out/signoff.checks.log"; failed=$$((failed + 1)); fi; \
+	  passed=$$((passed + $$(cat $$out/signoff.verdicts 2>/dev/null | grep -c '^PASS '))); \
+	  failed=$$((failed + $$(cat $$out/signoff.verdicts 2>/dev/null | grep -vc '^PASS '))); \
+	done; \
 	echo "$$passed passed, $$failed failed"; \
 	if ! now=$$($(signoff_commit)) || [ "$$now" != "$$(cat $(CHECKS_OUT)/signoff.commit)" ]; then \
 	    echo "FAIL signoff: the checkout moved or changed during the run (started at $$(cat $(CHECKS_OUT)/signoff.commit))"; \

@@ -1,12 +1,14 @@
 # SPARE CELLS
 # Clusters of spare cells stand on a grid over the rows, for a later metal-only change. Every gate input
 # is tied, and the gates and their tie cells are dont_touch. The spare flop is a scan flop with data tied
-# low, reset tied inactive and its clock pin on the clock net of the nearest register, so that scan
-# stitching puts it on a chain and the tree builder serves it like its neighbours. It is not dont_touch,
-# since the tree builder stops on a dont_touch sink.
+# low, reset tied inactive and its clock pin on the gated clock net of the nearest register behind a clock
+# gate, so that scan stitching puts it on a chain and the tree builder serves it like its neighbours. It
+# is not dont_touch, since the tree builder stops on a dont_touch sink. The ungated nets serve only the
+# port registers along the edges, and a spare flop on one stretched its tree: in the partition it came
+# 0.4 ns after the mean.
 set spare_gates {sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_inv_2 sg13g2_inv_2 sg13g2_buf_2 sg13g2_mux2_1 sg13g2_a21o_2}
 set spare_flop sg13g2_sdfrbpq_1
-set spare_pitch [expr {round([dict get {lpd_partition 180.0 lpd_top 300.0} $design] * $dbu)}]
+set spare_pitch [expr {round([dict get {lpd_partition 180.0 lpd_top 250.0} $design] * $dbu)}]
 
 set rows [$block getRows]
 set row_height [[[lindex $rows 0] getSite] getHeight]
@@ -63,6 +65,10 @@ proc cluster_fits {x y} {
 }
 
 # REGISTERS FOR THE CLOCK
+proc gated {net} {
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [string match sg13g2_*lgcp* [[[$driver getInst] getMaster] getName]]}]
+}
 set registers {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -70,14 +76,14 @@ foreach inst [$block getInsts] {
     continue
   }
   set clock [$inst findITerm CLK]
-  if {$clock eq "NULL" || [$clock getNet] eq "NULL" || ![string match sg13g2_*df* [$master getName]]} {
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL" || ![string match sg13g2_*df* [$master getName]] || ![gated [$clock getNet]]} {
     continue
   }
   lassign [$inst getLocation] x y
   lappend registers [list $x $y [$clock getNet]]
 }
 if {[llength $registers] == 0} {
-  error "no placed register to clock the spare flops from"
+  error "no placed register on a gated clock to clock the spare flops from"
 }
 
 proc spare_inst {name master_name x y} {

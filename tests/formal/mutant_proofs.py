@@ -317,6 +317,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("--rtl", help="the RTL folder whose modules the proofs read, rtl/ unless given; "
                         "revision 2's patched copy is build/eco/src/rtl")
+    parser.add_argument("--depth", type=int, help="the candidate depth of every job that sets one, 6 unless given; "
+                        "the derivative's proofs run at 4")
     parser.add_argument("names", nargs="*")
     args = parser.parse_args()
     global RTL
@@ -330,6 +332,20 @@ def main():
     jobs = [job for job in JOBS if not args.names or job["name"] in args.names]
     if args.names and len(jobs) != len(args.names):
         raise SystemExit("unknown proof: " + " ".join(set(args.names) - {job["name"] for job in jobs}))
+    if args.depth is not None:
+        deepened = 0
+        for job in jobs:
+            params = job.get("params", {})
+            for key in ("DEPTH", "CANDIDATE_DEPTH"):
+                if key in params:
+                    params[key] = args.depth
+                    deepened += 1
+        if deepened == 0:
+            raise SystemExit(f"--depth {args.depth}: no chosen proof sets a candidate depth")
+    print("candidate depth " + ", ".join(sorted({f"{job['name']}={value}" for job in jobs
+                                                   for key, value in job.get("params", {}).items()
+                                                   if key in ("DEPTH", "CANDIDATE_DEPTH")})) or "not set by any chosen proof",
+          flush=True)
 
     # A proof passes on PASS; a fault case passes only on FAIL with a counterexample.
     misses = 0
