@@ -447,3 +447,180 @@ column names the test or run that will show it, since the ECO is not built yet.
      - the interface note gives both revisions' values and says that Release 1.3 hands off revision 1
      - the ECO's sign-off
      - open, with the ECO
+
+Round on the derivative at depth 4
+----------------------------------
+
+The derivative at depth 4 (plan, section Derivative at depth 4) was read twice. Findings 27 to 31 came
+from one reader with the requirements, the plan's section on the derivative and the released project's
+plan, interface note, floorplan, band and tree scripts, Makefile, sign-off configurations and run records.
+Findings 32 on came from a second reader who had no part in the text, with the requirements, the plan's
+section as written here, the interface note and the derivative's scripts, make fragment and sign-off
+configurations. The second reading took place after the derivative's partition had been placed once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 24 20 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - outcome
+   * - 27
+     - Spare flops off the scan chains: a plain flop, or a scan flop on no chain, fails the scan check of
+       ``make signoff``, and a spare flop with a floating clock is an unclocked register in the placement
+       check and an undriven pin in sign-off
+     - serious
+     - spare flops are scan flops with reset, with the clock of a nearby register behind a clock gate and
+       data and reset tied, inserted after the first global placement and before scan stitching; gates
+       dont_touch, flops not
+     - scan shift simulation through every chain of the derivative; ``depth4-ci-place``; sign-off
+       ``structure`` and ``placement``
+     - placement check passes with 27 spare flops on the partition's two chains (2,597 scan flops); the
+       rest open, with the build
+   * - 28
+     - The released floorplan, band and tree scripts stop at depth 4: the floorplan counts three candidate
+       macros, and the bands and the tree look up candidate macro 2
+     - serious
+     - the derivative has its own floorplan (``floorplan_partition_depth4.tcl``) and bands
+       (``bands_depth4.tcl``); the sizing both share moved to ``partition_outline.tcl`` and the tree takes
+       its taps from the band file; the derivative's floorplan stops unless it finds two candidate macros
+       and one count macro
+     - the derivative's partition through global placement in CI; the released databases rebuilt byte
+       for byte
+     - the released floorplan and tree stages give Release 1.4's databases byte for byte from its inputs;
+       the release run is open
+   * - 29
+     - Depth and folders from make, not from the copy: a plain build of the copy synthesizes depth 6 into
+       the released partition folder, the derivative's top would build in ``build/lpd_top``, whose final
+       database starts revision 2's frozen check, and the own checks write fixed report paths
+     - serious
+     - ``mk/depth4.mk`` passes depth 4, the copy's sources and the derivative's partition, top, check,
+       simulation, bench, proof and hand-off folders to every target it runs
+     - ``make signoff`` building both products from one checkout; revision 2's frozen check still passing
+     - open, with the release run
+   * - 30
+     - The interface note defined bits 7 to 0 of ``ID`` as the revision, so 0x4C50_4412 reads as revision
+       18 of the depth-6 block and software testing for revision 2 rejects the derivative
+     - minor
+     - the interface note defines bits 3 to 0 as the revision and bits 7 to 4 as the variant, for both
+       products
+     - four-state simulation and bench ID checks on the derivative
+     - text written; the bench's ID check passes on the derivative's RTL
+   * - 31
+     - The formal proofs fix the partition's depth at 6, and the plan's die figures left out the floorplan
+       margins
+     - minor
+     - ``mutant_proofs.py --depth`` sets the depth of every job that has one, and
+       ``make depth4-mutant-proofs`` runs them at 4 on the copy; the plan gives the die with margins
+     - ``make depth4-mutant-proofs``; sign-off goals on die area
+     - text written; the proofs are open
+   * - 32
+     - The targets check read the planned utilization from ``floorplan_partition.tcl``, which no longer
+       sets it, so ``make targets`` and ``targets-bad`` failed on the released partition
+     - serious
+     - the check reads ``partition_outline.tcl``
+     - ``make targets targets-bad`` in CI
+     - fixed; CI trial
+   * - 33
+     - CI ran no targets check on the derivative, and the check expected four macros facing north, south,
+       north, south and read the released partition's database whatever the product
+     - serious
+     - the planned facings follow the macro count (north, south, north for three), and the targets read
+       the build's own partition; ``depth4-targets`` and ``depth4-targets-bad`` join the derivative's CI
+       lane
+     - ``make depth4-targets depth4-targets-bad`` in CI
+     - fixed; CI trial
+   * - 34
+     - The derivative's integration figures could not pass: the view had no ``tech`` folder, the sign-off
+       reports were matched by a folder name that ends in ``lpd_partition`` or ``lpd_top``, and the
+       commit was recorded only in ``build/checks``
+     - serious
+     - the view links ``build/depth4/tech``, a report is matched by the digest of its database alone, and
+       ``make signoff`` writes the commit for both products
+     - the derivative's integration figures in ``make signoff``
+     - fixed; open, with the build
+   * - 35
+     - ``make depth4-signoff`` and the ECO targets under ``depth4-`` would build the derivative twice in
+       one folder or write revision 2's ECO folder from the derivative's top
+     - serious
+     - ``make depth4-TARGET`` refuses the release, CI, the ECO and the targets that name a product
+     - ``make depth4-signoff``, ``depth4-eco-top``, ``depth4-bench-eco`` stop with a message
+     - fixed
+   * - 36
+     - The plan gave the top's strip as about 472 um; the floorplan script's rule gives 464.94 um
+     - minor
+     - figure corrected
+     - the derivative top's floorplan report
+     - text corrected
+   * - 37
+     - At a 250 um pitch the top's spare grid put 15 clusters in the first row above the partitions, where
+       the top's partition-input diodes and broadcast registers stand, and the plan estimated 28 clusters
+       where the grid gives 40
+     - minor
+     - clusters keep 30 um from every macro at both levels; the figures come from the placement report
+     - the top's ``3_spares.txt``
+     - fixed; figures open, with the top
+   * - 38
+     - The partition reserved 1 % for spares where they take 1.25 % of the planned cells, and four
+       clusters stood 12.7 um below candidate macro 0's halo, among its read registers, diodes and hold
+       cells
+     - minor
+     - 1.25 % is reserved, and the 30 um keep-out moves those clusters
+     - ``make depth4-util-partition``; the partition's ``3_spares.txt``
+     - fixed; open, with the build
+   * - 39
+     - With the north pins spread over the whole edge, the clock pin could land away from the column where
+       the tree's root gate and trunks stand
+     - minor
+     - the clock pin stays over the column
+     - the clock pin's place in the partition's placement, ``make depth4-flat-clock``
+     - fixed; open, with the build
+   * - 40
+     - The plan's derivative section said the pins were revision 2's, that the spare flop took the nearest
+       register's clock, listed few of the derivative's folders, and did not say that ``make signoff`` now
+       builds both products or that the tree has two bands
+     - minor
+     - text corrected
+     - reading
+     - text corrected
+   * - 41
+     - The own checks' pending rows (``targets/ITEM``, ``utilization/DESIGN/ITEM``) do not name the
+       product, so a row for one product's miss would fail the other's passing check
+     - minor
+     - no change while ``signoff/pending`` holds no row; a row must then name the product
+     - reading
+     - open, noted in the release record
+   * - 42
+     - The derivative is not yet ready for a metal-only change of the likely kind: the slot choice and
+       the ``ID`` constant are not kept as named nets through synthesis, there is no spare-cell map in
+       the hand-off and no check that every spare survives to the final layout
+     - minor
+     - a spare-cell report from placement; named nets and a survival check are left to the first
+       metal-only change
+     - the partition's and the top's ``3_spares.txt``
+     - open, noted in the release record
+   * - 43
+     - Both products hand off cells named ``lpd_top`` and ``lpd_partition``, so a library holding both
+       picks whichever it finds first
+     - minor
+     - no rename, since module names are fixed for sign-off; the integration notes say that the two
+       products' views are never loaded together
+     - reading
+     - open, with the integration notes
+   * - 44
+     - The ``ID`` text did not say what the other variant codes mean or whether revisions are counted per
+       variant
+     - minor
+     - codes 2 to 15 are reserved, and revisions count the function across every variant
+     - reading
+     - text corrected
+   * - 45
+     - The byte-for-byte rebuild of the released block is shown only for its floorplan, placement and tree
+       stages, while every later stage now reruns on new inputs
+     - minor
+     - the release run compares every final database and GDS with Release 1.4's
+     - ``make signoff`` of Release 1.5
+     - open, with the release run

@@ -264,8 +264,8 @@ Registers
    * - 0x0000
      - ``ID``
      - RO
-     - 0x4C50_4402
-     - bits 31 to 8 block identifier (0x4C5044), bits 7 to 0 revision
+     - see below
+     - bits 31 to 8 block identifier (0x4C5044), bits 7 to 4 variant, bits 3 to 0 revision
    * - 0x0004
      - ``CONTROL``
      - RW
@@ -341,7 +341,23 @@ bits       name                 set when
 
 ``ID`` reads 0x4C50_4402 in revision 2, which Release 1.4 hands off, and 0x4C50_4401 in revision 1, which
 Release 1.3 handed off. The two differ in the fallback of the hop sequencer alone (plan, section Hop
-sequencer).
+sequencer). The variant field gives the candidate depth, 0 for depth 6 and 1 for depth 4, so the
+derivative at depth 4 reads 0x4C50_4412. It has revision 2's function. Software must test the revision
+field alone for the fallback, since the whole low byte differs between the two products. Variant codes 2
+to 15 are reserved. Revisions are counted for the function and shared by every variant, so a change of
+function takes the next revision on every product that carries it.
+
+=============  =======  ========  ===============  ===========
+``ID``         variant  revision  candidate depth  product
+=============  =======  ========  ===============  ===========
+0x4C50_4401    0        1         6                Release 1.3
+0x4C50_4402    0        2         6                Release 1.4
+0x4C50_4412    1        2         4                derivative
+=============  =======  ========  ===============  ===========
+
+The candidate depth is the number of time stamps that a pixel keeps (plan, section Pairs), so a photon is
+paired with at most the last four photons of its pixel in the derivative and the last six in the released
+block. Every other port and register behaves alike in both.
 
 ``no_slot`` is set at a shot whose entry has no enabled slot with a held total below ``THRESHOLD``. With
 an enabled slot in the entry, the spacing fired then is that of the first enabled slot, and its held total

@@ -528,3 +528,224 @@ skid came from the first review round (cases 1 and 2), after the estimate was ma
 Placement adds buffers, tie cells, the clock tree, hold cells and antenna diodes. The first full pass
 placed 24,686 instances in each partition and 29,016 in the top, 127,760 in all (rows
 ``partition_fitted_rc_final`` and ``top_fitted_rc_final`` of the run table).
+
+Derivative at depth 4
+---------------------
+
+The derivative is revision 2's function with ``CANDIDATE_DEPTH`` 4, so each pixel keeps its last four
+time stamps in two candidate macros. Ports, registers, clocks, modes, port budgets, throughput and latency
+are those of revision 2, and the top's pins stand where they stand in revision 2. It carries 14 SRAM
+macros on smaller outlines, and spare cells so that its next change can be metal-only. The released depth-6 block, revision 1 and its ECO to revision 2, stays
+as it is and still builds byte for byte. The two products are told apart by the variant field of ``ID``
+(interface note, section Registers).
+
+Sources
+~~~~~~~
+
+The derivative's sources are made in ``build/depth4/src`` by ``make depth4-copy``. It copies the frozen
+files, applies ``eco/revision2.patch`` and then ``derivative/depth4.patch``, which changes three things:
+
+- the default of ``CANDIDATE_DEPTH`` in ``lpd_partition`` and ``CANDIDATES`` in the reference model, from 6
+  to 4;
+- the ``ID`` value in the register file and the model, 0x4C50_4412;
+- the ``ID`` value that the four-state test expects.
+
+No frozen file is edited. The top still instantiates the partition with no parameter override, so the
+copy's default sets the depth. The partition's ORFS configuration takes the parameter from make, so the
+derivative's make fragment (``mk/depth4.mk``) passes ``CANDIDATE_DEPTH=4`` as well. A plain ``make``
+therefore builds only the released block.
+
+``make depth4-TARGET`` runs any target of the project for the derivative: the same stages and checks,
+called with the copy's sources, depth 4, the derivative's floorplan, band and spare-cell scripts, the
+handed-off technology set-up and folders of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - what
+     - depth 6
+     - depth 4
+   * - partition
+     - ``build/lpd_partition``
+     - ``build/lpd_partition_depth4``
+   * - top
+     - ``build/lpd_top``, revision 2's ECO in ``build/eco``
+     - ``build/lpd_top_depth4``
+   * - technology set-up
+     - ``build/tech``
+     - ``build/depth4/tech``, copied from ``build/handoff/platform``
+   * - hand-off views
+     - ``build/handoff``
+     - ``build/handoff_depth4``
+   * - own checks
+     - ``build/checks``, ``build/sim``, ``build/flat``, ``build/util``, ``build/power``, ``build/gdscheck``,
+       ``build/correlation``, ``build/integration_figures`` and others
+     - the same names with ``_depth4``
+   * - sign-off configurations
+     - ``signoff/lpd_partition.toml``, ``signoff/lpd_top.toml``, ``signoff/lpd_top_eco.toml``
+     - ``signoff/lpd_partition_depth4.toml``, ``signoff/lpd_top_depth4.toml``
+   * - sign-off runs
+     - ``build/signoff/lpd_partition``, ``build/signoff/lpd_top``, ``build/signoff/lpd_top-eco``
+     - ``build/signoff/lpd_partition_depth4``, ``build/signoff/lpd_top_depth4``
+
+The own checks of the derivative read ``build/depth4/view``, which links its folders under the released
+names. Revision 2's ECO still starts from ``build/lpd_top/6_final.odb``, which only the released flow
+writes, and ``make depth4-TARGET`` refuses the ECO's targets, CI and the release. The two sign-off
+configurations include the locked limits of their own names and the same common files as the released
+levels. The modules keep their names, ``lpd_partition`` and ``lpd_top``.
+
+``make signoff`` builds and checks both products from one clean commit. It writes the technology set-up
+first, then builds the released block at ``NUM_CORES`` threads and the derivative at 7 side by side, and
+then runs each product's checks side by side. ``make signoff-depth6`` and ``make signoff-depth4`` do the
+same for one product, for work. ``make handoff`` writes the derivative's views as well, unless
+``HANDOFF_DERIVATIVE=0``.
+
+Macros
+~~~~~~
+
+Each partition has candidate macros 0 and 1 and the count macro, all ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+(702.83 x 136.97 um, 288,802 um2 for the three). The top keeps the schedule table and the collision log,
+so the block has 4 x 3 + 2 = 14 macros.
+
+Sizes
+~~~~~
+
+The derivative's partition synthesizes to 14,295 cells without buffers and ties, with 2,570 flops and one
+clock gate, against 16,177 cells at depth 6. The floorplan script sizes the core as at depth 6: the cell
+area after removing the ABC buffers (228,059 um2) and the scan swap (37,319 um2), times the growth of 1.27,
+plus 1 % for the spare cells, gives 340,400 um2 of planned standard cells, and with the macros at 52 % a
+core of 898.08 x 1,345.68 um. The top's floorplan script sizes the top from the partition's outline, as
+at depth 6.
+
+=========================  =========================  ===========  ==============================
+level                      die (um)                   die (um2)    locked goal (um2)
+=========================  =========================  ===========  ==============================
+``lpd_partition_depth4``   913.44 x 1,360.80          1,243,000    1,190,000 to 1,300,000
+``lpd_top_depth4``         3,799.20 x 1,901.34        7,223,600    6,850,000 to 7,500,000
+=========================  =========================  ===========  ==============================
+
+The partition's figures come from its floorplan report. The top's come from the top floorplan script's
+rule applied to that outline by hand (four partitions, three 30 um channels, two 20 um end columns and the
+margins, 2:1), since the top is not built yet. Its strip above the partitions is then 464.94 um high,
+against 502.74 um at depth 6 and the script's minimum of 430 um. The top's own logic is the same as at depth
+6.
+
+Floorplans
+~~~~~~~~~~
+
+The data flow still runs from south to north, with the photon pins on the south edge over the column east
+of the macros and every other pin on the north edge. Inside a partition, from south to north:
+
+- candidate macro 1 on the south edge against the west edge, mirrored so that its pins face north;
+- the candidate band (read registers, bypass, comparator, classifier), 339 um;
+- candidate macro 0, pins facing south into the same band;
+- the count macro, back to back with macro 0 and mirrored so that its pins face north, with a kept-out
+  seam of two rows between their backs;
+- the count and event band, 585 um up to the north edge, with the count update, the event queue, the
+  summary, the spacing queue and the north pins' port registers.
+
+Both candidate macros face the one band that reads them, so no read crosses a macro, and the read data of
+candidate macro 2 no longer runs down the column. The column narrows from 282 um to 195 um (281.65 and
+195.25 um in the floorplan reports). Its vertical
+tracks carry the photon word up to the candidate band, the classifier output up to the count band and
+the spacings and tolerance down to the candidate band.
+
+The north pins first stood over the column too, as at depth 6, where a pin above the count macro could
+reach the logic only through a thin strip. The 351 pins then took 351 of the 385 Metal4 tracks over the
+column's 185 um, and global routing still had overflow after 150 extra iterations, with the tree's
+non-default rules dropped. At depth 4 the count and event band lies between the count macro and the north
+edge, so the pin script now spreads the north pins over the whole edge when more than 100 um of logic
+stands above the top macro. The clock pin stays over the column, at the head of the tree's trunks. Global routing of that placement ended with no overflow after 4 extra
+iterations, at 49 % of Metal2's derated capacity, 32 % of Metal3's and 18 % of Metal4's. The macros stay
+where the plan puts them. At depth 6 the rule keeps the pins over the column, and the released placement
+is the same, byte for byte.
+
+The released floorplan, band and tree scripts name candidate macro 2, so the derivative has its own
+floorplan (``floorplan_partition_depth4.tcl``) and bands (``bands_depth4.tcl``). With two bands the
+partition's tree has four band roots in place of six, one for each clock and band, fed from one trunk
+down the column. The floorplan stops
+unless the netlist holds exactly two candidate macros and one count macro. The parts that both depths
+share (sizing, tracks, layers, tie cells, macro roles) moved into ``partition_outline.tcl``, and the tree
+script takes the bands' clock taps from the band file. Run on Release 1.4's own stage inputs, the released
+floorplan, placement and tree stages give Release 1.4's databases, byte for byte.
+
+The top is laid out as at depth 6, with a photon band of 60 um along the south edge, the four partitions
+R0 in one row with 30 um channels and 20 um end columns, and the strip above them with the register file
+west, the merge in the middle and the sequencer with both top macros east.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells from the first global placement on. ``spares.tcl`` places clusters on a
+square grid over the rows, half a pitch in from the core's corner. A grid point whose row cannot hold the
+whole cluster moves by up to a quarter pitch along its row or to nearby rows, and it is dropped when no
+row segment free of blockages and fixed cells is found. Clusters keep 30 um from every macro, since the
+rows in front of an SRAM's pins take its read registers, input diodes and hold cells, and the rows above
+a partition take the top's input diodes and broadcast registers.
+
+A cluster is one row of cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - inputs
+   * - ``sg13g2_nand2_2``
+     - 1
+     - tied low
+   * - ``sg13g2_nor2_2``
+     - 1
+     - tied low
+   * - ``sg13g2_inv_2``
+     - 2
+     - tied low
+   * - ``sg13g2_buf_2``
+     - 1
+     - tied low
+   * - ``sg13g2_mux2_1``
+     - 1
+     - tied high
+   * - ``sg13g2_a21o_2``
+     - 1
+     - tied high
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - data low, reset inactive, clock of the nearest register behind a clock gate
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 1 each
+     - eight and seven loads
+
+A cluster is 41.28 um wide and 156 um2. The gates and tie cells are dont_touch. The spare flop is not,
+since the tree builder stops on a dont_touch sink. Its clock pin joins the gated clock net of the nearest
+register behind a clock gate after the first global placement, so clock tree synthesis moves it to its
+band's tree like any other register. On the ungated net, which serves only the port registers along the
+edges, a spare flop in the empty west of the count band stretched that tree to 0.42 ns after the mean
+arrival. It is inserted before scan stitching, so it joins a chain and full scan holds. Its reset
+is tied, so it never ends a chain.
+
+=============  ========  ========  ===========  ==============  =======================
+level          pitch     clusters  spare cells  area (um2)      of placed cells
+=============  ========  ========  ===========  ==============  =======================
+partition      180 um    27        270          4,213           1.4 % (at placement)
+top            250 um    about 28  about 280    about 4,400     about 0.9 %
+=============  ========  ========  ===========  ==============  =======================
+
+The partition's figures come from its placement report (``3_spares.txt``). The top's are estimated from
+its strip, since only the strip's rows hold the grid, and the release record gives the built figures.
+
+Platform
+~~~~~~~~
+
+The derivative is the first block built on the technology set-up as ``make handoff`` writes it for the
+next block (``build/handoff/platform``): the don't-use and clock-cell lists, the layer RC table and the
+stage margins. It takes them as they are, with no refit. Its own correlation at both levels, from its own
+global-route estimate to its own extraction, shows whether the table carries over to another outline. If
+it does not, the release record says why, and the released block's table stays as it is.
+
+Targets
+~~~~~~~
+
+Every target of Release 1.4 holds for the derivative at both levels, with no figure given away, and
+sign-off's formal proofs of the partition (``make depth4-mutant-proofs``) run at depth 4. The release
+record compares the two depths.

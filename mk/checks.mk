@@ -43,12 +43,12 @@ signoff-top:
 	$(SIGNOFF) run $(SIGNOFF_TOP)
 
 targets:
-	$(CHECK_OPENROAD) flow/check/targets.tcl
+	TARGETS_ODB=$(PARTITION_DIR)/3_place.odb $(CHECK_OPENROAD) flow/check/targets.tcl
 
 # The same check must fail on a copy of the placed partition with a turned macro, no blockage between the
 # macros' backs and a photon pin on the north edge
 targets-bad:
-	CASE_OUTPUT=$(CHECKS_OUT)/targets_bad_floorplan.odb $(CHECK_OPENROAD) tests/cases/targets_bad_floorplan.tcl
+	CASE_SOURCE=$(PARTITION_DIR)/3_place.odb CASE_OUTPUT=$(CHECKS_OUT)/targets_bad_floorplan.odb $(CHECK_OPENROAD) tests/cases/targets_bad_floorplan.tcl
 	! TARGETS_ODB=$(CHECKS_OUT)/targets_bad_floorplan.odb $(CHECK_OPENROAD) flow/check/targets.tcl \
 	    > $(CHECKS_OUT)/targets_bad.log 2>&1
 	cat $(CHECKS_OUT)/targets_bad.log
@@ -72,7 +72,8 @@ ci-synth-top:
 CI_LANE_BENCH ?= lock tech-rc-bad bench-partition bench-top bench-seeds
 CI_LANE_FLOW ?= ci-place supply-overlap-bad early-partition targets targets-bad ci-synth-top early-top ci-eco-cones \
 	bench-eco bench-seeds-eco
-CI_LANE_DEPTH4 ?= depth4-lock depth4-bench-partition depth4-bench-top depth4-ci-place depth4-early-partition
+CI_LANE_DEPTH4 ?= depth4-lock depth4-bench-partition depth4-bench-top depth4-ci-place depth4-early-partition depth4-targets \
+	depth4-targets-bad
 CI_STEPS = $(CI_LANE_BENCH) $(CI_LANE_FLOW) $(CI_LANE_DEPTH4)
 ci:
 	@mkdir -p $(CHECKS_OUT)

@@ -46,8 +46,13 @@ depth4-copy:
 	done
 	@echo "depth4-copy: $(ECO_PATCH) and $(DEPTH4_PATCH) applied to $(DEPTH4_SRC)"
 
-# Any target of the project for the derivative: make depth4-place-partition, make depth4-final-top, and so on.
-depth4-%: depth4-copy
+# A target of the project for the derivative: make depth4-place-partition, make depth4-final-top, and so on.
+# The release, CI, the ECO and the targets that already name a product are refused, since they would
+# build both products in one folder or write revision 2's ECO folder from the derivative.
+DEPTH4_REFUSED = signoff ci signoff-depth6 signoff-depth4 depth4-% eco-% %-eco synth-eco ci-eco-cones bench-seeds-eco
+depth4-%:
+	@if [ -n "$(filter $(DEPTH4_REFUSED),$*)" ]; then echo "depth4-$*: not a target for the derivative alone"; exit 1; fi
+	@$(MAKE) --no-print-directory depth4-copy
 	@$(MAKE) --no-print-directory $* $(DEPTH4_VARS)
 
 # A build folder as the own checks and the integration figures expect it, with the derivative's folders
@@ -62,4 +67,5 @@ depth4-view:
 	@mkdir -p $(DEPTH4_VIEW)/signoff
 	@for name in $(DEPTH4_VIEW_NAMES); do ln -s $(CURDIR)/build/$${name}_depth4 $(DEPTH4_VIEW)/$$name; done
 	@for name in lpd_partition lpd_top; do ln -s $(CURDIR)/build/signoff/$${name}_depth4 $(DEPTH4_VIEW)/signoff/$$name; done
+	@ln -s $(CURDIR)/$(DEPTH4_DIR)/tech $(DEPTH4_VIEW)/tech
 	@ls $(DEPTH4_VIEW) $(DEPTH4_VIEW)/signoff

@@ -95,6 +95,7 @@ signoff:
 	@mkdir -p $(CHECKS_OUT) $(DEPTH4_CHECKS_OUT)
 	@$(signoff_commit) > $(CHECKS_OUT)/signoff.commit || \
 	  { echo "FAIL signoff: the checkout is not one clean commit"; git status --short | head; exit 1; }
+	@cp $(CHECKS_OUT)/signoff.commit $(DEPTH4_CHECKS_OUT)/signoff.commit
 	@echo "signoff: building and checking commit $$(cat $(CHECKS_OUT)/signoff.commit)"
 	@$(MAKE) --no-print-directory handoff-platform || { echo "FAIL signoff: technology set-up"; exit 1; }
 	@begin=$$(date +%s); \

@@ -1,6 +1,6 @@
 set database build/lpd_partition/3_place.odb
 if {[info exists ::env(TARGETS_ODB)]} { set database $::env(TARGETS_ODB) }
-set settings_file flow/scripts/floorplan_partition.tcl
+set settings_file flow/scripts/partition_outline.tcl
 if {[info exists ::env(TARGETS_SETTINGS)]} { set settings_file $::env(TARGETS_SETTINGS) }
 
 set passed 0
@@ -126,8 +126,9 @@ set status [catch {
             $utilization $cell_area $macro_area $core_area]
 
     # MACRO ORIENTATION
-    # Bottom to top: candidate macro 1 faces north, candidate macro 0 faces south into the same band,
-    # candidate macro 2 faces north into the count band, the count macro faces south into it.
+    # Bottom to top at depth 6: candidate macro 1 faces north, candidate macro 0 faces south into the same
+    # band, candidate macro 2 faces north into the count band, the count macro faces south into it. At
+    # depth 4 the count macro stands third and faces north into the count band.
     set stack {}
     foreach inst $macros {
         set box [$inst getBBox]
@@ -145,7 +146,7 @@ set status [catch {
         lappend stack [list [$box yMin] $inst $facing]
     }
     set stack [lsort -integer -index 0 $stack]
-    set planned {north south north south}
+    set planned [expr {[llength $stack] == 3 ? {north south north} : {north south north south}}]
     judge [expr {[llength $stack] == [llength $planned]}] macro_count "[llength $stack] macros, planned [llength $planned]"
     foreach macro $stack facing $planned {
         if {$macro eq ""} break

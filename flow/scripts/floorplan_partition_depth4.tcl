@@ -1,8 +1,8 @@
 set stage_input 1_synth.odb
 source flow/scripts/open.tcl
 
-# The spare cells take about 1 % of the standard-cell area from placement on.
-set spare_share 0.01
+# The spare cells take about 1.25 % of the planned standard-cell area from placement on.
+set spare_share 0.0125
 source flow/scripts/partition_outline.tcl
 
 if {$count_macro eq "" || [llength $candidate_macros] != 2} {

@@ -26,6 +26,12 @@ if {$north_band > 100.0} {
 } else {
   set north_region $column
 }
+
+# The clock pin stays over the column in either case, where the tree's root gate and trunks stand.
+if {$north_region ne $column} {
+  set north_pins [get_ports -filter "name !~ photon_* && name != clk" *]
+  set_io_pin_constraint -pin_names [get_ports clk] -region top:[join $column -]
+}
 set_io_pin_constraint -pin_names $north_pins -region top:[join $north_region -]
 
 # The column is about 258 um wide for about 350 north pins, so they stand on every Metal4 track.

@@ -28,7 +28,9 @@ foreach name $cluster_masters {
 }
 
 # FREE ROW SPANS
-# A cluster needs one row segment that holds it whole, with no blockage and no fixed cell over it.
+# A cluster needs one row segment that holds it whole, with no blockage and no fixed cell over it, and it
+# keeps 30 um from every macro. The rows in front of an SRAM's pins take its read registers, input diodes
+# and hold cells, and those above a partition the top's diodes and broadcast registers.
 set row_spans [dict create]
 set row_orient [dict create]
 foreach row $rows {
@@ -36,13 +38,21 @@ foreach row $rows {
   dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
   dict set row_orient [$box yMin] [$row getOrient]
 }
+proc corners {box {margin 0}} {
+  return [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] \
+    [expr {[$box yMax] + $margin}]]
+}
 set blocked {}
 foreach blockage [$block getBlockages] {
-  lappend blocked [$blockage getBBox]
+  lappend blocked [corners [$blockage getBBox]]
 }
+set macro_margin [expr {round(30.0 * $dbu)}]
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "FIRM"} {
-    lappend blocked [$inst getBBox]
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock]} {
+    lappend blocked [corners $box $macro_margin]
+  } elseif {[$inst getPlacementStatus] eq "FIRM"} {
+    lappend blocked [corners $box]
   }
 }
 proc cluster_fits {x y} {
@@ -57,7 +67,8 @@ proc cluster_fits {x y} {
     }
   }
   foreach box $::blocked {
-    if {$x < [$box xMax] && $x + $::cluster_width > [$box xMin] && $y < [$box yMax] && $y + $::row_height > [$box yMin]} {
+    lassign $box x_low y_low x_high y_high
+    if {$x < $x_high && $x + $::cluster_width > $x_low && $y < $y_high && $y + $::row_height > $y_low} {
       return 0
     }
   }
@@ -193,5 +204,12 @@ puts $report "spare_clusters $spare_count (pitch [expr {$spare_pitch / double($d
 puts $report "spare_cells [expr {$spare_count * [llength $cluster_masters]}] ([llength $spare_gates] gates, 1 flop and 2 tie cells a cluster)"
 puts $report "spare_area_um2 [format %.0f $spare_area]"
 puts $report "cluster [join $cluster_masters { }]"
+puts $report "# instance master x_um y_um"
+foreach inst [$block getInsts] {
+  if {[string match spare* [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    puts $report [format "%s %s %.2f %.2f" [$inst getName] [[$inst getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+}
 close $report
-puts [read [open $reports/3_spares.txt]]
+puts [join [lrange [split [read [open $reports/3_spares.txt]] "\n"] 0 3] "\n"]
