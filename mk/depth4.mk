@@ -28,7 +28,7 @@ DEPTH4_VARS = NUM_CORES=$(DEPTH4_CORES) CANDIDATE_DEPTH=4 SOURCE_ROOT=$(DEPTH4_S
 	HANDOFF_TOP_DIR=$(DEPTH4_TOP_DIR) HANDOFF_TOP_TARGET=final-top XPROP_TB=$(DEPTH4_SRC)/tests/xprop/xprop_tb.sv \
 	FLAT_DIR=build/flat_depth4 UTIL_DIR=build/util_depth4 PIN_SIDES_DIR=build/pin_sides_depth4 \
 	GDSCHECK_DIR=build/gdscheck_depth4 TOPCELL=lpd_top DRC_EXTRA_DIR=build/drc_extra_depth4 POWER_DIR=build/power_depth4 \
-	CORRELATION_DIR=build/correlation_depth4 FIGURES_DIR=build/integration_figures_depth4 FIGURES_BUILD=$(DEPTH4_VIEW)
+	CORRELATION_DIR=build/correlation_depth4 SPARES_DIR=build/spares_depth4 FIGURES_DIR=build/integration_figures_depth4 FIGURES_BUILD=$(DEPTH4_VIEW)
 
 .PHONY: depth4-copy
 

@@ -23,7 +23,8 @@ else
 SIGNOFF_BUILD_STEPS = handoff
 SIGNOFF_RUN_STEPS = signoff-run-partition signoff-run-top
 SIGNOFF_OWN_STEPS = scan-sim-partition scan-sim-top xprop-top flat-timing flat-clock util-partition util-top \
-	power-idle tm2-spacing antenna-strict pin-sides-top correlation-partition correlation-top clock-shift-top
+	power-idle tm2-spacing antenna-strict pin-sides-top correlation-partition correlation-top clock-shift-top \
+	spares-partition spares-top
 SIGNOFF_FROZEN_STEPS =
 SIGNOFF_LAST_STEPS = integration-figures-view
 SIGNOFF_ECO_VARS =
