@@ -621,14 +621,15 @@ at depth 6.
 level                      die (um)                   die (um2)    locked goal (um2)
 =========================  =========================  ===========  ==============================
 ``lpd_partition_depth4``   913.44 x 1,360.80          1,243,000    1,190,000 to 1,300,000
-``lpd_top_depth4``         3,799.20 x 1,901.34        7,223,600    6,850,000 to 7,500,000
+``lpd_top_depth4``         3,801.12 x 1,901.34        7,227,200    6,850,000 to 7,500,000
 =========================  =========================  ===========  ==============================
 
-The partition's figures come from its floorplan report. The top's come from the top floorplan script's
-rule applied to that outline by hand (four partitions, three 30 um channels, two 20 um end columns and the
-margins, 2:1), since the top is not built yet. Its strip above the partitions is then 464.94 um high,
-against 502.74 um at depth 6 and the script's minimum of 430 um. The top's own logic is the same as at depth
-6.
+Both come from the floorplan reports. The top's row holds four partitions, three 30 um channels and two
+20 um end columns, and the die is 2:1 (1.999). Its strip above the partitions is 461.16 um high, against
+502.74 um at depth 6 and the script's minimum of 430 um. Worked by hand from the partition's die before
+the top was built, the rule gave 3,799.20 x 1,901.34 um and a strip of 464.94 um; the partition's
+abstract is slightly wider than its die. The top's own logic synthesizes to 16,981 cells, as at depth 6
+but for the ``ID`` constant.
 
 Floorplans
 ~~~~~~~~~~

@@ -143,8 +143,9 @@ for {set grid_y [expr {[$core yMin] + $spare_pitch / 2}]} {$grid_y < [$core yMax
     # CLUSTER
     set index [incr spare_count]
     set x $cluster_x
-    set low_net [odb::dbNet_create $block spare${index}_tielo]
-    set high_net [odb::dbNet_create $block spare${index}_tiehi]
+    # Nets and cells need names of their own, since a netlist reader takes them from one name space.
+    set low_net [odb::dbNet_create $block spare${index}_low]
+    set high_net [odb::dbNet_create $block spare${index}_high]
     set low [spare_inst spare${index}_tielo sg13g2_tielo $x $cluster_y]
     [$low findITerm L_LO] connect $low_net
     incr x [[$low getMaster] getWidth]
