@@ -21,15 +21,16 @@ def source(name):
 
 
 # MUTANT COPY
-def module_names():
+def module_names(job):
+    # A wrapper of the proofs' own is copied with the RTL modules that it holds.
     names = set()
-    for path in RTL.glob("*.sv"):
+    for path in list(RTL.glob("*.sv")) + [source(name) for name in job["files"]]:
         names.update(re.findall(r"^module\s+(\w+)", path.read_text(), re.M))
     return names
 
 
 def write_mutant(job, folder):
-    names = module_names()
+    names = module_names(job)
     pattern = re.compile(r"\b(" + "|".join(sorted(names, key=len, reverse=True)) + r")\b")
     edited = False
     copies = []
@@ -194,7 +195,7 @@ def write_miter(job, folder, ports, registers, macros):
 def write_sby(job, folder, sources):
     engine = job["engine"]
     gate = {"model": "gate_model.v", "open": "gate_open.v"}.get(job.get("gate"), "gate_box.v")
-    lines = ["[options]", "mode prove", f"timeout {TIME_LIMIT}"]
+    lines = ["[options]", "mode prove", f"timeout {job.get('timeout', TIME_LIMIT)}"]
     if engine.startswith("smtbmc"):
         lines.append(f"depth {job.get('depth', 20)}")
     if job.get("multiclock"):
@@ -294,7 +295,7 @@ def run_sby(job, out):
     start = time.time()
     try:
         result = subprocess.run(["sby", "-f", sby.name], cwd=folder, capture_output=True, text=True,
-                                timeout=TIME_LIMIT + 120)
+                                timeout=job.get("timeout", TIME_LIMIT) + 120)
         log = result.stdout + result.stderr
         status = re.search(r"DONE \((\w+), rc=", log)
         status = status.group(1) if status else "ERROR"

@@ -132,12 +132,53 @@ always_ff @(posedge clk) begin
   core_last <= rst_n;
 end
 """
-RUN_AFTER_START = ("C1 running follows a start", "plan, section Core-domain copy (Drained to Running at an enable)", "!running | running_last | start_last")
+RUN_AFTER_START = ("C1 running follows a start", "plan, section Core-domain copy (Drained to Running at an enable); "
+                   "lpd_top_control (top_control_start)", "!running | running_last | start_last")
+CONTROL_MONITOR = """
+logic running_last = 1'b0;
+logic start_last = 1'b0;
+
+always_ff @(posedge clk) begin
+  running_last <= gold_running;
+  start_last <= gold_start;
+end
+"""
 APPLY_OPEN_SHOT = ("C2 a sum is applied only for an open shot", "plan, sections Shot closing and Hop sequencer",
                    "!apply_valid | (gold.open_count != 2'd0)")
 SEQUENCER_RESET = ("B5 toggle pair reset seen by the sequencer", "lpd_top_reset (top_reset_pair)",
                    "(!pair_rst_n | core_last) & (pair_rst_n | resetting) & (resetting | pair_last)"
                    " & (!resetting | resetting_last | !pair_rst_n)")
+
+# The sequencer's schedule read data goes to the bridge alone, so top 22 is judged at the bridge's outputs.
+SEQUENCER_BRIDGE = dict(files=["lpd_clock_gate.sv", "lpd_sram_1p_256x32.sv", "lpd_top_sequencer.sv", "lpd_top_bridge.sv",
+                               "tests/formal/sequencer_bridge.sv"],
+                        top="sequencer_bridge", reset_cycles=8, engine="abc pdr", gate="model", multiclock=True)
+SEQUENCER_BRIDGE_22 = ("tests/formal/sequencer_bridge.sv",
+                       ("    .test_mode          (test_mode),\n    .resetting          (~pair_live),\n    .running",
+                        "    .test_mode          (test_mode),\n    .resetting          (1'b1),\n    .running"))
+SEQUENCER_BRIDGE_MONITOR = """
+logic pair_last = 1'b0;
+logic pair_live_last = 1'b0;
+logic running_last = 1'b0;
+logic start_last = 1'b0;
+logic core_last = 1'b0;
+
+always_ff @(posedge clk) begin
+  pair_last <= pair_rst_n;
+  pair_live_last <= pair_live;
+  running_last <= running;
+  start_last <= start;
+  core_last <= rst_n;
+end
+"""
+APPLY_OPEN_SHOT_BRIDGE = (APPLY_OPEN_SHOT[0], APPLY_OPEN_SHOT[1],
+                          APPLY_OPEN_SHOT[2].replace("gold.open_count", "gold.u_sequencer.open_count"))
+# The mutant's shot timer counts on while the sequencer is idle and the first copy's holds, until a start
+# clears both. The agreement while running is asserted, not assumed, and gives the proof its strengthening.
+TIMER_WHILE_RUNNING = "!running | (gold.u_sequencer.timer == gate.u_sequencer.timer)"
+PAIR_LIVE_RESET = ("B5 toggle pair reset seen by the sequencer and the bridge", "lpd_top_reset (top_reset_pair)",
+                   "(!pair_rst_n | core_last) & (pair_rst_n | !pair_live) & (!pair_live | pair_last)"
+                   " & (pair_live | !pair_live_last | !pair_rst_n)")
 
 OPEN = {"gate": "open", "multiclock": False}
 PORTS_QUIET_IN_RESET = low_in_reset("B6 no word at the partition's ports in a core reset",
@@ -258,8 +299,20 @@ JOBS = [
     dict(name="part102", kind="miter", expect="proof", assume=PARTITION_GATE,
          edit=("lpd_partition_counts.sv", ("assign active = update_valid | access_reply_valid;", "assign active = 1'b1;")),
          **PARTITION),
-    dict(name="top22", kind="miter", expect="proof", perturb={"resetting": "1'b1"}, monitor=SEQUENCER_MONITOR,
-         assume=[TEST_MODE_OFF, SEQUENCER_RESET, RUN_AFTER_START, APPLY_OPEN_SHOT], **SEQUENCER),
+    dict(name="top22_in_reset", kind="miter", expect="counterexample", perturb={"resetting": "1'b1"},
+         monitor=SEQUENCER_MONITOR, assume=[TEST_MODE_OFF, SEQUENCER_RESET, RUN_AFTER_START, APPLY_OPEN_SHOT],
+         show=["resetting", "gold.unit_enable"], **SEQUENCER),
+    dict(name="top22", kind="miter", expect="proof", edit=SEQUENCER_BRIDGE_22, monitor=SEQUENCER_BRIDGE_MONITOR,
+         assert_=[TIMER_WHILE_RUNNING], timeout=2400,
+         assume=[TEST_MODE_OFF, PAIR_LIVE_RESET, RUN_AFTER_START, APPLY_OPEN_SHOT_BRIDGE], **SEQUENCER_BRIDGE),
+    dict(name="top_control_start", kind="property", expect="proof", monitor=CONTROL_MONITOR,
+         assume=[TEST_MODE_OFF, RESETTING], assert_=["!gold_running | running_last | start_last"], **CONTROL),
+    dict(name="top_control_no_start", kind="property", expect="counterexample", monitor=CONTROL_MONITOR,
+         assume=[TEST_MODE_OFF, RESETTING], assert_=["!gold_running | running_last"],
+         show=["gold_start", "gold_running"], **CONTROL),
+    dict(name="top22_no_b5", kind="miter", expect="counterexample", edit=SEQUENCER_BRIDGE_22,
+         monitor=SEQUENCER_BRIDGE_MONITOR, assume=[TEST_MODE_OFF, RUN_AFTER_START, APPLY_OPEN_SHOT_BRIDGE],
+         show=["pair_rst_n", "pair_live", "gold.u_bridge.memory_stage2"], **SEQUENCER_BRIDGE),
 
     # TOP 96, THE SKID'S WORD IN THE SECOND CYCLE OF A CORE RESET
     dict(name="part_photon_data_reset", kind="miter", expect="proof", assume=[TEST_MODE_OFF, PORTS_QUIET_IN_RESET],

@@ -1,0 +1,115 @@
+// Hop sequencer and access bridge, wired to each other and to their resets as in lpd_top.
+module sequencer_bridge (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             pair_rst_n,
+  input  logic             pair_live,
+  input  logic             live,
+  input  logic             test_mode,
+
+  input  logic             running,
+  input  logic             start,
+  input  logic [119:0]     spacing,
+  input  logic [7:0]       threshold,
+  input  logic [15:0]      period_last,
+  input  logic [8:0]       schedule_length,
+  input  logic             apply_valid,
+  input  logic [7:0]       apply_below,
+  output logic             shots_closed,
+  output logic             laser_shot,
+  output logic [2:0]       laser_index,
+  output logic [14:0]      laser_spacing,
+  output logic             push_valid,
+  output logic [2:0]       push_index,
+  output logic [7:0]       push_shot,
+  output logic [7:0]       next_shot,
+  output logic             no_slot,
+  output logic             held_toggle,
+
+  input  logic             request_toggle,
+  input  logic [15:2]      request_address,
+  input  logic             request_write,
+  input  logic [31:0]      request_data,
+  output logic             reply_toggle,
+  output logic [63:0]      reply_data,
+  output logic             log_request,
+  output logic [7:0]       log_address,
+  input  logic             log_grant,
+  input  logic [63:0]      log_read_data,
+  output logic [3:0]       access_valid,
+  output logic             access_write,
+  output logic [7:0]       access_pixel,
+  output logic [31:0]      access_data,
+  input  logic [3:0]       access_reply_valid,
+  input  logic [3:0][31:0] access_reply_data
+);
+
+  logic        schedule_request;
+  logic        schedule_write;
+  logic [7:0]  schedule_address;
+  logic [31:0] schedule_data;
+  logic [31:0] schedule_read_data;
+
+  lpd_top_sequencer u_sequencer (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .pair_rst_n         (pair_rst_n),
+    .test_mode          (test_mode),
+    .resetting          (~pair_live),
+    .running            (running),
+    .start              (start),
+    .spacing            (spacing),
+    .threshold          (threshold),
+    .period_last        (period_last),
+    .schedule_length    (schedule_length),
+    .apply_valid        (apply_valid),
+    .apply_below        (apply_below),
+    .shots_closed       (shots_closed),
+    .schedule_request   (schedule_request),
+    .schedule_write     (schedule_write),
+    .schedule_address   (schedule_address),
+    .schedule_data      (schedule_data),
+    .schedule_read_data (schedule_read_data),
+    .laser_shot         (laser_shot),
+    .laser_index        (laser_index),
+    .laser_spacing      (laser_spacing),
+    .push_valid         (push_valid),
+    .push_index         (push_index),
+    .push_shot          (push_shot),
+    .next_shot          (next_shot),
+    .no_slot            (no_slot),
+    .held_toggle        (held_toggle)
+  );
+
+  lpd_top_bridge u_bridge (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .pair_rst_n         (pair_rst_n),
+    .test_mode          (test_mode),
+    .resetting          (~pair_live),
+    .pair_live          (pair_live),
+    .live               (live),
+    .request_toggle     (request_toggle),
+    .request_address    (request_address),
+    .request_write      (request_write),
+    .request_data       (request_data),
+    .reply_toggle       (reply_toggle),
+    .reply_data         (reply_data),
+    .schedule_request   (schedule_request),
+    .schedule_write     (schedule_write),
+    .schedule_address   (schedule_address),
+    .schedule_data      (schedule_data),
+    .schedule_read_data (schedule_read_data),
+    .log_request        (log_request),
+    .log_address        (log_address),
+    .log_grant          (log_grant),
+    .log_read_data      (log_read_data),
+    .access_valid       (access_valid),
+    .access_write       (access_write),
+    .access_pixel       (access_pixel),
+    .access_data        (access_data),
+    .access_reply_valid (access_reply_valid),
+    .access_reply_data  (access_reply_data)
+  );
+
+endmodule
