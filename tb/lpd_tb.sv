@@ -1924,13 +1924,13 @@ module lpd_tb;
     read_log_entries(first_shot, shots_seen - first_shot);
   endtask
 
-  // Five stamps a pixel from the macros, then a photon of the pixel and, one to three words behind it, a
-  // photon whose only own pair is the candidate of one age, at a window edge or inside. Stamps lie 7 to 12
-  // bins apart, wider than a window, so that no other candidate pairs.
+  // One stamp fewer than the candidate depth a pixel from the macros, then a photon of the pixel and, one to
+  // three words behind it, a photon whose only own pair is the candidate of one age, at a window edge or
+  // inside. Stamps lie 7 to 12 bins apart, wider than a window, so that no other candidate pairs.
   function automatic void queue_bypass_ages(int lane);
     bit [2:0] own = model.current_index[lane];
-    bit [7:0] pixel[18];
-    int stamps[18][6];
+    bit [7:0] pixel[3 * CANDIDATES];
+    int stamps[3 * CANDIDATES][CANDIDATES];
     int picks[$];
     bit [7:0] filler;
     int filler_time = 0;
@@ -1941,28 +1941,28 @@ module lpd_tb;
       if (!taken) picks.push_back(x);
     end
     picks.shuffle();
-    filler = picks[18];
-    for (int i = 0; i < 18; i++) begin
+    filler = picks[3 * CANDIDATES];
+    for (int i = 0; i < 3 * CANDIDATES; i++) begin
       int t = random_range(100, 3000);
       pixel[i] = picks[i];
-      for (int j = 0; j < 6; j++) begin
+      for (int j = 0; j < CANDIDATES; j++) begin
         stamps[i][j] = t;
         t += random_range(7, 12);
       end
     end
-    for (int j = 0; j < 5; j++) for (int i = 0; i < 18; i++) queue_word(lane, photon_word(pixel[i], stamps[i][j]), 0);
+    for (int j = 0; j < CANDIDATES - 1; j++) for (int i = 0; i < 3 * CANDIDATES; i++) queue_word(lane, photon_word(pixel[i], stamps[i][j]), 0);
 
-    for (int i = 0; i < 18; i++) begin
-      int distance = 1 + i / 6;
-      int age = i % 6;
-      int c = stamps[i][5 - age];
+    for (int i = 0; i < 3 * CANDIDATES; i++) begin
+      int distance = 1 + i / CANDIDATES;
+      int age = i % CANDIDATES;
+      int c = stamps[i][CANDIDATES - 1 - age];
       int t;
       case ($urandom_range(2))
         0: t = c + int'(model.window_low(own));
         1: t = c + int'(model.window_high(own));
         default: t = c + pair_difference(own);
       endcase
-      queue_word(lane, photon_word(pixel[i], stamps[i][5]), 0);
+      queue_word(lane, photon_word(pixel[i], stamps[i][CANDIDATES - 1]), 0);
       for (int f = 1; f < distance; f++) begin
         queue_word(lane, photon_word(filler, filler_time), 0);
         filler_time += 3;
