@@ -8,7 +8,7 @@ bench_field = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(op
 BENCH_PLUSARGS := $(call bench_field,plusargs)
 BENCH_RUNS ?= $(patsubst +test=%,%,$(BENCH_PLUSARGS))
 
-.PHONY: bench-seeds bench-seeds-runs bench-late-shot-bad
+.PHONY: bench-seeds bench-seeds-runs bench-late-shot-bad bench-reset-gate-bad
 
 # CLOCK GATE MODEL
 # A latch with the pins of the kit's clock gate cell, for the bench only
@@ -39,6 +39,7 @@ endef
 
 $(eval $(call bench_build,rtl,rtl))
 $(eval $(call bench_build,late_shot_bad,$(BENCH_DIR)/late_shot_bad/rtl))
+$(eval $(call bench_build,reset_gate_bad,$(BENCH_DIR)/reset_gate_bad/rtl))
 
 # A copy of the RTL whose hop sequencer fires one cycle late, through a register on the fire condition
 $(BENCH_DIR)/late_shot_bad/rtl/lpd_top_sequencer.sv: $(wildcard rtl/*.sv) mk/bench.mk
@@ -50,6 +51,18 @@ $(BENCH_DIR)/late_shot_bad/rtl/lpd_top_sequencer.sv: $(wildcard rtl/*.sv) mk/ben
 	grep -q "else fire_late <= running & due & allowed & entry_valid & ~fire_late;" $@
 
 $(BENCH_DIR)/late_shot_bad/obj/sim: $(BENCH_DIR)/late_shot_bad/rtl/lpd_top_sequencer.sv
+
+# A copy of the RTL whose partition root gate stays shut in reset (top mutant 24, here in all four
+# partitions). Runs start from zeros, where the partition's synchronized reset is low from the first
+# edge, so the gated flops take no reset edge.
+$(BENCH_DIR)/reset_gate_bad/rtl/lpd_partition.sv: $(wildcard rtl/*.sv) mk/bench.mk
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp rtl/*.sv $(@D)/
+	sed -i 's/^  assign gate_enable = ~reset_n | wake | /  assign gate_enable = wake | /' $@
+	test $$(diff rtl/lpd_partition.sv $@ | grep -c '^>') -eq 1
+
+$(BENCH_DIR)/reset_gate_bad/obj/sim: $(BENCH_DIR)/reset_gate_bad/rtl/lpd_partition.sv
 
 # RUNS
 # A seed takes about 1.4 s with four runs at a time
@@ -67,7 +80,7 @@ $(BENCH_DIR)/%.verdict:
 	@seed=$(patsubst seed%,%,$(basename $(notdir $*))); run=$(patsubst .%,%,$(suffix $*)); log=$(basename $@).log; \
 	start=$$(date +%s); \
 	timeout $(BENCH_TIMEOUT) $(BENCH_DIR)/$(firstword $(subst /, ,$*))/obj/sim +test=$$run +seed=$$seed \
-	  +verilator+seed+$$seed +period_ns=7.142 > $$log 2>&1; \
+	  +verilator+seed+$$seed +period_ns=7.142 $(BENCH_RUN_FLAGS) > $$log 2>&1; \
 	status=$$?; seconds=$$(( $$(date +%s) - start )); \
 	if [ $$status -eq 124 ]; then verdict="TIMEOUT after $(BENCH_TIMEOUT) s"; \
 	elif [ $$status -ne 0 ]; then verdict="FAIL exit $$status"; \
@@ -102,3 +115,12 @@ bench-late-shot-bad: $(BENCH_DIR)/late_shot_bad/obj/sim
 	! $(MAKE) --no-print-directory bench-seeds BENCH_BUILD=late_shot_bad BENCH_SEEDS=1 BENCH_RUNS="hop stops backpressure"
 	grep -h "fired late" $(BENCH_DIR)/late_shot_bad/logs/*.log
 	grep -q "fired late" $(BENCH_DIR)/late_shot_bad/logs/*.log
+
+# The bench's own port checks must fail on that copy from a zero start. The RTL's assertions are turned off,
+# since the root gate assertion stops the run at the first reset edge.
+bench-reset-gate-bad: $(BENCH_DIR)/reset_gate_bad/obj/sim
+	! $(MAKE) --no-print-directory bench-seeds BENCH_BUILD=reset_gate_bad BENCH_SEEDS=1 BENCH_RUNS="latency workload" \
+	  BENCH_RUN_FLAGS=+verilator+noassert
+	! grep -l "Assertion failed" $(BENCH_DIR)/reset_gate_bad/logs/*.log
+	grep -h "waited 20000 cycles for 1 shots\|photons a cycle" $(BENCH_DIR)/reset_gate_bad/logs/*.log
+	grep -q "waited 20000 cycles for 1 shots" $(BENCH_DIR)/reset_gate_bad/logs/seed1.latency.log
