@@ -4,9 +4,11 @@ Closure: proofs for the surviving mutants
 Sign-off's mutant check leaves six survivors at each level, and its own equivalence proof does not finish on
 designs of this size. The bench sees only the ports. For each survivor we tried to prove that it changes no
 output of the smallest module that encloses it, or else to find the output that it does change. The proofs
-are SymbiYosys miters, run by ``make mutant-proofs`` outside CI, two at a time and ten minutes each. The
-figures below come from one such run on the RTL of commit aa755d5. The proofs read the RTL with its
-assertions ignored, so the assertions added since then do not change them.
+are SymbiYosys miters, run by ``make mutant-proofs`` outside CI, two at a time and ten minutes each
+(``top22`` forty). The figures below come from one such run on the RTL of commit aa755d5, but for the rows
+of ``top22``, ``top22_in_reset``, ``top22_no_b5``, ``top_control_start`` and ``top_control_no_start``, which
+come from single runs of those jobs on a busy machine (section Root gate and sequencer gate survivors). The
+proofs read the RTL with its assertions ignored, so the assertions added since then do not change them.
 
 How the miters are built
 ------------------------
@@ -59,7 +61,8 @@ top 94           ``top94``                    ``lpd_partition``             none
 partition 31     ``part31``                   ``lpd_partition``             none            abc pdr  undecided       602 s
 partition 101    ``part101``                  ``lpd_partition``             none            abc pdr  counterexample  503 s
 top 24           ``top24``                    ``lpd_partition``             none            abc pdr  undecided       602 s
-top 22           ``top22``                    ``lpd_top_sequencer``         B5, C1, C2      abc pdr  counterexample  344 s
+top 22           ``top22_in_reset``           ``lpd_top_sequencer``         B5, C1, C2      abc pdr  counterexample  483 s
+                 ``top22``                    ``sequencer_bridge``          B5, C1, C2      abc pdr  proved          1140 s
 neighbour facts  ``top_reset_live``           ``lpd_top_reset``             none            abc pdr  proved          0 s
                  ``part_slot_reset``          ``lpd_partition_candidates``  none            abc pdr  proved          0 s
                  ``part_spacing_reset``       ``lpd_partition_spacing``     none            abc pdr  proved          1 s
@@ -74,6 +77,7 @@ neighbour facts  ``top_reset_live``           ``lpd_top_reset``             none
                  ``top_control_reset``        ``lpd_top_control``           none            abc pdr  proved          0 s
                  ``top_reset_pair``           ``lpd_top_reset``             none            abc pdr  proved          3 s
                  ``top_bridge_slot_start``    ``lpd_top_bridge``            B3              abc pdr  proved          1 s
+                 ``top_control_start``        ``lpd_top_control``           A3              abc pdr  proved          2 s
 seen to fail     ``top97_caught``             ``lpd_top_skid``              none            abc pdr  counterexample  1 s
                  ``part97_caught``            ``lpd_partition_issue``       A4              abc pdr  counterexample  3 s
                  ``top14_caught``             ``lpd_partition``             none            abc pdr  undecided       602 s
@@ -83,6 +87,8 @@ seen to fail     ``top97_caught``             ``lpd_top_skid``              none
                  ``top29_no_a8``              ``lpd_partition_issue``       A4              abc pdr  counterexample  2 s
                  ``top106_short_pair_reset``  ``lpd_top_bridge``            B1, B2, B3, B4  abc pdr  counterexample  3 s
                  ``top_reset_pair_eleven``    ``lpd_top_reset``             none            abc pdr  counterexample  3 s
+                 ``top22_no_b5``              ``sequencer_bridge``          C1, C2          abc pdr  counterexample  437 s
+                 ``top_control_no_start``     ``lpd_top_control``           A3              abc pdr  counterexample  7 s
 ===============  ===========================  ============================  ==============  =======  ==============  =====
 
 The run's own summary, as ``tests/formal/mutant_proofs.py`` prints it, ends::
@@ -249,9 +255,9 @@ registers without a reset (the window bounds and the pipeline's data) keep their
 values through the reset. Whether one of them reaches an output before it is written again was not
 shown.
 
-**Top 22**, the sequencer's gate held open. The sequencer miter with B5, C1 and C2 gives a counterexample
-inside a core reset. The sequencer's ``resetting`` comes from the toggle-pair reset, which follows the core
-reset one cycle later, so in the first cycle of a core reset the modelled gate is shut. A schedule read
+**Top 22**, the sequencer's gate held open. The sequencer miter with B5, C1 and C2 (``top22_in_reset``)
+gives a counterexample inside a core reset. The sequencer's ``resetting`` comes from the toggle-pair reset,
+which follows the core reset one cycle later, so in the first cycle of a core reset the modelled gate is shut. A schedule read
 taken at the edge where the core reset falls is then never captured by the macro's read register, while
 the open gate captures it. ``schedule_read_data`` differs from the second cycle of the reset until the
 first gated edge::
@@ -265,10 +271,27 @@ first gated edge::
     gate.schedule_read_data  0x20  0x20  0x20  0x20  0x80000000
 
 ``schedule_read_data`` goes to the bridge, which loads it into ``reply_data`` only with ``memory_stage2``,
-and the toggle-pair reset clears that flag one cycle into the core reset. That the bridge's outputs ignore
-the difference was read, not proved. A first run without C1 and C2 let ``apply_valid`` come while no shot
-was open, and the sequencer then differed outside reset as well. That was a fault of the environment, not
-of the design.
+and the toggle-pair reset clears that flag one cycle into the core reset. A first run without C1 and C2 let
+``apply_valid`` come while no shot was open, and the sequencer then differed outside reset as well. That was
+a fault of the environment, not of the design.
+
+The proof ``top22`` therefore takes the sequencer and the bridge together, wired to each other and to their
+resets as in ``lpd_top`` (``tests/formal/sequencer_bridge.sv``), and compares every output of the pair in
+every cycle after the first reset. With B5, C1 and C2 it is proved. The proof needs one strengthening, which
+it asserts and proves as well: both copies' shot timers agree while ``running`` is high. A run without it and
+a first run with it stopped undecided at 600 s, the second with 18 of its 20 properties proved, so the job
+now has 40 minutes.
+The mutant's timer counts down while the sequencer is idle and the other copy's holds, and the next start
+clears both. C1 is now proved about the control unit (``top_control_start``). Without B5 the bridge takes
+the differing word into ``reply_data`` (``top22_no_b5``)::
+
+    failed assertion miter._witness_.check_flatten_u_check_reply_data__assert_formal_clock_v_44_19 at formal_clock.v:44.7-44.18 step 15
+    step                                  0            1            2      3  ...     15
+    rst_n                                 0            0            0      0  ...      1
+    pair_rst_n                            1            1            1      1  ...      1
+    gold.u_bridge.memory_stage2           1            1            1      0  ...      0
+    gold.reply_data             0x800000000  0x800000000  0x800000000  0x400  ...  0x400
+    gate.reply_data             0x800000000  0x800000000  0x800000000    0x0  ...    0x0
 
 Seen to fail
 ------------
@@ -284,6 +307,8 @@ dropped or shortened. Each must end in a counterexample, and each did but one:
   modelled: undecided after 10 minutes, so it shows nothing about that miter. The counterexamples of top
   94 and partition 101 come from the same miter and show that it can fail.
 - ``part107_no_a2`` drops A2, ``part7_no_a7`` drops A7 and ``top29_no_a8`` drops A8.
+- ``top22_no_b5`` drops B5, and the bridge takes the differing schedule word into ``reply_data``.
+  ``top_control_no_start`` leaves the start out of C1, and the first start gives the counterexample.
 - ``part_chain_short_reset`` shortens the reset to 5 cycles, ``top106_short_pair_reset`` shortens the
   pair reset of B2 to 8 cycles, and ``top_reset_pair_eleven`` asks for 11 cycles where 10 are proved.
 
@@ -299,17 +324,17 @@ What was not proved
 -------------------
 
 Proved at the enclosing module, with every assumption proved about a neighbour: partition 7, partition
-107 and top 106. Proved under one assumption taken from the plan and not proved at the top: top 29 (A8).
-The rest stays open:
+107 and top 106. Proved under one assumption taken from the plan and not proved at the top: top 29 (A8) and
+top 22 (C2, at the sequencer and the bridge together). The rest stays open:
 
 - Top 96 is open on its ``lane_data`` path into the partition (``part_photon_data_reset`` undecided).
 - Top 94 and partition 101 change the partition's ``event_data``, with ``event_valid`` low, after a reset
   from a power-up state that operation cannot reach, and so do partition 31 and 102, which make the same
   design although their own runs are undecided. A proof from a power-up state of zeros, as sign-off's own
   proof starts, was not run.
-- Top 24 is undecided. Partition 91 is undecided here and is now caught by the bench.
-- Top 22 differs inside a core reset on ``schedule_read_data``; that the bridge ignores it was read, not
-  proved.
+- Top 24 is undecided. The bench catches it from a zero start, which sign-off's mutant check does not run
+  (section Root gate and sequencer gate survivors). Partition 91 is undecided here and is now caught by the
+  bench.
 - The in-reset legs of top 96 and partition 107 join the proofs of the reading modules by reading the
   wiring of ``lpd_top`` and ``lpd_partition``. No proof of a whole level finished.
 - The macro model keeps no contents; the proofs hold for any words that both copies read alike. The
@@ -319,3 +344,149 @@ The rest stays open:
   themselves.
 
 No survivor was turned into a bench test by these runs. Partition 91 was caught afterwards by a bench check.
+
+Root gate and sequencer gate survivors
+--------------------------------------
+
+Six survivors had no verdict after the runs above: top 22, 24 and 94 and partition 31, 101 and 102. Each
+changes only a clock gate's enable. Top 22 holds the hop sequencer's gate open. Top 94 (partition 2 alone)
+and partition 31, 101 and 102 (every partition) hold the partition's root gate open, so the four mutated
+partitions are one design. Top 24 drops the reset term from partition 0's root gate enable. We looked for a
+bench test of each from the interface note, and found none that sign-off's mutant check can see. Top 22 is
+now proved, top 24 is caught by the bench from a start that the mutant check does not use, and the other
+four are traced below. The bench gained no test and no run.
+
+=============  =====================================  ============================================================
+survivor       mutant                                 fate
+=============  =====================================  ============================================================
+top 22         sequencer gate held open               proved at the sequencer and the bridge together (``top22``),
+                                                      on revision 1 and on revision 2's patched copy
+top 24         partition 0's root gate shut in reset  caught at the ports from a zero start by the runs
+                                                      ``latency`` and ``workload`` (``make bench-reset-gate-bad``),
+                                                      traced unobservable from the mutant check's start of ones
+top 94         partition 2's root gate held open      traced unobservable at the top's ports
+partition 31   root gate held open                    traced unobservable at the top's ports
+partition 101  root gate held open                    traced unobservable at the top's ports
+partition 102  root gate held open                    traced unobservable at the top's ports
+=============  =====================================  ============================================================
+
+How we looked
+~~~~~~~~~~~~~
+
+We made a copy of the RTL for each mutant with its edit (for top 24 and top 94 in all four partitions, since
+the edit is in the module), built the bench on it as ``make bench-seeds`` builds it, with a block added to a
+copy of the bench that prints every top port at every ``clk`` edge, and compared each run with the same run
+on the RTL. The twelve runs ran at bench seeds 1 to 5 from three power-up states (zeros, ones and random,
+``+verilator+rand+reset+0``, ``1`` and ``2``), 180 runs a mutant, with the RTL's assertions off
+(``+verilator+noassert``), since the gate assertions stop a mutated run at its first reset. The copies and
+the printing bench stayed in the build folder and are not kept.
+
+No top port differed in any cycle, data with its valid bit low included, for top 22, top 94 and partition
+31, 101 and 102 at any of the three starts, and for top 24 from ones and from random starts. From zeros
+every top 24 run failed. Sign-off's bench check runs each run from zeros. Its mutant check runs the bench
+without a mutant from zeros and from ones, and each mutant from ones alone (``+verilator+rand+reset+1`` in
+every ``mutants/runs/N.log.cmd``).
+
+Top 24
+~~~~~~
+
+From zeros, the partition's reset synchronizer powers up asserted, so its ``reset_n`` is low from the first
+edge and never falls. The flops behind the root gate are then cleared only at a clock edge, which the gate
+without its reset term does not give, and they keep their power-up zeros through the reset, among them the
+event room (reset value 16), the summary room (2) and the event credits (4). The bench's first wait for a
+shot times out. ``make bench-reset-gate-bad`` runs ``latency`` and ``workload`` on such a copy at seed 1::
+
+    FAIL no BENCH PASS at the end seed 1 latency (2 s)
+    FAIL no BENCH PASS at the end seed 1 workload (2 s)
+    ERROR cycle 21565: waited 20000 cycles for 1 shots
+    ERROR cycle 3240: 0.0000 photons a cycle, expected 3.9961
+
+On the RTL the same two runs with the same flags pass (``bench-seeds: 2 passed, 0 failed``), so the target
+fails there, as it should.
+
+From ones, the synchronizer powers up released, and its falling edge clears every flop with a reset, gated
+or not. The mutant then changes only the flops without a reset behind the gate: they keep their values
+through the reset, where the RTL as written loads them with the idle pipeline's words. Those are payloads,
+and the trace below covers them, since each is written again before a valid bit reads it. No bench run can
+therefore catch top 24 from the mutant check's start. In silicon an asynchronous clear acts on its level,
+with or without a clock edge, so there the reset term changes only the flops without a reset.
+
+Partition root gate held open
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the gate held open, every flop behind the root gate takes every edge. As written, they take an edge
+only while the enable is high, which is in reset and in every cycle in which a port register, the input
+queue, a pipeline stage, a count update or reply, the event queue or output, a summary or a flag pulse holds
+a word (interface note, section Clock gating). We read the partition's modules for the flops that an extra
+edge in an idle cycle can change, and for where each is read:
+
+- Flops with a reset (valid bits, counts, pointers, credits, rooms, shot state, totals, flag pulses). In an
+  idle cycle their next values equal their present ones, so the extra edges change nothing. The one
+  exception is the count stage's ``stored_valid`` and ``older_valid``, which may still be set when the gate
+  shuts after a count update that no event follows. The open gate clears them at once, the shut one at the
+  first two edges after it opens. A word reaches the count stage seven edges after its port register opens
+  the gate, so both copies have them low by then. The candidate store's ``written_valid`` is already low
+  when the gate shuts, since the window stage keeps it open two more edges.
+- Flops without a reset (the payload of every stage, the window bounds, queue entries, the macros' read
+  registers and the output data). Each stage's payload is loaded at the edge that sets its valid bit, from
+  the stage before it, back to the port registers, which are ungated. So wherever a valid bit reads a
+  payload, both copies hold the same word. The window bounds are loaded at every gated edge from the
+  broadcast's port register, and a photon keeps the gate open from its port register (cycle 2) through the
+  class stage, so the bounds that its window comparison meets were loaded at the edge just before, in both
+  copies. Queue entries are read only after they are written. A read register takes the macro's output,
+  which changes only at a read, at the edge after the read, when the stage that issued the read keeps the
+  gate open.
+- Every macro read and write enable is the valid bit of a stage that keeps the gate open, so both copies
+  make the same accesses.
+
+After any reset, the partition's outputs are therefore equal in every cycle, and ``event_data``,
+``summary_totals`` and ``access_reply_data`` as well, since they load only at a send, a close or a reply,
+which both copies make at the same edges. From a power-up state that no reset reaches (``class_event`` set
+without ``class_valid``), those three can differ while their valid bits are low, as the miters ``top94``
+and ``part101`` found. The top's merge queues, summary queues and bridge load them only with their valid
+bits. This is a reading of the RTL, not a proof. A miter of partition 101 that compared the three data
+outputs only with their valid bits was undecided after 600 s, still in frame 1, and was not kept.
+
+Scores
+~~~~~~
+
+``signoff run CONFIG --only lock,design,bench,coverage,mutants`` with folders of its own (2 cores each for
+the two levels, 4 for revision 2), before on commit 43085d6 and after on this closure's bench. Revision 2's
+run follows ``make bench-eco``: ``make eco-copy``, then ``signoff run signoff/lpd_top_eco.toml`` on the
+copy. The depth-4 row is a copy of revision 2's patched sources with ``CANDIDATE_DEPTH`` 4 in
+``lpd_partition`` and ``CANDIDATES`` 4 in the model (and ``ID`` 0x4C50_4412), made in the build folder,
+since the design file has no way to set the parameter.
+
+======================  =========================  =========================  ============================
+level                   before, all and control    after, all and control     survivors after
+======================  =========================  =========================  ============================
+``lpd_partition``       28 of 30, 17 of 20         28 of 30, 17 of 20         7, 31; 101, 102, 107
+``lpd_top``             27 of 30, 17 of 20         27 of 30, 17 of 20         22, 24, 29; 94, 96, 106
+``lpd_top-eco``         27 of 30, 17 of 20         27 of 30, 17 of 20         22, 24, 29; 94, 96, 106
+partition at depth 4    not run                    28 of 30, 17 of 20         7, 31; 101, 102, 107
+======================  =========================  =========================  ============================
+
+That is 93.3 % and 85 % for the partition and 90 % and 85 % for both tops, before and after. The six
+survivors stay in sign-off's count, since its own proof does not replace them. Every run's
+``lock`` check fails in this worktree, because the shared lock now holds the depth-4 limits files
+(``signoff/lpd_partition_depth4.limits.toml``, ``signoff/lpd_top_depth4.limits.toml``), which the branch
+does not have. Every other checked item passed.
+
+Other commands run: ``tests/formal/mutant_proofs.py`` on ``top22``, ``top22_in_reset``, ``top22_no_b5``,
+``top_control_start`` and ``top_control_no_start``, and ``--rtl build/eco/src/rtl top22`` on revision 2's
+copy (1,152 s, proved); ``make bench-reset-gate-bad``; and ``make bench-seeds BENCH_SEEDS="2 3 4 5 6 7 8 9
+10"``, whose 108 runs passed. ``make mutant-proofs`` as a whole and ``make ci`` were not run.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- The trace of the held-open root gate (top 94, partition 31, 101, 102) and of top 24 from ones is a
+  reading of the RTL, with the port comparison above as its test. No proof of either finished.
+- Top 22 rests on C2, taken from the plan.
+- ``make bench-seeds`` starts every run from zeros. The seed changes the bench's stimulus and ``$urandom``,
+  but not the power-up values, since no ``+verilator+rand+reset`` is given (record ``closure_tests``,
+  section Bench seeds in CI, says otherwise). That is also why it would catch top 24.
+- ``queue_bypass_ages`` in the ``bypass`` run assumed six candidates. It now follows ``CANDIDATES``, and
+  the depth-4 run above passed with it. At depth 6 its stimulus is unchanged: with the printing bench, every
+  top port was equal in every cycle against the previous bench, twelve runs at seeds 1 to 10 from zeros, ones
+  and random starts. We found no other place in the bench that assumes six.

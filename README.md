@@ -157,6 +157,7 @@ Build
 | `make tech-rc-bad` | the technology set-up on a layer RC table below the tech LEF's figures, which it must refuse |
 | `make bench-seeds` | every bench run on the RTL at seeds 2 to 201 (`BENCH_SEEDS`), in CI |
 | `make bench-late-shot-bad` | the bench on a copy of the RTL whose sequencer fires one cycle late, which must fail |
+| `make bench-reset-gate-bad` | the bench from a zero start on a copy of the RTL whose partition root gate is not opened by the reset, which must fail on its port checks |
 | `make pin-sides-top`, `make pin-sides-bad` | the top's ports against their edges and layers, and the check on a copy with five pin faults |
 | `make clock-shift-top` | mean clock arrival of the top's register groups at global routing and after extraction |
 | `make integration-figures` | every figure of the integration notes, read from one build (`FIGURES_BUILD`) |
