@@ -1,0 +1,90 @@
+Derivative at depth 4: first build
+==================================
+
+The derivative (plan, section Derivative at depth 4) was built in ``/work/main`` with ``make depth4-...``
+at 7 threads, stage by stage, on the commits of 27 December from 9c40698 on. This record gives what each
+trial showed and what changed before the next. The figures of the last build come from its own reports
+and from ``signoff run`` on each level. Release 1.5, one ``make signoff`` of both products from a clean
+checkout, is not run yet.
+
+Partition floorplan and north pins
+----------------------------------
+
+The floorplan script for two candidate macros placed the stack as planned, on a die of 913.44 x
+1,360.80 um with a 339 um candidate band, a 585 um count and event band and a 195 um column. The first
+placement kept the north pins over the column, as at depth 6. Global routing of that placement did not
+converge:
+
+- the 351 north pins stood on 351 of the 385 Metal4 tracks over the column's 185 um;
+- the router ran its 50 extra iterations three times, dropping the tree's non-default rules between
+  rounds, and still had overflow when it was stopped after about 12 minutes.
+
+At depth 4 the count and event band lies between the count macro and the north edge, so a north pin
+anywhere on that edge reaches its logic without crossing a macro. The pin script now spreads the north
+pins over the whole edge when more than 100 um of logic stands above the top macro, and keeps the clock
+pin over the column at the head of the trunks. The same placement then routed globally with no overflow
+after 4 extra iterations:
+
+=======  =====================  =================  =====
+layer    derated resource       demand             usage
+=======  =====================  =================  =====
+Metal2   81,965                 39,992             48.8 %
+Metal3   157,827                50,387             31.9 %
+Metal4   222,233                40,810             18.4 %
+Metal5   227,893                9,772              4.3 %
+=======  =====================  =================  =====
+
+The macros stay where the plan puts them. At depth 6 the rule keeps the pins over the column: the
+released placement stage, run on Release 1.4's own inputs, gives its database byte for byte.
+
+Spare cells
+-----------
+
+The first placement joined each spare flop to the clock net of the nearest register. Five flops in the
+empty west of the count band took the ungated net, whose tree serves only the port registers at the north
+edge, and the tree's estimate put spare 14 at 2.731 ns, 0.42 ns after the mean of 2.311 ns, with a skew of
+0.590 ns. Taking the nearest register behind a clock gate put all 27 flops on the gated clock, and the
+skew estimate fell to 0.424 ns.
+
+The review of the plan (findings 37 to 39) then moved the clusters 30 um away from every macro, reserved
+1.25 % of the planned cells for them and listed every spare cell in the placement report. The partition
+keeps 27 clusters (270 cells, 4,213 um2) on its 180 um grid, and the top 25 (250 cells, 3,901 um2) on its
+250 um grid.
+
+The first routed partition failed sign-off's netlist checks. Each cluster's tie nets had the names of its
+tie cells (``spare10_tiehi`` for both), so Yosys stopped on the written netlist ("Cannot add cell
+``\spare10_tiehi`` because a signal with the same name was already created") in ``rtl``, ``structure``,
+``equiv``, ``crossings``, ``gatesim``, ``power`` and ``ir``, and ``parasitics`` reported the 54 tie nets
+without parasitics. On a copy of that database with the nets renamed the same checks passed, and the
+nets are now named ``spareN_low`` and ``spareN_high``.
+
+Partition
+---------
+
+The rebuilt partition, from ``make depth4-abstract-partition``:
+
+================================  ===========================================
+figure                            value
+================================  ===========================================
+synthesized cells                 14,295 without buffers and ties, 2,570 flops
+die                               913.92 x 1,364.58 um (1.493)
+utilization                       52.06 %
+scan                              2 chains, 2,597 flops with the 27 spare flops
+detailed routing                  no violation
+setup, slow                       +0.061 ns
+hold, fast                        +0.053 ns
+insertion delay, slow             2.118 to 2.475 ns, skew 0.358 ns
+SRAM clock lead, slow             0.310, 0.314 and 0.384 ns
+correlation                       99.2 % of endpoints within 0.357 ns, no new failure
+power on the workload             26.42 mW
+================================  ===========================================
+
+The worst setup paths run from the ``access_valid`` input through a 0.68 ns hold delay cell and its
+fanout tree into the 32 ``port_access_data`` registers, which it selects. The next endpoints, in the
+issue queue, have 0.92 ns.
+
+``signoff run signoff/lpd_partition_depth4.toml`` passed 29 checks, with ``frozen``, ``rebuilt``,
+``levels`` and ``faults`` not applicable, and failed ``record`` alone, since ``runs/signoff.csv`` had no
+row for the level yet. The mutant survivors are those of depth 6 (7, 31, 101, 102 and 107). The own
+checks ``util-partition``, ``spares-partition``, ``spares-bad``, ``scan-sim-partition`` and
+``correlation-partition`` passed on this build.
