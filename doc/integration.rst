@@ -328,6 +328,12 @@ partition and on both revisions of the top, and every own check passes on revisi
 (``make drc-extra-top``) are outside ``make signoff``. They ran on revision 2's GDS of Release 1.4 after
 its run, with no marker from 862 rules.
 
+The derivative at depth 4 is a second product with the same cell names, ``lpd_top`` and
+``lpd_partition``. ``make handoff`` writes its views into ``build/handoff_depth4/`` apart from the
+released block's, and a chip carries one product or the other, so the two products' views must never be
+loaded into one library or one LVS run. The derivative is not signed off yet, and these notes give the
+released block's figures only.
+
 Platform for the next SG13G2 block
 ----------------------------------
 

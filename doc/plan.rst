@@ -728,12 +728,15 @@ is tied, so it never ends a chain.
 =============  ========  ========  ===========  ==============  =======================
 level          pitch     clusters  spare cells  area (um2)      of placed cells
 =============  ========  ========  ===========  ==============  =======================
-partition      180 um    27        270          4,213           1.4 % (at placement)
-top            250 um    about 28  about 280    about 4,400     about 0.9 %
+partition      180 um    27        270          4,213           1.35 %
+top            250 um    25        250          3,901           0.92 %
 =============  ========  ========  ===========  ==============  =======================
 
-The partition's figures come from its placement report (``3_spares.txt``). The top's are estimated from
-its strip, since only the strip's rows hold the grid, and the release record gives the built figures.
+The figures come from the placement reports (``3_spares.txt``, and ``3_place.txt`` for the placed cell
+area, 312,823 um2 and 422,541 um2) of the build in the record ``depth4_build``. At the top only the
+strip's rows hold grid points clear of the macros, so its clusters stand in the strip, and the photon band
+has none. The partition keeps clusters in the empty west of its bands too, where a change would need long
+wires.
 
 Platform
 ~~~~~~~~

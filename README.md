@@ -76,6 +76,26 @@ Timing of the top reads the partition by its Liberty views, as sign-off does; fl
 netlists with their own extraction. Sign-off extracts with the kit's nominal rules and reads the slow
 corner with capacitance 12 % up and the fast corner 12 % down, and the flow does the same.
 
+Derivative at depth 4
+---------------------
+
+The derivative is revision 2's function with `CANDIDATE_DEPTH` 4: two candidate macros and a count macro a
+partition, 14 SRAM macros in all, smaller outlines, spare cells at both levels, and `ID` 0x4C50_4412 (plan,
+section Derivative at depth 4; interface note, section Registers). Its sources are a copy made from the
+frozen files, `eco/revision2.patch` and `derivative/depth4.patch`. `make depth4-TARGET` runs a target of
+the project for it, with its own scripts and folders, on the technology set-up that `make handoff`
+writes for the next block. **The derivative is not signed off yet, and Release 1.5 is not run.**
+
+- The derivative's partition gives **SIGNOFF PASS** (29 checks) on a build in the working tree, with setup
+  +0.061 ns, hold +0.053 ns, 52.06 % utilization on a 913.92 x 1,364.58 um die, and 27 spare clusters whose
+  flops are on its two scan chains (record `runs/depth4_build.rst`).
+- Its top is being built. Its sign-off, the own checks at both levels, `--release` and the release run
+  are open.
+
+The released block is unchanged by the derivative's work, and its floorplan, placement and tree stages,
+run on Release 1.4's inputs, give Release 1.4's databases byte for byte. Every later stage reruns on new
+inputs, so the byte-for-byte rebuild of the whole released block is shown only by the release run.
+
 Revision 2 by ECO
 -----------------
 
@@ -121,15 +141,21 @@ seeds 2 to 201 (`make bench-seeds`; sign-off's bench runs the default seed 1), t
 revision 2's patched copy (`make bench-eco`) with every run at seeds 2 to 51 (`make bench-seeds-eco`),
 the partition flow through global placement with its checks, the supply overlap check on a bad grid, the
 early sign-off checks on both levels, the floorplan target check with its bad case, and the ECO's cone
-extraction on a register list with a wrong name (`make ci-eco-cones`). The benches on the RTL run in one
-lane and the flow with the ECO's checks in a second lane beside it, since one after the other they took
-1,320 to 1,410 s against the 20-minute aim; side by side, a trial of commit 0c5a98e from a clean clone
-took 751 s. It prints `N passed, N failed` at the end, and fails on a
+extraction on a register list with a wrong name (`make ci-eco-cones`). A third lane runs the derivative's
+lock, its bench checks on both levels with coverage and mutants, its partition through global placement
+with the placement checks and the early sign-off checks, and its floorplan target check with its bad case.
+The benches on the RTL run in one lane, the flow with the ECO's checks in a second and the derivative in a
+third, since one after the other the first two alone took 1,320 to 1,410 s against the 20-minute aim. A
+trial of commit 17c4e4f from a clean clone took 758 s with 22 passed, on a machine that was building the
+derivative's partition at the same time. It prints `N passed, N failed` at the end, and fails on a
 step that left no verdict. `.ci/run` installs what it needs and calls it.
 
     make signoff
 
-rebuilds both levels of revision 1 to GDS, applies the ECO for revision 2 and builds the hand-off views of
+builds and checks both products from one clean commit, side by side: the released block at `NUM_CORES`
+threads and the derivative at 7, each with its own verdict list (`build/checks/signoff.verdicts` and
+`build/checks_depth4/signoff.verdicts`). `make signoff-depth6` and `make signoff-depth4` do the same for
+one product. For the released block it rebuilds both levels of revision 1 to GDS, applies the ECO for revision 2 and builds the hand-off views of
 the partition and of revision 2's top (`make handoff`). It then runs `signoff run` on the partition, on
 revision 1's top and on revision 2's top (`signoff/lpd_top_eco.toml`), and the project's own checks on
 revision 2's top: scan shift through every chain, the four-state simulation, flat timing and flat clock,
@@ -139,7 +165,9 @@ the ECO has no estimate stage. It refuses a checkout that is not one clean commi
 it built. Release 1.4 took 173 minutes of stages, 70 of them the ECO's, and 84 of checks at 8 threads
 (`make signoff NUM_CORES=8`). It lists every verdict, and runs the integration figures last. No own clock-path slew
 check is part of it, since no SDC limits slew on clock paths alone; the top's design-wide 0.75 ns limit
-is held by sign-off's electrical check.
+is held by sign-off's electrical check. For the derivative it builds both levels, its hand-off views and
+runs `signoff run` on both levels and the same own checks, with the correlation and clock shift on its
+own top, and the spare-cell check at both levels (`make spares-partition`, `make spares-top`).
 
 Build
 -----
@@ -171,7 +199,11 @@ Build
 | `make drc-extra-top` | sign-off's DRC with the kit's extra rules on revision 2's top (`DRC_EXTRA_CONFIG` for another), outside `make signoff` |
 | `make eco-cones-bad` | the cone extraction on a register list with a name the netlist lacks, which must stop |
 | `make signoff-partition`, `make signoff-top`, `make signoff-run-eco` | `signoff run` on each level, and on revision 2's top |
-| `make mutant-proofs` | formal miters of the surviving mutants (`build/proofs/`), outside CI; it fails while any miter ends in a counterexample or no verdict; `tests/formal/mutant_proofs.py --rtl build/eco/src/rtl` runs them on revision 2's patched copy |
+| `make depth4-copy` | the derivative's sources in `build/depth4/src` |
+| `make depth4-TARGET` | a target for the derivative, for example `make depth4-final-top`; the release, CI and the ECO's targets are refused |
+| `make depth4-view` | a view of the derivative's folders under the released names (`build/depth4/view`), which its own checks read |
+| `make spares-partition`, `make spares-top`, `make spares-bad` | every spare cell that placement listed, on its master and place in the final layout, and the check on a copy with a spare gate removed and a spare flop moved |
+| `make mutant-proofs` | formal miters of the surviving mutants (`build/proofs/`), outside CI; it fails while any miter ends in a counterexample or no verdict; `tests/formal/mutant_proofs.py --rtl build/eco/src/rtl` runs them on revision 2's patched copy, and `make depth4-mutant-proofs` on the derivative's copy at depth 4 (`--depth 4`) |
 
 Every stage writes its database under `build/<level>/` and reruns only when the content of its inputs
 changes.
@@ -185,6 +217,7 @@ Layout
 | `model/`, `tb/` | reference model and self-checking bench |
 | `flow/` | technology set-up, ORFS configuration, own Tcl stages, constraints by mode |
 | `eco/` | revision 2's patch and the registers it changes |
+| `derivative/` | the derivative's patch on revision 2's sources |
 | `signoff/` | sign-off configuration and locked limits; a pending list when an item is open |
 | `doc/` | plan (the specification), interface, design review, integration notes |
 | `runs/` | table and records of the runs |
