@@ -30,7 +30,9 @@ PLATFORM_FROM ?=
 FLOORPLAN_PARTITION_TCL ?= flow/scripts/floorplan_partition.tcl
 BANDS_TCL ?= flow/scripts/bands.tcl
 SPARES_TCL ?=
-DERIVATIVE_ENV = $(if $(filter-out flow/scripts/bands.tcl,$(BANDS_TCL)),BANDS=$(BANDS_TCL)) $(if $(SPARES_TCL),SPARES=$(SPARES_TCL))
+SRAM_LEAD ?=
+DERIVATIVE_ENV = $(if $(filter-out flow/scripts/bands.tcl,$(BANDS_TCL)),BANDS=$(BANDS_TCL)) $(if $(SPARES_TCL),SPARES=$(SPARES_TCL)) \
+	$(if $(SRAM_LEAD),SRAM_LEAD="$(SRAM_LEAD)")
 
 TECH_FILES = $(TECH_DIR)/dont_use.txt $(TECH_DIR)/clock_cells.txt $(TECH_DIR)/layer_rc.tcl $(TECH_DIR)/margins.tcl
 COMMON_TCL = flow/scripts/open.tcl $(TECH_FILES)

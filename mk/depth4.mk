@@ -15,6 +15,10 @@ DEPTH4_VIEW = $(DEPTH4_DIR)/view
 # repeat exactly only at a fixed count.
 DEPTH4_CORES = 7
 
+# The candidate macros' leads fell by 0.03 to 0.04 ns from the tree's estimate to the flat timing of the
+# first build (0.332 and 0.341 ns to 0.296 and 0.300 ns), so the tree aims 0.04 ns higher than at depth 6.
+DEPTH4_SRAM_LEAD = 0.34 0.46
+
 # The technology set-up is the one that make handoff writes for the next block, taken as it is.
 DEPTH4_PLATFORM = build/handoff/platform
 
@@ -22,7 +26,7 @@ DEPTH4_VARS = NUM_CORES=$(DEPTH4_CORES) CANDIDATE_DEPTH=4 SOURCE_ROOT=$(DEPTH4_S
 	TOP_DIR=$(DEPTH4_TOP_DIR) CHECKS_OUT=build/checks_depth4 SIM_DIR=build/sim_depth4 PROOFS_DIR=build/proofs_depth4 \
 	BENCH_DIR=build/bench_seeds_depth4 BENCH_JSON=$(DEPTH4_DIR)/lpd_top.json HANDOFF_DIR=build/handoff_depth4 \
 	FLOORPLAN_PARTITION_TCL=flow/scripts/floorplan_partition_depth4.tcl BANDS_TCL=flow/scripts/bands_depth4.tcl \
-	SPARES_TCL=flow/scripts/spares.tcl \
+	SPARES_TCL=flow/scripts/spares.tcl SRAM_LEAD="$(DEPTH4_SRAM_LEAD)" \
 	EARLY_PARTITION=$(DEPTH4_PARTITION_DIR)/3_place.odb EARLY_TOP=$(DEPTH4_TOP_DIR)/1_synth.v \
 	SIGNOFF_PARTITION=signoff/lpd_partition_depth4.toml SIGNOFF_TOP=signoff/lpd_top_depth4.toml \
 	HANDOFF_TOP_DIR=$(DEPTH4_TOP_DIR) HANDOFF_TOP_TARGET=final-top XPROP_TB=$(DEPTH4_SRC)/tests/xprop/xprop_tb.sv \

@@ -198,10 +198,14 @@ for {set round 1} {$round <= 6} {incr round} {
 # Each SRAM gets one to three buffers of its own beside its clock pins, fed from a net of the gated tree,
 # so that the SRAM is clocked 0.3 to 0.5 ns ahead of its read registers at the slow corner. Global routing
 # added 0.02 to 0.12 ns to each lead on the first run of the band trees, so the estimate aims at 0.3 to
-# 0.42 ns. Nets of the band that the pins face, within 400 um of the pins and with room for one more load
-# under the fanout limit, are tried, the closest estimate first, until one lands in that window.
+# 0.42 ns, or at the window that SRAM_LEAD gives. Nets of the band that the pins face, within 400 um of the
+# pins and with room for one more load under the fanout limit, are tried, the closest estimate first, until
+# one lands in that window.
 set lead_min 0.3
 set lead_max 0.42
+if {[info exists ::env(SRAM_LEAD)]} {
+  lassign $::env(SRAM_LEAD) lead_min lead_max
+}
 set reach [expr {400 * $dbu}]
 set sram_buffer [lindex $tree_buffers end]
 set buffer_delay 0.15
