@@ -88,3 +88,44 @@ issue queue, have 0.92 ns.
 row for the level yet. The mutant survivors are those of depth 6 (7, 31, 101, 102 and 107). The own
 checks ``util-partition``, ``spares-partition``, ``spares-bad``, ``scan-sim-partition`` and
 ``correlation-partition`` passed on this build.
+
+Top, first build, and the SRAM clock lead
+-----------------------------------------
+
+The top was built on that partition with ``make depth4-final-top``. Its floorplan report gives a die of
+3,801.12 x 1,901.34 um (7,227,200 um2) with a 461.16 um strip, and its final database met setup by
++0.126 ns and hold by +0.050 ns with no routing violation. ``signoff run`` of the top, run while the
+partition's own run was being repeated, passed 28 checks. It failed ``levels`` and ``lvs`` because the
+partition's run folder had been emptied by that repeat, and ``record``, since the level had no row yet.
+Its DRC took 2,037 s on a machine that was building two other designs.
+
+Flat timing of the two levels showed what the partition's own reports did not. The flat SRAM clock lead
+of candidate macros 0 and 1 was 0.300 and 0.296 ns in every partition, under the plan's 0.3 ns, against
+0.332 and 0.341 ns at the tree and 0.314 and 0.310 ns on the partition's own extraction:
+
+.. code-block:: text
+
+    u_partition0/u_candidates/g_macro[0].u_sram/u_macro clocked 3.409 ns, its 32 read registers 3.709 ns, lead 0.300 ns
+    u_partition0/u_candidates/g_macro[1].u_sram/u_macro clocked 3.411 ns, its 32 read registers 3.707 ns, lead 0.296 ns
+    u_partition0/u_counts/u_sram/u_macro clocked 3.372 ns, its 32 read registers 3.738 ns, lead 0.366 ns
+    FAIL  flat clock func slow: u_partition0/u_candidates/g_macro[0].u_sram/u_macro leads its read registers by 0.300 ns, not 0.3 to 0.5 ns
+
+At depth 6 routing had added to each lead, and the tree aims at 0.3 to 0.42 ns for that reason. At depth 4
+it took 0.03 to 0.04 ns away, so the derivative's tree aims at 0.34 to 0.46 ns (``SRAM_LEAD`` in
+``mk/depth4.mk``). The released tree keeps its window and its commands. The partition was built again from
+the tree on:
+
+==============================  ================  ================
+figure                          first build       second build
+==============================  ================  ================
+lead at the tree, macros 0, 1   0.341, 0.332 ns   0.435, 0.439 ns
+lead at the tree, count macro   0.379 ns          0.452 ns
+lead, final, own extraction     0.314, 0.310,     0.424, 0.428,
+                                0.384 ns          0.453 ns
+setup, slow                     +0.061 ns         +0.812 ns
+hold, fast                      +0.053 ns         +0.051 ns
+skew, slow                      0.358 ns          0.385 ns
+==============================  ================  ================
+
+The worst setup paths of the second build still end at the ``port_access_data`` registers, with
++0.812 ns. The path itself was not read again.

@@ -20,19 +20,19 @@ lpd_partition_depth4,bench_cycles,4761
 lpd_partition_depth4,bench_events_per_cycle,1.9967
 lpd_partition_depth4,bench_latency_cycles,11
 lpd_partition_depth4,bench_photons_per_cycle,3.9967
-lpd_partition_depth4,cell_area_um2,342406
+lpd_partition_depth4,cell_area_um2,341622
 lpd_partition_depth4,core_area_um2,1.21257e+06
 lpd_partition_depth4,die_area_um2,1.24712e+06
 lpd_partition_depth4,excepted_endpoints,810
 lpd_partition_depth4,exceptions,6
-lpd_partition_depth4,hold_slack_ns,0.052897
-lpd_partition_depth4,max_delays_ns,31.5992
+lpd_partition_depth4,hold_slack_ns,0.051838
+lpd_partition_depth4,max_delays_ns,31.5699
 lpd_partition_depth4,period_ns,7.142
-lpd_partition_depth4,power_mw,26.4158
-lpd_partition_depth4,setup_slack_ns,0.061147
+lpd_partition_depth4,power_mw,26.4399
+lpd_partition_depth4,setup_slack_ns,0.812329
 lpd_partition_depth4,synth_cells,15653
 lpd_partition_depth4,timed_endpoints,11757
-lpd_partition_depth4,wire_length_um,1.04366e+06
+lpd_partition_depth4,wire_length_um,1.04297e+06
 lpd_top,bench_cycles,4761
 lpd_top,bench_events_per_cycle,1.9967
 lpd_top,bench_latency_cycles,11
