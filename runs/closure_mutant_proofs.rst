@@ -490,3 +490,36 @@ What stays open
   the depth-4 run above passed with it. At depth 6 its stimulus is unchanged: with the printing bench, every
   top port was equal in every cycle against the previous bench, twelve runs at seeds 1 to 10 from zeros, ones
   and random starts. We found no other place in the bench that assumes six.
+
+Proofs at depth 4
+~~~~~~~~~~~~~~~~~
+
+The 16 jobs that set a candidate depth ran at depth 4 on the derivative's copy
+(``tests/formal/mutant_proofs.py --rtl build/depth4/src/rtl --depth 4`` with those names, two at a time,
+on a machine that was building both products). The other 30 jobs read no depth and were not run again.
+
+============================  ================  ========  ==========================
+job                           depth 4           time      depth 6
+============================  ================  ========  ==========================
+``part107``                   proved            11 s      proved
+``part107_in_reset``          counterexample    11 s      counterexample
+``part107_no_a2``             counterexample    7 s       counterexample
+``part_slot_reset``           proved            1 s       proved
+``part_chain_access``         proved            3 s       proved
+``part_chain_short_reset``    counterexample    3 s       counterexample
+``part_slot_latency``         proved            231 s     proved
+``part_gate_reset``           proved            4 s       proved
+``top24``                     undecided         602 s     undecided
+``part31``                    undecided         602 s     undecided
+``part91``                    undecided         602 s     undecided
+``top94``                     undecided         601 s     counterexample in 228 s
+``part101``                   undecided         602 s     counterexample in 503 s
+``part102``                   undecided         602 s     undecided
+``part_photon_data_reset``    undecided         602 s     undecided
+``top14_caught``              undecided         602 s     undecided
+============================  ================  ========  ==========================
+
+The run ends ``8 as expected, 8 missed``. Every proof and every counterexample that the depth-6 run gave
+holds at depth 4 but two: ``top94`` and ``part101`` now end undecided at ten minutes, where at depth 6
+they found a counterexample from an unreachable power-up state in 228 and 503 s. Whether the busy machine
+or the depth made the difference was not found out.
