@@ -478,8 +478,8 @@ configurations. The second reading took place after the derivative's partition h
        dont_touch, flops not
      - scan shift simulation through every chain of the derivative; ``depth4-ci-place``; sign-off
        ``structure`` and ``placement``
-     - placement check passes with 27 spare flops on the partition's two chains (2,597 scan flops); the
-       rest open, with the build
+     - scan shift passes through every chain of the derivative's partition (27 spare flops, 2,597 scan
+       flops) and top, and sign-off passes at both levels (record ``depth4_build``)
    * - 28
      - The released floorplan, band and tree scripts stop at depth 4: the floorplan counts three candidate
        macros, and the bands and the tree look up candidate macro 2
@@ -490,8 +490,8 @@ configurations. The second reading took place after the derivative's partition h
        and one count macro
      - the derivative's partition through global placement in CI; the released databases rebuilt byte
        for byte
-     - the released floorplan and tree stages give Release 1.4's databases byte for byte from its inputs;
-       the release run is open
+     - the derivative's partition placed in CI; a rebuild of the released block in a clean clone gave
+       Release 1.4's final databases byte for byte (record ``depth4_build``); the release run is open
    * - 29
      - Depth and folders from make, not from the copy: a plain build of the copy synthesizes depth 6 into
        the released partition folder, the derivative's top would build in ``build/lpd_top``, whose final
@@ -500,7 +500,7 @@ configurations. The second reading took place after the derivative's partition h
      - ``mk/depth4.mk`` passes depth 4, the copy's sources and the derivative's partition, top, check,
        simulation, bench, proof and hand-off folders to every target it runs
      - ``make signoff`` building both products from one checkout; revision 2's frozen check still passing
-     - open, with the release run
+     - each product built in its own folders; ``make signoff`` of both is open, with the release run
    * - 30
      - The interface note defined bits 7 to 0 of ``ID`` as the revision, so 0x4C50_4412 reads as revision
        18 of the depth-6 block and software testing for revision 2 rejects the derivative
@@ -508,7 +508,7 @@ configurations. The second reading took place after the derivative's partition h
      - the interface note defines bits 3 to 0 as the revision and bits 7 to 4 as the variant, for both
        products
      - four-state simulation and bench ID checks on the derivative
-     - text written; the bench's ID check passes on the derivative's RTL
+     - text written; the four-state test reads 0x4C50_4412 on the derivative's final netlists
    * - 31
      - The formal proofs fix the partition's depth at 6, and the plan's die figures left out the floorplan
        margins
@@ -516,7 +516,8 @@ configurations. The second reading took place after the derivative's partition h
      - ``mutant_proofs.py --depth`` sets the depth of every job that has one, and
        ``make depth4-mutant-proofs`` runs them at 4 on the copy; the plan gives the die with margins
      - ``make depth4-mutant-proofs``; sign-off goals on die area
-     - text written; the proofs are open
+     - the 16 jobs with a depth ran at 4, 8 as expected and 8 missed, as at depth 6 but for two now
+       undecided (record ``closure_mutant_proofs``)
    * - 32
      - The targets check read the planned utilization from ``floorplan_partition.tcl``, which no longer
        sets it, so ``make targets`` and ``targets-bad`` failed on the released partition
@@ -541,7 +542,7 @@ configurations. The second reading took place after the derivative's partition h
      - the view links ``build/depth4/tech``, a report is matched by the digest of its database alone, and
        ``make signoff`` writes the commit for both products
      - the derivative's integration figures in ``make signoff``
-     - fixed; open, with the build
+     - fixed; see the README for the run
    * - 35
      - ``make depth4-signoff`` and the ECO targets under ``depth4-`` would build the derivative twice in
        one folder or write revision 2's ECO folder from the derivative's top
@@ -562,7 +563,7 @@ configurations. The second reading took place after the derivative's partition h
      - minor
      - clusters keep 30 um from every macro at both levels; the figures come from the placement report
      - the top's ``3_spares.txt``
-     - fixed; figures open, with the top
+     - fixed; 25 clusters in the strip, none within 30 um of a partition
    * - 38
      - The partition reserved 1 % for spares where they take 1.25 % of the planned cells, and four
        clusters stood 12.7 um below candidate macro 0's halo, among its read registers, diodes and hold
@@ -570,14 +571,14 @@ configurations. The second reading took place after the derivative's partition h
      - minor
      - 1.25 % is reserved, and the 30 um keep-out moves those clusters
      - ``make depth4-util-partition``; the partition's ``3_spares.txt``
-     - fixed; open, with the build
+     - fixed; 51.99 % on the final layout
    * - 39
      - With the north pins spread over the whole edge, the clock pin could land away from the column where
        the tree's root gate and trunks stand
      - minor
      - the clock pin stays over the column
      - the clock pin's place in the partition's placement, ``make depth4-flat-clock``
-     - fixed; open, with the build
+     - fixed; flat clock passes (clk skew 0.534 ns)
    * - 40
      - The plan's derivative section said the pins were revision 2's, that the spare flop took the nearest
        register's clock, listed few of the derivative's folders, and did not say that ``make signoff`` now

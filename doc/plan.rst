@@ -668,7 +668,9 @@ down the column. The floorplan stops
 unless the netlist holds exactly two candidate macros and one count macro. The parts that both depths
 share (sizing, tracks, layers, tie cells, macro roles) moved into ``partition_outline.tcl``, and the tree
 script takes the bands' clock taps from the band file. Run on Release 1.4's own stage inputs, the released
-floorplan, placement and tree stages give Release 1.4's databases, byte for byte.
+floorplan, placement and tree stages give Release 1.4's databases, byte for byte, and a rebuild of the
+whole released block from an empty ``build/`` gave its final databases byte for byte (record
+``depth4_build``).
 
 The top is laid out as at depth 6, with a photon band of 60 um along the south edge, the four partitions
 R0 in one row with 30 um channels and 20 um end columns, and the strip above them with the register file

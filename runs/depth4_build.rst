@@ -129,3 +129,75 @@ skew, slow                      0.358 ns          0.385 ns
 
 The worst setup paths of the second build still end at the ``port_access_data`` registers, with
 +0.812 ns. The path itself was not read again.
+
+Top, second build, and the derivative's checks
+----------------------------------------------
+
+The top was built again on the second partition, with no change of its own. ``make signoff-depth4`` then
+wrote the derivative's hand-off views (read-back: 7 sessions passed, 0 failed) and ran its checks one
+after the other. ``signoff run --release`` ran on both levels beside it, each in its own ``--out``.
+
+=========================================  ==========  ==============================================
+check                                      verdict     figures
+=========================================  ==========  ==============================================
+``signoff run`` partition                  PASS        29 checks, 664 s
+``signoff run`` top                        PASS        30 checks, 742 s
+``signoff run --release`` partition        PASS        30 checks
+``signoff run --release`` top              PASS        31 checks
+scan shift, partition and top              PASS        partition 2 chains, 2,806 cycles
+four-state reset                           PASS        ``ID`` reads 0x4C50_4412
+flat timing                                PASS        setup +0.008 ns (func, slow), hold +0.052 ns (fast)
+flat clock                                 PASS        clk 3.981 ns, skew 0.534 ns; leads 0.341 to 0.435 ns
+utilization, partition and top             PASS        51.99 %; 2:1 with 30.00 um channels
+idle power                                 PASS        12.06 % of full load
+TopMetal2 spacing                          PASS
+=========================================  ==========  ==============================================
+
+The worst flat setup paths run from ``event_ready`` into the merge's output registers (``event_data``),
++0.008 ns. The top's own timing, through the partition's views, gives +0.171 ns for the same design,
+since it counts the port budget from the mean clock arrival of the top's registers, while the flat run
+counts it from all registers, the partitions' included.
+
+Depth 6 against depth 4
+-----------------------
+
+Depth 6 is Release 1.4 (revision 2 at the top, from the ECO) as ``runs/signoff.csv`` and the release
+record give it. Depth 4 is this build.
+
+===========================  ============================  ============================
+figure                       depth 6, Release 1.4          depth 4, this build
+===========================  ============================  ============================
+SRAM macros                  18                            14
+partition die                999.84 x 1,493.10 um          913.92 x 1,364.58 um
+partition cells (sign-off)   17,741                        15,653
+partition cell area          374,273 um2                   341,622 um2
+top die                      4,144.80 x 2,071.44 um        3,801.12 x 1,901.34 um
+top cells (sign-off)         18,812                        18,752
+top cell area                489,492 um2                   474,645 um2
+spare cells                  none                          270 a partition, 250 at the top
+setup, partition             +0.383 ns                     +0.812 ns
+setup, top through views     +0.189 ns                     +0.171 ns
+setup, flat                  +0.189 ns                     +0.008 ns
+hold, flat (fast)            +0.055 ns                     +0.052 ns
+insertion delay, flat clk    4.183 ns                      3.981 ns
+skew, flat clk               0.495 ns                      0.534 ns
+power on the workload, top   142.78 mW                     125.92 mW
+idle power                   11.16 %                       12.06 %
+correlation, partition       98.8 %                        98.2 %
+partition build              34 minutes at 8 threads       not timed whole
+===========================  ============================  ============================
+
+The derivative's stages ran in pieces, with reruns and other builds beside them, so its stage times are
+left to the release run. The top's correlation and the remaining own checks are listed in the README as
+they ran.
+
+Released block
+--------------
+
+A rebuild of the released block, ``make signoff-depth6 NUM_CORES=8 HANDOFF_DERIVATIVE=0`` in a clean
+clone of 1a758a0 from an empty ``build/``, gave Release 1.4's final databases byte for byte: the
+partition (``71453279...``), revision 1's top (``b8c12832...``) and revision 2's top (``a784854e...``), with
+their netlists. The partition's extracted SPEF differs in its ``*DATE`` line alone. Its global-route
+database differs, as it did between the two builds of Release 1.3. Revision 2's reference netlist differs
+only in the source paths that Yosys writes, which name the clone's build folder. The GDS files were not
+compared record by record.

@@ -67,3 +67,20 @@ lpd_top-eco,setup_slack_ns,0.18881
 lpd_top-eco,synth_cells,18812
 lpd_top-eco,timed_endpoints,17791
 lpd_top-eco,wire_length_um,3.07628e+06
+lpd_top_depth4,bench_cycles,4761
+lpd_top_depth4,bench_events_per_cycle,1.9967
+lpd_top_depth4,bench_latency_cycles,11
+lpd_top_depth4,bench_photons_per_cycle,3.9967
+lpd_top_depth4,cell_area_um2,474645
+lpd_top_depth4,core_area_um2,7.14078e+06
+lpd_top_depth4,die_area_um2,7.22722e+06
+lpd_top_depth4,excepted_endpoints,3424
+lpd_top_depth4,exceptions,10
+lpd_top_depth4,hold_slack_ns,0.058512
+lpd_top_depth4,max_delays_ns,75.6726
+lpd_top_depth4,period_ns,7.142
+lpd_top_depth4,power_mw,125.924
+lpd_top_depth4,setup_slack_ns,0.171024
+lpd_top_depth4,synth_cells,18752
+lpd_top_depth4,timed_endpoints,17841
+lpd_top_depth4,wire_length_um,2.7392e+06

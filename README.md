@@ -84,17 +84,46 @@ partition, 14 SRAM macros in all, smaller outlines, spare cells at both levels, 
 section Derivative at depth 4; interface note, section Registers). Its sources are a copy made from the
 frozen files, `eco/revision2.patch` and `derivative/depth4.patch`. `make depth4-TARGET` runs a target of
 the project for it, with its own scripts and folders, on the technology set-up that `make handoff`
-writes for the next block. **The derivative is not signed off yet, and Release 1.5 is not run.**
+writes for the next block.
 
-- The derivative's partition gives **SIGNOFF PASS** (29 checks) on a build in the working tree, with setup
-  +0.061 ns, hold +0.053 ns, 52.06 % utilization on a 913.92 x 1,364.58 um die, and 27 spare clusters whose
-  flops are on its two scan chains (record `runs/depth4_build.rst`).
-- Its top is being built. Its sign-off, the own checks at both levels, `--release` and the release run
-  are open.
+**The derivative is not signed off as a release.** Release 1.5, one `make signoff` of both products from
+a clean checkout of one commit, is not run yet. What stands is a build in the working tree, stage by stage
+at 7 threads, on the commits of 27 December up to b857768 (record `runs/depth4_build.rst`):
 
-The released block is unchanged by the derivative's work, and its floorplan, placement and tree stages,
-run on Release 1.4's inputs, give Release 1.4's databases byte for byte. Every later stage reruns on new
-inputs, so the byte-for-byte rebuild of the whole released block is shown only by the release run.
+- `signoff run` gives **SIGNOFF PASS** on both levels of the derivative, `lpd_partition_depth4` (29
+  checks) and `lpd_top_depth4` (30), and `signoff run --release` gives SIGNOFF PASS on both (30 and 31),
+  each in its own `--out`.
+- `make signoff-depth4` built its hand-off views, whose read-back passed, and ran its own checks; the
+  list below gives each one.
+
+| target | specification | depth 4, measured | run |
+|---|---|---|---|
+| photons and events a cycle, latency | 3.98, 1.98 at least, 12 cycles at most | 3.9967, 1.9967, 11 | bench `test=workload`, `test=latency` |
+| setup and hold, partition | met in every mode and corner | setup +0.812 ns (slow), hold +0.052 ns (fast) | sign-off `slack` |
+| setup and hold, top, through the views | met | setup +0.171 ns (slow), hold +0.059 ns (fast) | sign-off `slack` |
+| flat timing | met | setup +0.008 ns (func, slow, `event_ready` into the merge's output registers), hold +0.052 ns (fast); shift met | `make depth4-flat-timing` |
+| insertion delay, flat | 5.1 ns at most | clk 3.981 ns (4.180 ns derated), axi_aclk 3.758 ns (slow) | `make depth4-flat-clock` |
+| skew, flat | 0.6 ns at most | clk 0.534 ns, axi_aclk 0.264 ns (slow) | `make depth4-flat-clock` |
+| SRAM clock lead | 0.3 to 0.5 ns | 0.341 to 0.435 ns, all 14 macros (slow) | `make depth4-flat-clock` |
+| idle power | 15 % of full load at most | 12.06 % (19.07 of 158.10 mW) | `make depth4-power-idle` |
+| utilization | 52 % a partition, within 1 point | 51.99 % | `make depth4-util-partition` |
+| partition outline | 3:2, die goal 1,190,000 to 1,300,000 um2 | 913.92 x 1,364.58 um (1.493), 1,247,120 um2 | `make depth4-util-partition`, sign-off `goals` |
+| top outline | 2:1, channels 30 um at most, die goal 6,850,000 to 7,500,000 um2 | 3,801.12 x 1,901.34 um (1.999), 7,227,222 um2; channels 30.00 um | `make depth4-util-top`, sign-off `goals` |
+| SRAM macros | 14 | 14 | floorplan reports |
+| spare cells | about 1 % | partition 27 clusters (270 cells, 4,213 um2), top 25 (250 cells, 3,901 um2) | placement reports |
+| scan shift | every chain, spares included | partition 2 chains (2,597 flops with 27 spare flops), top passed | `make depth4-scan-sim-partition`, `scan-sim-top` |
+| DRC, LVS | clean | clean at both levels | sign-off `drc`, `lvs` |
+| TopMetal2 wide-line spacing | 5 um where over 5 um wide for 50 um | passed | `make depth4-tm2-spacing` |
+| mutants, coverage | 85 % and 70 %, 90 % | partition 28 of 30 and 17 of 20, coverage passed at both levels | sign-off `mutants`, `coverage` |
+
+The flat setup margin of +0.008 ns, against +0.189 ns for revision 2 at depth 6, is met but thin: the flat
+run counts the port budget of `event_ready` from the mean clock arrival of every register, the partitions'
+included, while the top's own timing counts it from the top's registers.
+
+The released block is unchanged by the derivative's work. A rebuild of it from an empty `build/` in a
+clean clone of 1a758a0 (`make signoff-depth6 NUM_CORES=8 HANDOFF_DERIVATIVE=0`) gave Release 1.4's final
+databases of the partition, of revision 1's top and of revision 2's top byte for byte, and the partition's
+SPEF but for its date line. Its GDS files were not compared record by record.
 
 Revision 2 by ECO
 -----------------
