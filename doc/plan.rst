@@ -747,7 +747,9 @@ The derivative is the first block built on the technology set-up as ``make hando
 next block (``build/handoff/platform``): the don't-use and clock-cell lists, the layer RC table and the
 stage margins. It takes them as they are, with no refit. Its own correlation at both levels, from its own
 global-route estimate to its own extraction, shows whether the table carries over to another outline. If
-it does not, the release record says why, and the released block's table stays as it is.
+it does not, the release record says why, and the released block's table stays as it is. On the first
+build of the derivative the table carried over: 98.2 % of the partition's endpoints and 99.5 % of the
+top's were within 5 % of the period, with no new failure (record ``depth4_build``).
 
 Targets
 ~~~~~~~

@@ -151,7 +151,16 @@ flat clock                                 PASS        clk 3.981 ns, skew 0.534 
 utilization, partition and top             PASS        51.99 %; 2:1 with 30.00 um channels
 idle power                                 PASS        12.06 % of full load
 TopMetal2 spacing                          PASS
+the kit's antenna deck on the top's GDS    PASS        no gate over a metal ratio of 200, 976 s
+pin sides, top                             PASS        every port on its edge and layer
+correlation, partition and top             PASS        98.2 % and 99.5 %, no new failure
+clock shift, top                           PASS
+spare cells, partition and top             PASS        270 and 250 as placed
+integration figures                        PASS        195 printed, none missing
 =========================================  ==========  ==============================================
+
+``make signoff-depth4`` ended with 19 passed and 0 failed. The correlation on the handed-off layer RC
+table, not refitted, is within the target at both levels on the new outlines, so the table carries over.
 
 The worst flat setup paths run from ``event_ready`` into the merge's output registers (``event_data``),
 +0.008 ns. The top's own timing, through the partition's views, gives +0.171 ns for the same design,
@@ -184,12 +193,12 @@ skew, flat clk               0.495 ns                      0.534 ns
 power on the workload, top   142.78 mW                     125.92 mW
 idle power                   11.16 %                       12.06 %
 correlation, partition       98.8 %                        98.2 %
+correlation, top             99.8 % (revision 1's build)   99.5 %
 partition build              34 minutes at 8 threads       not timed whole
 ===========================  ============================  ============================
 
 The derivative's stages ran in pieces, with reruns and other builds beside them, so its stage times are
-left to the release run. The top's correlation and the remaining own checks are listed in the README as
-they ran.
+left to the release run.
 
 Released block
 --------------

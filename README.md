@@ -93,8 +93,8 @@ at 7 threads, on the commits of 27 December up to b857768 (record `runs/depth4_b
 - `signoff run` gives **SIGNOFF PASS** on both levels of the derivative, `lpd_partition_depth4` (29
   checks) and `lpd_top_depth4` (30), and `signoff run --release` gives SIGNOFF PASS on both (30 and 31),
   each in its own `--out`.
-- `make signoff-depth4` built its hand-off views, whose read-back passed, and ran its own checks; the
-  list below gives each one.
+- `make signoff-depth4` built its hand-off views, whose read-back passed, and ran its checks: **19
+  passed, 0 failed**, the two sign-off runs and every own check at both levels.
 
 | target | specification | depth 4, measured | run |
 |---|---|---|---|
@@ -115,6 +115,11 @@ at 7 threads, on the commits of 27 December up to b857768 (record `runs/depth4_b
 | DRC, LVS | clean | clean at both levels | sign-off `drc`, `lvs` |
 | TopMetal2 wide-line spacing | 5 um where over 5 um wide for 50 um | passed | `make depth4-tm2-spacing` |
 | mutants, coverage | 85 % and 70 %, 90 % | partition 28 of 30 and 17 of 20, coverage passed at both levels | sign-off `mutants`, `coverage` |
+| correlation, global route against extraction | 95 % within 5 % of the period, no new failure | partition 98.2 %, top 99.5 %, none, on the handed-off layer RC table as it is | `make depth4-correlation-partition`, `correlation-top` |
+| antennas | the kit's rules | sign-off clean; the kit's own deck on the top's GDS: no gate over a metal ratio of 200 | sign-off `antenna`; `make depth4-antenna-strict` |
+| pin sides | photons south, events north, laser east, AXI west | passed | `make depth4-pin-sides-top` |
+| spare cells on the final layout | as placed | all 270 and 250 on their masters and places | `make depth4-spares-partition`, `spares-top` |
+| integration figures | every figure read | 195 printed, none missing | `make depth4-integration-figures-view` |
 
 The flat setup margin of +0.008 ns, against +0.189 ns for revision 2 at depth 6, is met but thin: the flat
 run counts the port budget of `event_ready` from the mean clock arrival of every register, the partitions'
