@@ -180,8 +180,8 @@ lock, its bench checks on both levels with coverage and mutants, its partition t
 with the placement checks and the early sign-off checks, and its floorplan target check with its bad case.
 The benches on the RTL run in one lane, the flow with the ECO's checks in a second and the derivative in a
 third, since one after the other the first two alone took 1,320 to 1,410 s against the 20-minute aim. A
-trial of commit 17c4e4f from a clean clone took 758 s with 22 passed, on a machine that was building the
-derivative's partition at the same time. It prints `N passed, N failed` at the end, and fails on a
+trial of commit 2d714b4 from a clean clone with an empty HOME took 882 s with 22 passed and 0 failed, on a
+machine that was running both products' checks at the same time. It prints `N passed, N failed` at the end, and fails on a
 step that left no verdict. `.ci/run` installs what it needs and calls it.
 
     make signoff
