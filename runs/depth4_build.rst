@@ -209,4 +209,6 @@ partition (``71453279...``), revision 1's top (``b8c12832...``) and revision 2's
 their netlists. The partition's extracted SPEF differs in its ``*DATE`` line alone. Its global-route
 database differs, as it did between the two builds of Release 1.3. Revision 2's reference netlist differs
 only in the source paths that Yosys writes, which name the clone's build folder. The GDS files were not
-compared record by record.
+compared record by record. The same run then checked the released block as ``make signoff`` does: the
+three sign-off runs gave SIGNOFF PASS (581, 803 and 936 s) and every own check passed, 18 passed and 0
+failed, on a machine that ran the derivative's checks beside it.

@@ -128,7 +128,8 @@ included, while the top's own timing counts it from the top's registers.
 The released block is unchanged by the derivative's work. A rebuild of it from an empty `build/` in a
 clean clone of 1a758a0 (`make signoff-depth6 NUM_CORES=8 HANDOFF_DERIVATIVE=0`) gave Release 1.4's final
 databases of the partition, of revision 1's top and of revision 2's top byte for byte, and the partition's
-SPEF but for its date line. Its GDS files were not compared record by record.
+SPEF but for its date line, and its checks ended with 18 passed and 0 failed, as in Release 1.4. Its GDS
+files were not compared record by record.
 
 Revision 2 by ECO
 -----------------
