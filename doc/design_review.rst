@@ -491,7 +491,8 @@ configurations. The second reading took place after the derivative's partition h
      - the derivative's partition through global placement in CI; the released databases rebuilt byte
        for byte
      - the derivative's partition placed in CI; a rebuild of the released block in a clean clone gave
-       Release 1.4's final databases byte for byte (record ``depth4_build``); the release run is open
+       Release 1.4's final databases byte for byte (record ``depth4_build``), and Release 1.5 did the
+       same from one clean commit (record ``release_1_5``)
    * - 29
      - Depth and folders from make, not from the copy: a plain build of the copy synthesizes depth 6 into
        the released partition folder, the derivative's top would build in ``build/lpd_top``, whose final
@@ -500,7 +501,8 @@ configurations. The second reading took place after the derivative's partition h
      - ``mk/depth4.mk`` passes depth 4, the copy's sources and the derivative's partition, top, check,
        simulation, bench, proof and hand-off folders to every target it runs
      - ``make signoff`` building both products from one checkout; revision 2's frozen check still passing
-     - each product built in its own folders; ``make signoff`` of both is open, with the release run
+     - each product built in its own folders; Release 1.5 built both side by side and revision 2's
+       frozen check passed (record ``release_1_5``)
    * - 30
      - The interface note defined bits 7 to 0 of ``ID`` as the revision, so 0x4C50_4412 reads as revision
        18 of the depth-6 block and software testing for revision 2 rejects the derivative
@@ -601,8 +603,10 @@ configurations. The second reading took place after the derivative's partition h
      - minor
      - a spare-cell report from placement; named nets and a survival check are left to the first
        metal-only change
-     - the partition's and the top's ``3_spares.txt``
-     - open, noted in the release record
+     - the partition's and the top's ``3_spares.txt``; ``make spares-partition`` and ``spares-top`` find
+       every spare cell in the final layout, and passed in Release 1.5
+     - survival checked; named nets and a spare-cell map in the hand-off are open, noted in the release
+       record
    * - 43
      - Both products hand off cells named ``lpd_top`` and ``lpd_partition``, so a library holding both
        picks whichever it finds first
@@ -624,4 +628,5 @@ configurations. The second reading took place after the derivative's partition h
      - minor
      - the release run compares every final database and GDS with Release 1.4's
      - ``make signoff`` of Release 1.5
-     - open, with the release run
+     - closed: every final database byte for byte Release 1.4's, the GDS files the same record by
+       record but for their dates

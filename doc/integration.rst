@@ -331,8 +331,8 @@ its run, with no marker from 862 rules.
 The derivative at depth 4 is a second product with the same cell names, ``lpd_top`` and
 ``lpd_partition``. ``make handoff`` writes its views into ``build/handoff_depth4/`` apart from the
 released block's, and a chip carries one product or the other, so the two products' views must never be
-loaded into one library or one LVS run. The derivative is not signed off yet, and these notes give the
-released block's figures only.
+loaded into one library or one LVS run. Both products are signed off in Release 1.5. These notes give
+the released block's figures only.
 
 Platform for the next SG13G2 block
 ----------------------------------

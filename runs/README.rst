@@ -76,3 +76,12 @@ Both runs of Release 1.4 (commits 6929e39 and 34c5a7f) built the same final data
 byte for byte that of ``top_eco_trial17_final``, and revision 1's are byte for byte those of the rebuild
 of Release 1.3 that the ECO trials used, with final pictures byte for byte Release 1.3's, so the release
 has no other rows and the pictures stand for it.
+
+The rows ``*_release_1_5_*`` are Release 1.5 (record ``release_1_5``), both products from one clean
+commit. The released block's final databases are byte for byte Release 1.4's, so its three rows repeat
+the figures of Release 1.4 and its pictures stand. The rows ``*_depth4_release_1_5_final`` are the
+derivative at depth 4, whose trials are in record ``depth4_build``. Its pictures are
+``lpd_partition_depth4_final.png`` and ``lpd_top_depth4_final.png`` (the final stage's pictures,
+byte for byte those of the release) and ``lpd_partition_depth4_clock.png`` and
+``lpd_top_depth4_clock.png`` (its clock nets). Area and cells in these five rows are sign-off's figures
+(``cell_area_um2`` and ``placed_cells``).

@@ -5,7 +5,7 @@ The derivative (plan, section Derivative at depth 4) was built in ``/work/main``
 at 7 threads, stage by stage, on the commits of 27 December from 9c40698 on. This record gives what each
 trial showed and what changed before the next. The figures of the last build come from its own reports
 and from ``signoff run`` on each level. Release 1.5, one ``make signoff`` of both products from a clean
-checkout, is not run yet.
+checkout (record ``release_1_5``), built the same final databases byte for byte.
 
 Partition floorplan and north pins
 ----------------------------------

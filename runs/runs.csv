@@ -100,3 +100,8 @@ top_eco_trial13_round1,lpd_top,eco,-0.422,,0.050,,0,,
 top_eco_trial13_final,lpd_top,final,0.222,0.000,0.043,,0,488304,30377
 top_eco_trial17_final,lpd_top,final,0.189,0.000,0.053,,0,489492,30377
 top_release_1_4_eco_final,lpd_top,final,0.189,0.000,0.053,,0,489492,30377
+partition_release_1_5_final,lpd_partition,final,0.383,0.000,0.055,,0,374273,24944
+top_release_1_5_final,lpd_top,final,0.231,0.000,0.060,,0,479883,29585
+top_release_1_5_eco_final,lpd_top,final,0.189,0.000,0.053,,0,489492,30377
+partition_depth4_release_1_5_final,lpd_partition_depth4,final,0.812,0.000,0.052,,0,341622,22084
+top_depth4_release_1_5_final,lpd_top_depth4,final,0.171,0.000,0.059,,0,474645,29520

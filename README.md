@@ -6,45 +6,39 @@ Canary-LPD is a lidar pulse-pair discriminator for an automotive SPAD lidar SoC,
 a laser pulse pair at one of eight hopped spacings, finds the photon pairs at its own spacing and sends
 them out as events, two a cycle, while it counts pairs at the other spacings per pixel and per shot so
 that the hop sequencer can avoid spacings that other lidars use. The top `lpd_top` holds four copies of
-the hardened partition `lpd_partition`, one a lane.
+the hardened partition `lpd_partition`, one a lane. The block comes as two products: the released block
+at a candidate depth of 6 (18 SRAM macros) and its derivative at depth 4 (14 SRAM macros, spare cells).
 
-![Routed top level, revision 2, Release 1.4](runs/lpd_top_eco_final.png)
+![Routed top level of the released block, revision 2 at depth 6, Release 1.5](runs/lpd_top_eco_final.png)
 
-Release 1.4
+Release 1.5
 -----------
 
-Release 1.4 is revision 2 of the block, made by functional ECO 1 on the top of Release 1.3, with the
-partition untouched. It is one `make signoff` at 8 threads from an empty `build/` in a clean clone of
-commit `34c5a7f`, which the run checked at its start and after its last check (record
-`runs/release_1_4.rst`). The build took 130 minutes and the checks 70. Later commits change only
-documents and run records. **Release 1.4 is signed off.**
+Release 1.5 is both products, built and checked by one `make signoff` at 8 threads from an empty
+`build/` in a clean clone of commit `791d54b`, which the run checked at its start and after its last
+check (record `runs/release_1_5.rst`). The builds ran side by side for 169 minutes and the checks for
+91 minutes. Later commits change only documents and run records.
 
-- `signoff run` gives **SIGNOFF PASS** on the partition (29 checks), on revision 1's top (30) and on
-  revision 2's top (31, `signoff/lpd_top_eco.toml`). `signoff run --release` gives SIGNOFF PASS on all
-  three as well (30, 31 and 32 checks).
-- `make signoff` ended with **18 passed and 0 failed**: the three sign-off runs and every own check on
-  revision 2's top, the top that is handed off.
-- The ECO's frozen check passes with 1,187 cells added, 434 removed, none resized or moved, and 2,706
-  nets routed again, within its goals of 1,500, 500, 0, 0 and 4,500.
-- A first run, of commit `6929e39`, built the same databases byte for byte and ended with 17 passed and
-  1 failed: the integration figures ran ahead of the reports they read. Commit `a7b4297` moved that step
-  to the end of `make signoff`.
-- Revision 1's final databases are byte for byte those of the rebuild of Release 1.3 on which the ECO
-  trials ran, and its final pictures byte for byte Release 1.3's. Revision 2's final top database is
-  byte for byte that of the last ECO trial.
+**The released block at depth 6 is signed off. The derivative at depth 4 is signed off.**
 
-Revision 2 changes the sequencer's fallback. When no enabled slot of a schedule entry qualifies, it
-fires the first enabled slot, where revision 1 fired slot 0 whether enabled or not. Its `ID` reads
-0x4C50_4402. The ECO changed the base layers (1,183 logic cells and 39 diodes in, 430 cells out) and
-Metal1 to Metal5 with Via1 to Via4, and nothing from TopVia1 up (`make eco-layers`), so it is not
-metal-only. The top has no spare cells.
+- `make signoff` ended with **37 passed and 0 failed**: 18 verdicts for the released block and 19 for the derivative.
+- `signoff run` gives **SIGNOFF PASS** on every level: the released partition (29 checks), revision 1's
+  top (30), revision 2's top (31, `signoff/lpd_top_eco.toml`), the derivative's partition
+  `lpd_partition_depth4` (29) and its top `lpd_top_depth4` (30). `signoff run --release` gives SIGNOFF
+  PASS on all five (30, 31, 32, 30 and 31 checks).
+- The released block's final databases are byte for byte Release 1.4's, and its GDS files differ only
+  in their date records. The derivative's are byte for byte those of its build in the working tree
+  (record `runs/depth4_build.rst`).
 
-Against revision 1, revision 2 loses 0.042 ns of setup at the slow corner (+0.189 ns against +0.231 ns,
-on a path into a `laser_spacing` register, whose cone the ECO replaced) and 0.007 ns of hold at the fast corner (+0.053 ns
-against +0.060 ns). It draws 0.06 mW more on the workload and adds 9,609 um2 of cells. `make drc-extra-top` ran sign-off's DRC
-with the kit's extra rules on revision 2's GDS of the release, outside `make signoff`: 862 rules, no
-marker, 1,913 s. The table gives each target against revision 2's figure in
-Release 1.4 unless it names another run.
+### Released block, depth 6
+
+Revision 2, made by functional ECO 1 on the top of Release 1.3, with the partition untouched. When no
+enabled slot of a schedule entry qualifies, the sequencer fires the first enabled slot, and `ID` reads
+0x4C50_4402. Release 1.4 (record `runs/release_1_4.rst`) was this product alone. The ECO's frozen check
+passes with 1,187 cells added, 434 removed, none resized or moved, and 2,706 nets routed again, within
+its goals of 1,500, 500, 0, 0 and 4,500. The ECO changed the base layers and Metal1 to Metal5, so it is
+not metal-only (`make eco-layers`). The table gives each target against revision 2's figure in
+Release 1.5 unless it names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -64,17 +58,59 @@ Release 1.4 unless it names another run.
 | top outline | 2:1, channels 30 um at most | 4,144.80 x 2,071.44 um die (2.001), 8,585,705 um2; channels 30.00 um | `make util-top` |
 | correlation, global route against extraction | 95 % within 5 % of the period, no new failure | partition 98.8 %, none; top 99.8 %, none (revision 1's build, since the ECO has no estimate stage) | `make correlation-partition`, `correlation-top` |
 | pin sides | photons south, events north, laser east, AXI west | all 404 ports on their edge and layer | `make pin-sides-top` |
-| DRC, LVS | clean | clean at both levels; the kit's extra rules clean on revision 2's GDS (862 rules, after the release run) | sign-off `drc`, `lvs`; `make drc-extra-top` |
+| DRC, LVS | clean | clean at both levels; the kit's extra rules clean on revision 2's GDS (862 rules, run on Release 1.4's GDS, whose records are the same but for dates) | sign-off `drc`, `lvs`; `make drc-extra-top` |
 | antennas | the kit's rules | sign-off clean; the kit's own deck on the top's GDS: two gates at a metal ratio of 200.1, within the 220 that may stand | sign-off `antenna`; `make antenna-strict` |
 | TopMetal2 wide-line spacing | 5 um where over 5 um wide for 50 um | no TopMetal2 line over 5 um wide | `make tm2-spacing` |
+| SRAM macros | 18 planned at depth 6 | 18 (16 in the partitions, 2 at the top) | sign-off `size`, floorplan reports |
+| scan shift | every chain | partition 2 chains, 2,952 cycles; top 11 chains, 3,162 cycles | `make scan-sim-partition`, `scan-sim-top` |
 | partition cells (synthesized) | 16,000 | 16,177 at `CANDIDATE_DEPTH` 6 | sign-off `size` |
 | top's own cells (synthesized) | 12,000 | 17,040 (revision 1: 16,961) | sign-off `size` |
 | coverage | 90 % of lines and branches | partition 100 % and 100 %, top 100 % and 100 % | sign-off `coverage` |
 | mutants | 85 % of all, 70 % of control | partition 93.3 % and 85 %, top 90 % and 85 % | sign-off `mutants` |
 
+### Derivative, depth 4
+
+Revision 2's function with `CANDIDATE_DEPTH` 4, `ID` 0x4C50_4412, on its own outlines, with spare cells at
+both levels, built on the technology set-up that `make handoff` writes for the next block. The table
+gives each target against the derivative's figure in Release 1.5.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| photons and events a cycle, sustained | 3.98 and 1.98 at least | 3.9967 and 1.9967 | bench `test=workload` |
+| photon-to-event latency | 12 cycles at most | 11 cycles | bench `test=latency` |
+| setup and hold, partition, extracted | met in every mode and corner | setup +0.812 ns (slow), +1.964 ns (fast); hold +0.134 ns (slow), +0.052 ns (fast) | sign-off `slack` |
+| setup and hold, top, through the partition's views | met in every mode and corner | setup +0.171 ns (slow), +2.113 ns (fast); hold +0.229 ns (slow), +0.059 ns (fast); an estimate, through the views | sign-off `slack` |
+| flat timing across the hierarchy | met | setup +0.008 ns (func, slow), +2.079 ns (fast); hold +0.140 ns (slow), +0.052 ns (fast); shift mode met | `make depth4-flat-timing` |
+| insertion delay, flat | 5.1 ns at most | clk 3.981 ns (4.180 ns derated), axi_aclk 3.758 ns (slow) | `make depth4-flat-clock` |
+| skew, flat | 0.6 ns at most | clk 0.534 ns, axi_aclk 0.264 ns (slow); 0.242 and 0.166 ns (fast) | `make depth4-flat-clock` |
+| SRAM clock lead | 0.3 to 0.5 ns | 0.341 to 0.435 ns, all 14 macros (slow) | `make depth4-flat-clock` |
+| IR drop | 1.5 % a level | partition 0.037 %, top 0.235 % | sign-off `ir` |
+| idle power | 15 % of full load at most | 12.06 % (19.07 of 158.10 mW) | `make depth4-power-idle` |
+| utilization | 52 % a partition, within 1 point | 51.99 % | `make depth4-util-partition` |
+| partition outline | 3:2, die goal 1,190,000 to 1,300,000 um2 | 913.92 x 1,364.58 um (1.493), 1,247,120 um2 | `make depth4-util-partition`, sign-off `goals` |
+| top outline | 2:1, channels 30 um at most, die goal 6,850,000 to 7,500,000 um2 | 3,801.12 x 1,901.34 um (1.999), 7,227,222 um2; channels 30.00 um | `make depth4-util-top`, sign-off `goals` |
+| correlation, global route against extraction | 95 % within 5 % of the period, no new failure | partition 98.2 %, top 99.5 %, none, on the handed-off layer RC table as it is | `make depth4-correlation-partition`, `correlation-top` |
+| pin sides | photons south, events north, laser east, AXI west | every port on its edge and layer | `make depth4-pin-sides-top` |
+| DRC, LVS | clean | clean at both levels; the kit's extra rules clean on the top's GDS (862 rules, run beside the release on the working tree's build, whose GDS records are the same but for dates) | sign-off `drc`, `lvs`; `make depth4-drc-extra-top` |
+| antennas | the kit's rules | sign-off clean; the kit's own deck on the top's GDS: no gate over a metal ratio of 200 | sign-off `antenna`; `make depth4-antenna-strict` |
+| TopMetal2 wide-line spacing | 5 um where over 5 um wide for 50 um | no TopMetal2 line over 5 um wide | `make depth4-tm2-spacing` |
+| SRAM macros | 14 | 14 (12 in the partitions, 2 at the top) | sign-off `size`, floorplan reports |
+| spare cells | about 1 % of cell area | partition 27 clusters (270 cells, 4,213 um2), top 25 (250 cells, 3,901 um2), all on their masters and places in the final layout | `make depth4-spares-partition`, `spares-top` |
+| scan shift | every chain, spares included | partition 2 chains (2,597 flops with 27 spare flops), top 11 chains, 3,184 cycles | `make depth4-scan-sim-partition`, `scan-sim-top` |
+| partition cells (synthesized) | 16,000 estimated | 14,295 at `CANDIDATE_DEPTH` 4 | sign-off `size` |
+| top's own cells (synthesized) | 12,000 estimated | 16,981 | sign-off `size` |
+| coverage | 90 % of lines and branches | partition 100 % and 100 %, top 100 % and 100 % | sign-off `coverage` |
+| mutants | 85 % of all, 70 % of control | partition 93.3 % and 85 %, top 90 % and 85 % | sign-off `mutants` |
+| integration figures | every figure read | 195 printed, none missing | `make depth4-integration-figures-view` |
+
 Timing of the top reads the partition by its Liberty views, as sign-off does; flat timing links both
 netlists with their own extraction. Sign-off extracts with the kit's nominal rules and reads the slow
 corner with capacitance 12 % up and the fast corner 12 % down, and the flow does the same.
+
+The flat setup margin of the derivative, +0.008 ns against +0.189 ns for revision 2 at depth 6, is met
+but thin. Its worst paths run from the `event_ready` port into the merge's output registers. The flat
+run counts that port's budget from the mean clock arrival of every register, the partitions' included,
+while the top's own timing counts it from the top's registers and gives +0.171 ns.
 
 Derivative at depth 4
 ---------------------
@@ -84,52 +120,8 @@ partition, 14 SRAM macros in all, smaller outlines, spare cells at both levels, 
 section Derivative at depth 4; interface note, section Registers). Its sources are a copy made from the
 frozen files, `eco/revision2.patch` and `derivative/depth4.patch`. `make depth4-TARGET` runs a target of
 the project for it, with its own scripts and folders, on the technology set-up that `make handoff`
-writes for the next block.
-
-**The derivative is not signed off as a release.** Release 1.5, one `make signoff` of both products from
-a clean checkout of one commit, is not run yet. What stands is a build in the working tree, stage by stage
-at 7 threads, on the commits of 27 December up to b857768 (record `runs/depth4_build.rst`):
-
-- `signoff run` gives **SIGNOFF PASS** on both levels of the derivative, `lpd_partition_depth4` (29
-  checks) and `lpd_top_depth4` (30), and `signoff run --release` gives SIGNOFF PASS on both (30 and 31),
-  each in its own `--out`.
-- `make signoff-depth4` built its hand-off views, whose read-back passed, and ran its checks: **19
-  passed, 0 failed**, the two sign-off runs and every own check at both levels.
-
-| target | specification | depth 4, measured | run |
-|---|---|---|---|
-| photons and events a cycle, latency | 3.98, 1.98 at least, 12 cycles at most | 3.9967, 1.9967, 11 | bench `test=workload`, `test=latency` |
-| setup and hold, partition | met in every mode and corner | setup +0.812 ns (slow), hold +0.052 ns (fast) | sign-off `slack` |
-| setup and hold, top, through the views | met | setup +0.171 ns (slow), hold +0.059 ns (fast) | sign-off `slack` |
-| flat timing | met | setup +0.008 ns (func, slow, `event_ready` into the merge's output registers), hold +0.052 ns (fast); shift met | `make depth4-flat-timing` |
-| insertion delay, flat | 5.1 ns at most | clk 3.981 ns (4.180 ns derated), axi_aclk 3.758 ns (slow) | `make depth4-flat-clock` |
-| skew, flat | 0.6 ns at most | clk 0.534 ns, axi_aclk 0.264 ns (slow) | `make depth4-flat-clock` |
-| SRAM clock lead | 0.3 to 0.5 ns | 0.341 to 0.435 ns, all 14 macros (slow) | `make depth4-flat-clock` |
-| idle power | 15 % of full load at most | 12.06 % (19.07 of 158.10 mW) | `make depth4-power-idle` |
-| utilization | 52 % a partition, within 1 point | 51.99 % | `make depth4-util-partition` |
-| partition outline | 3:2, die goal 1,190,000 to 1,300,000 um2 | 913.92 x 1,364.58 um (1.493), 1,247,120 um2 | `make depth4-util-partition`, sign-off `goals` |
-| top outline | 2:1, channels 30 um at most, die goal 6,850,000 to 7,500,000 um2 | 3,801.12 x 1,901.34 um (1.999), 7,227,222 um2; channels 30.00 um | `make depth4-util-top`, sign-off `goals` |
-| SRAM macros | 14 | 14 | floorplan reports |
-| spare cells | about 1 % | partition 27 clusters (270 cells, 4,213 um2), top 25 (250 cells, 3,901 um2) | placement reports |
-| scan shift | every chain, spares included | partition 2 chains (2,597 flops with 27 spare flops), top passed | `make depth4-scan-sim-partition`, `scan-sim-top` |
-| DRC, LVS | clean | clean at both levels | sign-off `drc`, `lvs` |
-| TopMetal2 wide-line spacing | 5 um where over 5 um wide for 50 um | passed | `make depth4-tm2-spacing` |
-| mutants, coverage | 85 % and 70 %, 90 % | partition 28 of 30 and 17 of 20, coverage passed at both levels | sign-off `mutants`, `coverage` |
-| correlation, global route against extraction | 95 % within 5 % of the period, no new failure | partition 98.2 %, top 99.5 %, none, on the handed-off layer RC table as it is | `make depth4-correlation-partition`, `correlation-top` |
-| antennas | the kit's rules | sign-off clean; the kit's own deck on the top's GDS: no gate over a metal ratio of 200 | sign-off `antenna`; `make depth4-antenna-strict` |
-| pin sides | photons south, events north, laser east, AXI west | passed | `make depth4-pin-sides-top` |
-| spare cells on the final layout | as placed | all 270 and 250 on their masters and places | `make depth4-spares-partition`, `spares-top` |
-| integration figures | every figure read | 195 printed, none missing | `make depth4-integration-figures-view` |
-
-The flat setup margin of +0.008 ns, against +0.189 ns for revision 2 at depth 6, is met but thin: the flat
-run counts the port budget of `event_ready` from the mean clock arrival of every register, the partitions'
-included, while the top's own timing counts it from the top's registers.
-
-The released block is unchanged by the derivative's work. A rebuild of it from an empty `build/` in a
-clean clone of 1a758a0 (`make signoff-depth6 NUM_CORES=8 HANDOFF_DERIVATIVE=0`) gave Release 1.4's final
-databases of the partition, of revision 1's top and of revision 2's top byte for byte, and the partition's
-SPEF but for its date line, and its checks ended with 18 passed and 0 failed, as in Release 1.4. Its GDS
-files were not compared record by record.
+writes for the next block. Its trials are recorded in `runs/depth4_build.rst`, and Release 1.5 built the
+same databases byte for byte.
 
 Revision 2 by ECO
 -----------------
@@ -181,8 +173,8 @@ lock, its bench checks on both levels with coverage and mutants, its partition t
 with the placement checks and the early sign-off checks, and its floorplan target check with its bad case.
 The benches on the RTL run in one lane, the flow with the ECO's checks in a second and the derivative in a
 third, since one after the other the first two alone took 1,320 to 1,410 s against the 20-minute aim. A
-trial of commit 2d714b4 from a clean clone with an empty HOME took 882 s with 22 passed and 0 failed, on a
-machine that was running both products' checks at the same time. It prints `N passed, N failed` at the end, and fails on a
+trial of commit 791d54b, Release 1.5's, from a clean clone with an empty HOME took 899 s with 22 passed and
+0 failed, on a machine that was building the released block at the same time. It prints `N passed, N failed` at the end, and fails on a
 step that left no verdict. `.ci/run` installs what it needs and calls it.
 
     make signoff
@@ -197,8 +189,8 @@ revision 2's top: scan shift through every chain, the four-state simulation, fla
 utilization, idle power, TopMetal2 spacing, the strict antenna deck, the pin sides and the integration
 figures. The correlation and the top's clock shift after global routing read revision 1's build, since
 the ECO has no estimate stage. It refuses a checkout that is not one clean commit and names the commit
-it built. Release 1.4 took 173 minutes of stages, 70 of them the ECO's, and 84 of checks at 8 threads
-(`make signoff NUM_CORES=8`). It lists every verdict, and runs the integration figures last. No own clock-path slew
+it built. In Release 1.5 (`make signoff NUM_CORES=8`) the two builds took 169 minutes side by side, the
+released block's stages 168 minutes with 78 of them the ECO's, and the derivative's 71. It lists every verdict, and runs the integration figures last. No own clock-path slew
 check is part of it, since no SDC limits slew on clock paths alone; the top's design-wide 0.75 ns limit
 is held by sign-off's electrical check. For the derivative it builds both levels, its hand-off views and
 runs `signoff run` on both levels and the same own checks, with the correlation and clock shift on its
