@@ -97,10 +97,9 @@ A then fires at every shot and keeps its total. ``no_slot`` is set at every shot
 total stays at or above ``THRESHOLD``, however few foreign pairs A would now see. Once a shot's sum for B
 falls below ``THRESHOLD``, B fires from the second shot after it.
 
-This is revision 2 of the block, carried out as a functional ECO on the released top. Revision 1 fires the
-spacing in slot 0 whenever no enabled slot qualifies, enabled or not, and differs otherwise only in its
-``ID`` (interface note, section Registers). Release 1.3 handed off revision 1, and Release 1.4 hands off
-revision 2 (section Revision 2 by ECO).
+This is revision 2 of the block. Revision 1 fires the spacing in slot 0 whenever no enabled slot
+qualifies, enabled or not, and differs otherwise only in its ``ID`` (interface note, section Registers).
+Release 1.3 handed off revision 1 (section Revisions).
 
 Shot n is fired only once shot n-2 has been closed by every partition and applied to the held totals, so
 every partition has at most two open shots. Shot n-1 cannot be closed before shot n fires, because its
@@ -121,9 +120,13 @@ The block is in one of three states:
 
 - Running. The sequencer fires shots. It leaves this state when ``CONTROL.enable`` falls, as seen in the
   core domain.
-- Stopping. No shot is fired. The top waits until every photon lane has been idle (``photon_valid`` low)
-  for ``SHOT_PERIOD`` consecutive cycles with every partition idle, then sends the close command and waits
-  until every open shot is closed and applied.
+- Stopping. No shot is fired. The top counts the cycles in which every photon lane is idle (nothing
+  offered at the port and the skid empty), from the cycle in which the core sees the disable or leaves a
+  core reset, and starts again at 0 whenever a lane offers a word. Once the count has reached
+  ``SHOT_PERIOD`` and every partition is idle, the top sends the close command, and it then waits until
+  every open shot is closed and applied. The partitions must be idle so that words still in an input queue
+  go ahead of the close. A count access makes its partition busy while it passes, so it can hold the close
+  back until it has passed, but it never restarts the count.
 - Drained. When ``CONTROL.enable`` is 1, the copy is loaded from the register file and the block starts
   running. The entry pointer and held totals are cleared, schedule entry 0 is read, and the first shot
   fires at most 10 core cycles after the edge at which the enable write is taken.
@@ -355,56 +358,16 @@ reaches 100% of the partition's lines and branches, and 100% of the top's lines 
 (339 of 341). From here an RTL change
 needs a reason from a report, a review or a failing test, and its commit names it.
 
-Revision 2 by ECO
-~~~~~~~~~~~~~~~~~
+Revisions
+~~~~~~~~~
 
-Revision 2 (section Hop sequencer) is built as a functional ECO on the top of Release 1.3. The frozen
-RTL, scripts and flow settings stay as they are, so ``make`` still builds revision 1's databases, and the
-partition is not touched. The change is carried out in these steps:
-
-- ``eco/revision2.patch`` holds every change to the RTL, the reference model, the bench (the fallback
-  phases of the ``hop`` run) and the four-state test. ``make eco-copy`` applies it to a copy of the
-  sources in ``build/eco/src``, and ``make synth-eco`` synthesizes the copy with the frozen top's settings.
-  That netlist is the reference against which sign-off's equivalence check judges the ECO.
-- ``eco/revision2_registers.txt`` names the registers whose next state changes, taken from the patch's RTL
-  difference: every register that the slot choice feeds (``push_index``, ``open_first``, which synthesis
-  keeps as ``applied_index``, ``open_second``, ``laser_index`` and ``laser_spacing``) and bits 1 and 0 of
-  ``axi_rdata``. A register left out would keep revision 1's next state and fail the equivalence check.
-- ``flow/scripts/eco_cones.py`` finds the logic that differs. Register names match between the reference
-  netlist and the frozen top's netlist, while gate names do not, so the two are compared by function. Both
-  are simulated on one set of random patterns at the inputs of the listed registers' cones, and a net of
-  a new cone whose patterns equal those of a start net is proposed as a cut. z3 proves each proposal on
-  the two cones, and a net that it refutes or leaves undecided is copied. The copied cells are the cones
-  from the registers back to the proved cuts, registers, ports and macros.
-- The ECO stage (``flow/scripts/eco_function.tcl``) starts from the frozen top's final database and copies
-  those cells. Each start net that a cone reads drives it through a buffer of its own placed at the
-  driver, so that a start net gains one short branch and every net of the cone can be repaired. A start
-  net that this buffer takes over the library's fanout limit of 8 hands the buffer and one old load to a
-  further buffer. The old cones are swept where nothing else reads them.
-- New cells start at the mean place of the registers that they feed. An input buffer more than 200 um
-  from the cells it drives gets a second buffer at their mean place. Global placement then spreads the
-  cones' cells into free sites at a density of 0.6, with every start cell and every buffer held and a
-  free site kept on either side of each new cell, and all are legalized. Timing is repaired only on new
-  cells and their nets, on placement estimates with 1.3 times the fitted wire RC, since nets routed into
-  the finished block detour more than the flow's own. Every net on a new cell, and every net that lost a
-  load, is routed again, and the fill is put back.
-- A second round repairs on the first round's extraction, as the frozen flow does. It estimates only the
-  nets that it changes, and it routes again only if it changed a cell. The result is extracted and
-  streamed to GDS like the frozen top.
-
-The ECO's sign-off configuration (``signoff/lpd_top_eco.toml``) includes the same locked limits. Its
-``[frozen]`` table starts from the frozen top's final database and keeps the ports, pins, pin order,
-outline, clock tree and placement. Its goals hold the change to what it needs, with no start cell moved
-or resized. The release record gives the figures.
-
-No start cell was moved, and the top has no spare cells, so a metal-only change was not possible. The
-functional cut keeps about half of each old cone, but the copy still holds the spacing multiplexer
-(eight spacings of 15 bits), because its select is the slot choice (``chosen``) that the change alters,
-and synthesis merged that choice into the logic around it. By our estimate, not a synthesis, the fallback
-itself is a pick of the first of eight enable bits and a 3-bit select, about 40 gates, and the ``ID``
-value changes two constant inputs of the read multiplexer. A derivative that expects such changes should
-place spare cells after global placement and keep the nets at which a change is likely, such as the slot
-choice, as named nets through synthesis.
+``rtl/`` holds revision 2 (section Hop sequencer), and both levels are built whole from it. Releases 1.4
+and 1.5 made revision 2's top as a functional ECO on the final database of revision 1's top, with the
+partition untouched. That ECO (its patch, register list, make fragment and sign-off configuration in
+``eco/``) is no longer part of the build, and it runs at commit 3b7cf39, where ``rtl/`` still holds
+revision 1. The run record of the ECO gives its method and figures. The run control's idle wait and the
+register file's gating assertion were mended in revision 2's RTL after Release 1.5, with no change to
+``ID``, since neither changes what correct software sees (sections Core-domain copy and Resets).
 
 Power grid and layers
 ---------------------
@@ -535,22 +498,21 @@ Derivative at depth 4
 The derivative is revision 2's function with ``CANDIDATE_DEPTH`` 4, so each pixel keeps its last four
 time stamps in two candidate macros. Ports, registers, clocks, modes, port budgets, throughput and latency
 are those of revision 2, and the top's pins stand where they stand in revision 2. It carries 14 SRAM
-macros on smaller outlines, and spare cells so that its next change can be metal-only. The released depth-6 block, revision 1 and its ECO to revision 2, stays
-as it is and still builds byte for byte. The two products are told apart by the variant field of ``ID``
+macros on smaller outlines, and spare cells so that its next change can be metal-only. The two products are told apart by the variant field of ``ID``
 (interface note, section Registers).
 
 Sources
 ~~~~~~~
 
-The derivative's sources are made in ``build/depth4/src`` by ``make depth4-copy``. It copies the frozen
-files, applies ``eco/revision2.patch`` and then ``derivative/depth4.patch``, which changes three things:
+The derivative's sources are made in ``build/depth4/src`` by ``make depth4-copy``. It copies the project's
+files and applies ``derivative/depth4.patch``, which changes three things:
 
 - the default of ``CANDIDATE_DEPTH`` in ``lpd_partition`` and ``CANDIDATES`` in the reference model, from 6
   to 4;
 - the ``ID`` value in the register file and the model, 0x4C50_4412;
 - the ``ID`` value that the four-state test expects.
 
-No frozen file is edited. The top still instantiates the partition with no parameter override, so the
+No file of the released block is edited. The top still instantiates the partition with no parameter override, so the
 copy's default sets the depth. The partition's ORFS configuration takes the parameter from make, so the
 derivative's make fragment (``mk/depth4.mk``) passes ``CANDIDATE_DEPTH=4`` as well. A plain ``make``
 therefore builds only the released block.

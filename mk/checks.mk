@@ -64,14 +64,13 @@ ci-synth-top:
 	$(MAKE) --no-print-directory synth-top VIEW_SOURCE=4_cts
 
 # CI runs its steps in lanes side by side, since one after the other they took 1,320 to 1,410 s against
-# the 20-minute aim: the benches on the RTL, the flow with the ECO's checks, and the derivative at depth 4.
+# the 20-minute aim: the benches on the RTL, the flow, and the derivative at depth 4.
 # Every step that reads a patched copy rebuilds it, so the steps of one copy stand in one lane. The
 # derivative's lane starts with its benches, so that the flow lane has built the technology set-up that
 # its placement takes. Within a lane each step runs to its
 # end, so that one failure does not hide the next. A lane that leaves a step without a verdict fails.
 CI_LANE_BENCH ?= lock tech-rc-bad bench-partition bench-top bench-seeds
-CI_LANE_FLOW ?= ci-place supply-overlap-bad early-partition targets targets-bad ci-synth-top early-top ci-eco-cones \
-	bench-eco bench-seeds-eco
+CI_LANE_FLOW ?= ci-place supply-overlap-bad early-partition targets targets-bad ci-synth-top early-top
 CI_LANE_DEPTH4 ?= depth4-lock depth4-bench-partition depth4-bench-top depth4-ci-place depth4-early-partition depth4-targets \
 	depth4-targets-bad
 CI_STEPS = $(CI_LANE_BENCH) $(CI_LANE_FLOW) $(CI_LANE_DEPTH4)

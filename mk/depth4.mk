@@ -1,6 +1,6 @@
 # DERIVATIVE AT DEPTH 4
-# The derivative is revision 2 with two candidate macros a partition. Its sources are a copy of the frozen
-# files with revision 2's patch and the derivative's patch. It builds with the same stages, called again
+# The derivative is the released block with two candidate macros a partition. Its sources are a copy of
+# the project's files with the derivative's patch. It builds with the same stages, called again
 # with its own sources, depth, scripts, technology set-up and folders, so that neither product
 # overwrites the other's databases or reports.
 DEPTH4_PATCH = derivative/depth4.patch
@@ -43,17 +43,16 @@ depth4-copy:
 	@cp -r $(filter-out tests/%,$(DEPTH4_COPIED)) $(DEPTH4_SRC)/
 	@cp -r $(filter tests/%,$(DEPTH4_COPIED)) $(DEPTH4_SRC)/tests/
 	@ln -s $(CURDIR)/$(DEPTH4_DIR)/tech $(DEPTH4_SRC)/build/tech
-	@patch -s -p1 -d $(DEPTH4_SRC) < $(ECO_PATCH)
 	@patch -s -p1 -d $(DEPTH4_SRC) < $(DEPTH4_PATCH)
 	@for design in lpd_partition lpd_top; do \
 	  $(PYTHON_EXE) flow/scripts/eco_design.py designs/$$design.json $(DEPTH4_SRC) $(DEPTH4_DIR)/$$design.json || exit 1; \
 	done
-	@echo "depth4-copy: $(ECO_PATCH) and $(DEPTH4_PATCH) applied to $(DEPTH4_SRC)"
+	@echo "depth4-copy: $(DEPTH4_PATCH) applied to $(DEPTH4_SRC)"
 
 # A target of the project for the derivative: make depth4-place-partition, make depth4-final-top, and so on.
-# The release, CI, the ECO and the targets that already name a product are refused, since they would
-# build both products in one folder or write revision 2's ECO folder from the derivative.
-DEPTH4_REFUSED = signoff ci signoff-depth6 signoff-depth4 depth4-% eco-% %-eco synth-eco ci-eco-cones bench-seeds-eco
+# The release, CI and the targets that already name a product are refused, since they would build both
+# products in one folder.
+DEPTH4_REFUSED = signoff ci signoff-depth6 signoff-depth4 depth4-%
 depth4-%:
 	@if [ -n "$(filter $(DEPTH4_REFUSED),$*)" ]; then echo "depth4-$*: not a target for the derivative alone"; exit 1; fi
 	@$(MAKE) --no-print-directory depth4-copy

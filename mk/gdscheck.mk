@@ -78,11 +78,10 @@ antenna-strict-cases:
 # THE KIT'S EXTRA DRC RULES ON THE TOP
 # The signed-off configuration leaves the kit's extra rules out at the top, as the release does over
 # 10,000 cells. This target runs sign-off's DRC check once with them, in a folder of its own, from copies
-# of the top's configuration and of its common part in which only that setting is turned on. The top that
-# is handed off is the ECO's; DRC_EXTRA_CONFIG=signoff/lpd_top.toml takes the frozen one. On the first
+# of the top's configuration and of its common part in which only that setting is turned on. On the first
 # pass's top it took 6,341 s, on Release 1.1's 2,052 s. It stays out of make signoff and out of CI.
 DRC_EXTRA_DIR ?= build/drc_extra
-DRC_EXTRA_CONFIG ?= signoff/lpd_top_eco.toml
+DRC_EXTRA_CONFIG ?= signoff/lpd_top.toml
 .PHONY: drc-extra-top
 drc-extra-top:
 	@mkdir -p $(DRC_EXTRA_DIR)

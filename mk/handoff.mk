@@ -34,10 +34,9 @@ handoff-partition: abstract-partition
 	  $(foreach corner,slow typ fast,$(ABSTRACT_DIR)/lpd_partition_$(corner).lib)
 
 # The top is timed on the partition's abstract views, as it was built. Each corner gets a session of its
-# own, since with several loaded the fast view gets the slow clock-to-output. The top that is handed off
-# is revision 2, made by the ECO.
-HANDOFF_TOP_DIR ?= $(ECO_TOP_DIR)
-HANDOFF_TOP_TARGET ?= eco-top
+# own, since with several loaded the fast view gets the slow clock-to-output.
+HANDOFF_TOP_DIR ?= $(TOP_DIR)
+HANDOFF_TOP_TARGET ?= final-top
 handoff-top: HANDOFF_DESIGN = lpd_top
 handoff-top: HANDOFF_BUILD = $(HANDOFF_TOP_DIR)
 handoff-top: HANDOFF_LAYOUT = lef v

@@ -4,35 +4,19 @@
 # and the summary lists each verdict. It takes hours and stays out of CI.
 SIGNOFF_RECORD ?= --record
 
-# The frozen top and the ECO's top are both signed off. The own checks read the ECO's top, which is the
-# one handed off, except correlation: the ECO has no estimate stage, so the frozen build's stands for it.
-ifeq ($(SOURCE_ROOT),)
-SIGNOFF_BUILD_STEPS = handoff eco-view
-SIGNOFF_RUN_STEPS = signoff-run-partition signoff-run-top signoff-run-eco
-SIGNOFF_OWN_STEPS = scan-sim-partition scan-sim-top xprop-top flat-timing flat-clock util-partition util-top \
-	power-idle tm2-spacing antenna-strict pin-sides-top
-SIGNOFF_FROZEN_STEPS = correlation-partition correlation-top clock-shift-top
-# The integration figures read what every step above wrote, so they come last. In Release 1.4 they ran
-# before the correlation, through an ECO view linked before the scan simulations had written build/sim,
-# and six figures were missing.
-SIGNOFF_LAST_STEPS = integration-figures-eco
-SIGNOFF_ECO_VARS = TOP_DIR=$(ECO_TOP_DIR) XPROP_TB=$(ECO_SRC)/tests/xprop/xprop_tb.sv FIGURES_BUILD=$(ECO_VIEW) \
-	FIGURES_CORRELATION_BUILD=build
-else
-# The derivative is built whole, so every own check, the correlation included, reads its own top.
+# Each product is built whole, so every own check reads its own top. The derivative adds its spare cells
+# and reads the figures through a view that gives its folders the released names.
 SIGNOFF_BUILD_STEPS = handoff
 SIGNOFF_RUN_STEPS = signoff-run-partition signoff-run-top
 SIGNOFF_OWN_STEPS = scan-sim-partition scan-sim-top xprop-top flat-timing flat-clock util-partition util-top \
 	power-idle tm2-spacing antenna-strict pin-sides-top correlation-partition correlation-top clock-shift-top \
-	spares-partition spares-top
-SIGNOFF_FROZEN_STEPS =
-SIGNOFF_LAST_STEPS = integration-figures-view
-SIGNOFF_ECO_VARS =
-endif
-SIGNOFF_STEPS = $(SIGNOFF_RUN_STEPS) $(SIGNOFF_OWN_STEPS) $(SIGNOFF_FROZEN_STEPS) $(SIGNOFF_LAST_STEPS)
+	$(if $(SOURCE_ROOT),spares-partition spares-top)
+# The integration figures read what every step above wrote, so they come last.
+SIGNOFF_LAST_STEPS = $(if $(SOURCE_ROOT),integration-figures-view,integration-figures)
+SIGNOFF_STEPS = $(SIGNOFF_RUN_STEPS) $(SIGNOFF_OWN_STEPS) $(SIGNOFF_LAST_STEPS)
 
 .PHONY: signoff signoff-build signoff-checks signoff-depth6 signoff-depth4 signoff-run-partition signoff-run-top \
-	integration-figures-eco integration-figures-view
+	integration-figures-view
 
 signoff-build:
 	$(MAKE) --no-print-directory $(SIGNOFF_BUILD_STEPS)
@@ -42,12 +26,6 @@ signoff-run-partition:
 
 signoff-run-top:
 	$(SIGNOFF) run $(SIGNOFF_TOP) $(SIGNOFF_RECORD)
-
-# The ECO's view of the build links each folder of build/ as it stands, so it is linked again here, after
-# the own checks and the correlation have written theirs.
-integration-figures-eco:
-	$(MAKE) --no-print-directory eco-view
-	$(MAKE) --no-print-directory integration-figures $(SIGNOFF_ECO_VARS)
 
 integration-figures-view:
 	$(MAKE) --no-print-directory depth4-view
@@ -59,8 +37,7 @@ signoff-checks:
 	@passed=0; failed=0; : > $(CHECKS_OUT)/signoff.verdicts; \
 	for step in $(SIGNOFF_STEPS); do \
 	    start=$$(date +%s); \
-	    case " $(SIGNOFF_OWN_STEPS) " in *" $$step "*) vars="$(SIGNOFF_ECO_VARS)";; *) vars="";; esac; \
-	    if $(MAKE) --no-print-directory $$step $$vars > $(CHECKS_OUT)/signoff.$$step.log 2>&1; then \
+	    if $(MAKE) --no-print-directory $$step > $(CHECKS_OUT)/signoff.$$step.log 2>&1; then \
 	        verdict=PASS; passed=$$((passed + 1)); \
 	    else \
 	        verdict=FAIL; failed=$$((failed + 1)); \

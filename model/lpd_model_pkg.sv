@@ -29,7 +29,7 @@ package lpd_model_pkg;
   localparam bit [15:0] SCHEDULE_BASE = 16'h1000;
   localparam bit [15:0] LOG_BASE = 16'h2000;
   localparam bit [15:0] COUNT_BASE = 16'h4000;
-  localparam bit [31:0] ID_VALUE = 32'h4C50_4401;
+  localparam bit [31:0] ID_VALUE = 32'h4C50_4402;
 
   typedef enum int {REGION_NONE, REGION_REGISTER, REGION_SCHEDULE, REGION_LOG, REGION_COUNT} region_e;
   typedef enum int {STOPPING, DRAINED, RUNNING} run_e;
@@ -693,7 +693,15 @@ package lpd_model_pkg;
           return;
         end
       end
+
+      // no enabled slot qualified, so the first enabled slot fires, or slot 0 where none is enabled
       index = entry[2:0];
+      for (int j = 0; j < 8; j++) begin
+        if (entry[4*j+3]) begin
+          index = entry[4*j +: 3];
+          break;
+        end
+      end
       no_slot = 1;
       if (known) slot_taken[8]++;
     endfunction

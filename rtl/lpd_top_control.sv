@@ -43,7 +43,7 @@ module lpd_top_control (
   logic [1:0]  state;
   logic        loaded;
   logic        load;
-  logic        quiet;
+  logic        partitions_idle;
   logic [15:0] quiet_count;
   logic        close_sent;
   logic [8:0]  flag_pulse;
@@ -76,7 +76,7 @@ module lpd_top_control (
   assign start = (state == DRAINED) & enable_seen;
   assign running = state == RUNNING;
   assign drained = state == DRAINED;
-  assign quiet = ~lanes_busy & (&partition_idle);
+  assign partitions_idle = &partition_idle;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -97,6 +97,9 @@ module lpd_top_control (
             state <= RUNNING;
           end
         end
+        // Only lane activity restarts the idle wait. The close also waits for every partition to be
+        // idle, so that words still queued in a partition go ahead of it; an access slot carries no
+        // photon and holds the close only while it passes.
         default: begin
           if (!loaded) begin
             quiet_count <= 16'd0;
@@ -105,14 +108,14 @@ module lpd_top_control (
               state <= DRAINED;
               close_sent <= 1'b0;
             end
-          end else if (!quiet) begin
+          end else if (lanes_busy) begin
             quiet_count <= 16'd0;
-          end else if (quiet_count >= period_last) begin
+          end else if (quiet_count < period_last) begin
+            quiet_count <= quiet_count + 16'd1;
+          end else if (partitions_idle) begin
             close_valid <= 1'b1;
             close_sent <= 1'b1;
             quiet_count <= 16'd0;
-          end else begin
-            quiet_count <= quiet_count + 16'd1;
           end
         end
       endcase

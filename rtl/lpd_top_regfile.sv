@@ -293,7 +293,7 @@ module lpd_top_regfile (
   always_comb begin
     register_value = 32'd0;
     if (select_id) begin
-      register_value = 32'h4C50_4401;
+      register_value = 32'h4C50_4402;
     end
     if (select_control) begin
       register_value = {31'd0, control_enable};
@@ -372,7 +372,10 @@ module lpd_top_regfile (
   // ASSERTIONS
   // An access ends one cycle after its last handshake or reply. The toggle pair's reset reaches the
   // enable through a register, so the gate opens at the second edge of a reset.
-  let regfile_quiet = rst_n & pair_rst_n & ~(axi_awvalid | axi_wvalid | axi_arvalid) & ~(|flag_set)
+  // Equal toggles alone do not mean idle. A core reset clears the core end of the pair a cycle before
+  // this end, and a window access decoded in that cycle makes the toggles equal while it is still in
+  // hand, until the pair reset aborts it.
+  let regfile_quiet = rst_n & pair_rst_n & ~active & ~(axi_awvalid | axi_wvalid | axi_arvalid) & ~(|flag_set)
                     & (held_toggle == held_seen) & (request_toggle == reply_toggle);
 
   assert property (@(posedge axi_aclk) $past(!rst_n | !pair_rst_n) & (!rst_n | !pair_rst_n) |-> unit_enable)

@@ -62,6 +62,7 @@ module lpd_top_sequencer (
   logic        held_now;
   logic [7:0]  qualified;
   logic        slot_found;
+  logic [2:0]  fallback;              // first enabled slot's spacing, else slot 0's
   logic [2:0]  chosen;
   logic [2:0]  applied_index;
   logic [8:0]  pointer_next;
@@ -95,13 +96,20 @@ module lpd_top_sequencer (
   );
 
   // SLOT CHOICE
-  // The first enabled slot whose spacing is below the threshold wins, else slot 0.
+  // The first enabled slot whose spacing is below the threshold wins, else the first enabled slot,
+  // and slot 0 only in an entry with no enabled slot.
   always_comb begin
     for (int j = 0; j < 8; j++) begin
       qualified[j] = entry[4*j+3] & below[entry[4*j +: 3]];
     end
     slot_found = |qualified;
-    chosen = entry[2:0];
+    fallback = entry[2:0];
+    for (int j = 7; j >= 0; j--) begin
+      if (entry[4*j+3]) begin
+        fallback = entry[4*j +: 3];
+      end
+    end
+    chosen = fallback;
     for (int j = 7; j >= 0; j--) begin
       if (qualified[j]) begin
         chosen = entry[4*j +: 3];

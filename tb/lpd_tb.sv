@@ -264,6 +264,8 @@ module lpd_tb;
   int shots_seen;
   int last_shot_cycle;
   bit [2:0] shot_index_log[$];
+  int shot_entry_log[$];
+  bit shot_no_slot_log[$];                  // no slot qualified, as the model chose
 
   // AXI MASTER
   typedef struct {
@@ -719,6 +721,7 @@ module lpd_tb;
   endfunction
 
   function automatic void monitor_laser();
+    int fallbacks_before;
     if (core_logic_reset(cycle)) begin
       if (laser_shot !== 1'b0 || laser_index !== 3'd0 || laser_spacing !== 15'd0)
         fail("laser port not zero while the core is in reset");
@@ -731,7 +734,10 @@ module lpd_tb;
       if (model.run_state == STOPPING && model.enable && cycle - last_lane_busy <= model.shot_period())
         fail($sformatf("shot fired %0d cycles after the last photon word ended a stop, SHOT_PERIOD is %0d",
                        cycle - last_lane_busy, model.copy_period));
+      fallbacks_before = model.fallbacks;
       model.fire(laser_index, laser_spacing, cycle);
+      shot_entry_log.push_back(model.pointer == 0 ? int'(model.copy_length) - 1 : model.pointer - 1);
+      shot_no_slot_log.push_back(model.fallbacks != fallbacks_before);
       laser_index_held = laser_index;
       laser_spacing_held = laser_spacing;
       shot_index_log.push_back(laser_index);
@@ -1064,6 +1070,23 @@ module lpd_tb;
     read_register(FLAGS_ADDR, data);
     if ((data[15:0] & ~model.flags_open) !== (model.flags & ~model.flags_open))
       fail($sformatf("FLAGS %04h, expected %04h (bits %04h either way)", data[15:0], model.flags, model.flags_open));
+  endtask
+
+  // FLAGS just after a shot. A no_slot read set is cleared, so that the next shot sets it again or not.
+  task automatic check_no_slot(output bit seen);
+    bit [31:0] data;
+    int mark = shots_seen;
+    wait_cycles(4);
+    read_register(FLAGS_ADDR, data);
+    if ((data[15:0] & ~model.flags_open) !== (model.flags & ~model.flags_open))
+      fail($sformatf("FLAGS %04h after shot %0d, expected %04h (bits %04h either way)", data[15:0],
+                     (shots_seen - 1) & 255, model.flags, model.flags_open));
+    seen = data[0];
+    if (seen) begin
+      write_register(FLAGS_ADDR, 32'h0000_0001);
+      check_flags();
+    end
+    if (shots_seen != mark) fail("a shot fired while FLAGS was read, so the run does not test no_slot shot by shot");
   endtask
 
   task automatic check_held();
@@ -1401,6 +1424,54 @@ module lpd_tb;
     if (kind == 0 || kind == 3) read_register(COUNT_BASE + 16'(lane * 1024), data);
   endtask
 
+  // A window access of each kind taken at the first clk edge that samples rst_n low, which is an axi_aclk
+  // edge. The core takes the reset two edges later, so the access is cut off. The second trial of each kind
+  // follows one finished window access, so that the toggle pair starts from the other value.
+  task automatic first_edge_windows();
+    bit [15:0] address;
+    bit [31:0] data;
+    bit read;
+    int id;
+    int start;
+    for (int kind = 0; kind < 3; kind++) begin
+      case (kind)
+        0: address = SCHEDULE_BASE + 16'h3EC;
+        1: address = LOG_BASE + 16'(8 * 3);
+        default: address = COUNT_BASE + 16'(4 * subset[0][3]);
+      endcase
+      read = kind == 1;
+      for (int trial = 0; trial < 2; trial++) begin
+        note($sformatf("core reset at the edge that takes %s %04h, trial %0d", read ? "read" : "write", address, trial));
+        wait_drained();
+        if (trial == 1) read_register(COUNT_BASE + 16'(4 * subset[0][4]), data);
+        id = read ? post_read(address) : post_write(address, 32'h4444_0000 + 16'(2 * kind + trial));
+
+        // rst_n falls in the clk cycle before the handshake edge
+        start = cycle;
+        while ((read ? axi_arready : axi_awready) !== 1'b1 || axi_aclk !== 1'b0) begin
+          @(negedge clk);
+          if (cycle - start > 100) begin
+            fail($sformatf("%04h never offered, so the run does not test the reset at its handshake", address));
+            break;
+          end
+        end
+        core_reset_assert();
+        wait_cycles(9);
+        core_reset_release();
+        wait_result(id);
+        if (!result_taken.exists(id) || result_taken[id] != core_fall_at + 1)
+          fail($sformatf("%04h not taken at the first edge after rst_n fell, so the run does not test it", address));
+        else if (result_response[id] != SLVERR)
+          fail($sformatf("%s %04h taken at the first edge that samples rst_n low answered %0d, expected SLVERR",
+                         read ? "read" : "write", address, result_response[id]));
+
+        // nothing carried out after the reset
+        wait_drained();
+        read_register(address, data);
+      end
+    end
+  endtask
+
   function automatic void write_queue_after_release();
     foreach (write_queue[i]) write_queue[i].not_before = -1;
     foreach (read_queue[i]) read_queue[i].not_before = -1;
@@ -1490,6 +1561,7 @@ module lpd_tb;
     end
     write_register(PERIOD_ADDR, 24);
     wait_drained();
+    first_edge_windows();
 
     // window accesses while the core is in reset, and a photon offered across the release
     note("long core reset");
@@ -2556,11 +2628,113 @@ module lpd_tb;
     auto_token = 1;
     check_held();
     read_subset_counts();
+    count_access_stops();
   endtask
 
-  // hop sequence under jamming, THRESHOLD and the fallback to slot 0
+  // An access slot leaves its partition busy while it passes, but only lane activity may restart the
+  // idle wait. Count accesses every 30 cycles, shorter than SHOT_PERIOD, must hold neither a stop nor
+  // the restart after a core reset.
+  task automatic count_access_stops();
+    bit [14:0] spacings[8];
+    int reads[$];
+    int accesses[$];
+    int id;
+    int start;
+    int taken;
+    int offset;
+    int late;
+    int late_offset;
+    bit [31:0] late_status;
+    int mark;
+    int resumed;
+    string text;
+    wait_drained();
+    for (int k = 0; k < 8; k++) spacings[k] = 15'(100 * (k + 1));
+    program_windows(spacings, 15'd0);
+    program_block(64, 1, 255);
+    write_schedule(0, 32'h0000_0009);
+    generator = GEN_NONE;
+
+    // disable between two shots
+    note("count accesses through a stop");
+    enable_block();
+    wait_shots(2);
+    while (cycle < last_shot_cycle + 30) @(negedge clk);
+    mark = shots_seen;
+    id = post_write(CONTROL_ADDR, 0);
+    start = cycle;
+    // Each STATUS read is posted once its count write is taken. A read posted with the write waits behind
+    // it, and the register file can then take the read at the edge at which the next write comes.
+    for (int step = 0; 30 * step < 2000; step++) begin
+      while (cycle < start + 30 * step) @(negedge clk);
+      accesses.push_back(post_write(COUNT_BASE + 16'(4 * (step % 16)), 0));
+      wait_taken(accesses[step]);
+      reads.push_back(post_read(STATUS_ADDR));
+    end
+    wait_result(id);
+    foreach (accesses[i]) wait_result(accesses[i]);
+    foreach (reads[i]) wait_result(reads[i]);
+    taken = result_taken[id];
+    if (shots_seen != mark) fail("a shot fired after the disable, so the run does not test the stop");
+
+    // every STATUS read from the bound on
+    late = 0;
+    text = "";
+    foreach (reads[i]) begin
+      offset = result_taken[reads[i]] - taken;
+      text = {text, $sformatf(" %0d:%0h", offset, result_data[reads[i]][15:0])};
+      if (offset >= model.shot_period() + DRAIN_LIMIT && !result_data[reads[i]][1]) begin
+        if (late == 0) begin
+          late_offset = offset;
+          late_status = result_data[reads[i]];
+        end
+        late++;
+      end
+    end
+    note($sformatf("STATUS by cycles after the disable:%s", text));
+    if (late > 0)
+      fail($sformatf("STATUS %08h in a read taken %0d cycles after the disable, expected drained (%0d of %0d reads from the bound not drained)",
+                     late_status, late_offset, late, reads.size()));
+    wait_drained();
+
+    // core reset between two shots
+    note("count reads through a core reset");
+    reads.delete();
+    enable_block();
+    wait_shots(2);
+    while (cycle < last_shot_cycle + 30) @(negedge clk);
+    core_reset_assert();
+    wait_cycles(10);
+    core_reset_release();
+    start = cycle;
+    mark = shots_seen;
+    resumed = -1;
+    for (int step = 1; 30 * step <= 2000; step++) begin
+      while (cycle < start + 30 * step) begin
+        @(negedge clk);
+        if (resumed < 0 && shots_seen > mark) resumed = last_shot_cycle - start;
+      end
+      reads.push_back(post_read(COUNT_BASE + 16'(4 * (step % 16))));
+    end
+    foreach (reads[i]) wait_result(reads[i]);
+    if (resumed < 0) fail("no shot in 2000 cycles after a core reset, with a count read every 30 cycles");
+    else note($sformatf("first shot %0d cycles after rst_n rose, %0d shots in 2000 cycles", resumed, shots_seen - mark));
+    stop_and_drain();
+    check_flags();
+    check_held();
+  endtask
+
+  // hop sequence under jamming, THRESHOLD and the fallback when no enabled slot qualifies
   task automatic test_hop();
     int first_shot;
+    int mark;
+    int last;
+    bit seen;
+    int slot_one_fallbacks;
+    int slot_three_fallbacks;
+    int slot_zero_fallbacks;
+    int kept_total_shots;
+    int released_shots;
     string sequence_text;
     wait_drained();
     program_windows(base_spacing, 15'd3);
@@ -2642,6 +2816,114 @@ module lpd_tb;
     stop_and_drain();
     if (model.shot_count < 256) fail("shot numbers did not pass 256");
     final_checks(shots_seen - 12, 12);
+
+    // Entry 0 fires spacing 6, so the jammed spacings are foreign there and their held totals reach
+    // THRESHOLD. Entry 1 disables slot 0 and every spacing it names is jammed, spacing 0 of slot 0 too.
+    // Entry 2 disables slot 0 on spacing 3, which stays below THRESHOLD, and enables slots 3 and up.
+    note("fallback to the first enabled slot");
+    program_block(200, 3, 20);
+    write_schedule(0, slots(6));
+    write_schedule(1, slots(-1, 5, -1, -1, 2, -1, 4));
+    write_schedule(2, slots(-1, -1, -1, 7, -1, 1, 5) | 32'h0000_0003);
+    write_register(FLAGS_ADDR, 32'h0000_FFFF);
+    generator = GEN_RANDOM;
+    random_words_low = 4;
+    random_words_high = 8;
+    random_gap = 1;
+    random_spread = 150;
+    own_percent = 40;
+    foreign_percent = 0;
+    jam_pairs = 6;
+    jam_mask = 8'b1011_0111;
+    slot_one_fallbacks = 0;
+    slot_three_fallbacks = 0;
+    first_shot = shots_seen;
+    enable_block();
+    for (int shot = 0; shot < 9; shot++) begin
+      if (shot > 0) wait_shots(1);
+      check_no_slot(seen);
+      last = shots_seen - 1;
+      if (seen && shot_no_slot_log[last] && shot_entry_log[last] == 1 && shot_index_log[last] == 5) slot_one_fallbacks++;
+      if (seen && shot_no_slot_log[last] && shot_entry_log[last] == 2 && shot_index_log[last] == 7) slot_three_fallbacks++;
+    end
+    note($sformatf("%0d shots fell back to slot 1 of entry 1 and %0d to slot 3 of entry 2", slot_one_fallbacks,
+                   slot_three_fallbacks));
+    if (slot_one_fallbacks < 2 || slot_three_fallbacks < 2)
+      fail($sformatf("%0d and %0d shots fell back to the first enabled slot of entries 1 and 2, so the run does not test the fallback",
+                     slot_one_fallbacks, slot_three_fallbacks));
+    stop_and_drain();
+    final_checks(first_shot, shots_seen - first_shot);
+
+    // Slot 0 names spacing 3, which is below THRESHOLD, and no slot is enabled.
+    note("entry with no enabled slot");
+    program_block(200, 1, 20);
+    write_schedule(0, 32'h0621_7543);
+    generator = GEN_RANDOM;
+    jam_mask = 8'b1001_0000;
+    slot_zero_fallbacks = 0;
+    first_shot = shots_seen;
+    enable_block();
+    for (int shot = 0; shot < 5; shot++) begin
+      if (shot > 0) wait_shots(1);
+      check_no_slot(seen);
+      last = shots_seen - 1;
+      if (seen && shot_no_slot_log[last] && shot_index_log[last] == 3) slot_zero_fallbacks++;
+    end
+    if (slot_zero_fallbacks < 4)
+      fail($sformatf("%0d shots of an entry with no enabled slot fired slot 0 and set no_slot, so the run does not test it",
+                     slot_zero_fallbacks));
+    stop_and_drain();
+    final_checks(first_shot, shots_seen - first_shot);
+
+    // Spacings 2 and 4 are jammed while 6 fires. Entry 0 is then rewritten twice while the block runs,
+    // first to spacing 2 in slot 0 and 6 in slot 1, then to spacings 2 and 4 in slots 1 and 2 alone. A shot
+    // may still use the entry as it was before a rewrite, so each rewrite is timed where both give the same
+    // spacing. Spacing 2 skips its jam in one shot, so that it qualifies in the first shot that may see the
+    // second rewrite.
+    note("fired spacing keeps its held total");
+    program_block(200, 1, 20);
+    write_schedule(0, slots(6));
+    generator = GEN_RANDOM;
+    jam_mask = 8'b0001_0100;
+    first_shot = shots_seen;
+    enable_block();
+    wait_shots(1);
+    mark = shots_seen;
+    write_schedule(0, slots(2, 6));
+    wait_shots(1);
+    jam_mask = 8'b0001_0000;
+    wait_shots(1);
+    jam_mask = 8'b0001_0100;
+    wait_shots(1);
+    if (shots_seen != mark + 3) fail("a rewrite of entry 0 came late, so the run does not test the held total kept");
+    mark = shots_seen;
+    write_schedule(0, slots(-1, 2, 4));
+    if (shots_seen != mark) fail("a rewrite of entry 0 came late, so the run does not test the held total kept");
+
+    // Spacing 2 now fires at every shot and keeps its total. Its own jam stops, spacing 4's stays, and
+    // no_slot is set again after every clear. Once spacing 4's jam stops, 4 fires and no_slot stays clear.
+    kept_total_shots = 0;
+    released_shots = 0;
+    for (int shot = 0; shot < 10; shot++) begin
+      wait_shots(1);
+      if (shot == 1) jam_mask = 8'b0001_0000;
+      if (shot == 4) jam_mask = 8'b0000_0000;
+      check_no_slot(seen);
+      last = shots_seen - 1;
+      if (shot >= 2 && shot <= 6 && seen && shot_no_slot_log[last] && shot_index_log[last] == 2) kept_total_shots++;
+      if (shot >= 7 && !seen && !shot_no_slot_log[last] && shot_index_log[last] == 4) released_shots++;
+    end
+    sequence_text = "";
+    for (int i = first_shot; i < shots_seen; i++) begin
+      sequence_text = {sequence_text, $sformatf(" %0d", shot_index_log[i])};
+      if (shot_no_slot_log[i]) sequence_text = {sequence_text, "*"};
+    end
+    note($sformatf("laser_index sequence, no_slot marked:%s", sequence_text));
+    if (kept_total_shots < 4 || released_shots < 1)
+      fail($sformatf("no_slot set again in %0d shots of a kept held total and clear in %0d shots after it, so the run does not test it",
+                     kept_total_shots, released_shots));
+    stop_and_drain();
+    final_checks(first_shot, shots_seen - first_shot);
   endtask
 
   initial begin

@@ -450,8 +450,8 @@ def signoff_figures(path, level, database):
         report = json.load(handle)
     with open(database, "rb") as handle:
         digest = hashlib.sha256(handle.read()).hexdigest()
-    # The ECO's top is signed off from its own folder, build/eco/lpd_top, and the derivative's levels from
-    # build/lpd_partition_depth4 and build/lpd_top_depth4, so the run is known by the database's digest.
+    # The derivative's levels are signed off from build/lpd_partition_depth4 and build/lpd_top_depth4,
+    # not from the folders that its view links, so the run is known by the database's digest.
     runs = [name for name, value in report["inputs"].items() if name.endswith("/6_final.odb") and value == digest]
     if not runs:
         raise ValueError(f"{path} was not run on {database}")

@@ -316,8 +316,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=str(ROOT / "build" / "proofs"))
     parser.add_argument("--jobs", type=int, default=1)
-    parser.add_argument("--rtl", help="the RTL folder whose modules the proofs read, rtl/ unless given; "
-                        "revision 2's patched copy is build/eco/src/rtl")
+    parser.add_argument("--rtl", help="the RTL folder whose modules the proofs read, rtl/ unless given")
     parser.add_argument("--depth", type=int, help="the candidate depth of every job that sets one, 6 unless given; "
                         "the derivative's proofs run at 4")
     parser.add_argument("names", nargs="*")

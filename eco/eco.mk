@@ -1,6 +1,8 @@
 # FUNCTIONAL ECO
-# Revision 2 is a patch on a copy of the frozen sources, synthesized as the reference netlist, and an ECO
-# stage on the frozen top's final database. The frozen build in build/lpd_top stays as it is.
+# Revision 2 was a patch on a copy of the frozen sources, synthesized as the reference netlist, and an ECO
+# stage on the frozen top's final database. Since rtl/ holds revision 2 and the top is built whole, this
+# fragment, eco/revision2.patch, eco/revision2_registers.txt and eco/lpd_top_eco.toml are no longer part
+# of the build. They run at commit 3b7cf39 (Release 1.5), where they lie in mk/ and signoff/.
 ECO_PATCH = eco/revision2.patch
 ECO_DIR = build/eco
 ECO_SRC = $(ECO_DIR)/src
