@@ -167,7 +167,11 @@ Both reset ports are asynchronous and active low. Each is synchronized in its ow
 effect at the third edge of that domain's clock after the port falls, and the partitions follow the
 core reset three ``clk`` edges later. Each reset must be held low for at least 4 ``axi_aclk`` cycles
 (57.2 ns) with both clocks running, so that every clock, pipeline and toggle pair sees it. A reset with
-the clocks stopped takes effect only when they start.
+the clocks stopped takes effect only when they start. Until the core reset has taken effect, at the third ``clk`` edge with
+``rst_n`` low and the clock running, every ``clk``-domain output keeps its power-up state: ``laser_shot``
+can be high or fire a one-cycle shot with any index and spacing, and ``event_valid`` and ``photon_ready``
+can be high. The SoC must keep the laser driver off until ``rst_n`` has been low for three ``clk`` edges
+with the clock running.
 
 .. list-table::
    :header-rows: 1

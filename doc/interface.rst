@@ -186,9 +186,11 @@ bits         field   meaning
 A token carries no photon and its other bits are ignored. The TDC sends one token on every lane for every
 shot, before that shot's photons and no earlier than the cycle after ``laser_shot`` is seen high. It sends
 the token no later than ``SHOT_PERIOD`` - 2 cycles after the cycle in which ``laser_shot`` is high, that is
-6 cycles at a ``SHOT_PERIOD`` of 8 or less. A stop that comes with the shot closes it once every lane has
-been idle for ``SHOT_PERIOD`` cycles, so a later token can find its shot closed with zero totals and is then
-dropped. Within a lane and a pixel, photons of one shot arrive in order of time bin. A photon whose time bin
+6 cycles at a ``SHOT_PERIOD`` of 8 or less. After a stop the block waits until no lane has offered a word for
+``SHOT_PERIOD`` consecutive cycles, counted from the cycle in which the core sees the disable or leaves a
+core reset, before it closes the open shots (plan, section Core-domain copy). A token sent within its deadline
+therefore always comes before the close. A token later than its deadline can find its shot closed with
+zero totals, which sets ``queue_flushed``, and is then dropped on the empty spacing queue. Within a lane and a pixel, photons of one shot arrive in order of time bin. A photon whose time bin
 is lower than a stored time stamp of its pixel makes no pair with that time stamp.
 
 Event output
@@ -225,20 +227,30 @@ Laser port
 
 ``laser_shot`` is high for the one cycle in which a shot is fired. ``laser_index`` and ``laser_spacing``
 change only in that cycle and hold until the next shot. ``laser_spacing`` is the core-domain copy of the
-spacing of ``laser_index``. All three are low or zero after a core reset.
+spacing of ``laser_index``. All three are low or zero once a core reset has taken effect, at the third
+``clk`` edge with ``rst_n`` low and the clock running; with the clocks stopped it does not take effect.
+Until then every ``clk``-domain output keeps its power-up state, so ``laser_shot`` can be high or fire a
+one-cycle shot with any index and spacing, and ``event_valid`` and ``photon_ready`` can be high. The SoC
+keeps the laser driver off until ``rst_n`` has been low for three ``clk`` edges with the clock running.
 
 Register file
 -------------
 
 The register file is an AXI4-Lite slave in the ``axi_aclk`` domain with a 16-bit byte address and 32-bit
-data. Address bits 1 and 0 are ignored. It holds one write and one read at a time. A write is taken when
-``axi_awvalid`` and ``axi_wvalid`` are both high, on one edge for both channels. When a read and a write
-are both waiting, the write is taken first, and the read is taken on a later edge and sees the written
-value. ``axi_bvalid`` and ``axi_rvalid`` hold until their ready is high, and a ready held high takes exactly
-one beat. No channel accepts a transfer while ``axi_aresetn`` is in effect.
+data. Address bits 1 and 0 are ignored. It carries out one access at a time, in the order in which the
+accesses are taken, so a read taken after a write returns the written value even while the write's
+response waits on ``axi_bready``. A new write waits only for the response of the last write, and a new
+read only for that of the last read. A write is taken when ``axi_awvalid`` and ``axi_wvalid`` are both
+high, on one edge for both channels. A write and a read both valid at an edge at which the register file
+is free: the write is taken first, and the read, taken later, returns the written value. A read whose
+``axi_arready`` is already high is taken at the next edge, ahead of a write that became valid meanwhile,
+and returns the value before it. ``axi_bvalid`` and ``axi_rvalid`` hold until their ready is high, and a
+ready held high takes exactly one beat. No channel accepts a transfer while ``axi_aresetn`` is in effect.
 
-A register access answers one ``axi_aclk`` cycle after it is taken. A window access goes to the core
-domain and answers within 40 ``axi_aclk`` cycles.
+A register access raises ``axi_bvalid`` or ``axi_rvalid`` at the first ``axi_aclk`` edge after the edge at
+which it is taken, so the master first sees it high at the second edge. A register write changes its
+register at that first edge. A window access goes to the core domain and raises its valid no later than
+the 40th ``axi_aclk`` edge after the edge at which it is taken.
 
 Responses are ``OKAY`` (0) or ``SLVERR`` (2). A read with ``SLVERR`` returns zero data. SLVERR is returned
 for:
@@ -247,7 +259,7 @@ for:
 - a write to a read-only register or to the collision log;
 - a write to ``TOLERANCE`` or ``SPACING0`` to ``SPACING7`` while ``CONTROL.enable`` is 1, which leaves the
   register unchanged;
-- a write of 0 or of more than 256 to ``SCHEDULE_LENGTH``, which leaves it unchanged;
+- a write to ``SCHEDULE_LENGTH`` whose bits 8 to 0 are 0 or more than 256, which leaves it unchanged;
 - a window access while the core is in reset, or one that a core reset cuts off.
 
 Registers
@@ -316,10 +328,10 @@ Unused bits read as zero and are ignored on write.
 
 ``STATUS.running`` is 1 while the hop sequencer fires shots. ``STATUS.drained`` is 1 while the block is
 stopped and drained, which is when the core-domain copy follows the registers (plan, section Core-domain
-copy). When ``CONTROL.enable`` is cleared with every lane and every partition idle and no shot fires after
-the write, a STATUS read taken ``SHOT_PERIOD`` + 11 cycles or more after the edge at which the write is
-taken returns ``drained`` = 1. The 11 cycles are 4 for the core to see the write and 7 to close and apply
-two open shots, one of them still without its token. ``STATUS.core_reset`` is 1 while the core is in reset.
+copy). When ``CONTROL.enable`` is cleared with every lane and every partition idle, and after the write no
+shot fires and no lane offers a word, a STATUS read taken ``SHOT_PERIOD`` + 11 cycles or more after the
+edge at which the write is taken returns ``drained`` = 1. The 11 cycles are 4 for the core to see the
+write and 7 to close the open shots, at most two, and apply them. ``STATUS.core_reset`` is 1 while the core is in reset.
 ``next_shot`` is the number of the next shot to fire. All STATUS fields are read through a timed path from
 the core domain and are at most two ``axi_aclk`` cycles old. STATUS reads 0x4 while the core is in reset.
 
@@ -413,8 +425,11 @@ Where requests meet
 
    * - requests
      - outcome
-   * - AXI write and read of one register waiting in the same cycle
+   * - AXI write and read of one register, both valid at an edge at which the register file is free
      - the write is taken first and the read returns the written value
+   * - AXI read whose ``axi_arready`` is already high, and a write of the same register that became valid
+       after it
+     - the read is taken at the next edge, ahead of the write, and returns the value before the write
    * - schedule write and the sequencer's read of the same entry
      - in the same core cycle the write goes first. The sequencer reads the entry of shot n in the cycle
        after shot n-1 fires, so a write answered before shot n-1 fires is seen by shot n, and one answered
@@ -455,7 +470,14 @@ partitions follow the top's core reset three ``clk`` edges later. Each reset mus
 ``rst_n`` alone clears the core domain and both partitions' logic, including the core-domain copy, the
 shot number, the held totals, the spacing queues and every queue. The register file keeps its contents. The
 copy is loaded again from the register file at the first core cycle after the release. No shot fires until
-every photon lane has been idle for ``SHOT_PERIOD`` cycles (plan, section Core-domain copy).
+every photon lane has been idle for ``SHOT_PERIOD`` cycles (plan, section Core-domain copy). A copy load,
+at that cycle or at a start, takes the registers as they stand before its edge, so a register write that
+changes a register at the edge of a load (the first ``axi_aclk`` edge after the write is taken) stays out
+of the copy until the next load.
+
+A ``no_slot``, ``token_dropped`` or ``queue_flushed`` pulse, or a held shot, may be lost when it is raised
+at the edge at which the core reset takes effect at the top or at either of the two edges before it, or
+by a partition after that edge, since the reset can clear it on its way to ``FLAGS`` or ``HELD_SHOTS``.
 
 ``axi_bvalid`` and ``axi_rvalid`` are cleared as soon as ``axi_aresetn`` falls, without waiting for the
 synchronizer, and are low at every ``axi_aclk`` edge while ``axi_aresetn`` is low, as AXI4-Lite requires.

@@ -135,7 +135,15 @@ A core reset starts in Stopping, with the copy loaded from the register file in 
 release. The idle wait therefore uses the programmed ``SHOT_PERIOD``, and a block that is enabled resumes
 with its programmed spacings once the lanes have been quiet. An enable that comes during Stopping takes
 effect when Stopping ends. The last shot before a stop thus keeps the windows it was fired with, provided
-the TDC leaves no gap of ``SHOT_PERIOD`` cycles inside a shot.
+the TDC leaves no gap of ``SHOT_PERIOD`` cycles inside a shot. The core sees ``CONTROL.enable`` some
+cycles after the write, so a disable that follows such an enable can leave the block drained, when the core
+sees it before Stopping ends, or, when it sees it just after, let the block start, possibly fire its first
+shot, and stop again with a new idle wait. Either may occur.
+
+Each load of the copy, at a start or in the first core cycle after a core release, takes the registers as
+they stand before the load's edge. A register write that changes a register at that edge (the first
+``axi_aclk`` edge after the write is taken, interface note, section Register file) stays out of the copy
+until the next load.
 
 Count access
 ~~~~~~~~~~~~
@@ -168,8 +176,8 @@ cyc   level      stage
 11    top        event output register
 ====  =========  =================================================================
 
-A photon is accepted at the top port at edge 0, and its event is offered on ``event_valid`` after edge 11,
-so the latency is 11 cycles against the specification's 12. The spare cycle is kept for timing repair.
+A photon is accepted at the top port at edge 0, and its event is offered on ``event_valid`` after edge 10
+and taken at edge 11, so the latency is 11 cycles against the specification's 12. The spare cycle is kept for timing repair.
 
 A word is read at cycle 3 and written at cycle 5, so the next two words of the same pixel take their
 candidates from the bypass registers and not from the macro.
