@@ -630,3 +630,59 @@ configurations. The second reading took place after the derivative's partition h
      - ``make signoff`` of Release 1.5
      - closed: every final database byte for byte Release 1.4's, the GDS files the same record by
        record but for their dates
+
+Round on revision 3
+-------------------
+
+Revision 3 changes the run control's drain and the register file's gating assertion (plan, section
+Core-domain copy). One reader with no part in the change had the requirements, the plan, the interface
+note and the RTL of the first form of the change, in which only lane activity restarted the idle wait and
+the close waited for every partition to be idle. The reader worked the cases in a testbench of its own
+against that RTL and Release 1.5's run control. Finding 46 was also found by the project's bench, which
+then gave the second form: access slots held around the close. Finding 49 came from the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 24 20 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - outcome
+   * - 46
+     - Core reset alone, enabled, ``SHOT_PERIOD`` 16, one count read accepted in the cycle in which the
+       close is decided: the slot and the close reach partition 0 together, no shot is open, so the block
+       goes Drained and fires shot 0, whose push reaches the spacing queue while the close still waits
+       behind the slot. The close then flushes shot 0 (``queue_flushed``) and its token is dropped
+       (``token_dropped``). Release 1.5's run control fails the same way at the same offset
+     - serious
+     - access slots are held from 16 cycles before the idle wait can end, with the lanes quiet and every
+       partition idle, until Stopping ends, and the close also waits for the last slot's reply
+     - bench run ``stops``: a count access at each offset around the close after a core reset, and after a
+       disable with an enable written during Stopping, with FLAGS and the first shot's events checked
+     - closed: fails on the first form at one offset (FLAGS 0x4040), passes on revision 3; the reader's
+       1,056 polling runs found no failure on the second form
+   * - 47
+     - ``SHOT_PERIOD`` 5: a STATUS read taken 16 cycles after the disable (5 + 11) reads ``drained`` = 0,
+       since a value below 8 acts as 8, which the interface note did not say
+     - minor
+     - the note gives the floor of 8 in the register table and the bound as max(``SHOT_PERIOD``, 8) + 11
+     - reading
+     - text corrected
+   * - 48
+     - The first form kept ``ID`` 0x4C50_4402 although Release 1.5 and the changed RTL answer the same
+       legal register sequence differently (count and STATUS reads in turn after a disable: never drained
+       against drained after 84 cycles)
+     - minor
+     - revision 3 takes the next revision: 0x4C50_4403, and 0x4C50_4413 at depth 4
+     - four-state simulation and bench ``ID`` checks
+     - closed
+   * - 49
+     - A count access in a partition at the close held the close back: with the first form, case A's read
+       taken 78 cycles after the disable at ``SHOT_PERIOD`` 64 was not drained, against the bound of 75
+     - serious
+     - as finding 46
+     - bench run ``stops``, case A and a disable with count writes at each offset, STATUS read at the bound
+     - closed: the first form fails, revision 3 passes

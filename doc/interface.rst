@@ -302,7 +302,7 @@ Registers
      - ``SHOT_PERIOD``
      - RW
      - 256
-     - bits 15 to 0, core cycles from shot to shot
+     - bits 15 to 0, core cycles from shot to shot; a value below 8 acts as 8, here and in the drain's idle wait
    * - 0x0018
      - ``SCHEDULE_LENGTH``
      - RW
@@ -329,8 +329,9 @@ Unused bits read as zero and are ignored on write.
 ``STATUS.running`` is 1 while the hop sequencer fires shots. ``STATUS.drained`` is 1 while the block is
 stopped and drained, which is when the core-domain copy follows the registers (plan, section Core-domain
 copy). When ``CONTROL.enable`` is cleared with every lane and every partition idle, and after the write no
-shot fires and no lane offers a word, a STATUS read taken ``SHOT_PERIOD`` + 11 cycles or more after the
-edge at which the write is taken returns ``drained`` = 1. The 11 cycles are 4 for the core to see the
+shot fires and no lane offers a word, a STATUS read taken max(``SHOT_PERIOD``, 8) + 11 cycles or more after
+the edge at which the write is taken returns ``drained`` = 1. Count accesses after the write do not change
+this bound. The 11 cycles are 4 for the core to see the
 write and 7 to close the open shots, at most two, and apply them. ``STATUS.core_reset`` is 1 while the core is in reset.
 ``next_shot`` is the number of the next shot to fire. All STATUS fields are read through a timed path from
 the core domain and are at most two ``axi_aclk`` cycles old. STATUS reads 0x4 while the core is in reset.
@@ -351,21 +352,25 @@ bits       name                 set when
 15 to 12   ``queue_flushed``    partition p (bit 12+p) closed queued shots that had no token
 =========  ===================  ==========================================================
 
-``ID`` reads 0x4C50_4402 in revision 2, which Release 1.4 hands off, and 0x4C50_4401 in revision 1, which
-Release 1.3 handed off. The two differ in the fallback of the hop sequencer alone (plan, section Hop
-sequencer). The variant field gives the candidate depth, 0 for depth 6 and 1 for depth 4, so the
-derivative at depth 4 reads 0x4C50_4412. It has revision 2's function. Software must test the revision
-field alone for the fallback, since the whole low byte differs between the two products. Variant codes 2
-to 15 are reserved. Revisions are counted for the function and shared by every variant, so a change of
-function takes the next revision on every product that carries it.
+``ID`` reads 0x4C50_4403 in revision 3, the block that this note describes. Revision 2 (0x4C50_4402,
+Releases 1.4 and 1.5) differs from it in the drain alone: there, count accesses that came more often than
+every ``SHOT_PERIOD`` cycles held the block in Stopping, so it neither drained after a disable nor fired
+after a core reset while they lasted. Revision 1 (0x4C50_4401, Release 1.3) also lacks the fallback of the
+hop sequencer (plan, section Hop sequencer). The variant field gives the candidate depth, 0 for depth 6
+and 1 for depth 4, so the derivative at depth 4 reads 0x4C50_4413. Software must test the revision field
+alone, since the whole low byte differs between the two products. Variant codes 2 to 15 are reserved.
+Revisions are counted for the function and shared by every variant, so a change of function takes the
+next revision on every product that carries it.
 
-=============  =======  ========  ===============  ===========
+=============  =======  ========  ===============  ==========================
 ``ID``         variant  revision  candidate depth  product
-=============  =======  ========  ===============  ===========
+=============  =======  ========  ===============  ==========================
 0x4C50_4401    0        1         6                Release 1.3
-0x4C50_4402    0        2         6                Release 1.4
-0x4C50_4412    1        2         4                derivative
-=============  =======  ========  ===============  ===========
+0x4C50_4402    0        2         6                Releases 1.4 and 1.5
+0x4C50_4412    1        2         4                derivative in Release 1.5
+0x4C50_4403    0        3         6                released block
+0x4C50_4413    1        3         4                derivative
+=============  =======  ========  ===============  ==========================
 
 The candidate depth is the number of time stamps that a pixel keeps (plan, section Pairs), so a photon is
 paired with at most the last four photons of its pixel in the derivative and the last six in the released
@@ -438,6 +443,10 @@ Where requests meet
      - the access is carried out at the count stage, in order with the partition's photon words. Each
        photon word is counted wholly before or wholly after it, and none is lost. Which words of those in
        flight come before is free
+   * - count access and the drain after a disable or a core reset
+     - the access never restarts the idle wait. One that comes from 16 cycles before the wait can end, with
+       the lanes quiet and every partition idle, until the block has drained, waits and is then carried
+       out, so no access slot is in a partition when it takes the close
    * - collision log write and an AXI read of the same entry
      - in the same core cycle the write goes first. A read returns the entry before or after a write that
        falls inside the access (order free), never a mixture

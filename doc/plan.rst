@@ -97,9 +97,8 @@ A then fires at every shot and keeps its total. ``no_slot`` is set at every shot
 total stays at or above ``THRESHOLD``, however few foreign pairs A would now see. Once a shot's sum for B
 falls below ``THRESHOLD``, B fires from the second shot after it.
 
-This is revision 2 of the block. Revision 1 fires the spacing in slot 0 whenever no enabled slot
-qualifies, enabled or not, and differs otherwise only in its ``ID`` (interface note, section Registers).
-Release 1.3 handed off revision 1 (section Revisions).
+Revision 1 fired the spacing in slot 0 whenever no enabled slot qualified, enabled or not (section
+Revisions).
 
 Shot n is fired only once shot n-2 has been closed by every partition and applied to the held totals, so
 every partition has at most two open shots. Shot n-1 cannot be closed before shot n fires, because its
@@ -123,10 +122,13 @@ The block is in one of three states:
 - Stopping. No shot is fired. The top counts the cycles in which every photon lane is idle (nothing
   offered at the port and the skid empty), from the cycle in which the core sees the disable or leaves a
   core reset, and starts again at 0 whenever a lane offers a word. Once the count has reached
-  ``SHOT_PERIOD`` and every partition is idle, the top sends the close command, and it then waits until
-  every open shot is closed and applied. The partitions must be idle so that words still in an input queue
-  go ahead of the close. A count access makes its partition busy while it passes, so it can hold the close
-  back until it has passed, but it never restarts the count.
+  ``SHOT_PERIOD``, every partition is idle and no access slot is out, the top sends the close command, and
+  it then waits until every open shot is closed and applied. The partitions must be idle so that words
+  still in an input queue go ahead of the close. A count access never restarts the count. No new access
+  slot is sent from 16 cycles before the count can end, while the lanes are quiet and every partition is
+  idle, until Stopping ends, so that no slot is in a partition when it takes the close. A slot there
+  would hold the close back, and a close still pending when the block starts again would flush its first
+  shot.
 - Drained. When ``CONTROL.enable`` is 1, the copy is loaded from the register file and the block starts
   running. The entry pointer and held totals are cleared, schedule entry 0 is read, and the first shot
   fires at most 10 core cycles after the edge at which the enable write is taken.
@@ -369,13 +371,16 @@ needs a reason from a report, a review or a failing test, and its commit names i
 Revisions
 ~~~~~~~~~
 
-``rtl/`` holds revision 2 (section Hop sequencer), and both levels are built whole from it. Releases 1.4
-and 1.5 made revision 2's top as a functional ECO on the final database of revision 1's top, with the
-partition untouched. That ECO (its patch, register list, make fragment and sign-off configuration in
-``eco/``) is no longer part of the build, and it runs at commit 3b7cf39, where ``rtl/`` still holds
-revision 1. The run record of the ECO gives its method and figures. The run control's idle wait and the
-register file's gating assertion were mended in revision 2's RTL after Release 1.5, with no change to
-``ID``, since neither changes what correct software sees (sections Core-domain copy and Resets).
+``rtl/`` holds revision 3, and both levels are built whole from it. Revision 2 added the fallback to
+the first enabled slot (section Hop sequencer). Revision 3 changes the drain: count accesses no longer
+restart the idle wait, and access slots are held around the close (section Core-domain copy). Both
+change what software sees, so each took the next revision in ``ID`` (interface note, section
+Registers). The partition is the same in all three.
+
+Releases 1.4 and 1.5 made revision 2's top as a functional ECO on the final database of revision 1's top.
+That ECO (its patch, register list, make fragment and sign-off configuration in ``eco/``) is no longer
+part of the build, and it runs at commit 3b7cf39, where ``rtl/`` still holds revision 1. Its run record
+gives its method and figures.
 
 Power grid and layers
 ---------------------
@@ -503,9 +508,9 @@ placed 24,686 instances in each partition and 29,016 in the top, 127,760 in all 
 Derivative at depth 4
 ---------------------
 
-The derivative is revision 2's function with ``CANDIDATE_DEPTH`` 4, so each pixel keeps its last four
-time stamps in two candidate macros. Ports, registers, clocks, modes, port budgets, throughput and latency
-are those of revision 2, and the top's pins stand where they stand in revision 2. It carries 14 SRAM
+The derivative is the released block's function with ``CANDIDATE_DEPTH`` 4, so each pixel keeps its
+last four time stamps in two candidate macros. Ports, registers, clocks, modes, port budgets, throughput
+and latency are those of the released block, and the top's pins stand where they stand there. It carries 14 SRAM
 macros on smaller outlines, and spare cells so that its next change can be metal-only. The two products are told apart by the variant field of ``ID``
 (interface note, section Registers).
 
@@ -517,7 +522,7 @@ files and applies ``derivative/depth4.patch``, which changes three things:
 
 - the default of ``CANDIDATE_DEPTH`` in ``lpd_partition`` and ``CANDIDATES`` in the reference model, from 6
   to 4;
-- the ``ID`` value in the register file and the model, 0x4C50_4412;
+- the ``ID`` value in the register file and the model, 0x4C50_4413;
 - the ``ID`` value that the four-state test expects.
 
 No file of the released block is edited. The top still instantiates the partition with no parameter override, so the
@@ -539,7 +544,7 @@ handed-off technology set-up and folders of its own:
      - ``build/lpd_partition``
      - ``build/lpd_partition_depth4``
    * - top
-     - ``build/lpd_top``, revision 2's ECO in ``build/eco``
+     - ``build/lpd_top``
      - ``build/lpd_top_depth4``
    * - technology set-up
      - ``build/tech``
@@ -552,15 +557,14 @@ handed-off technology set-up and folders of its own:
        ``build/correlation``, ``build/integration_figures`` and others
      - the same names with ``_depth4``
    * - sign-off configurations
-     - ``signoff/lpd_partition.toml``, ``signoff/lpd_top.toml``, ``signoff/lpd_top_eco.toml``
+     - ``signoff/lpd_partition.toml``, ``signoff/lpd_top.toml``
      - ``signoff/lpd_partition_depth4.toml``, ``signoff/lpd_top_depth4.toml``
    * - sign-off runs
-     - ``build/signoff/lpd_partition``, ``build/signoff/lpd_top``, ``build/signoff/lpd_top-eco``
+     - ``build/signoff/lpd_partition``, ``build/signoff/lpd_top``
      - ``build/signoff/lpd_partition_depth4``, ``build/signoff/lpd_top_depth4``
 
 The own checks of the derivative read ``build/depth4/view``, which links its folders under the released
-names. Revision 2's ECO still starts from ``build/lpd_top/6_final.odb``, which only the released flow
-writes, and ``make depth4-TARGET`` refuses the ECO's targets, CI and the release. The two sign-off
+names. ``make depth4-TARGET`` refuses CI and the release. The two sign-off
 configurations include the locked limits of their own names and the same common files as the released
 levels. The modules keep their names, ``lpd_partition`` and ``lpd_top``.
 

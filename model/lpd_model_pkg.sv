@@ -29,7 +29,7 @@ package lpd_model_pkg;
   localparam bit [15:0] SCHEDULE_BASE = 16'h1000;
   localparam bit [15:0] LOG_BASE = 16'h2000;
   localparam bit [15:0] COUNT_BASE = 16'h4000;
-  localparam bit [31:0] ID_VALUE = 32'h4C50_4402;
+  localparam bit [31:0] ID_VALUE = 32'h4C50_4403;
 
   typedef enum int {REGION_NONE, REGION_REGISTER, REGION_SCHEDULE, REGION_LOG, REGION_COUNT} region_e;
   typedef enum int {STOPPING, DRAINED, RUNNING} run_e;

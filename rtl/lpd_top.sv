@@ -67,6 +67,8 @@ module lpd_top (
   logic [2:0]        push_index;
   logic [7:0]        push_shot;
   logic              close_valid;
+  logic              slot_hold;
+  logic              slot_busy;
   logic [3:0]        partition_event_valid;
   logic [3:0][48:0]  partition_event_data;
   logic [3:0]        event_credit;
@@ -349,7 +351,9 @@ module lpd_top (
     .copy_loaded              (copy_loaded),
     .lanes_busy               (|lane_busy),
     .partition_idle           (partition_idle),
+    .slot_busy                (slot_busy),
     .shots_closed             (shots_closed),
+    .slot_hold                (slot_hold),
     .running                  (running),
     .drained                  (drained),
     .start                    (start),
@@ -419,6 +423,8 @@ module lpd_top (
     .resetting          (~pair_core_live),
     .pair_live          (pair_core_live),
     .live               (live),
+    .slot_hold          (slot_hold),
+    .slot_busy          (slot_busy),
     .request_toggle     (request_toggle),
     .request_address    (request_address),
     .request_write      (request_write),

@@ -7,6 +7,8 @@ module lpd_top_bridge (
   input  logic             resetting,
   input  logic             pair_live,          // toggle pair out of reset
   input  logic             live,               // partitions out of reset
+  input  logic             slot_hold,          // run control, around the close
+  output logic             slot_busy,
 
   input  logic             request_toggle,     // register file, timed path
   input  logic [15:2]      request_address,
@@ -47,7 +49,6 @@ module lpd_top_bridge (
   logic        accept;
   logic        memory_stage1;
   logic        memory_stage2;
-  logic        slot_busy;
   logic [1:0]  slot_partition;
   logic        slot_reply;
   logic        memory_started;
@@ -65,14 +66,15 @@ module lpd_top_bridge (
 
   // REQUEST DECODE
   // A request is seen at the first clk edge after its toggle. A count access waits
-  // until the partitions are out of reset and the last access slot has replied.
+  // until the partitions are out of reset, the last access slot has replied and the
+  // run control holds no slot.
   // Nothing is accepted while the toggle pair is held in reset, since the two ends
   // enter and leave it at different edges.
   assign pending = request_toggle ^ request_seen;
   assign is_schedule = request_address[15:12] == 4'h1;
   assign is_log = request_address[15:12] == 4'h2;
   assign is_count = request_address[15:12] == 4'h4;
-  assign accept = pending & pair_live & ~busy & (~is_count | (live & ~slot_busy));
+  assign accept = pending & pair_live & ~busy & (~is_count | (live & ~slot_busy & ~slot_hold));
   assign memory_started = schedule_request | log_grant;
   assign slot_reply = slot_busy & access_reply_valid[slot_partition];
 

@@ -21,7 +21,9 @@ module lpd_top_control (
 
   input  logic         lanes_busy,
   input  logic [3:0]   partition_idle,
+  input  logic         slot_busy,            // access bridge has a slot out
   input  logic         shots_closed,
+  output logic         slot_hold,            // no new access slot
   output logic         running,
   output logic         drained,
   output logic         start,
@@ -36,6 +38,7 @@ module lpd_top_control (
   localparam logic [1:0] STOPPING = 2'd0;
   localparam logic [1:0] RUNNING = 2'd1;
   localparam logic [1:0] DRAINED = 2'd2;
+  localparam logic [16:0] HOLD_LEAD = 17'd16;
 
   logic        unit_clk;
   logic        unit_enable;
@@ -78,6 +81,15 @@ module lpd_top_control (
   assign drained = state == DRAINED;
   assign partitions_idle = &partition_idle;
 
+  // ACCESS SLOT HOLD
+  // No access slot may be in a partition when it takes the close, or the close waits for the slot and the
+  // drain runs late, and a close still pending when the block restarts would flush the new first shot.
+  // Slots are therefore held from HOLD_LEAD cycles before the wait ends, more than a slot takes from its
+  // acceptance to its reply, until Stopping ends. Nothing is held while a partition is busy with words,
+  // since a slot must complete while event_ready is low.
+  assign slot_hold = (state == STOPPING) & loaded
+                   & (close_sent | (~lanes_busy & partitions_idle & ({1'b0, quiet_count} + HOLD_LEAD >= {1'b0, period_last})));
+
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= STOPPING;
@@ -98,8 +110,7 @@ module lpd_top_control (
           end
         end
         // Only lane activity restarts the idle wait. The close also waits for every partition to be
-        // idle, so that words still queued in a partition go ahead of it; an access slot carries no
-        // photon and holds the close only while it passes.
+        // idle, so that words still queued in a partition go ahead of it, and for the last access slot.
         default: begin
           if (!loaded) begin
             quiet_count <= 16'd0;
@@ -112,7 +123,7 @@ module lpd_top_control (
             quiet_count <= 16'd0;
           end else if (quiet_count < period_last) begin
             quiet_count <= quiet_count + 16'd1;
-          end else if (partitions_idle) begin
+          end else if (partitions_idle & ~slot_busy) begin
             close_valid <= 1'b1;
             close_sent <= 1'b1;
             quiet_count <= 16'd0;

@@ -293,7 +293,7 @@ module lpd_top_regfile (
   always_comb begin
     register_value = 32'd0;
     if (select_id) begin
-      register_value = 32'h4C50_4402;
+      register_value = 32'h4C50_4403;
     end
     if (select_control) begin
       register_value = {31'd0, control_enable};

@@ -286,6 +286,7 @@ module lpd_tb;
   bit result_abandoned[int];
   int result_taken[int];
   int result_answered[int];
+  int result_edges[int];                    // window access, axi_aclk edges from its taking to its valid
 
   ready_mode_e b_mode;
   ready_mode_e r_mode;
@@ -321,6 +322,8 @@ module lpd_tb;
   bit [31:0] last_rdata;
   bit last_b_stalled;
   bit last_r_stalled;
+  bit write_owed;                           // a write was valid with the read at a free edge, so it goes first
+  int count_edges_max;                      // longest count access, taken edge to valid
 
   assign axi_awvalid = awvalid_q & axi_aresetn;
   assign axi_wvalid = wvalid_q & axi_aresetn;
@@ -817,9 +820,14 @@ module lpd_tb;
     bit b_taken = axi_bready && axi_bvalid === 1'b1;
     bit ar_taken = axi_arvalid && axi_arready === 1'b1;
     bit r_taken = axi_rready && axi_rvalid === 1'b1;
+    bit both_valid = axi_awvalid && axi_wvalid && axi_arvalid;
+    bit register_file_free = axi_awready !== 1'b1 && axi_arready !== 1'b1 &&
+                             !(write_state == 2 && !write_seen_valid && axi_bvalid !== 1'b1) &&
+                             !(read_state == 2 && !read_seen_valid && axi_rvalid !== 1'b1);
 
     // register file in reset: no channel moves and the master drops what it had
     if (axi_port_low || axi_in_reset) begin
+      write_owed = 0;
       if (monitor_on && axi_reset_effect(axi_count)) begin
         if (axi_awready === 1'b1 && axi_awvalid) fail("AW taken while the register file is in reset");
         if (axi_bvalid !== 1'b0) fail("axi_bvalid high while the register file is in reset");
@@ -835,11 +843,11 @@ module lpd_tb;
       end
       axi_master_dropped = 1;
       if (write_state != 0) begin
-        if (write_state == 2 && write_is_window) model.window_abandon(write_access);
+        if (write_state == 2 && write_is_window && !write_seen_valid) model.window_abandon(write_access);
         finish_request(write_current.id, 2'b11, 0, 1);
       end
       if (read_state != 0) begin
-        if (read_state == 2 && read_is_window) begin
+        if (read_state == 2 && read_is_window && !read_seen_valid) begin
           model.window_abandon(read_access);
           if (read_access.region == REGION_LOG && !read_access.high) model.log_hold = new(1, 0);
         end
@@ -865,12 +873,18 @@ module lpd_tb;
       return;
     end
     axi_master_dropped = 0;
-    if (!monitor_on) return;
+    if (!monitor_on) begin
+      write_owed = 0;
+      return;
+    end
 
-    // one edge for both write channels, and a waiting write goes before a read
+    // one edge for both write channels, and write before read
+    // A read may pass a write only when its ready was already high as the write became valid. Once both
+    // were valid at an edge with the register file free, the write must be taken at an earlier edge.
     if (aw_taken != w_taken) fail($sformatf("AW and W taken on different edges (aw %0d, w %0d)", aw_taken, w_taken));
-    if (ar_taken && axi_awvalid && axi_wvalid && write_state == 1)
-      fail("read taken while a write was waiting");
+    if (ar_taken && write_owed)
+      fail($sformatf("read %04h taken ahead of write %04h, which was valid with it at an edge with the register file free",
+                     read_current.address, write_current.address));
 
     // write channel
     if (axi_bvalid === 1'b1 && write_state != 2) fail("axi_bvalid without a write outstanding");
@@ -896,6 +910,11 @@ module lpd_tb;
           fail($sformatf("write %04h offered its response %0d axi_aclk edges after it was taken, expected 2", write_current.address, latency));
         if (write_is_window && latency > 41)
           fail($sformatf("window write %04h answered after %0d axi_aclk cycles", write_current.address, latency - 1));
+        // A window access is settled in the model at its valid, in the order in which the register file
+        // carried it out. A read that passed a write can still hold its response when the write is answered.
+        if (write_is_window) model.window_end(write_access, axi_bresp, 0, cycle);
+        if (write_is_window) result_edges[write_current.id] = latency - 1;
+        if (region_of(write_current.address) == REGION_COUNT && latency - 1 > count_edges_max) count_edges_max = latency - 1;
       end
       if (!write_seen_valid && !write_is_window && axi_count - write_taken_axi == 3)
         fail($sformatf("write %04h not answered one axi_aclk cycle after it was taken", write_current.address));
@@ -903,9 +922,7 @@ module lpd_tb;
         fail($sformatf("write %04h not answered within 40 axi_aclk cycles", write_current.address));
       if (b_taken) begin
         bit [1:0] response = axi_bresp;
-        if (write_is_window) begin
-          model.window_end(write_access, response, 0, cycle);
-        end else if (response !== write_expect) begin
+        if (!write_is_window && response !== write_expect) begin
           fail($sformatf("write %04h = %08h answered %0d, expected %0d", write_current.address, write_current.data,
                          response, write_expect));
         end
@@ -962,6 +979,9 @@ module lpd_tb;
           fail($sformatf("read %04h offered its response %0d axi_aclk edges after it was taken, expected 2", read_current.address, latency));
         if (read_is_window && latency > 41)
           fail($sformatf("window read %04h answered after %0d axi_aclk cycles", read_current.address, latency - 1));
+        if (read_is_window) model.window_end(read_access, axi_rresp, axi_rdata, cycle);
+        if (read_is_window) result_edges[read_current.id] = latency - 1;
+        if (region_of(read_current.address) == REGION_COUNT && latency - 1 > count_edges_max) count_edges_max = latency - 1;
       end
       if (!read_seen_valid && !read_is_window && axi_count - read_taken_axi == 3)
         fail($sformatf("read %04h not answered one axi_aclk cycle after it was taken", read_current.address));
@@ -970,9 +990,7 @@ module lpd_tb;
       if (r_taken) begin
         bit [1:0] response = axi_rresp;
         bit [31:0] data = axi_rdata;
-        if (read_is_window) begin
-          model.window_end(read_access, response, data, cycle);
-        end else begin
+        if (!read_is_window) begin
           if (response !== read_expect)
             fail($sformatf("read %04h answered %0d, expected %0d", read_current.address, response, read_expect));
           if (response == SLVERR && data !== 0) fail($sformatf("SLVERR read %04h returned %08h", read_current.address, data));
@@ -995,6 +1013,9 @@ module lpd_tb;
       axi_araddr <= read_current.address;
     end
     rready_q <= ready_draw(r_mode, r_percent);
+
+    // write owed until taken
+    write_owed = write_state == 1 && read_state == 1 && (write_owed || (both_valid && register_file_free));
   endfunction
 
   // A request marked -1 waits until the register file surely sees the core out of reset.
@@ -2391,6 +2412,29 @@ module lpd_tb;
     wait_result(id);
     wait_result(read_id);
 
+    // A read whose ready is already high passes a write of the same address that comes one edge later.
+    // Its response is held until the write has been answered, so the model must keep the order of taking.
+    for (int i = 0; i < 2; i++) begin
+      bit [15:0] address = (i == 0) ? PERIOD_ADDR : SCHEDULE_BASE + 16'(4 * 130);
+      bit [31:0] earlier = (i == 0) ? 32'd900 : 32'h0C0F_FEE0;
+      bit [31:0] later = (i == 0) ? 32'd901 : 32'h0C0F_FEE1;
+      write_register(address, earlier);
+      wait_cycles(4);
+      while (axi_aclk !== 1'b0) @(negedge clk);
+      r_mode = READY_LOW;
+      read_id = post_read(address);
+      id = post_write(address, later, 0, cycle + 3);
+      wait_result(id);
+      r_mode = READY_HIGH;
+      wait_result(read_id);
+      if (result_taken[read_id] >= result_taken[id])
+        fail($sformatf("read of %04h not taken ahead of the later write, so the run does not test it", address));
+      else if (result_data[read_id] != earlier)
+        fail($sformatf("read of %04h taken ahead of a write returned %08h, expected the earlier %08h", address,
+                       result_data[read_id], earlier));
+      read_register(address, data);
+    end
+
     // CONTROL as seen by the core: the first shot after enable, and no shot after a disable
     program_windows(base_spacing, 15'd3);
     program_block(40, 1, 255);
@@ -2654,6 +2698,7 @@ module lpd_tb;
     program_block(64, 1, 255);
     write_schedule(0, 32'h0000_0009);
     generator = GEN_NONE;
+    count_edges_max = 0;
 
     // disable between two shots
     note("count accesses through a stop");
@@ -2663,8 +2708,8 @@ module lpd_tb;
     mark = shots_seen;
     id = post_write(CONTROL_ADDR, 0);
     start = cycle;
-    // Each STATUS read is posted once its count write is taken. A read posted with the write waits behind
-    // it, and the register file can then take the read at the edge at which the next write comes.
+    // Each STATUS read is posted once its count write is taken. It waits behind that write and can then pass
+    // the next one, whose valid comes after the read's ready.
     for (int step = 0; 30 * step < 2000; step++) begin
       while (cycle < start + 30 * step) @(negedge clk);
       accesses.push_back(post_write(COUNT_BASE + 16'(4 * (step % 16)), 0));
@@ -2693,7 +2738,7 @@ module lpd_tb;
     end
     note($sformatf("STATUS by cycles after the disable:%s", text));
     if (late > 0)
-      fail($sformatf("STATUS %08h in a read taken %0d cycles after the disable, expected drained (%0d of %0d reads from the bound not drained)",
+      fail($sformatf("STATUS %08h in a read taken %0d cycles after the disable, expected drained (%0d of %0d reads late)",
                      late_status, late_offset, late, reads.size()));
     wait_drained();
 
@@ -2719,7 +2764,142 @@ module lpd_tb;
     foreach (reads[i]) wait_result(reads[i]);
     if (resumed < 0) fail("no shot in 2000 cycles after a core reset, with a count read every 30 cycles");
     else note($sformatf("first shot %0d cycles after rst_n rose, %0d shots in 2000 cycles", resumed, shots_seen - mark));
+    check_flags();
+    write_register(FLAGS_ADDR, 32'h0000_FFFF);
     stop_and_drain();
+    check_flags();
+    check_held();
+    close_sweep();
+  endtask
+
+  // One count access at each clk offset around the close that ends Stopping. After a core reset with the
+  // block enabled, and after a disable with the enable written again during Stopping, the new run must
+  // start with FLAGS clear and its first shot must make its events. After a disable alone, a STATUS read
+  // at the drain bound must find the block drained. An access held at the close keeps that read from the
+  // bound, so the last variant places accesses from the disable on.
+  task automatic close_sweep();
+    localparam int PERIOD = 32;
+    bit [31:0] data;
+    bit [31:0] phases;
+    string text;
+    int reference;
+    int access;
+    int status;
+    int deadline;
+    int taken;
+    int first;
+    int bound_reads;
+    wait_drained();
+    write_register(PERIOD_ADDR, PERIOD);
+    write_register(FLAGS_ADDR, 32'h0000_FFFF);
+    for (int variant = 0; variant < 3; variant++) begin
+      case (variant)
+        0: note("count access around the close after a core reset");
+        1: note("count access around the close after a disable, enabled again while stopping");
+        default: note("count access around the close after a disable, STATUS read at the drain bound");
+      endcase
+      text = "";
+      phases = 0;
+      bound_reads = 0;
+      if (variant < 2) enable_block();
+      for (int offset = (variant == 2) ? 0 : PERIOD - 20; offset <= PERIOD + 20; offset++) begin
+        int lane = (offset / 2) % 4;
+        bit [15:0] address = COUNT_BASE + 16'(lane * 1024 + 4 * subset[lane][5]);
+        int id;
+        if (variant == 2 && offset % 2 == 1) continue;
+        if (variant < 2) begin
+          wait_shots(1, 3000);
+          wait_cycles(4);
+        end else begin
+          enable_block();
+          wait_cycles(20);
+        end
+
+        // The release, or a lane word during Stopping, moves by one clk with the offset, so that the
+        // access is taken at every clk phase against the close. Without either, as in the last variant,
+        // the close keeps its phase against axi_aclk and only even offsets are run.
+        case (variant)
+          0: begin
+            core_reset_assert();
+            wait_cycles(10);
+            if (cycle % 2 != offset % 2) @(negedge clk);
+            core_reset_release();
+            reference = cycle;
+          end
+          1: begin
+            id = post_write(CONTROL_ADDR, 0);
+            wait_taken(id);
+            reference = result_taken[id];
+            queue_word(lane, photon_word(subset[lane][4], 30000), reference + 8 + offset % 2);
+            id = post_write(CONTROL_ADDR, 1);
+            wait_result(id);
+          end
+          default: begin
+            id = post_write(CONTROL_ADDR, 0);
+            wait_taken(id);
+            reference = result_taken[id];
+            deadline = reference + model.shot_period() + DRAIN_LIMIT;
+            status = post_read(STATUS_ADDR, deadline - 4);
+          end
+        endcase
+        // Reads and writes take turns. The last variant writes, since a read would queue behind its STATUS read.
+        if (offset % 4 < 2 || variant == 2) access = post_write(address, 32'h0000_1000 * offset, 0, reference + offset);
+        else access = post_read(address, reference + offset);
+
+        // restart: the first shot of the new run, with an own pair on every lane
+        if (variant < 2) begin
+          wait_shots(1, 3000);
+          first = last_shot_cycle;
+          for (int p = 0; p < 4; p++) queue_pair(p, subset[p][6], lane_own[p], 0);
+          wait_result(access);
+          taken = result_taken[access];
+          text = {text, $sformatf(" %0d:%0d/%0d", offset, first - taken, result_edges[access])};
+          if (taken < first && first - taken < 32) phases[first - taken] = 1;
+          wait_shots(1, 3000);
+          wait_events_out();
+          read_register(FLAGS_ADDR, data);
+          if (data[15:0] != 0) begin
+            fail($sformatf("FLAGS %04h after a count access taken %0d cycles after the %s, first shot %0d cycles after it",
+                           data[15:0], taken - reference, variant == 0 ? "core reset release" : "disable",
+                           first - reference));
+            write_register(FLAGS_ADDR, 32'h0000_FFFF);
+          end
+          check_flags();
+        end
+
+        // stop alone: only a read taken at the bound itself tests it
+        else begin
+          wait_result(access);
+          wait_result(status);
+          taken = result_taken[status];
+          text = {text, $sformatf(" %0d:%0d/%0d", offset, taken - reference, result_edges[access])};
+          if (taken <= deadline + 1) begin
+            if (result_taken[access] < taken) bound_reads++;
+            if (!result_data[status][1])
+              fail($sformatf("STATUS %08h in a read taken %0d cycles after the disable, expected drained (count access taken at %0d)",
+                             result_data[status], taken - reference, result_taken[access] - reference));
+          end
+          wait_drained();
+          check_flags();
+        end
+      end
+      if (variant < 2) begin
+        note($sformatf("offset:cycles from the access taken to the first shot/axi_aclk edges to its valid:%s", text));
+        for (int gap = 1; gap <= 16; gap++)
+          if (!phases[gap]) begin
+            fail($sformatf("no count access taken %0d cycles before the first shot, so the run does not test every phase",
+                           gap));
+            break;
+          end
+        stop_and_drain();
+      end else begin
+        note($sformatf("offset:cycles from the disable to the STATUS read/axi_aclk edges to the access valid:%s", text));
+        if (bound_reads < 4)
+          fail($sformatf("%0d STATUS reads taken at the drain bound after a count access, so the run does not test it", bound_reads));
+      end
+    end
+    note($sformatf("longest count access through a stop: valid at the %0dth axi_aclk edge after it was taken",
+                   count_edges_max));
     check_flags();
     check_held();
   endtask
@@ -2966,6 +3146,8 @@ module lpd_tb;
     last_event_held = 0;
     last_b_stalled = 0;
     last_r_stalled = 0;
+    write_owed = 0;
+    count_edges_max = 0;
     shots_seen = 0;
     last_shot_cycle = 0;
     laser_index_held = 0;

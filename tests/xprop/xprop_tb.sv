@@ -294,8 +294,8 @@ module xprop_tb;
     // REGISTERS
     axi_read(16'h0000, data, response);
     $display("ID read 0x%h, response %0d", data, response);
-    if (data !== 32'h4c50_4402 || response !== 2'd0) begin
-      $display("FAIL  ID read 0x%h response %b, expected 0x4c504402 OKAY", data, response);
+    if (data !== 32'h4c50_4403 || response !== 2'd0) begin
+      $display("FAIL  ID read 0x%h response %b, expected 0x4c504403 OKAY", data, response);
       failed++;
     end
     axi_read(16'h0100, data, response);
