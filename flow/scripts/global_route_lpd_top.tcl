@@ -49,12 +49,14 @@ puts "diodes at partition pins: $diodes"
 # The router joined two of these diodes to their pin's Metal4 wire only by a Metal5 jumper, so the kit's
 # stricter antenna deck still counted the gates inside the partition against that Metal4 wire without the
 # diode (ratios up to 251.4). Global routing gets no Metal5 in a band just above each partition, so each
-# diode joins on Metal4 or below.
+# diode joins on Metal4 or below. The band covers the diodes, which stand 3 to 6.8 um above the edge, with
+# margin. At 30 um it left Metal3 alone for the horizontal wires over the north pins, and revision 3's top
+# ended global routing with 40 gcell overflows there, above partitions 1 to 3.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "lpd_partition"} {
     set box [$inst getBBox]
     set_global_routing_region_adjustment [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] \
-      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu) + 30.0}]] -layer Metal5 -adjustment 1.0
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu) + 12.0}]] -layer Metal5 -adjustment 1.0
   }
 }
 
