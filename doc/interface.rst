@@ -353,14 +353,17 @@ bits       name                 set when
 =========  ===================  ==========================================================
 
 ``ID`` reads 0x4C50_4403 in revision 3, the block that this note describes. Revision 2 (0x4C50_4402,
-Releases 1.4 and 1.5) differs from it in the drain alone: there, count accesses that came more often than
+Releases 1.4 and 1.5) differs from it in the drain alone. There, count accesses that came more often than
 every ``SHOT_PERIOD`` cycles held the block in Stopping, so it neither drained after a disable nor fired
-after a core reset while they lasted. Revision 1 (0x4C50_4401, Release 1.3) also lacks the fallback of the
-hop sequencer (plan, section Hop sequencer). The variant field gives the candidate depth, 0 for depth 6
-and 1 for depth 4, so the derivative at depth 4 reads 0x4C50_4413. Software must test the revision field
-alone, since the whole low byte differs between the two products. Variant codes 2 to 15 are reserved.
-Revisions are counted for the function and shared by every variant, so a change of function takes the
-next revision on every product that carries it.
+after a core reset while they lasted. A count access that met the close after a core reset could also let
+the close flush the first shot after the restart in the partition that took the access, so that shot's
+photons there made no events and that partition's ``queue_flushed`` and ``token_dropped`` bits were set.
+Revision 1 (0x4C50_4401, Release 1.3) also lacks the fallback of the hop sequencer (plan, section Hop
+sequencer). The variant field gives the candidate depth, 0 for depth 6 and 1 for depth 4, so the
+derivative at depth 4 reads 0x4C50_4413. Software must test the revision field alone, since the whole low
+byte differs between the two products. Variant codes 2 to 15 are reserved. Revisions are counted for the
+function and shared by every variant, so a change of function takes the next revision on every product
+that carries it.
 
 =============  =======  ========  ===============  ==========================
 ``ID``         variant  revision  candidate depth  product
