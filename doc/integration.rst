@@ -3,11 +3,9 @@ Integration notes
 
 Canary-LPD reaches the SoC as one hard macro, ``lpd_top``, with its four partitions inside. Its die is
 4,144.80 x 2,071.44 um (8,585,705 um2). The ports and registers are specified in the interface note and
-the function in the plan. They describe revision 2, the top that Release 1.4 hands off, made by
-functional ECO 1 on revision 1's top. Every figure below is that of Release 1.4, the build of commit
-34c5a7f that ``make signoff`` made from an empty ``build/``, as its step ``integration-figures-eco`` read
-it, unless the text names another source (record ``release_1_4``). Its 195 figures are the same as
-those read from the first run's build, of commit 6929e39.
+the function in the plan. They describe revision 3, built whole from its RTL. Every figure below is that
+of the revision 3 build, as the step ``integration-figures`` of ``make signoff`` of commit 4913aa4 read it,
+unless the text names another source (record ``revision3``).
 
 Pins and port timing
 --------------------
@@ -114,19 +112,17 @@ domains with the two pins aligned, so any skew between the pins comes straight o
 tightest of them are two hold paths at the fast corner, timed by OpenSTA in the functional mode on the
 top's final database with the flow's extraction of that corner and the partition's views of that corner:
 
-- ``axi_aclk`` to ``clk``, +0.103 ns, from the register file to the core-domain copy of the settings
-  (``u_regfile/shot_period[0]`` to ``u_control/period_last[0]``). ``clk`` must therefore not reach its
-  pin more than 0.103 ns after ``axi_aclk``, beyond the 0.05 ns hold uncertainty already counted.
-- ``clk`` to ``axi_aclk``, +0.136 ns, from the window bridge's reply to the AXI read data
-  (``u_bridge/reply_data[26]`` to ``u_regfile/axi_rdata[26]``). ``axi_aclk`` must not reach its pin more
-  than 0.136 ns after ``clk``.
+- ``axi_aclk`` to ``clk``, +0.082 ns, from the register file's enable to the run control
+  (``u_regfile/control_enable`` to ``u_control/enable_seen``). ``clk`` must therefore not reach its
+  pin more than 0.082 ns after ``axi_aclk``, beyond the 0.05 ns hold uncertainty already counted.
+- ``clk`` to ``axi_aclk``, +0.195 ns, from the window bridge's reply to the AXI read data
+  (``u_bridge/reply_data[28]`` to ``u_regfile/axi_rdata[28]``). ``axi_aclk`` must not reach its pin more
+  than 0.195 ns after ``clk``.
 
-At the slow corner the tightest setup paths between the domains keep 2.349 ns from ``axi_aclk`` to
-``clk`` (``u_regfile/request_address[13]`` to ``u_bridge/access_data[27]``) and 2.149 ns from ``clk`` to
-``axi_aclk`` (``u_reset/pair_core_live`` of the toggle pairs' reset to ``u_regfile/axi_rdata[0]``, a
-register whose cone the ECO replaced for the new ``ID``). These paths lie in the top's own logic, so they
-do not rest on the partition's views. In revision 1 the four figures were +0.112, +0.139, 2.356 and
-2.589 ns.
+At the slow corner the tightest setup paths between the domains keep 3.198 ns from ``axi_aclk`` to
+``clk`` (``u_regfile/request_address[13]`` to ``u_bridge/schedule_data[0]``) and 2.571 ns from ``clk`` to
+``axi_aclk`` (``u_reset/pair_core_live`` of the toggle pairs' reset to ``u_regfile/axi_rdata[4]``). These
+paths lie in the top's own logic, so they do not rest on the partition's views.
 
 Clock latency
 ~~~~~~~~~~~~~
@@ -140,9 +136,9 @@ counts from:
 ======================  ========  ============
 corner                  ``clk``   ``axi_aclk``
 ======================  ========  ============
-slow, 1.08 V, 125 C     3.981 ns  4.015 ns
-typical, 1.20 V, 25 C   2.455 ns  2.479 ns
-fast, 1.32 V, -40 C     1.621 ns  1.643 ns
+slow, 1.08 V, 125 C     3.916 ns  3.925 ns
+typical, 1.20 V, 25 C   2.417 ns  2.443 ns
+fast, 1.32 V, -40 C     1.597 ns  1.620 ns
 ======================  ========  ============
 
 These are figures in the functional mode, measured with OpenSTA on the top's final database with the
@@ -152,12 +148,12 @@ together with the block's registers. The port budgets then hold as written.
 
 A tree balanced to the pin itself leaves the block's registers one latency late. The block delivers an
 event word within 7.142 - 3.6 = 3.542 ns of its registers' edge, so at the slow corner the word may reach
-the pin 7.52 ns after the pin's edge. That is 0.38 ns after the next edge, and nothing is left of the
-3.6 ns that the SoC was given. Each input must then also be held about 4.0 ns longer after the pin's edge.
+the pin 7.46 ns after the pin's edge. That is 0.32 ns after the next edge, and nothing is left of the
+3.6 ns that the SoC was given. Each input must then also be held about 3.9 ns longer after the pin's edge.
 The Liberty views count from the pin and carry the latency in their arcs. The top's slow view gives
-4.25 ns from ``clk`` to ``event_valid[0]`` at 1 fF and asks for ``photon_data[0]`` to be held 2.51 ns
+4.73 ns from ``clk`` to ``event_valid[0]`` at 1 fF and asks for ``photon_data[0]`` to be held 2.43 ns
 after the pin's edge, so an SoC that times with the views sees the latency without further figures.
-Flat clock timing puts the mean of the top's ``clk`` registers at 3.792 ns at the slow corner. That mean
+Flat clock timing puts the mean of the top's ``clk`` registers at 3.730 ns at the slow corner. That mean
 is taken midway between the early and the late arrival and carries no derate.
 
 Resets
@@ -208,9 +204,9 @@ TopMetal2 wide-line spacing (TM2.bR) comes into play only where the SoC joins th
 
 The specification's 3% static drop per rail is taken whole inside the block, 1.5% in each partition and
 1.5% in the top, counted from the TopMetal2 straps. The SoC's own drop up to the straps adds to it and must
-be budgeted at the SoC level. Sign-off measured 0.041 % in the partition and 0.286 % in the top (VDD; VSS
-0.037 % and 0.114 %) at the workload's power. At full load the project's own power check gave 173.18 mW
-in standard cells and 101.53 mW in the SRAMs at the typical corner, and 11.16 % of that standard-cell
+be budgeted at the SoC level. Sign-off measured 0.041 % in the partition and 0.274 % in the top (VDD; VSS
+0.037 % and 0.113 %) at the workload's power. At full load the project's own power check gave 172.88 mW
+in standard cells and 101.53 mW in the SRAMs at the typical corner, and 11.00 % of that standard-cell
 power when idle (``make power-idle``).
 
 Scan
@@ -326,17 +322,17 @@ the corner, the partition's once for each of its four instances, as ``make flat-
 Open items
 ----------
 
-In Release 1.4 every ``signoff run`` gives SIGNOFF PASS, with and without ``--release``, on the
-partition and on both revisions of the top, and every own check passes on revision 2's top, so
-``make signoff`` ended with none failed and no item is pending. The kit's extra DRC rules
-(``make drc-extra-top``) are outside ``make signoff``. They ran on revision 2's GDS of Release 1.4 after
-its run, with no marker from 862 rules.
+On the build that these notes read, ``signoff run`` gives SIGNOFF PASS on the partition and the top,
+with and without ``--release``, and every own check passes but one. The kit's antenna deck, made
+stricter (``make antenna-strict``), finds four gates inside partitions 0 and 2 at a metal ratio of 274.6
+on the top's GDS, against the 220 that may stand, so revision 3 of the released block is not signed off
+(``signoff/pending``, run record ``revision3``). The kit's extra DRC rules (``make drc-extra-top``) are
+outside ``make signoff`` and have not run on revision 3's GDS.
 
 The derivative at depth 4 is a second product with the same cell names, ``lpd_top`` and
 ``lpd_partition``. ``make handoff`` writes its views into ``build/handoff_depth4/`` apart from the
 released block's, and a chip carries one product or the other, so the two products' views must never be
-loaded into one library or one LVS run. Both products are signed off in Release 1.5. These notes give
-the released block's figures only.
+loaded into one library or one LVS run. These notes give the released block's figures only.
 
 Platform for the next SG13G2 block
 ----------------------------------

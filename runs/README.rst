@@ -85,3 +85,12 @@ derivative at depth 4, whose trials are in record ``depth4_build``. Its pictures
 byte for byte those of the release) and ``lpd_partition_depth4_clock.png`` and
 ``lpd_top_depth4_clock.png`` (its clock nets). Area and cells in these five rows are sign-off's figures
 (``cell_area_um2`` and ``placed_cells``).
+
+The rows ``*_revision3_*`` are revision 3, both products built whole from its RTL (record
+``revision3``). ``top_revision3_grt_band30`` is the released top's first global route with the
+no-Metal5 band 30 um high, which ended with 40 gcell overflows; its log was overwritten by the run with
+the 12 um band, so the row holds the overflow alone. Area and cells of the final rows are sign-off's
+figures. ``lpd_top_final.png``, ``lpd_top_depth4_final.png``, ``lpd_top_clock.png`` and
+``lpd_top_depth4_clock.png`` now show revision 3's tops, and ``lpd_top_small.png`` is
+``lpd_top_final.png`` scaled to 1,000 pixels wide as before. The partitions' pictures are byte for
+byte those of this build's ``6_final.png``, so they stand.

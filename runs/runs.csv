@@ -105,3 +105,10 @@ top_release_1_5_final,lpd_top,final,0.231,0.000,0.060,,0,479883,29585
 top_release_1_5_eco_final,lpd_top,final,0.189,0.000,0.053,,0,489492,30377
 partition_depth4_release_1_5_final,lpd_partition_depth4,final,0.812,0.000,0.052,,0,341622,22084
 top_depth4_release_1_5_final,lpd_top_depth4,final,0.171,0.000,0.059,,0,474645,29520
+partition_revision3_final,lpd_partition,final,0.383,0.000,0.055,,0,374273,24944
+top_revision3_grt_band30,lpd_top,grt,,,,40,,,
+top_revision3_grt,lpd_top,grt,0.220,0.000,0.101,0,,478967,29669
+top_revision3_final,lpd_top,final,0.104,0.000,0.051,,0,483362,29955
+partition_depth4_revision3_final,lpd_partition_depth4,final,0.812,0.000,0.052,,0,341622,22084
+top_depth4_revision3_grt,lpd_top_depth4,grt,0.231,0.000,0.101,0,,470889,29311
+top_depth4_revision3_final,lpd_top_depth4,final,0.102,0.000,0.064,,0,473751,29470
