@@ -4,7 +4,7 @@ Integration notes
 Canary-LPD reaches the SoC as one hard macro, ``lpd_top``, with its four partitions inside. Its die is
 4,144.80 x 2,071.44 um (8,585,705 um2). The ports and registers are specified in the interface note and
 the function in the plan. They describe revision 3, built whole from its RTL. Every figure below is that
-of the revision 3 build, as the step ``integration-figures`` of ``make signoff`` of commit 4913aa4 read it,
+of the revision 3 build, as the step ``integration-figures`` of ``make signoff`` of commit 192a441 read it,
 unless the text names another source (record ``revision3``).
 
 Pins and port timing
@@ -112,16 +112,16 @@ domains with the two pins aligned, so any skew between the pins comes straight o
 tightest of them are two hold paths at the fast corner, timed by OpenSTA in the functional mode on the
 top's final database with the flow's extraction of that corner and the partition's views of that corner:
 
-- ``axi_aclk`` to ``clk``, +0.082 ns, from the register file's enable to the run control
-  (``u_regfile/control_enable`` to ``u_control/enable_seen``). ``clk`` must therefore not reach its
-  pin more than 0.082 ns after ``axi_aclk``, beyond the 0.05 ns hold uncertainty already counted.
-- ``clk`` to ``axi_aclk``, +0.195 ns, from the window bridge's reply to the AXI read data
+- ``axi_aclk`` to ``clk``, +0.059 ns, from a spacing register in the register file to the run
+  control's copy (``u_regfile/spacing[77]`` to ``u_control/spacing[77]``). ``clk`` must therefore not
+  reach its pin more than 0.059 ns after ``axi_aclk``, beyond the 0.05 ns hold uncertainty already counted.
+- ``clk`` to ``axi_aclk``, +0.241 ns, from the window bridge's reply to the AXI read data
   (``u_bridge/reply_data[28]`` to ``u_regfile/axi_rdata[28]``). ``axi_aclk`` must not reach its pin more
-  than 0.195 ns after ``clk``.
+  than 0.241 ns after ``clk``.
 
-At the slow corner the tightest setup paths between the domains keep 3.198 ns from ``axi_aclk`` to
-``clk`` (``u_regfile/request_address[13]`` to ``u_bridge/schedule_data[0]``) and 2.571 ns from ``clk`` to
-``axi_aclk`` (``u_reset/pair_core_live`` of the toggle pairs' reset to ``u_regfile/axi_rdata[4]``). These
+At the slow corner the tightest setup paths between the domains keep 3.239 ns from ``axi_aclk`` to
+``clk`` (``u_regfile/request_address[14]`` to ``u_bridge/schedule_address[2]``) and 2.560 ns from ``clk`` to
+``axi_aclk`` (``u_reset/pair_core_live`` of the toggle pairs' reset to ``u_regfile/axi_rdata[3]``). These
 paths lie in the top's own logic, so they do not rest on the partition's views.
 
 Clock latency
@@ -136,9 +136,9 @@ counts from:
 ======================  ========  ============
 corner                  ``clk``   ``axi_aclk``
 ======================  ========  ============
-slow, 1.08 V, 125 C     3.916 ns  3.925 ns
-typical, 1.20 V, 25 C   2.417 ns  2.443 ns
-fast, 1.32 V, -40 C     1.597 ns  1.620 ns
+slow, 1.08 V, 125 C     3.904 ns  3.800 ns
+typical, 1.20 V, 25 C   2.410 ns  2.369 ns
+fast, 1.32 V, -40 C     1.592 ns  1.569 ns
 ======================  ========  ============
 
 These are figures in the functional mode, measured with OpenSTA on the top's final database with the
@@ -148,12 +148,12 @@ together with the block's registers. The port budgets then hold as written.
 
 A tree balanced to the pin itself leaves the block's registers one latency late. The block delivers an
 event word within 7.142 - 3.6 = 3.542 ns of its registers' edge, so at the slow corner the word may reach
-the pin 7.46 ns after the pin's edge. That is 0.32 ns after the next edge, and nothing is left of the
+the pin 7.45 ns after the pin's edge. That is 0.30 ns after the next edge, and nothing is left of the
 3.6 ns that the SoC was given. Each input must then also be held about 3.9 ns longer after the pin's edge.
 The Liberty views count from the pin and carry the latency in their arcs. The top's slow view gives
-4.73 ns from ``clk`` to ``event_valid[0]`` at 1 fF and asks for ``photon_data[0]`` to be held 2.43 ns
+4.72 ns from ``clk`` to ``event_valid[0]`` at 1 fF and asks for ``photon_data[0]`` to be held 2.41 ns
 after the pin's edge, so an SoC that times with the views sees the latency without further figures.
-Flat clock timing puts the mean of the top's ``clk`` registers at 3.730 ns at the slow corner. That mean
+Flat clock timing puts the mean of the top's ``clk`` registers at 3.718 ns at the slow corner. That mean
 is taken midway between the early and the late arrival and carries no derate.
 
 Resets
@@ -204,9 +204,9 @@ TopMetal2 wide-line spacing (TM2.bR) comes into play only where the SoC joins th
 
 The specification's 3% static drop per rail is taken whole inside the block, 1.5% in each partition and
 1.5% in the top, counted from the TopMetal2 straps. The SoC's own drop up to the straps adds to it and must
-be budgeted at the SoC level. Sign-off measured 0.041 % in the partition and 0.274 % in the top (VDD; VSS
-0.037 % and 0.113 %) at the workload's power. At full load the project's own power check gave 172.88 mW
-in standard cells and 101.53 mW in the SRAMs at the typical corner, and 11.00 % of that standard-cell
+be budgeted at the SoC level. Sign-off measured 0.041 % in the partition and 0.276 % in the top (VDD; VSS
+0.037 % and 0.113 %) at the workload's power. At full load the project's own power check gave 173.17 mW
+in standard cells and 101.53 mW in the SRAMs at the typical corner, and 10.96 % of that standard-cell
 power when idle (``make power-idle``).
 
 Scan
@@ -323,11 +323,10 @@ Open items
 ----------
 
 On the build that these notes read, ``signoff run`` gives SIGNOFF PASS on the partition and the top,
-with and without ``--release``, and every own check passes but one. The kit's antenna deck, made
-stricter (``make antenna-strict``), finds four gates inside partitions 0 and 2 at a metal ratio of 274.6
-on the top's GDS, against the 220 that may stand, so revision 3 of the released block is not signed off
-(``signoff/pending``, run record ``revision3``). The kit's extra DRC rules (``make drc-extra-top``) are
-outside ``make signoff`` and have not run on revision 3's GDS.
+with and without ``--release``, and every own check passes, the kit's antenna deck made stricter
+(``make antenna-strict``) included: its worst metal ratio on the top's GDS is 200.4, on two gates of the
+top's own logic, under the 220 that may stand (run record ``revision3``). The kit's extra DRC rules
+(``make drc-extra-top``) are outside ``make signoff`` and have not run on revision 3's GDS.
 
 The derivative at depth 4 is a second product with the same cell names, ``lpd_top`` and
 ``lpd_partition``. ``make handoff`` writes its views into ``build/handoff_depth4/`` apart from the

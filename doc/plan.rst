@@ -391,10 +391,11 @@ which are the partition's supply pins. The top adds TopMetal2 straps across the 
 partitions' TopMetal1 by a macro grid. TopMetal2 lines wider than 5 um keep 5 um apart wherever they run
 side by side for over 50 um.
 
-Every SRAM input has an antenna diode in front of its pin. The top puts a diode just outside each
-partition input pin and beside each of its gates that a partition output drives. The top's global routing
-gets no Metal5 in a band 30 um high above each partition's north edge, so that each diode outside a pin
-joins the pin's Metal4 wire on Metal4 or below. Joined only through Metal5, as two were once, a diode
+Every SRAM input has an antenna diode in front of its pin. The top puts a diode beside each of its gates
+that a partition output drives, and one for each partition input in one of the three rows nearest the
+partition's edge, over the pin or as near beside it as the others allow, fixed before legalization. The
+top's global routing gets no Metal5 from each input pin to the gcell line beyond its diode, so that each
+such diode joins the pin's Metal4 wire on Metal4 or below. Joined only through Metal5, as two were once, a diode
 leaves the gates inside the partition unprotected against that Metal4 wire in the kit's stricter deck.
 
 The static IR drop limit of 3% per rail is split between the levels, since their drops add: 1.5% of the

@@ -90,7 +90,10 @@ The rows ``*_revision3_*`` are revision 3, both products built whole from its RT
 ``revision3``). ``top_revision3_grt_band30`` is the released top's first global route with the
 no-Metal5 band 30 um high, which ended with 40 gcell overflows; its log was overwritten by the run with
 the 12 um band, so the row holds the overflow alone. Area and cells of the final rows are sign-off's
-figures. ``lpd_top_final.png``, ``lpd_top_depth4_final.png``, ``lpd_top_clock.png`` and
-``lpd_top_depth4_clock.png`` now show revision 3's tops, and ``lpd_top_small.png`` is
-``lpd_top_final.png`` scaled to 1,000 pixels wide as before. The partitions' pictures are byte for
+figures. The rows ``*_revision3_diodes_*`` are both tops built again from global routing at commit
+192a441, with each partition input's diode in the rows at its pin, and their final rows are sign-off's
+figures of that commit's ``make signoff``. ``lpd_top_final.png``, ``lpd_top_depth4_final.png``,
+``lpd_top_clock.png`` and ``lpd_top_depth4_clock.png`` show those tops (their ``6_final.png`` and
+``6_final_clock.png``), and ``lpd_top_small.png`` is ``lpd_top_final.png`` scaled to 1,000 pixels wide
+by ImageMagick's ``convert -resize 1000x``. The partitions' pictures are byte for
 byte those of this build's ``6_final.png``, so they stand.

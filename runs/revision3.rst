@@ -106,46 +106,14 @@ databases are not byte for byte the same (released ``a548b4ae...`` against ``714
 ``d7905034...`` against ``b00678b8...``), on a different machine from the same inputs. The cause was not
 traced. Their pictures are byte for byte the same.
 
-Sign-off
---------
+First sign-off
+--------------
 
 ``make signoff NUM_CORES=8`` of commit 4913aa4 ran in the working tree. Every build stage was up to date
 from the build above, whose inputs have the same content, so it rebuilt nothing (``signoff: builds took
-163 s``, the hand-off read-back alone). It ended::
-
-    35 passed, 1 failed
-    signoff: built and checked commit 4913aa40e7954784190bde034f34b584430854d9
-
-``signoff run --release`` then ran on the four levels, each in its own ``--out``, after the checks had
-finished.
-
-=====================================  ================================  ================================
-step                                   depth 6 (released block)          depth 4 (derivative)
-=====================================  ================================  ================================
-``signoff run`` partition              SIGNOFF PASS, 29 passed, 1,477 s  SIGNOFF PASS, 29 passed, 1,296 s
-``signoff run`` top                    SIGNOFF PASS, 30 passed, 1,322 s  SIGNOFF PASS, 30 passed, 1,233 s
-``signoff run --release`` partition    SIGNOFF PASS, 30 passed, 719 s    SIGNOFF PASS, 30 passed, 707 s
-``signoff run --release`` top          SIGNOFF PASS, 31 passed, 1,629 s  SIGNOFF PASS, 31 passed, 1,483 s
-scan shift, partition / top            PASS, 2,952 / 3,162 cycles        PASS, 2,806 / 3,186 cycles
-four-state simulation                  PASS, ``ID`` 0x4C50_4403          PASS, ``ID`` 0x4C50_4413
-flat timing                            PASS, setup +0.111, hold +0.051   PASS, setup +0.121, hold +0.052
-flat clock                             PASS, clk 4.090 ns, skew 0.476    PASS, clk 3.954 ns, skew 0.510
-utilization, partition / top           PASS, 52.19 %, 2:1, 30 um         PASS, 51.99 %, 2:1, 30 um
-idle power                             PASS, 11.00 %                     PASS, 11.98 %
-TopMetal2 spacing                      PASS                              PASS
-the kit's antenna deck, made stricter  **FAIL**, 4 gates at 274.6        PASS, no ratio over 200
-pin sides, top                         PASS, 404 ports                   PASS, 404 ports
-correlation, partition / top           PASS, 98.8 / 99.5 %               PASS, 98.2 / 99.8 %
-clock shift, top                       PASS (a report)                   PASS (a report)
-spare cells                            --                                PASS, 270 and 250 as placed
-integration figures                    PASS, 195, none missing           PASS, 195, none missing
-``make signoff``                       17 passed, 1 failed               19 passed, 0 failed
-=====================================  ================================  ================================
-
-The strict antenna miss
------------------------
-
-The released top's GDS fails ``make antenna-strict``::
+163 s``, the hand-off read-back alone). It ended ``35 passed, 1 failed``. ``signoff run`` gave SIGNOFF
+PASS on all four levels with and without ``--release``, and the derivative passed every own check. The
+released top's GDS failed ``make antenna-strict``::
 
     Ant.b_Metal4        200.0       4         0        274.6  polygon: (947.02,1550.39;947.02,1550.81;947.15,1550.81;947.15,1550.39)
     FAIL  antenna: 16 violations of the strict deck beyond the allowance of 220 on metal ratios
@@ -153,17 +121,94 @@ The released top's GDS fails ``make antenna-strict``::
 The four gates are two hold delay cells (``sg13g2_dlygate4sd3_1``) on the partition inputs
 ``u_partition0/window_spacing[73]`` and ``u_partition2/push_index[1]``. On both nets the diode joins its
 pin's Metal4 wire only through a Metal5 jumper, 18.5 and 13.0 um above the partition's edge. The band was
-said to cover diodes 3 to 6.8 um above the edge, which is where they are first put, but rows start past
-the floorplan's 10 um halo, so legalization moves them: on the released top, 422 of the north input
-diodes end 15 um from the edge at their top, 225 at 18 um, and 86 from 22 to 60 um, up to 50 um aside.
-The 12 um band therefore protects none of them, and the 30 um band did not cover them all either.
+meant to cover diodes 3 to 6.8 um above the edge, which is where they are first put, but rows start past
+the floorplan's 10 um halo, so legalization moved them: on the released top, 422 of the north input
+diodes stood 11.3 um from the edge, 225 at 15.1 um, and the rest from 18.9 to 56.7 um, up to 51 um aside.
+The 12 um band therefore protected none of them, and the 30 um band did not cover them all either. The
+global router's gcells are 7.2 um high, and a gcell that a region only partly covers still gets a Metal5
+guide over its whole height, which is how the 13.0 um jumper passed the 12 um band.
 
 A trial in a copy of the build replaced the band by one no-Metal5 box from each input pin to its diode
 as placed (892 boxes). The derivative's top then routed globally with no overflow, but the released top
 ended with 7 gcell overflows above partition 2, 15 to 45 um above its edge around the access bridge,
-and stopped (GRT-0116). The trial was not committed and was stopped there for lack of time. The next
-step is to keep the first diode row free at each input pin, so that the diodes stay within a band
-that global routing can afford, or to reroute such nets in an ECO stage with Metal5 kept out.
+and stopped (GRT-0116). It was not committed.
+
+Input diodes in the rows at their pins
+--------------------------------------
+
+Commit 192a441 changes the top's step before global routing alone (the partitions and the top's earlier
+stages are unchanged). Each partition input's diode goes into one of the three rows nearest the
+partition's edge, over its pin or as near beside it as the diodes already placed allow, and stays fixed
+while legalization moves the logic out of its way. Global routing gets no Metal5 from each pin to the
+gcell line beyond its diode, in boxes merged along each edge (192 on the released top), in place of the
+band. On both tops, read from the database after the step::
+
+    north inputs  792 diodes: 340 at 11.34 um from the edge, 244 at 15.12 um, 208 at 18.90 um
+    south inputs  100 diodes:  36 at 11.34 um, 36 at 15.12 um, 28 at 18.90 um
+    largest offset along the edge from the pin: 0.8 um
+
+Both tops were built again from global routing on, at 8 threads (released) and 7 (derivative) side by
+side: global routing 5.3 and 4.9 min, detailed routing 16.9 and 32.1 min, the two ECO rounds 36.7 and
+14.5, 18.7 and 15.1 min. Global routing ended with no overflow on both::
+
+    released    Total          1899903        393872           20.73%             0 /  0 /  0
+                setup_wns_ns 0.288 (slow), hold_wns_ns 0.101 (fast), 0.193 (slow)
+    derivative  Total          1649993        371571           22.52%             0 /  0 /  0
+                setup_wns_ns 0.304 (slow), hold_wns_ns 0.101 (fast), 0.196 (slow)
+
+Detailed routing and both ECO rounds ended with 0 violations on both tops.
+
+Sign-off
+--------
+
+``make signoff NUM_CORES=8`` of commit 192a441 ran in a checkout of its own, on a build folder copied
+from the one above. It rebuilt both tops from detailed routing on, global routing having run there
+before the commit from the same content, and ended::
+
+    signoff: builds took 4472 s
+    signoff: checks took 4527 s
+    36 passed, 0 failed
+    signoff: built and checked commit 192a4416f5b40b3057adb383c9a3b0abcd8f8584
+
+``signoff run --release`` then ran on the four levels, each in its own ``--out``, after the checks had
+finished.
+
+=====================================  ================================  ================================
+step                                   depth 6 (released block)          depth 4 (derivative)
+=====================================  ================================  ================================
+``signoff run`` partition              SIGNOFF PASS, 29 passed, 1,230 s  SIGNOFF PASS, 29 passed, 1,140 s
+``signoff run`` top                    SIGNOFF PASS, 30 passed, 1,007 s  SIGNOFF PASS, 30 passed, 931 s
+``signoff run --release`` partition    SIGNOFF PASS, 30 passed, 644 s    SIGNOFF PASS, 30 passed, 602 s
+``signoff run --release`` top          SIGNOFF PASS, 31 passed, 1,189 s  SIGNOFF PASS, 31 passed, 1,103 s
+scan shift, partition / top            PASS, 2,952 / 3,162 cycles        PASS, 2,806 / 3,186 cycles
+four-state simulation                  PASS, ``ID`` 0x4C50_4403          PASS, ``ID`` 0x4C50_4413
+flat timing                            PASS, setup +0.057, hold +0.054   PASS, setup +0.224, hold +0.052
+flat clock                             PASS, clk 4.090 ns, skew 0.496    PASS, clk 3.928 ns, skew 0.510
+utilization, partition / top           PASS, 52.19 %, 2:1, 30 um         PASS, 51.99 %, 2:1, 30 um
+idle power                             PASS, 10.96 %                     PASS, 12.00 %
+TopMetal2 spacing                      PASS                              PASS
+the kit's antenna deck, made stricter  PASS, worst ratio 200.4           PASS, no ratio over 200
+pin sides, top                         PASS, 404 ports                   PASS, 404 ports
+correlation, partition / top           PASS, 98.8 / 99.2 %               PASS, 98.2 / 99.6 %
+clock shift, top                       PASS (a report)                   PASS (a report)
+spare cells                            --                                PASS, 270 and 250 as placed
+integration figures                    PASS, 195, none missing           PASS, 195, none missing
+``make signoff``                       17 passed, 0 failed               19 passed, 0 failed
+=====================================  ================================  ================================
+
+The strict deck's report on the released top::
+
+    Ant.b_Metal4        200.0       2         2        200.4  polygon: (2380.93,1637.22;2380.93,1638.06;2381.06,1638.06;2381.06,1637.22)
+    PASS  antenna: 10 metal ratios between 200 and 220, no other violation
+
+The two gates at 200.4 lie 76 um above partition 2, among the top's own logic, and the same two count
+once on each of the five layers from Metal3 to TopMetal2. No gate inside a partition reaches 200.
+
+The released top's worst setup path through the views is now +0.051 ns (slow), from
+``u_partition3/summary_valid`` to the enable of the summary unit's clock gate, against +0.104 ns on the
+first build; the derivative's rose from +0.102 to +0.205 ns. Legalization after the diodes were fixed
+moved cells by up to 40.1 um on the released top and 29.6 um on the derivative's. Whether that moved the
+path was not traced; it meets timing with margin at every corner.
 
 Revision 3 against Release 1.5
 ------------------------------
@@ -171,22 +216,23 @@ Revision 3 against Release 1.5
 ==================================  ============================  ========================
 figure                              depth 6, revision 3           depth 4, revision 3
 ==================================  ============================  ========================
-setup, top through the views, slow  +0.104 (Release 1.5: +0.189)  +0.102 (+0.171)
-hold, top through the views, fast   +0.051 (+0.053)               +0.064 (+0.059)
-setup, flat, func, slow             +0.111 (+0.189)               +0.121 (+0.008)
-hold, flat, fast                    +0.051 (+0.055)               +0.052 (+0.052)
-top standard-cell area              483,362 um2 (489,492)         473,751 um2 (474,645)
-placed cells, top                   29,955 (30,377)               29,470 (29,520)
+setup, top through the views, slow  +0.051 (Release 1.5: +0.189)  +0.205 (+0.171)
+hold, top through the views, fast   +0.054 (+0.053)               +0.062 (+0.059)
+setup, flat, func, slow             +0.057 (+0.189)               +0.224 (+0.008)
+hold, flat, fast                    +0.054 (+0.055)               +0.052 (+0.052)
+top standard-cell area              483,431 um2 (489,492)         474,426 um2 (474,645)
+placed cells, top                   29,903 (30,377)               29,499 (29,520)
 top's own cells, synthesized        17,079 (17,040)               17,132 (16,981)
-wire length, top                    2,864,588 um (3,076,282)      2,689,225 um (2,739,200)
-insertion delay, flat clk, slow     4.090 ns (4.183)              3.954 ns (3.981)
-SRAM clock lead, slow               0.303 to 0.400 ns             0.404 to 0.498 ns
-power on the workload, top          142.86 mW (142.78)            126.02 mW (125.92)
-idle power                          11.00 % (11.16 %)             11.98 % (12.06 %)
-IR drop, top                        0.274 % (0.286 %)             0.221 % (0.235 %)
+wire length, top                    2,845,653 um (3,076,282)      2,681,109 um (2,739,200)
+insertion delay, flat clk, slow     4.090 ns (4.183)              3.928 ns (3.981)
+SRAM clock lead, slow               0.303 to 0.403 ns             0.404 to 0.499 ns
+power on the workload, top          143.05 mW (142.78)            126.13 mW (125.92)
+idle power                          10.96 % (11.16 %)             12.00 % (12.06 %)
+IR drop, top                        0.276 % (0.286 %)             0.216 % (0.235 %)
 ==================================  ============================  ========================
 
-Release 1.5's depth 6 figures are those of revision 2's ECO top. The workload's activity differs a
+The revision 3 figures are those of commit 192a441's sign-off above. Release 1.5's depth 6 figures are
+those of revision 2's ECO top. The workload's activity differs a
 little, since the bench changed (4,751 cycles against 4,761).
 
 What was not done
@@ -194,4 +240,6 @@ What was not done
 
 - No ``make signoff`` of revision 3 from an empty ``build/``. Here it would take about 7 hours.
 - ``make drc-extra-top`` did not run on revision 3's GDS, and ``make mutant-proofs`` did not run.
-- The derivative's top SRAM leads reach 0.498 ns, inside the 0.3 to 0.5 ns window by 2 ps.
+- The derivative's top SRAM leads reach 0.499 ns, inside the 0.3 to 0.5 ns window by 1 ps.
+- The released top's setup margin through the views fell to 0.051 ns at the slow corner (0.104 ns on
+  the first build). The cause was not traced.

@@ -112,3 +112,7 @@ top_revision3_final,lpd_top,final,0.104,0.000,0.051,,0,483362,29955
 partition_depth4_revision3_final,lpd_partition_depth4,final,0.812,0.000,0.052,,0,341622,22084
 top_depth4_revision3_grt,lpd_top_depth4,grt,0.231,0.000,0.101,0,,470889,29311
 top_depth4_revision3_final,lpd_top_depth4,final,0.102,0.000,0.064,,0,473751,29470
+top_revision3_diodes_grt,lpd_top,grt,0.288,0.000,0.101,0,,478749,29657
+top_revision3_diodes_final,lpd_top,final,0.051,0.000,0.054,,0,483431,29903
+top_depth4_revision3_diodes_grt,lpd_top_depth4,grt,0.304,0.000,0.101,0,,470897,29313
+top_depth4_revision3_diodes_final,lpd_top_depth4,final,0.205,0.000,0.062,,0,474426,29499

@@ -37,19 +37,19 @@ lpd_top,bench_cycles,4751
 lpd_top,bench_events_per_cycle,1.9967
 lpd_top,bench_latency_cycles,11
 lpd_top,bench_photons_per_cycle,3.9967
-lpd_top,cell_area_um2,483362
+lpd_top,cell_area_um2,483431
 lpd_top,core_area_um2,8.49145e+06
 lpd_top,die_area_um2,8.5857e+06
 lpd_top,excepted_endpoints,3422
 lpd_top,exceptions,10
-lpd_top,hold_slack_ns,0.050694
-lpd_top,max_delays_ns,76.4365
+lpd_top,hold_slack_ns,0.054165
+lpd_top,max_delays_ns,76.1787
 lpd_top,period_ns,7.142
-lpd_top,power_mw,142.865
-lpd_top,setup_slack_ns,0.104307
+lpd_top,power_mw,143.054
+lpd_top,setup_slack_ns,0.050886
 lpd_top,synth_cells,18844
 lpd_top,timed_endpoints,17790
-lpd_top,wire_length_um,2.86459e+06
+lpd_top,wire_length_um,2.84565e+06
 lpd_top-eco,bench_cycles,4761
 lpd_top-eco,bench_events_per_cycle,1.9967
 lpd_top-eco,bench_latency_cycles,11
@@ -71,16 +71,16 @@ lpd_top_depth4,bench_cycles,4751
 lpd_top_depth4,bench_events_per_cycle,1.9967
 lpd_top_depth4,bench_latency_cycles,11
 lpd_top_depth4,bench_photons_per_cycle,3.9967
-lpd_top_depth4,cell_area_um2,473751
+lpd_top_depth4,cell_area_um2,474426
 lpd_top_depth4,core_area_um2,7.14078e+06
 lpd_top_depth4,die_area_um2,7.22722e+06
 lpd_top_depth4,excepted_endpoints,3422
 lpd_top_depth4,exceptions,10
-lpd_top_depth4,hold_slack_ns,0.063746
-lpd_top_depth4,max_delays_ns,75.5784
+lpd_top_depth4,hold_slack_ns,0.061592
+lpd_top_depth4,max_delays_ns,75.6133
 lpd_top_depth4,period_ns,7.142
-lpd_top_depth4,power_mw,126.017
-lpd_top_depth4,setup_slack_ns,0.101997
+lpd_top_depth4,power_mw,126.126
+lpd_top_depth4,setup_slack_ns,0.204718
 lpd_top_depth4,synth_cells,18906
 lpd_top_depth4,timed_endpoints,17840
-lpd_top_depth4,wire_length_um,2.68922e+06
+lpd_top_depth4,wire_length_um,2.68111e+06

@@ -19,17 +19,17 @@ accesses during Stopping no longer restart the drain's idle wait or meet the clo
 `ID` reads 0x4C50_4403 (0x4C50_4413 at depth 4). Both products are built whole from its RTL, the
 partitions unchanged in function (record `runs/revision3.rst`).
 
-`make signoff NUM_CORES=8` of commit `4913aa4` ran every sign-off run and own check of both products
-and ended with **35 passed and 1 failed**. Its build stages were all up to date from a build of the same
-content made in the working tree the day before, so it rebuilt nothing. No `make signoff` of revision 3
-from an empty `build/` has run.
+`make signoff NUM_CORES=8` of commit `192a441` ran every sign-off run and own check of both products
+and ended with **36 passed and 0 failed** (builds 4,472 s, checks 4,527 s). It rebuilt both tops from
+detailed routing on. Their global routing, whose script had changed, ran just before in the same
+checkout from the same content, and every earlier stage came from a build of the same content. No
+`make signoff` of revision 3 from an empty `build/` has run.
 
-**The derivative at depth 4 passes every check (19 of 19). The released block at depth 6 is not signed
-off.** `signoff run` gives SIGNOFF PASS on all four levels, and `signoff run --release` as well, each in
-its own `--out`. The released block fails one own check: the kit's antenna deck made stricter
-(`make antenna-strict`) finds 4 gates inside partitions 0 and 2 at a metal ratio of 274.6 on its top's
-GDS, against the 220 that may stand. Sign-off's antenna check passes. The item stands in
-`signoff/pending` with its cause.
+**Both products pass every check: the released block 17 of 17, the derivative 19 of 19.** `signoff run`
+gives SIGNOFF PASS on all four levels, and `signoff run --release` as well, each in its own `--out`.
+The top places each partition input's diode in one of the three rows nearest its pin and keeps Metal5 out
+between them, so the kit's antenna deck made stricter (`make antenna-strict`) now finds no metal ratio
+over 220 on either top's GDS.
 
 ### Released block, depth 6
 
@@ -42,20 +42,20 @@ unless it names another run.
 | events a cycle, sustained | 1.98 at least | 1.9967 | bench `test=workload` |
 | photon-to-event latency | 12 cycles at most | 11 cycles, exactly 11 for isolated pairs in every lane | bench `test=latency` |
 | setup and hold, partition, extracted | met in every mode and corner | setup +0.383 ns (slow), +1.845 ns (fast); hold +0.168 ns (slow), +0.055 ns (fast) | sign-off `slack` |
-| setup and hold, top, through the partition's views | met in every mode and corner | setup +0.104 ns (slow), +2.329 ns (fast); hold +0.201 ns (slow), +0.051 ns (fast); an estimate, through the views | sign-off `slack` |
-| flat timing across the hierarchy | met | setup +0.111 ns (func, slow), +2.322 ns (fast); hold +0.168 ns (slow), +0.051 ns (fast); shift mode met | `make flat-timing` |
-| insertion delay, flat | 5.1 ns at most | clk 4.090 ns (4.295 ns derated), axi_aclk 4.109 ns (slow) | `make flat-clock` |
-| skew, flat | 0.6 ns at most | clk 0.476 ns, axi_aclk 0.406 ns (slow); 0.239 and 0.153 ns (fast) | `make flat-clock` |
-| SRAM clock lead | 0.3 to 0.5 ns | 0.303 to 0.400 ns, all 18 macros (slow) | `make flat-clock` |
-| IR drop | 1.5 % a level | partition 0.041 %, top 0.274 % | sign-off `ir` |
-| idle power | 15 % of full load at most | 11.00 % (19.01 of 172.88 mW) | `make power-idle` |
+| setup and hold, top, through the partition's views | met in every mode and corner | setup +0.051 ns (slow), +2.338 ns (fast); hold +0.200 ns (slow), +0.054 ns (fast); an estimate, through the views | sign-off `slack` |
+| flat timing across the hierarchy | met | setup +0.057 ns (func, slow), +2.320 ns (fast); hold +0.168 ns (slow), +0.054 ns (fast); shift mode met | `make flat-timing` |
+| insertion delay, flat | 5.1 ns at most | clk 4.090 ns (4.295 ns derated), axi_aclk 3.944 ns (slow) | `make flat-clock` |
+| skew, flat | 0.6 ns at most | clk 0.496 ns, axi_aclk 0.354 ns (slow); 0.217 and 0.126 ns (fast) | `make flat-clock` |
+| SRAM clock lead | 0.3 to 0.5 ns | 0.303 to 0.403 ns, all 18 macros (slow) | `make flat-clock` |
+| IR drop | 1.5 % a level | partition 0.041 %, top 0.276 % | sign-off `ir` |
+| idle power | 15 % of full load at most | 10.96 % (18.97 of 173.17 mW) | `make power-idle` |
 | utilization | 52 % a partition, within 1 point | 52.19 % | `make util-partition` |
 | partition outline | 3:2 | 999.84 x 1,493.10 um die (1.493), 1,492,861 um2 | `make util-partition` |
 | top outline | 2:1, channels 30 um at most | 4,144.80 x 2,071.44 um die (2.001), 8,585,705 um2; channels 30.00 um | `make util-top` |
-| correlation, global route against extraction | 95 % within 5 % of the period, no new failure | partition 98.8 %, top 99.5 %, none | `make correlation-partition`, `correlation-top` |
+| correlation, global route against extraction | 95 % within 5 % of the period, no new failure | partition 98.8 %, top 99.2 %, none | `make correlation-partition`, `correlation-top` |
 | pin sides | photons south, events north, laser east, AXI west | all 404 ports on their edge and layer | `make pin-sides-top` |
 | DRC, LVS | clean | clean at both levels; the kit's extra rules not run on revision 3 | sign-off `drc`, `lvs` |
-| antennas | the kit's rules | sign-off clean; **the kit's own deck, made stricter, on the top's GDS: 4 gates at a metal ratio of 274.6, over the 220 that may stand (pending)** | sign-off `antenna`; `make antenna-strict` |
+| antennas | the kit's rules | sign-off clean; the kit's own deck, made stricter, on the top's GDS: 10 metal ratios from 200 to 220 (worst 200.4, on 2 gates), none over the 220 that may stand | sign-off `antenna`; `make antenna-strict` |
 | TopMetal2 wide-line spacing | 5 um where over 5 um wide for 50 um | no TopMetal2 line over 5 um wide | `make tm2-spacing` |
 | SRAM macros | 18 planned at depth 6 | 18 (16 in the partitions, 2 at the top) | sign-off `size`, floorplan reports |
 | scan shift | every chain | partition 2 chains, 2,952 cycles; top 11 chains, 3,162 cycles | `make scan-sim-partition`, `scan-sim-top` |
@@ -76,17 +76,17 @@ gives each target against the derivative's figure on the same run.
 | photons and events a cycle, sustained | 3.98 and 1.98 at least | 3.9967 and 1.9967 | bench `test=workload` |
 | photon-to-event latency | 12 cycles at most | 11 cycles | bench `test=latency` |
 | setup and hold, partition, extracted | met in every mode and corner | setup +0.812 ns (slow), +1.964 ns (fast); hold +0.134 ns (slow), +0.052 ns (fast) | sign-off `slack` |
-| setup and hold, top, through the partition's views | met in every mode and corner | setup +0.102 ns (slow), +2.333 ns (fast); hold +0.198 ns (slow), +0.064 ns (fast); an estimate, through the views | sign-off `slack` |
-| flat timing across the hierarchy | met | setup +0.121 ns (func, slow), +2.330 ns (fast); hold +0.140 ns (slow), +0.052 ns (fast); shift mode met | `make depth4-flat-timing` |
-| insertion delay, flat | 5.1 ns at most | clk 3.954 ns (4.152 ns derated), axi_aclk 3.773 ns (slow) | `make depth4-flat-clock` |
-| skew, flat | 0.6 ns at most | clk 0.510 ns, axi_aclk 0.341 ns (slow); 0.225 and 0.126 ns (fast) | `make depth4-flat-clock` |
-| SRAM clock lead | 0.3 to 0.5 ns | 0.404 to 0.498 ns, all 14 macros (slow) | `make depth4-flat-clock` |
-| IR drop | 1.5 % a level | partition 0.037 %, top 0.221 % | sign-off `ir` |
-| idle power | 15 % of full load at most | 11.98 % (18.92 of 157.94 mW) | `make depth4-power-idle` |
+| setup and hold, top, through the partition's views | met in every mode and corner | setup +0.205 ns (slow), +2.341 ns (fast); hold +0.207 ns (slow), +0.062 ns (fast); an estimate, through the views | sign-off `slack` |
+| flat timing across the hierarchy | met | setup +0.224 ns (func, slow), +2.337 ns (fast); hold +0.140 ns (slow), +0.052 ns (fast); shift mode met | `make depth4-flat-timing` |
+| insertion delay, flat | 5.1 ns at most | clk 3.928 ns (4.124 ns derated), axi_aclk 3.793 ns (slow) | `make depth4-flat-clock` |
+| skew, flat | 0.6 ns at most | clk 0.510 ns, axi_aclk 0.315 ns (slow); 0.217 and 0.137 ns (fast) | `make depth4-flat-clock` |
+| SRAM clock lead | 0.3 to 0.5 ns | 0.404 to 0.499 ns, all 14 macros (slow) | `make depth4-flat-clock` |
+| IR drop | 1.5 % a level | partition 0.037 %, top 0.216 % | sign-off `ir` |
+| idle power | 15 % of full load at most | 12.00 % (18.96 of 158.04 mW) | `make depth4-power-idle` |
 | utilization | 52 % a partition, within 1 point | 51.99 % | `make depth4-util-partition` |
 | partition outline | 3:2, die goal 1,190,000 to 1,300,000 um2 | 913.92 x 1,364.58 um (1.493), 1,247,117 um2 | `make depth4-util-partition`, sign-off `goals` |
 | top outline | 2:1, channels 30 um at most, die goal 6,850,000 to 7,500,000 um2 | 3,801.12 x 1,901.34 um (1.999), 7,227,222 um2; channels 30.00 um | `make depth4-util-top`, sign-off `goals` |
-| correlation, global route against extraction | 95 % within 5 % of the period, no new failure | partition 98.2 %, top 99.8 %, none, on the handed-off layer RC table as it is | `make depth4-correlation-partition`, `correlation-top` |
+| correlation, global route against extraction | 95 % within 5 % of the period, no new failure | partition 98.2 %, top 99.6 %, none, on the handed-off layer RC table as it is | `make depth4-correlation-partition`, `correlation-top` |
 | pin sides | photons south, events north, laser east, AXI west | every port on its edge and layer | `make depth4-pin-sides-top` |
 | DRC, LVS | clean | clean at both levels; the kit's extra rules not run on revision 3 | sign-off `drc`, `lvs` |
 | antennas | the kit's rules | sign-off clean; the kit's own deck, made stricter, on the top's GDS: no gate over a metal ratio of 200 | sign-off `antenna`; `make depth4-antenna-strict` |
