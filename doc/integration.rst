@@ -326,7 +326,7 @@ On the build that these notes read, ``signoff run`` gives SIGNOFF PASS on the pa
 with and without ``--release``, and every own check passes, the kit's antenna deck made stricter
 (``make antenna-strict``) included: its worst metal ratio on the top's GDS is 200.4, on two gates of the
 top's own logic, under the 220 that may stand (run record ``revision3``). The kit's extra DRC rules
-(``make drc-extra-top``) are outside ``make signoff`` and have not run on revision 3's GDS.
+(``make drc-extra-top``), outside ``make signoff``, passed on the same GDS.
 
 The derivative at depth 4 is a second product with the same cell names, ``lpd_top`` and
 ``lpd_partition``. ``make handoff`` writes its views into ``build/handoff_depth4/`` apart from the

@@ -239,7 +239,10 @@ What was not done
 -----------------
 
 - No ``make signoff`` of revision 3 from an empty ``build/``. Here it would take about 7 hours.
-- ``make drc-extra-top`` did not run on revision 3's GDS, and ``make mutant-proofs`` did not run.
+- ``make drc-extra-top`` ran on the released top's GDS of commit 192a441 after the sign-off above and
+  passed (``PASS  drc          3 of 3 items passed, 4503 s``). It has not run on the derivative's top:
+  ``make depth4-drc-extra-top`` checks the released top's GDS, since the derivative's settings do not set
+  ``DRC_EXTRA_CONFIG``, so that run was stopped. ``make mutant-proofs`` did not run.
 - The derivative's top SRAM leads reach 0.499 ns, inside the 0.3 to 0.5 ns window by 1 ps.
 - The released top's setup margin through the views fell to 0.051 ns at the slow corner (0.104 ns on
   the first build). The cause was not traced.

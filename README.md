@@ -54,7 +54,7 @@ unless it names another run.
 | top outline | 2:1, channels 30 um at most | 4,144.80 x 2,071.44 um die (2.001), 8,585,705 um2; channels 30.00 um | `make util-top` |
 | correlation, global route against extraction | 95 % within 5 % of the period, no new failure | partition 98.8 %, top 99.2 %, none | `make correlation-partition`, `correlation-top` |
 | pin sides | photons south, events north, laser east, AXI west | all 404 ports on their edge and layer | `make pin-sides-top` |
-| DRC, LVS | clean | clean at both levels; the kit's extra rules not run on revision 3 | sign-off `drc`, `lvs` |
+| DRC, LVS | clean | clean at both levels; the kit's extra rules clean on the top's GDS | sign-off `drc`, `lvs`; `make drc-extra-top` |
 | antennas | the kit's rules | sign-off clean; the kit's own deck, made stricter, on the top's GDS: 10 metal ratios from 200 to 220 (worst 200.4, on 2 gates), none over the 220 that may stand | sign-off `antenna`; `make antenna-strict` |
 | TopMetal2 wide-line spacing | 5 um where over 5 um wide for 50 um | no TopMetal2 line over 5 um wide | `make tm2-spacing` |
 | SRAM macros | 18 planned at depth 6 | 18 (16 in the partitions, 2 at the top) | sign-off `size`, floorplan reports |
